@@ -1,0 +1,440 @@
+Seriema-PTX specification
+=========================
+
+Seriema-PTX extracts cardiac and respiratory motion from the pilot tone seen by a 32-coil MR receive
+array. Two sample ports bring in the digitized coil signals, a time-shared mixer brings the pilot tone
+to DC, and integrate-and-dump accumulators turn every window of N samples into one complex snapshot
+per coil. For every snapshot the engine filters each coil into a cardiac and a respiratory band,
+updates one covariance matrix per band, takes one power-iteration step towards each matrix's
+principal eigenvector and projects the filtered coil vector on it. The projections leave the chip as
+motion samples on an 8-bit port, with a cardiac trigger and a respiratory gate.
+
+The chip is one flat level, ``ptx_top``, in IHP SG13G2 on 57 pads, with ten SRAMs, and its core runs
+at 120 MHz. Ports, registers and formats seen from outside are in :doc:`interface`. This page gives
+the arithmetic, the schedule, the clocks and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+-----
+
+=====================  ================  ===========  ==================================================
+Unit                   Module            Clock        Job
+=====================  ================  ===========  ==================================================
+Sample receivers (2)   ptx_sample_rx     sa_clk,      capture at the pads, deframe, write an 8-entry
+                                         sb_clk       asynchronous FIFO (Gray pointers)
+Mixer                  ptx_mixer         core_clk     NCO phase per port, sine table, complex multiply
+Accumulators           ptx_accum         core_clk     read-modify-write on the two-port SRAM, window
+                                                      count and alignment, snapshot close
+Sequencer              ptx_sequencer     core_clk     snapshot schedule, bank access plan, broadcast
+                                                      register file, clear pass
+Lanes (LANES copies)   ptx_lane          core_clk     multiply-accumulate
+Crossbar               ptx_xbar          core_clk     lane-to-bank forward and return pipeline
+Banks (8)              ptx_bank          core_clk     512x64 SRAM wrapper with its bank-side registers
+Coefficients           ptx_coef          core_clk     256x32 SRAM wrapper, broadcast to the lanes
+Normalizer             ptx_normalizer    core_clk     norm, scaling, sign, projection, phase, polarity
+Motion transmitter     ptx_motion_tx     core_clk     motion samples, trigger, gate, forwarded mo_clk
+SPI slave              ptx_spi           spi_sclk     mode-0 shifter and crossing to the registers
+Registers              ptx_regs          core_clk     configuration, status, interrupt
+=====================  ================  ===========  ==================================================
+
+SRAMs, clock gates, synchronizers and pads sit behind wrappers: ``ptx_sram_1p``, ``ptx_sram_2p``,
+``ptx_clock_gate``, ``ptx_sync``, ``ptx_reset_sync`` and ``ptx_pads``. ``LANES`` is a parameter of
+``ptx_top`` (3 to 6). Its value and the cell counts that chose it are in ``runs/``.
+
+Number formats
+--------------
+
+All values are two's complement. ``sat16`` clamps to [-32767, 32767] (symmetric, so that a negation
+never overflows), ``sat32`` clamps to [-2^31+1, 2^31-1]. ``x >>> n`` is an arithmetic right shift
+(floor division by 2^n). ``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for n > 0 and ``x`` for n = 0.
+
+==========================  =======  ==================================================
+Quantity                    Bits     Format
+==========================  =======  ==================================================
+Sample (I, Q)               16       integer, as received
+Mixer product (I, Q)        20       integer
+Accumulator (I, Q)          32       integer
+History sample (I, Q)       16       integer
+Filter coefficient          16       Q1.15
+Filtered output y (I, Q)    16       integer
+Respiratory mean (I, Q)     32       Q16.16
+Covariance element (I, Q)   32       integer
+Power-step output (I, Q)    32       integer, scaled by 2^-(15 + power_shift)
+Eigenvector u (I, Q)        16       Q1.15
+Projection p (I, Q)         20       integer
+Phase average A (I, Q)      40       Q32.8
+Half-angle phi              16       binary angle, 2^16 is a full turn
+Motion value                16       integer
+==========================  =======  ==================================================
+
+Data flow
+---------
+
+Mixer
+~~~~~
+
+Each port has a 32-bit phase accumulator. It is cleared by the port's reset and advances by the
+port's frequency word (``NCO_A``, ``NCO_B``) after the last coil of every frame that the receiver
+delivers, so all 16 coils of a frame see the same phase. The phase's top 10 bits index a full-wave
+sine table::
+
+    sin_table[k] = round(32767 * sin(2 * pi * k / 1024)),   k = 0 .. 1023
+    cos_table[k] = sin_table[(k + 256) mod 1024]
+
+Rounding is half away from zero. The table is built from a 257-entry quarter wave in
+``rtl/ptx_sine_rom.sv``, which ``scripts/gen_sine_rom.py`` writes. With ``c`` and ``s`` the table
+values for the frame's phase, the product is the sample turned by minus the phase::
+
+    mix_i = rnd(I * c + Q * s, 12)
+    mix_q = rnd(Q * c - I * s, 12)
+
+Both fit in 20 bits. The mixer forms I in one cycle and Q in the next on two 16x16 multipliers and
+serves both ports' FIFOs, port A first when both hold a word.
+
+Accumulators and windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulators are 32-bit words in the two-port 256x32 SRAM, read on port A and written on port B.
+The address is ``{1'b0, half, port, coil[3:0], iq}``. Each port has its own frame counter (0 to N-1)
+and its own half select. The first frame of a window writes the product, every later frame adds it
+(32-bit wrap never occurs, since 2^19 * 4096 = 2^31). At its Nth frame a port swaps halves. The
+window length N comes from the ``WINDOW`` register and is taken by each port at the start of each of
+its windows.
+
+A port is *aligned* when it is enabled, out of reset and counting windows. After ``rst_n`` or an
+engine reset every enabled port starts its first window at its next frame. After a port's own reset,
+or when it is enabled while the other port is aligned, the port discards its frames until the
+aligned port next swaps, and then starts its first window with its next frame. While it waits its
+coils are flagged invalid. When no other port is aligned it starts at its next frame.
+
+A snapshot closes when every aligned port has swapped for that window. If one port swaps a second
+time before the other has swapped once, the slip rule below has failed to hold them together, and
+the late port is realigned as after its own reset.
+
+The two ports' frames have no fixed phase and may drift apart. Each port counts the frames it has
+started since it was aligned. A port does not start a frame while its count is already higher than
+the other aligned port's. Instead the frame is dropped (no accumulation, no count) and the port's slip
+counter in ``SLIPS`` increments, with ``IRQ_STATUS.slip``. With the offset between the ports anywhere
+in 0 to 640 ns the counts differ by at most one and no frame is dropped. With a lasting rate
+difference one frame is dropped each time the drift passes a whole frame.
+
+Snapshot numbers count window closes from 0 after reset or engine reset (16 bits, wrapping).
+A window that closes while the engine is still busy with the previous snapshot is skipped. Its
+halves are not read, its number is used up, and the next motion sample carries the overrun bit.
+``OVERRUNS`` counts skipped windows.
+
+Snapshot load
+~~~~~~~~~~~~~
+
+The sequencer reads the closed halves through free read slots of the accumulator SRAM's port A
+(updates have priority). Each sum ``x`` (I and Q of 32 coils) becomes one history sample::
+
+    shift = ceil(log2(N)) + 4 - hist_gain
+    h = sat16(rnd(x, shift))
+
+``hist_gain`` (0 to 4) is a field of ``SHIFTS``. A half-scale tone (amplitude 16,384) at phase 0 gives
+mixer products of 2^17, a 64-sample sum of 2^23 and h = 2^13 at ``hist_gain`` = 0, and a full-scale
+tone fits with no clipping at every N. A sample that clips sets the history saturation bit of the motion sample and
+``IRQ_STATUS.saturation``. Coils of a port that was not aligned for the whole window get h = 0 and the
+port's valid bit in the motion sample is clear.
+
+The history is a circular buffer of 128 samples per coil. ``hist_ptr`` (7 bits) counts processed
+snapshots and selects the slot that the new sample goes into. Samples at or before reset are zero.
+
+Filters
+~~~~~~~
+
+The coefficient SRAM holds two sets of 128 words. Word t of a set holds the cardiac tap in bits
+31:16 and the respiratory tap in bits 15:0, both Q1.15. The active set is chosen by
+``CONTROL.coef_set``, taken at the start of each snapshot. For band b and coil c::
+
+    acc = sum over t = 0..127 of coef_b[t] * h_c[hist_ptr - t]       (I and Q apart)
+    y_c = sat16(rnd(acc, 15))
+
+The index into the history wraps modulo 128. The sum is exact (56-bit accumulators), so the order of
+the taps does not change the result.
+
+Respiratory mean
+~~~~~~~~~~~~~~~~
+
+The respiratory low-pass keeps the static carrier, which would dominate the covariance. So each
+coil's respiratory output loses a slow mean before the covariance update and the projection. The mean
+``M`` is Q16.16, kept per coil, cleared at reset, and updated with ``mean_shift`` from ``SHIFTS``::
+
+    M = M + ((y << 16) - M) >>> mean_shift
+    y = sat16(y - rnd(M, 16))
+
+The cardiac output has no mean removal.
+
+Covariance
+~~~~~~~~~~
+
+For each band and each element with i <= j (528 elements), with ``s`` = ``cov_shift``::
+
+    P_r = y_ir * y_jr + y_ii * y_ji
+    P_i = y_ii * y_jr - y_ir * y_ji
+    C_r = sat32(C_r + ((P_r - C_r + d_r) >>> s))
+    C_i = sat32(C_i + ((P_i - C_i + d_i) >>> s))
+
+``d_r`` and ``d_i`` are dither values uniform in [0, 2^s), so the mean of the update equals
+``(P - C) / 2^s`` exactly and weak signals still build up the matrix. They come from a 32-bit seed
+that advances once per processed snapshot and a hash of the element::
+
+    seed after reset = 0xACE12468
+    seed = (seed >> 1) ^ (seed[0] ? 0x80200003 : 0)      (after each snapshot)
+    key  = {band, comp, i[4:0], j[4:0]}                   (12 bits, comp 0 = real)
+    x = seed ^ {key, key, key[7:0]}
+    x = x ^ (x << 13);  x = x ^ (x >> 17);  x = x ^ (x << 5)   (32 bits, logical shifts)
+    d = x mod 2^s
+
+The lower triangle is read as the conjugate of the upper one. Note that the diagonal's imaginary part
+only decays towards zero.
+
+Power step
+~~~~~~~~~~
+
+With u the band's current eigenvector (Q1.15)::
+
+    acc_i = sum over j of C_ij * u_j          (complex, 56 bits, exact)
+    w_i = sat32(acc_i >>> (15 + power_shift))
+
+``power_shift`` (0 to 7, ``SHIFTS``) keeps w within 32 bits for the signal level in use. A component
+that clips sets the power-step saturation bit of the motion sample.
+
+Normalization
+~~~~~~~~~~~~~
+
+The normalizer scales w to unit length in three steps. First a common shift brings every component
+within 16 bits::
+
+    E = bit length of (OR over all 64 components of (w >= 0 ? w : ~w))
+    sh = max(0, E - 15)
+    m = w >>> sh
+    n2 = sum of m_r^2 + m_i^2
+
+If ``n2`` is zero the step has failed (a zero covariance or a vector orthogonal to it). The
+eigenvector then becomes the unit vector of coil ``z_b`` (element z_b = 32767, all others 0), z_b
+advances by one modulo 32, and the band's vector-valid bit is clear in this motion sample. z_b is 1
+after reset, because the eigenvector after reset is the unit vector of coil 0.
+
+Otherwise::
+
+    n = floor(sqrt(n2))
+    R = floor(2^31 / n)
+    u_i = sat16(rnd(m_i * R, 16))               (I and Q apart)
+
+and the sign is kept continuous against the previous eigenvector::
+
+    q = sum over i of (u_ir * uprev_ir + u_ii * uprev_ii)
+    if q < 0 then u = -u
+
+Projection
+~~~~~~~~~~
+
+With the new u and the band's y (the respiratory one after mean removal)::
+
+    p_r = rnd(sum of u_ir * y_ir + u_ii * y_ii, 15)
+    p_i = rnd(sum of u_ir * y_ii - u_ii * y_ir, 15)
+
+Both fit in 20 bits.
+
+Phase
+~~~~~
+
+The eigenvector's complex phase is arbitrary, so the projection p is the real motion turned by an
+unknown angle. The motion is real, so p^2 keeps its angle at twice that rotation. We keep a leaky
+average of p^2, turn p back by half its angle and take the real part. With ``phase_shift`` from
+``SHIFTS``::
+
+    g = p >>> 4                                   (16 bits)
+    q_r = g_r^2 - g_i^2
+    q_i = 2 * g_r * g_i
+    A = A + ((q << 8) - A) >>> phase_shift        (40 bits, cleared at reset)
+
+The angle of ``a = A >>> 8`` comes from a CORDIC in vectoring mode with 16-bit binary angles. The
+table ``atan_k = round(atan(2^-k) * 2^16 / (2 pi))`` for k = 0 to 15 starts 8192, 4836, 2555, 1297.
+::
+
+    (x, y, theta) = (a_r, a_i, 0);  if x < 0 then (x, y, theta) = (-x, -y, 32768)
+    for k = 0..15:
+        if y >= 0: (x, y, theta) = (x + (y >>> k), y - (x >>> k), theta + atan_k)
+        else:      (x, y, theta) = (x - (y >>> k), y + (x >>> k), theta - atan_k)
+
+``theta`` is modulo 2^16 and x, y are 36 bits wide. The half angle has two branches, ``phi1 =
+theta >> 1`` and ``phi2 = phi1 + 32768``. The one nearer the previous half angle is kept::
+
+    delta = signed 16-bit (phi1 - phi_prev)
+    phi = (abs(delta) <= 16384) ? phi1 : phi2       (modulo 2^16)
+    phi_prev = phi                                   (0 after reset)
+
+A CORDIC in rotation mode then turns p by -phi::
+
+    (x, y, z) = (p_r, p_i, signed 16-bit (-phi))
+    if z > 16384 or z < -16384: (x, y, z) = (-x, -y, z + 32768 as signed 16-bit)
+    for k = 0..15:
+        if z >= 0: (x, y, z) = (x - (y >>> k), y + (x >>> k), z - atan_k)
+        else:      (x, y, z) = (x + (y >>> k), y - (x >>> k), z + atan_k)
+    r = sat16(rnd(x * 19898, 15))
+
+x and y are 24 bits wide. 19898 is 1/K in Q1.15 for the CORDIC gain K = 1.64676.
+When the band's vector-valid bit is clear, the average and ``phi_prev`` are left unchanged and r is 0.
+
+Polarity, trigger and gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cardiac value is ``out_c = pol ? sat16(-r_c) : r_c``, and the respiratory value is ``out_r = r_r``.
+The polarity bit ``pol`` makes the systolic excursion positive. Over each window of ``M`` processed
+snapshots (``POLARITY``) the normalizer keeps the largest ``out_c`` and the largest ``-out_c``, both
+starting at 0. At the end of the window, if the negative excursion exceeds the positive one by more
+than a quarter, ``pol`` flips::
+
+    if neg > pos + (pos >> 2) then pol = ~pol
+
+M = 0 freezes the polarity. The cardiac trigger fires when ``out_c`` rises through ``threshold``,
+unless the refractory count is running::
+
+    trig = (prev < threshold) and (out_c >= threshold) and (refractory == 0)
+    refractory = trig ? REFRACTORY : max(refractory - 1, 0)
+    prev = out_c                                      (32767 after reset)
+
+The respiratory gate is ``gate_lo <= out_r <= gate_hi``. Every comparison is signed.
+
+Lane engine
+-----------
+
+The sequencer runs one schedule per snapshot on LANES lanes in lockstep. A lane has two signed 32x16
+multipliers and four 56-bit accumulators, which is two real products per cycle.
+
+=====================  ==================================================  ======================
+Phase                  Work                                                Cycles at LANES = 4
+=====================  ==================================================  ======================
+Load                   64 accumulator reads, history write                 about 400 (read slots)
+Filter                 128 taps, 32 coils, 2 bands                         2,048
+Mean                   32 respiratory means                                about 40
+Covariance             528 elements, 2 bands, two cycles each              576
+Power step             32 rows of 32 complex products, 2 bands             1,024
+Normalize and project  per band, on the normalizer                         about 600 (overlapped)
+Motion sample          8 bytes at 60 MHz                                   16
+=====================  ==================================================  ======================
+
+Between the close of a window and the last byte of its motion sample the budget is 4,400 cycles,
+against 4,915 in a 64-sample window (64 x 640 ns at 8.333 ns). The testbench measures the largest
+such count and the specification's limit is 4,900. With three lanes the work needs over 5,000
+cycles, so the window minimum follows ``LANES``: 64 for four to six lanes and 96 for three. A smaller
+``WINDOW`` value is clamped to it.
+
+Bank map
+~~~~~~~~
+
+Each bank is a single-port 512x64 SRAM. Lanes working on consecutive coils or rows meet different
+banks because of this map:
+
+=======================  ========================  ====================================================
+Object                   Bank                      Word
+=======================  ========================  ====================================================
+History of coil c        c mod 8                   64 * (c div 8) + slot div 2; I16 Q16 of the even slot
+                                                   in bits 63:32, of the odd slot in bits 31:0
+Covariance (i, j), i<=j  (i + j) mod 8             256 + 128 * band + 4 * i + (j div 8); C_r in 63:32
+Vector element j         j mod 8                   256 + 128 * band + 4 * (8 + 4 * kind + j div 8)
+=======================  ========================  ====================================================
+
+The covariance map leaves the slots of rows 8 to 31 with ``j div 8 = 0`` free (they would hold the
+lower triangle), and the vectors use them. The kinds are 0 for y, 1 and 2 for the eigenvector of even
+and odd snapshots, 3 for w and 4 for the respiratory mean (band 1 only). A vector word holds I in
+bits 63:32 and Q in 31:0, 32 bits each, sign-extended where the value is narrower.
+
+Access plan
+~~~~~~~~~~~
+
+A lane l works on coil or row ``g * LANES + l`` in group g, and is idle where that is 32 or more. All
+lanes share the step within a group, so in any cycle they address different banks. Banks see lane
+reads on even cycles of a phase and write-backs on odd cycles only.
+
+* Filter: in each group a lane reads its coil's 64 history words, one every four cycles, and the
+  coefficient unit broadcasts one tap word every two cycles. The results (y of both bands) are written
+  back on odd cycles after the group.
+* Covariance: a lane keeps its row operand y_i, and the column operand y_j comes from the broadcast
+  register file, loaded from the banks at the start of the phase. For column j from the group's first
+  row to 31, each lane reads C(i, j) on an even cycle and writes it back on an odd cycle.
+* Power step: the broadcast register file holds u; each lane reads C(i, j) (or C(j, i)) for all 32
+  columns and writes w_i back after its row.
+* The sequencer's own accesses (history write, mean pass, register-file loads, normalizer reads and
+  writes, clear pass) go through a requester of their own and never meet a lane access in one bank and
+  cycle.
+
+The reference model checks this plan for every LANES from 3 to 6, and an assertion in the crossbar
+fails on any bank that gets two requests in one cycle.
+
+Bank access pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+From the address in a lane register to read data in a lane register takes five cycles for every bank,
+near or far.
+
+====  ===========================  =========================================================
+Edge  Register                     Where it sits
+====  ===========================  =========================================================
+0     lane address and write data  in the lane
+1     bank request                 bank side, next to the SRAM pins
+2     SRAM latches the request     SRAM
+3     bank read data               against the SRAM output pins, no logic before it
+4     return (8-to-1 by bank)      crossbar, next to the lanes
+5     lane read data               in the lane
+====  ===========================  =========================================================
+
+The 512x64 SRAM gives data 6.4 to 6.6 ns after its clock at the slow corner, which leaves about
+1.2 ns of the 8.33 ns cycle for wire, setup and skew, so edge 3 is a register against the pins. The
+lane select for each bank is made in the crossbar before the long wire, so a channel carries only its
+own two banks' buses. No other register may be added on these paths. Write masks are tied, since every
+write is a whole word.
+
+Clear pass
+~~~~~~~~~~
+
+After ``rst_n`` and after an engine reset the sequencer writes zero to all 512 words of every bank
+(512 cycles, the eight banks in parallel) and then writes the unit vector of coil 0 as the
+eigenvector of both bands. Windows that close during the clear pass are skipped as overruns; with the
+shortest window none can, because the first window closes at least 41 us after the reset.
+
+Clocks
+------
+
+========  ==================================  ===============  ===============
+Clock     Source                              Period (func)    Period (shift)
+========  ==================================  ===============  ===============
+core_clk  pad core_clk                        8.333 ns         40 ns
+sa_clk    pad sa_clk                          10 ns            40 ns
+sb_clk    pad sb_clk                          10 ns            40 ns
+spi_sclk  pad spi_sclk                        50 ns            40 ns
+mo_clk    port mo_clk, core_clk divided by 2  16.667 ns        none
+========  ==================================  ===============  ===============
+
+The four pad clocks are asynchronous to one another. Every crossing uses a synchronizer, a Gray
+pointer or a toggle handshake, and is bounded in the SDC by a set_max_delay of at most the receiving
+clock's period with a false hold path. Clock groups are not used.
+
+mo_clk toggles on the falling edge of core_clk. The motion registers run on core_clk with an enable
+that is high in the core cycle that starts half way through mo_clk's high phase, so the data changes
+12.5 ns before the capturing rising edge of mo_clk and 4.17 ns after the previous one. Against the
+port's 7.5 ns setup and 1.0 ns hold budget that leaves 5.0 ns and 3.2 ns before pad mismatch. The
+two-cycle path that this implies is a multicycle path in the SDC, and the testbench asserts the
+enable's phase against mo_clk on every byte.
+
+Resets and modes
+----------------
+
+``rst_n`` asserts asynchronously and is released through a reset synchronizer in each of core_clk,
+sa_clk and sb_clk. The SPI bit counter and shift register are held in reset while ``rst_n`` is low or
+``spi_cs_n`` is high. The per-domain resets are in :doc:`interface`.
+
+The modes are func and shift. In shift, ``test_mode`` and ``scan_en`` are high and every pad clock
+runs at 25 MHz. Scan is full, with eight chains of one clock domain each, so no chain needs a lockup
+latch: five on core_clk and one each on sa_clk, sb_clk and spi_sclk. Scan inputs are
+``sa_data[7:0]`` and scan outputs ``mo_data[7:0]``. The falling-edge flop that makes mo_clk stands at
+the head of a core_clk chain, and the falling-edge spi_miso flop at the head of the spi_sclk chain. No
+chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind ``ptx_clock_gate``,
+with ``scan_en`` on the test enable. With ``test_mode`` high every internal reset follows ``rst_n``
+directly.
