@@ -438,3 +438,84 @@ the head of a core_clk chain, and the falling-edge spi_miso flop at the head of 
 chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind ``ptx_clock_gate``,
 with ``scan_en`` on the test enable. With ``test_mode`` high every internal reset follows ``rst_n``
 directly.
+
+Pads and die
+------------
+
+=====  ===========================================================================================
+Edge   Pads, in order (south and north from the west, east from the south, west from the south)
+=====  ===========================================================================================
+South  sa_data[0..3], sa_clk, sa_frame, sa_data[4..7], IOVSS, IOVDD, VSS, VDD, sb_data[0..3], sb_clk,
+       sb_frame, sb_data[4..7], IOVSS, IOVDD, VSS, VDD, mo_data[0..3], mo_clk, mo_valid, mo_data[4..7]
+East   mo_cardiac_trig, mo_resp_gate, IOVDD, IOVSS, VDD, VSS
+North  IOVSS, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq_n, core_clk, rst_n, test_mode, scan_en
+West   VDD, VSS
+=====  ===========================================================================================
+
+The 38 south pads set the die's width. With 80 um pads, 180 um corners and 140 um for the bond pads
+and seal ring on each side, the die is 38 x 80 + 2 x 180 + 2 x 140 = 3,680 um wide, plus the I/O
+fillers that the kit's supply pads need between them. The core sits 35 um inside the pad cells, so it
+is 3,680 - 2 x (140 + 180 + 35) = 2,970 um wide. The die is then the core height plus 710 um high.
+
+The pad list is mapped to the 64 QFN leads in the same counter-clockwise order, so no bond wires
+cross. A QFN side has 16 leads, so the south pads also take the lower leads of the west and east
+sides, and the VSS and IOVSS pads are proposed for down-bonds to the exposed paddle. The old pinout's
+lead numbers are not known, so the package fit is an open item for the customer.
+
+Floorplan
+---------
+
+::
+
+    north pads:  IOVSS IOVDD  spi_*  irq_n  core_clk rst_n test_mode scan_en
+   +-------------------+--------------------------------------+-------------------+
+   | bank 3  (R0)      |  SPI, registers, coefficient SRAM    |  bank 7  (R0)     |
+   |   channel B       |  normalizer, sequencer               |   channel B       |
+   | bank 2  (MX)      |  lanes (soft, guided)                |  bank 6  (MX)     |
+   | bank 1  (R0)      |  crossbar                            |  bank 5  (R0)     |
+   |   channel A       |  mixer, FIFO read sides              |   channel A       |
+   | bank 0  (MX)      |  accumulator SRAM (MX)               |  bank 4  (MX)     |
+   | port A capture    |  port B capture                      |  motion launch    |
+   +-------------------+--------------------------------------+-------------------+
+    south pads:  [ port A ]  supplies  [ port B ]  supplies  [ motion port ]
+
+The banks stand in a west and an east column, in facing pairs around a channel. The SRAMs' pins are
+on their bottom edge, so the lower bank of a pair is mirrored (MX) and both pin edges face the
+channel. The channel holds the bank-side registers and carries the two banks' 280 bus wires on
+Metal3 and Metal5 towards the center, about two thirds of its tracks at 100 um, so 100 um is the
+least channel height. The SRAMs block Metal1 to Metal4, so bank buses never cross a bank.
+
+A column is 40 um of strip, four banks of 191.34 um, two channels of 100 um and three 20 um halos
+plus one 40 um gap between the pairs, about 1,085 um, which is the floor for the core height. The
+center between the columns is 2,970 - 2 x 784.48 - 4 x 20 = 1,321 um wide and holds the logic at
+about 60% density, with the lanes kept near the crossbar by placement guides. The accumulator SRAM
+faces north towards the mixer and away from port B's pads, and the coefficient SRAM sits north of the
+lanes that it feeds. Port A's pads lie under the west column and the motion port's under the east
+column, so a 40 um strip under each column holds the capture and launch registers with their local
+clock trees.
+
+Utilization is the standard-cell area, without fill, over the core area less the SRAMs and their
+20 um halos. The target is 52%:
+
+==========================================  ==============
+Area                                        mm2
+==========================================  ==============
+Trial core, 2,970 x 1,100 um                3.267
+Eight banks, 784.48 x 191.34 um             1.201
+Accumulator SRAM, 702.83 x 136.97 um        0.096
+Coefficient SRAM, 416.64 x 118.78 um        0.049
+Halos of 20 um                              0.383
+Free for standard cells                     1.537
+Cells at 52%                                0.800
+==========================================  ==============
+
+The core height is fixed at RTL freeze from the placed cell area at 52%.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 is joined to the four VDD and four VSS pads. TopMetal1 straps
+run north to south and TopMetal2 straps east to west over the whole core. Metal5 straps cross every
+SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and the Metal1 rails rise to TopMetal1 through
+stacked vias. We estimate 80 to 120 mW, or up to 25 mA per core supply pad. Every strap and via must
+stay within the technology LEF's DC current density, and the static drop within 3% of the supply.
