@@ -114,12 +114,18 @@ A snapshot closes when every aligned port has swapped for that window. If one po
 time before the other has swapped once, the slip rule below has failed to hold them together, and
 the late port is realigned as after its own reset.
 
-The two ports' frames have no fixed phase and may drift apart. Each port counts the frames it has
-started since it was aligned. A port does not start a frame while its count is already higher than
-the other aligned port's. Instead the frame is dropped (no accumulation, no count) and the port's slip
+A frame starts when the accumulators take its coil 0 and ends when they take its coil 15, and a
+port swaps at the end of its Nth frame. The two ports' frames have no fixed phase and may drift apart.
+Each port counts the frames it has started. A port that joins at the other port's swap takes that
+port's count at the swap. A port does not start a frame while its count is already higher than the
+other aligned port's. Instead the frame is dropped (no accumulation, no count) and the port's slip
 counter in ``SLIPS`` increments, with ``IRQ_STATUS.slip``. With the offset between the ports anywhere
-in 0 to 640 ns the counts differ by at most one and no frame is dropped. With a lasting rate
+from 0 to below 640 ns the counts differ by at most one and no frame is dropped. With a lasting rate
 difference one frame is dropped each time the drift passes a whole frame.
+
+A port that starts no frame for 256 core cycles (two frame times) loses its alignment, so that a
+stopped digitizer link cannot hold the other port back. Its window is invalid, and it rejoins as after
+its own reset when its frames resume.
 
 Snapshot numbers count window closes from 0 after reset or engine reset (16 bits, wrapping).
 A window that closes while the engine is still busy with the previous snapshot is skipped. Its
