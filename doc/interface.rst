@@ -126,7 +126,7 @@ Address  Name          Access  Fields                                           
 0x02     WINDOW        RW      12:0 N, clamped on write to [N_min, 4096]                      64 (96)
 0x03     NCO_A         RW      31:0 port A frequency word                                     0
 0x04     NCO_B         RW      31:0 port B frequency word                                     0
-0x05     SHIFTS        RW      3:0 cov_shift, 7:4 mean_shift, 11:8 phase_shift,               0x00048848
+0x05     SHIFTS        RW      3:0 cov_shift, 7:4 mean_shift, 11:8 phase_shift,               0x00040848
                                14:12 hist_gain (clamped to 4), 18:16 power_shift
 0x06     POLARITY      RW      15:0 M, snapshots per polarity window (0 freezes)              64
 0x07     TRIGGER       RW      15:0 threshold (signed), 31:16 REFRACTORY (snapshots)          0x00040800

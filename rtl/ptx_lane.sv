@@ -1,0 +1,437 @@
+// Multiply-accumulate lane of the engine. Two signed 32x16 multipliers feed four 56-bit
+// accumulators, followed by a short chain that forms filter outputs, covariance updates or
+// power-step results. The lane keeps no schedule of its own: the sequencer broadcasts the
+// controls of every stage already aligned to it, and the lane only adds its row (group base plus
+// INDEX) to form bank addresses and to decide whether it takes part in a step.
+
+module ptx_lane #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        lane_enable,
+
+  // request stage
+  input  logic        bc_req_read,
+  input  logic        bc_req_write,
+  input  logic [1:0]  bc_req_mode,
+  input  logic        bc_req_upper,
+  input  logic [2:0]  bc_req_kind,
+  input  logic        bc_req_band,
+  input  logic [5:0]  bc_req_base,
+  input  logic [5:0]  bc_req_index,
+
+  // operand stage
+  input  logic [2:0]  bc_op_sel,
+  input  logic        bc_op_coef,
+  input  logic        bc_op_b0_low,
+  input  logic        bc_op_b1_low,
+  input  logic        bc_op_conj,
+  input  logic [5:0]  bc_op_base,
+  input  logic [4:0]  bc_op_col,
+  input  logic [31:0] coef_word,
+  input  logic [31:0] rf_word,
+
+  // accumulate stage
+  input  logic        bc_acc_en,
+  input  logic        bc_acc_pair,
+  input  logic        bc_acc_load,
+  input  logic        bc_acc_bias,
+
+  // combine, dither and results
+  input  logic        bc_comb_pair,
+  input  logic        bc_comb_sub,
+  input  logic        bc_dith_band,
+  input  logic        bc_dith_comp,
+  input  logic [4:0]  bc_dith_base,
+  input  logic [4:0]  bc_dith_col,
+  input  logic        bc_cova_low,
+  input  logic        bc_covb_en,
+  input  logic        bc_covb_low,
+  input  logic        bc_pow_en,
+  input  logic        bc_pow_low,
+  input  logic        bc_filt_en,
+  input  logic        bc_filt_pair,
+  input  logic [31:0] seed,
+  input  logic [3:0]  cov_shift,
+  input  logic [2:0]  power_shift,
+
+  // bank port
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [2:0]  req_bank,
+  output logic [8:0]  req_addr,
+  output logic [63:0] req_wdata,
+  input  logic        req_ready,
+  input  logic        rsp_valid,
+  input  logic [63:0] rsp_data,
+
+  output logic        pow_sat
+);
+
+  localparam logic [1:0] MODE_COV  = 2'd1;
+  localparam logic [1:0] MODE_VEC  = 2'd2;
+
+  localparam logic [2:0] OP_FILT_EVEN = 3'd0;
+  localparam logic [2:0] OP_FILT_ODD  = 3'd1;
+  localparam logic [2:0] OP_COV_RE    = 3'd2;
+  localparam logic [2:0] OP_COV_IM    = 3'd3;
+
+  localparam logic [5:0] LANE = 6'(INDEX);
+
+  localparam logic signed [55:0] FILTER_BIAS = 56'sd16384;
+  localparam logic signed [31:0] SAT32_MAX   = 32'sh7fffffff;
+  localparam logic signed [31:0] SAT32_MIN   = -32'sh7fffffff;
+  localparam logic signed [15:0] SAT16_MAX   = 16'sh7fff;
+  localparam logic signed [15:0] SAT16_MIN   = -16'sh7fff;
+
+  logic gclk;
+
+  ptx_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (lane_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Request stage
+  logic [5:0] req_row;
+  logic [4:0] req_col;
+  logic       req_below;
+  logic [4:0] req_low;
+  logic [1:0] req_high_group;
+  logic       req_active;
+  logic       next_valid;
+  logic [2:0] next_bank;
+  logic [8:0] next_addr;
+  logic [2:0] vec_slot;
+
+  assign req_row        = bc_req_base + LANE;
+  assign req_col        = bc_req_index[4:0];
+  assign req_below      = req_col < req_row[4:0];
+  assign req_low        = req_below ? req_col : req_row[4:0];
+  assign req_high_group = req_below ? req_row[4:3] : req_col[4:3];
+  assign vec_slot       = bc_req_kind + 3'd2;
+  assign req_active     = !req_row[5] && !(bc_req_upper && req_below);
+  assign next_valid     = (bc_req_read || bc_req_write) && req_active;
+
+  always_comb begin
+    case (bc_req_mode)
+      MODE_COV: begin
+        next_bank = req_row[2:0] + req_col[2:0];
+        next_addr = {1'b1, bc_req_band, req_low, req_high_group};
+      end
+      MODE_VEC: begin
+        next_bank = req_row[2:0];
+        next_addr = {1'b1, bc_req_band, vec_slot, req_row[4:3], 2'b00};
+      end
+      default: begin
+        next_bank = req_row[2:0];
+        next_addr = {1'b0, req_row[4:3], bc_req_index};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+    end else begin
+      req_valid <= next_valid;
+      req_write <= bc_req_write;
+    end
+  end
+
+  // Result registers, declared here for the write data
+  logic signed [31:0] res_hi;
+  logic signed [31:0] res_lo;
+  logic               res_sat_hi;
+  logic               res_sat_lo;
+
+  always_ff @(posedge gclk) begin
+    req_bank  <= next_bank;
+    req_addr  <= next_addr;
+    req_wdata <= {res_hi, res_lo};
+  end
+
+  // A saturated w component is reported when its word is written, so idle lanes never report.
+  logic w_write;
+
+  assign w_write = bc_req_write && req_active && bc_req_mode == MODE_VEC && bc_req_kind == 3'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pow_sat <= 1'b0;
+    end else begin
+      pow_sat <= w_write && (res_sat_hi || res_sat_lo);
+    end
+  end
+
+  // Read data
+  logic [63:0] read_data;
+
+  always_ff @(posedge gclk) begin
+    if (rsp_valid) begin
+      read_data <= rsp_data;
+    end
+  end
+
+  // Operand select
+  logic [5:0]         op_row;
+  logic               op_diagonal;
+  logic [31:0]        row_word;
+  logic [31:0]        row_reg;
+  logic [31:0]        b_word;
+  logic signed [31:0] next_a0;
+  logic signed [31:0] next_a1;
+  logic signed [15:0] row_i;
+  logic signed [15:0] row_q;
+  logic signed [15:0] b1_word;
+  logic               op_negate;
+
+  assign op_row      = bc_op_base + LANE;
+  assign op_diagonal = op_row == {1'b0, bc_op_col};
+  assign row_word    = op_diagonal ? rf_word : row_reg;
+  assign row_i       = row_word[31:16];
+  assign row_q       = row_word[15:0];
+  assign b_word      = bc_op_coef ? coef_word : rf_word;
+  assign b1_word     = bc_op_b1_low ? b_word[15:0] : b_word[31:16];
+
+  // Below the diagonal the power step reads C(j, i) and needs its conjugate, so the product with
+  // C_i is negated through b1. Eigenvector elements never reach -32768, so the negation is exact.
+  assign op_negate   = bc_op_conj && {1'b0, bc_op_col} < op_row;
+
+  always_comb begin
+    case (bc_op_sel)
+      OP_FILT_EVEN: begin
+        next_a0 = 32'(signed'(read_data[63:48]));
+        next_a1 = 32'(signed'(read_data[47:32]));
+      end
+      OP_FILT_ODD: begin
+        next_a0 = 32'(signed'(read_data[31:16]));
+        next_a1 = 32'(signed'(read_data[15:0]));
+      end
+      OP_COV_RE: begin
+        next_a0 = 32'(row_i);
+        next_a1 = 32'(row_q);
+      end
+      OP_COV_IM: begin
+        next_a0 = 32'(row_q);
+        next_a1 = 32'(row_i);
+      end
+      default: begin
+        next_a0 = read_data[63:32];
+        next_a1 = read_data[31:0];
+      end
+    endcase
+  end
+
+  logic signed [31:0] a0;
+  logic signed [31:0] a1;
+  logic signed [15:0] b0;
+  logic signed [15:0] b1;
+
+  always_ff @(posedge gclk) begin
+    a0 <= next_a0;
+    a1 <= next_a1;
+    b0 <= bc_op_b0_low ? b_word[15:0] : b_word[31:16];
+    b1 <= op_negate ? -b1_word : b1_word;
+    if (bc_op_sel == OP_COV_RE && op_diagonal) begin
+      row_reg <= rf_word;
+    end
+  end
+
+  // Multipliers
+  logic signed [47:0] p0;
+  logic signed [47:0] p1;
+
+  always_ff @(posedge gclk) begin
+    p0 <= a0 * b0;
+    p1 <= a1 * b1;
+  end
+
+  // Accumulators
+  logic signed [55:0] acc0;
+  logic signed [55:0] acc1;
+  logic signed [55:0] acc2;
+  logic signed [55:0] acc3;
+  logic signed [55:0] acc_base0;
+  logic signed [55:0] acc_base1;
+  logic signed [55:0] acc_sum0;
+  logic signed [55:0] acc_sum1;
+
+  always_comb begin
+    if (bc_acc_load) begin
+      acc_base0 = bc_acc_bias ? FILTER_BIAS : '0;
+      acc_base1 = bc_acc_bias ? FILTER_BIAS : '0;
+    end else if (bc_acc_pair) begin
+      acc_base0 = acc2;
+      acc_base1 = acc3;
+    end else begin
+      acc_base0 = acc0;
+      acc_base1 = acc1;
+    end
+  end
+
+  assign acc_sum0 = acc_base0 + 56'(p0);
+  assign acc_sum1 = acc_base1 + 56'(p1);
+
+  always_ff @(posedge gclk) begin
+    if (bc_acc_en && !bc_acc_pair) begin
+      acc0 <= acc_sum0;
+      acc1 <= acc_sum1;
+    end
+    if (bc_acc_en && bc_acc_pair) begin
+      acc2 <= acc_sum0;
+      acc3 <= acc_sum1;
+    end
+  end
+
+  // Combine a pair
+  logic signed [55:0] comb_a;
+  logic signed [55:0] comb_b;
+  logic signed [55:0] comb;
+
+  assign comb_a = bc_comb_pair ? acc2 : acc0;
+  assign comb_b = bc_comb_pair ? acc3 : acc1;
+
+  always_ff @(posedge gclk) begin
+    comb <= bc_comb_sub ? comb_a - comb_b : comb_a + comb_b;
+  end
+
+  // Dither
+  logic [4:0]  dith_row;
+  logic [11:0] dith_key;
+  logic [31:0] hash0;
+  logic [14:0] hash1_low;
+  logic [14:0] hash1_high;
+  logic [14:0] hash2;
+  logic [14:0] hash3;
+  logic [14:0] dith_mask;
+  logic [14:0] dither;
+
+  // Only the low 15 bits of the xorshift hash are kept, so each step is cut to the bits they need.
+  assign dith_row   = bc_dith_base + LANE[4:0];
+  assign dith_key   = {bc_dith_band, bc_dith_comp, dith_row, bc_dith_col};
+  assign hash0      = seed ^ {dith_key, dith_key, dith_key[7:0]};
+  assign hash1_low  = hash0[14:0] ^ {hash0[1:0], 13'd0};
+  assign hash1_high = hash0[31:17] ^ hash0[18:4];
+  assign hash2      = hash1_low ^ hash1_high;
+  assign hash3      = hash2 ^ {hash2[9:0], 5'd0};
+  assign dith_mask  = 15'((32'd1 << cov_shift) - 32'd1);
+
+  always_ff @(posedge gclk) begin
+    dither <= hash3 & dith_mask;
+  end
+
+  // Covariance update, stage A: t = P - C + d
+  logic signed [31:0] cov_old;
+  logic signed [34:0] cov_step;
+  logic signed [31:0] cov_hold;
+
+  assign cov_old = bc_cova_low ? read_data[31:0] : read_data[63:32];
+
+  always_ff @(posedge gclk) begin
+    cov_step <= 35'(signed'(comb[32:0])) - 35'(cov_old) + 35'(signed'({1'b0, dither}));
+    cov_hold <= cov_old;
+  end
+
+  // Covariance update, stage B: C + (t >>> s), saturated
+  logic signed [35:0] cov_sum;
+  logic signed [31:0] cov_new;
+
+  assign cov_sum = 36'(cov_hold) + 36'(cov_step >>> cov_shift);
+
+  always_comb begin
+    if (cov_sum > 36'(SAT32_MAX)) begin
+      cov_new = SAT32_MAX;
+    end else if (cov_sum < 36'(SAT32_MIN)) begin
+      cov_new = SAT32_MIN;
+    end else begin
+      cov_new = cov_sum[31:0];
+    end
+  end
+
+  // Power-step result: w = sat32(comb >>> (15 + power_shift))
+  logic signed [40:0] pow_shifted;
+  logic signed [31:0] pow_new;
+  logic               pow_clip;
+
+  assign pow_shifted = 41'(comb >>> (6'd15 + 6'(power_shift)));
+
+  always_comb begin
+    pow_clip = 1'b1;
+    if (pow_shifted > 41'(SAT32_MAX)) begin
+      pow_new = SAT32_MAX;
+    end else if (pow_shifted < 41'(SAT32_MIN)) begin
+      pow_new = SAT32_MIN;
+    end else begin
+      pow_new  = pow_shifted[31:0];
+      pow_clip = 1'b0;
+    end
+  end
+
+  // Filter result y = sat16(acc >>> 15), with the rounding bias loaded along with the first product
+  logic signed [55:0] filt_a;
+  logic signed [55:0] filt_b;
+  logic signed [15:0] filt_y_a;
+  logic signed [15:0] filt_y_b;
+
+  assign filt_a = bc_filt_pair ? acc2 : acc0;
+  assign filt_b = bc_filt_pair ? acc3 : acc1;
+
+  function automatic logic signed [15:0] sat16_q15(input logic signed [55:0] value);
+    logic signed [40:0] shifted;
+    shifted = 41'(value >>> 15);
+    if (shifted > 41'(SAT16_MAX)) begin
+      return SAT16_MAX;
+    end else if (shifted < 41'(SAT16_MIN)) begin
+      return SAT16_MIN;
+    end
+    return shifted[15:0];
+  endfunction
+
+  assign filt_y_a = sat16_q15(filt_a);
+  assign filt_y_b = sat16_q15(filt_b);
+
+  // Results
+  always_ff @(posedge gclk) begin
+    if (bc_filt_en) begin
+      res_hi     <= 32'(filt_y_a);
+      res_lo     <= 32'(filt_y_b);
+      res_sat_hi <= 1'b0;
+      res_sat_lo <= 1'b0;
+    end else if (bc_covb_en && !bc_covb_low) begin
+      res_hi     <= cov_new;
+      res_sat_hi <= 1'b0;
+    end else if (bc_covb_en && bc_covb_low) begin
+      res_lo     <= cov_new;
+      res_sat_lo <= 1'b0;
+    end else if (bc_pow_en && !bc_pow_low) begin
+      res_hi     <= pow_new;
+      res_sat_hi <= pow_clip;
+    end else if (bc_pow_en && bc_pow_low) begin
+      res_lo     <= pow_new;
+      res_sat_lo <= pow_clip;
+    end
+  end
+
+  // Checks
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_enable <= 1'b0;
+    end else begin
+      check_enable <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_enable && req_valid) begin
+      assert (req_ready) else $error("ptx_lane %0d: bank request not taken", INDEX);
+    end
+  end
+
+endmodule
