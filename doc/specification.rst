@@ -107,8 +107,10 @@ its windows.
 A port is *aligned* when it is enabled, out of reset and counting windows. After ``rst_n`` or an
 engine reset every enabled port starts its first window at its next frame. After a port's own reset,
 or when it is enabled while the other port is aligned, the port discards its frames until the
-aligned port next swaps, and then starts its first window with its next frame. While it waits its
-coils are flagged invalid. When no other port is aligned it starts at its next frame.
+aligned port takes coil 8 of the last frame of its window, half a frame before that port swaps. The
+waiting port then starts its first window with its next frame, which is the frame that starts
+nearest (within 320 ns) to the aligned port's new window. While it waits its coils are flagged
+invalid. When no other port is aligned it starts at its next frame.
 
 A snapshot closes when every aligned port has swapped for that window. If one port swaps a second
 time before the other has swapped once, the slip rule below has failed to hold them together, and
@@ -116,14 +118,14 @@ the late port is realigned as after its own reset.
 
 A frame starts when the accumulators take its coil 0 and ends when they take its coil 15, and a
 port swaps at the end of its Nth frame. The two ports' frames have no fixed phase and may drift apart.
-Each port counts the frames it has started. A port that joins at the other port's swap takes that
-port's count at the swap. A port does not start a frame while its count is already higher than the
+Each port counts the frames it has started. A port that joins the other port's window takes that
+port's count at the start of the window. A port does not start a frame while its count is already higher than the
 other aligned port's. Instead the frame is dropped (no accumulation, no count) and the port's slip
 counter in ``SLIPS`` increments, with ``IRQ_STATUS.slip``. With the offset between the ports anywhere
 from 0 to below 640 ns the counts differ by at most one and no frame is dropped. With a lasting rate
 difference one frame is dropped each time the drift passes a whole frame.
 
-A port that starts no frame for 256 core cycles (two frame times) loses its alignment, so that a
+A port that starts no frame for 256 core cycles (about three frame times) loses its alignment, so that a
 stopped digitizer link cannot hold the other port back. Its window is invalid, and it rejoins as after
 its own reset when its frames resume.
 

@@ -982,7 +982,7 @@ module ptx_normalizer (
       read_taken_q <= '0;
     end else begin
       read_taken_q <= {read_taken_q[3:0], req_valid && req_ready && !req_write};
-      assert (rsp_valid == read_taken_q[4]);
+      assert (rsp_valid == read_taken_q[3]);
       assert (!start || state_q == ST_IDLE);
       assert (!u_stage_q[0] || reciprocal_ready_q);
       assert (!fifo_push || fifo_count_q < 4'(FIFO_DEPTH));

@@ -1,7 +1,7 @@
 // Seriema-PTX chip top: pad ring, resets and the units of the core
 
 module ptx_top #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  wire       sa_clk,
   input  wire       sa_frame,
