@@ -40,13 +40,15 @@ module ptx_normalizer (
   localparam logic [3:0]  PROJECT_ISSUE_STEP  = 4'd8;
   localparam logic signed [15:0] INVERSE_GAIN = 16'sd19898;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ST_IDLE,
     ST_LOAD,
     ST_SQRT,
     ST_DIVIDE,
     ST_PROJECT,
     ST_FINISH,
+    ST_PREPARE,
+    ST_TRACK,
     ST_SAMPLE
   } state_t;
 
@@ -72,12 +74,15 @@ module ptx_normalizer (
     PH_SQUARE,
     PH_CROSS,
     PH_POWER,
-    PH_AVERAGE,
+    PH_AVERAGE_DIFF,
+    PH_AVERAGE_SHIFT,
+    PH_AVERAGE_ADD,
     PH_VECTOR_START,
     PH_VECTOR,
     PH_ROTATE_START,
     PH_ROTATE,
     PH_SCALE,
+    PH_ROUND_MOTION,
     PH_RESULT
   } phase_t;
 
@@ -471,24 +476,28 @@ module ptx_normalizer (
   logic [3:0]  sqrt_step_q;
   logic [23:0] root_rem_a;
   logic [23:0] root_trial_a;
+  logic [24:0] root_diff_a;
   logic        root_bit_a;
   logic [21:0] root_rem_a_next;
   logic [19:0] root_a;
   logic [23:0] root_rem_b;
   logic [23:0] root_trial_b;
+  logic [24:0] root_diff_b;
   logic        root_bit_b;
   logic [21:0] root_rem_b_next;
   logic [19:0] root_b;
 
   assign root_rem_a      = {remainder_q, n2_q[39:38]};
   assign root_trial_a    = {2'b00, root_q, 2'b01};
-  assign root_bit_a      = root_rem_a >= root_trial_a;
-  assign root_rem_a_next = 22'(root_bit_a ? root_rem_a - root_trial_a : root_rem_a);
+  assign root_diff_a     = {1'b0, root_rem_a} - {1'b0, root_trial_a};
+  assign root_bit_a      = !root_diff_a[24];
+  assign root_rem_a_next = root_bit_a ? root_diff_a[21:0] : root_rem_a[21:0];
   assign root_a          = {root_q[18:0], root_bit_a};
   assign root_rem_b      = {root_rem_a_next, n2_q[37:36]};
   assign root_trial_b    = {2'b00, root_a, 2'b01};
-  assign root_bit_b      = root_rem_b >= root_trial_b;
-  assign root_rem_b_next = 22'(root_bit_b ? root_rem_b - root_trial_b : root_rem_b);
+  assign root_diff_b     = {1'b0, root_rem_b} - {1'b0, root_trial_b};
+  assign root_bit_b      = !root_diff_b[24];
+  assign root_rem_b_next = root_bit_b ? root_diff_b[21:0] : root_rem_b[21:0];
   assign root_b          = {root_a[18:0], root_bit_b};
 
   // Reciprocal floor(2^31 / n), two bits a cycle
@@ -497,20 +506,24 @@ module ptx_normalizer (
   logic [3:0]  div_step_q;
   logic        reciprocal_ready_q;
   logic [19:0] div_rem_a;
+  logic [20:0] div_diff_a;
   logic        quotient_bit_a;
   logic [18:0] div_rem_a_next;
   logic [19:0] div_rem_b;
+  logic [20:0] div_diff_b;
   logic        quotient_bit_b;
   logic [18:0] div_rem_b_next;
   logic [31:0] quotient_next;
 
   assign divisor        = root_q[18:0];
   assign div_rem_a      = {remainder_q[18:0], div_step_q == 4'd0};
-  assign quotient_bit_a = div_rem_a >= {1'b0, divisor};
-  assign div_rem_a_next = 19'(quotient_bit_a ? div_rem_a - {1'b0, divisor} : div_rem_a);
+  assign div_diff_a     = {1'b0, div_rem_a} - {2'b00, divisor};
+  assign quotient_bit_a = !div_diff_a[20];
+  assign div_rem_a_next = quotient_bit_a ? div_diff_a[18:0] : div_rem_a[18:0];
   assign div_rem_b      = {div_rem_a_next, 1'b0};
-  assign quotient_bit_b = div_rem_b >= {1'b0, divisor};
-  assign div_rem_b_next = 19'(quotient_bit_b ? div_rem_b - {1'b0, divisor} : div_rem_b);
+  assign div_diff_b     = {1'b0, div_rem_b} - {2'b00, divisor};
+  assign quotient_bit_b = !div_diff_b[20];
+  assign div_rem_b_next = quotient_bit_b ? div_diff_b[18:0] : div_rem_b[18:0];
   assign quotient_next  = {quotient_q, quotient_bit_a, quotient_bit_b};
 
   // New u, sign and projection sums
@@ -617,28 +630,34 @@ module ptx_normalizer (
   logic signed [15:0] g_re;
   logic signed [15:0] g_im;
   logic signed [30:0] power_re_q;
-  logic signed [40:0] diff_re;
-  logic signed [40:0] diff_im;
+  logic               average_im_q;
+  logic signed [40:0] average_work_q;
+  logic signed [31:0] power;
+  logic signed [39:0] average;
   logic        [15:0] phi_q;
   logic signed [39:0] avg_re;
   logic signed [39:0] avg_im;
-  logic signed [37:0] proj_re_sum;
-  logic signed [37:0] proj_im_sum;
+  logic signed [37:0] proj_re_round;
+  logic signed [37:0] proj_im_round;
   logic signed [19:0] p_re_round;
   logic signed [19:0] p_im_round;
   logic signed [31:0] power_im;
 
   assign avg_re     = avg_re_q[band_q];
   assign avg_im     = avg_im_q[band_q];
-  assign proj_re_sum = flip_sign ? -proj_re_sum_q : proj_re_sum_q;
-  assign proj_im_sum = flip_sign ? -proj_im_sum_q : proj_im_sum_q;
-  assign p_re_round  = 20'((proj_re_sum + 38'sd16384) >>> 15);
-  assign p_im_round  = 20'((proj_im_sum + 38'sd16384) >>> 15);
-  assign g_re       = 16'(p_re_q >>> 4);
-  assign g_im       = 16'(p_im_q >>> 4);
-  assign power_im   = m1_p_q <<< 1;
-  assign diff_re    = {power_re_q[30], power_re_q[30], power_re_q, 8'd0} - 41'(avg_re);
-  assign diff_im    = {power_im[31], power_im, 8'd0} - 41'(avg_im);
+
+  // The sign flip and the rounding share one adder, since -s + 2^14 = ~s + 2^14 + 1
+  assign proj_re_round = (proj_re_sum_q ^ {38{flip_sign}}) + 38'(17'sd16384 + 17'(flip_sign));
+  assign proj_im_round = (proj_im_sum_q ^ {38{flip_sign}}) + 38'(17'sd16384 + 17'(flip_sign));
+  assign p_re_round    = 20'(proj_re_round >>> 15);
+  assign p_im_round    = 20'(proj_im_round >>> 15);
+  assign g_re          = 16'(p_re_q >>> 4);
+  assign g_im          = 16'(p_im_q >>> 4);
+
+  // Average update, real part then imaginary part on one datapath
+  assign power_im = m1_p_q <<< 1;
+  assign power    = average_im_q ? power_im : 32'($signed(power_re_q));
+  assign average  = average_im_q ? avg_im : avg_re;
 
   // CORDIC
   logic               cordic_start;
@@ -681,17 +700,21 @@ module ptx_normalizer (
   // x times 1/K from two 16x16 products, high byte-shifted part and unsigned low byte
   logic signed [39:0] motion_product;
   logic signed [24:0] motion_round;
+  logic signed [24:0] motion_round_q;
 
   assign motion_product = (40'(m1_p_q) <<< 8) + 40'(m2_p_q);
   assign motion_round   = 25'((motion_product + 40'sd16384) >>> 15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ph_q       <= PH_IDLE;
-      p_re_q     <= '0;
-      p_im_q     <= '0;
-      power_re_q <= '0;
-      phi_q      <= '0;
+      ph_q           <= PH_IDLE;
+      p_re_q         <= '0;
+      p_im_q         <= '0;
+      power_re_q     <= '0;
+      average_im_q   <= 1'b0;
+      average_work_q <= '0;
+      motion_round_q <= '0;
+      phi_q          <= '0;
       for (int b = 0; b < 2; b++) begin
         avg_re_q[b]   <= '0;
         avg_im_q[b]   <= '0;
@@ -717,14 +740,31 @@ module ptx_normalizer (
           ph_q <= PH_POWER;
         end
         PH_POWER: begin
-          power_re_q <= 31'(m1_p_q - m2_p_q);
-          ph_q       <= PH_AVERAGE;
+          power_re_q   <= 31'(m1_p_q - m2_p_q);
+          average_im_q <= 1'b0;
+          ph_q         <= PH_AVERAGE_DIFF;
         end
-        PH_AVERAGE: begin
-          avg_re_q[band_q] <= avg_re + 40'(diff_re >>> phase_shift);
-          avg_im_q[band_q] <= avg_im + 40'(diff_im >>> phase_shift);
-          ph_q             <= PH_VECTOR_START;
+
+        // m1 keeps the cross product until the rotation, so power_im is still valid here
+        PH_AVERAGE_DIFF: begin
+          average_work_q <= {power[31], power, 8'd0} - 41'(average);
+          ph_q           <= PH_AVERAGE_SHIFT;
         end
+        PH_AVERAGE_SHIFT: begin
+          average_work_q <= average_work_q >>> phase_shift;
+          ph_q           <= PH_AVERAGE_ADD;
+        end
+        PH_AVERAGE_ADD: begin
+          if (average_im_q) begin
+            avg_im_q[band_q] <= average + 40'(average_work_q);
+            ph_q             <= PH_VECTOR_START;
+          end else begin
+            avg_re_q[band_q] <= average + 40'(average_work_q);
+            ph_q             <= PH_AVERAGE_DIFF;
+          end
+          average_im_q <= !average_im_q;
+        end
+
         PH_VECTOR_START: begin
           ph_q <= PH_VECTOR;
         end
@@ -744,10 +784,14 @@ module ptx_normalizer (
           end
         end
         PH_SCALE: begin
-          ph_q <= PH_RESULT;
+          ph_q <= PH_ROUND_MOTION;
+        end
+        PH_ROUND_MOTION: begin
+          motion_round_q <= motion_round;
+          ph_q           <= PH_RESULT;
         end
         PH_RESULT: begin
-          motion_q[band_q] <= sat16(40'(motion_round));
+          motion_q[band_q] <= sat16(40'(motion_round_q));
           ph_q             <= PH_IDLE;
         end
         default: begin
@@ -883,8 +927,14 @@ module ptx_normalizer (
         ST_FINISH: begin
           if (issue_q == IS_IDLE && !req_valid && ph_q == PH_IDLE) begin
             done    <= 1'b1;
-            state_q <= band_q ? ST_SAMPLE : ST_IDLE;
+            state_q <= band_q ? ST_PREPARE : ST_IDLE;
           end
+        end
+        ST_PREPARE: begin
+          state_q <= ST_TRACK;
+        end
+        ST_TRACK: begin
+          state_q <= ST_SAMPLE;
         end
         ST_SAMPLE: begin
           state_q <= ST_IDLE;
@@ -899,6 +949,8 @@ module ptx_normalizer (
   // Polarity, trigger, gate and motion sample
 
   logic               pol_q;
+  logic signed [15:0] out_c_q;
+  logic        [15:0] status_q;
   logic        [15:0] pos_q;
   logic        [15:0] neg_q;
   logic        [15:0] window_count_q;
@@ -919,20 +971,31 @@ module ptx_normalizer (
 
   assign out_c             = pol_q ? -motion_q[0] : motion_q[0];
   assign out_r             = motion_q[1];
-  assign out_c_negated     = -out_c;
-  assign pos_next          = out_c > $signed(pos_q) ? out_c : pos_q;
+  assign out_c_negated     = -out_c_q;
+  assign pos_next          = out_c_q > $signed(pos_q) ? out_c_q : pos_q;
   assign neg_next          = out_c_negated > $signed(neg_q) ? out_c_negated : neg_q;
   assign window_count_next = 17'(window_count_q) + 17'd1;
   assign window_end        = polarity_window != 16'd0 && window_count_next >= 17'(polarity_window);
-  assign pol_flip          = window_end && 17'(neg_next) > 17'(pos_next) + 17'(pos_next >> 2);
-  assign trigger           = prev_out_q < $signed(trig_threshold) && out_c >= $signed(trig_threshold)
+  assign pol_flip          = window_end && 17'(neg_q) > 17'(pos_q) + 17'(pos_q >> 2);
+  assign trigger           = prev_out_q < $signed(trig_threshold) && out_c_q >= $signed(trig_threshold)
                              && refractory_q == 16'd0;
   assign gate              = out_r >= $signed(gate_lo) && out_r <= $signed(gate_hi);
-  assign status            = status_in | {2'b00, vector_valid_q[0], vector_valid_q[1], pol_q, trigger, gate, 9'd0};
+  assign status            = status_q | {2'b00, vector_valid_q[0], vector_valid_q[1], pol_q, trigger, gate, 9'd0};
+
+  // The sequencer may still set the power-step saturation bit while the cardiac band runs, so the status
+  // is taken at the respiratory start, after the respiratory power step has finished.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_q <= '0;
+    end else if (start_band && band) begin
+      status_q <= status_in & 16'hC1E0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pol_q          <= 1'b0;
+      out_c_q        <= '0;
       pos_q          <= '0;
       neg_q          <= '0;
       window_count_q <= '0;
@@ -944,11 +1007,21 @@ module ptx_normalizer (
     end else begin
       sample_valid  <= 1'b0;
       event_trigger <= 1'b0;
+
+      // Tracker and polarity over three cycles, to keep the compare chain short
+      if (state_q == ST_PREPARE) begin
+        out_c_q <= out_c;
+      end
+      if (state_q == ST_TRACK && polarity_window != 16'd0) begin
+        pos_q <= pos_next;
+        neg_q <= neg_next;
+      end
+
       if (state_q == ST_SAMPLE) begin
         sample_valid  <= 1'b1;
-        sample_bytes  <= {snap_number, out_c, out_r, status};
+        sample_bytes  <= {snap_number, out_c_q, out_r, status};
         event_trigger <= trigger;
-        prev_out_q    <= out_c;
+        prev_out_q    <= out_c_q;
 
         if (trigger) begin
           refractory_q <= trig_refractory;
@@ -963,25 +1036,24 @@ module ptx_normalizer (
           window_count_q <= '0;
           pol_q          <= pol_q ^ pol_flip;
         end else if (polarity_window != 16'd0) begin
-          pos_q          <= pos_next;
-          neg_q          <= neg_next;
           window_count_q <= window_count_next[15:0];
         end
       end
     end
   end
 
-  assign unused_bits = &{1'b0, scan_en, m_re_full[31:16], m_im_full[31:16], cordic_x[35:24], cordic_z[0]};
+  assign unused_bits = &{1'b0, scan_en, m_re_full[31:16], m_im_full[31:16], cordic_x[35:24], cordic_z[0],
+                        root_diff_a[23:22], root_diff_b[23:22], div_diff_a[19], div_diff_b[19]};
 
   // Checks
 
-  logic [4:0] read_taken_q;
+  logic [3:0] read_taken_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_taken_q <= '0;
     end else begin
-      read_taken_q <= {read_taken_q[3:0], req_valid && req_ready && !req_write};
+      read_taken_q <= {read_taken_q[2:0], req_valid && req_ready && !req_write};
       assert (rsp_valid == read_taken_q[3]);
       assert (!start || state_q == ST_IDLE);
       assert (!u_stage_q[0] || reciprocal_ready_q);
