@@ -5,7 +5,9 @@ each port's window, alignment and slip state, so it closes snapshots exactly whe
 Each processed snapshot then goes through the engine: history load, filters, respiratory mean,
 covariance, power step, normalization, projection, phase recovery, polarity, trigger and gate.
 Every value is a Python integer, and every width, rounding and saturation is applied where the
-datapath applies it. The only timing input is the engine's busy time, which decides overruns.
+datapath applies it. Frame events happen at the pin times of the scenario. The other timing inputs
+are in core cycles: the engine's busy time, which decides overruns, and the time after which a port
+that sends no frames loses its alignment.
 """
 
 import math
@@ -19,8 +21,10 @@ MASK32 = 0xFFFFFFFF
 SEED_RESET = 0xACE12468
 SEED_TAPS = 0x80200003
 CORDIC_GAIN_INVERSE = 19898
+LANES = 3
 CORE_PERIOD_PS = 8333
 CLEAR_PASS_CYCLES = 600
+STOP_CYCLES = 256
 
 
 # Number formats
@@ -130,6 +134,11 @@ def window_minimum(lanes):
     return 96 if lanes == 3 else 64
 
 
+def engine_busy_cycles(lanes):
+    """Core cycles from a window close to the last byte of its motion sample."""
+    return 5600 if lanes == 3 else 4400
+
+
 @dataclass
 class EngineConfig:
     cov_shift: int = 8
@@ -147,7 +156,7 @@ class EngineConfig:
 
 
 class Registers:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=LANES):
         self.window_min = window_minimum(lanes)
         self.values = dict(REGISTER_RESET)
         self.values[WINDOW] = self.window_min
@@ -519,6 +528,9 @@ class Port:
         self.phase = 0
         self.count = 0
         self.join_count = 0
+        self.join_deadline = 0
+        self.fresh = False
+        self.last_start = 0
         self.frame_active = False
         self.accumulate = False
         self.window_open = False
@@ -536,9 +548,12 @@ class Port:
 
 
 class Chip:
-    def __init__(self, lanes=4, engine_cycles=4400):
+    def __init__(self, lanes=LANES, engine_cycles=None):
         self.lanes = lanes
+        if engine_cycles is None:
+            engine_cycles = engine_busy_cycles(lanes)
         self.engine_ps = engine_cycles * CORE_PERIOD_PS
+        self.stop_ps = STOP_CYCLES * CORE_PERIOD_PS
         self.registers = Registers(lanes)
         self.engine = Engine()
         self.ports = [Port(0), Port(1)]
@@ -570,8 +585,10 @@ class Chip:
     def leave_alignment(self, port, time_ps):
         port.swapped = False
         port.window_open = False
+        port.accumulate = False
         for waiting in self.ports:
-            if waiting.state == "waiting" and not self.other(waiting).aligned:
+            waiting.fresh = False
+            if waiting.state in ("waiting", "join") and not self.other(waiting).aligned:
                 waiting.state = "next"
         self.try_close(time_ps)
 
@@ -586,6 +603,10 @@ class Chip:
         port.in_reset = False
         port.state = self.start_state(port)
 
+    def stop_port(self, port, time_ps):
+        port.state = self.start_state(port)
+        self.leave_alignment(port, time_ps)
+
     def reset_engine(self):
         self.engine_held = True
         self.engine.reset()
@@ -597,6 +618,7 @@ class Chip:
             port.swapped = False
             port.window_open = False
             port.accumulate = False
+            port.fresh = False
             if port.state != "off":
                 port.state = "held"
 
@@ -607,9 +629,26 @@ class Chip:
             if port.state == "held":
                 port.state = "next"
 
+    def next_timeout(self):
+        """Earliest time at which a port that starts no frames loses its alignment or its release."""
+        deadlines = []
+        for port in self.ports:
+            if port.aligned:
+                deadlines.append((port.last_start + self.stop_ps, port.index))
+            elif port.state == "join":
+                deadlines.append((port.join_deadline, port.index))
+        return min(deadlines, default=(math.inf, None))
+
+    def expire(self, time_ps):
+        while True:
+            deadline, index = self.next_timeout()
+            if index is None or deadline > time_ps:
+                return
+            self.stop_port(self.ports[index], deadline)
+
     # Frames
 
-    def frame_start(self, port):
+    def frame_start(self, port, time_ps):
         if port.in_reset:
             port.frame_active = False
             return
@@ -630,12 +669,25 @@ class Chip:
             self.slip_flag = True
             return
         port.count += 1
+        port.last_start = time_ps
         port.accumulate = True
         if not port.window_open:
             port.window_open = True
             port.window_n = self.registers.window
             port.window_frames = 0
             port.sums = [[0, 0] for _ in range(16)]
+
+    def frame_middle(self, port, time_ps):
+        # Coil 8 of an aligned port's last frame releases a waiting port. Its next frame starts
+        # within half a frame of this port's next window, and it joins that window.
+        if not (port.aligned and port.accumulate and port.window_frames == port.window_n - 1):
+            return
+        other = self.other(port)
+        if other.state == "waiting":
+            other.state = "join"
+            other.join_count = port.count
+            other.join_deadline = time_ps + self.stop_ps
+            other.fresh = True
 
     def frame_end(self, port, frame, time_ps):
         if not port.frame_active:
@@ -660,6 +712,7 @@ class Chip:
                 other.state = "waiting"
                 other.swapped = False
                 other.window_open = False
+                other.accumulate = False
             self.try_close(time_ps)
         for coil_sums in port.sums:
             for value in coil_sums:
@@ -669,21 +722,20 @@ class Chip:
         port.swapped = True
         port.window_open = False
         self.last_window = port.window_n
-        if other.state == "waiting":
-            other.state = "join"
-            other.join_count = port.count
         self.try_close(time_ps)
 
     def try_close(self, time_ps):
-        aligned = [port for port in self.ports if port.aligned]
-        if not aligned or not all(port.swapped for port in aligned):
+        # A port that has joined the next window takes no part in this one
+        members = [port for port in self.ports if port.aligned and not port.fresh]
+        if not members or not all(port.swapped for port in members):
             return
-        valid = [port.aligned and port.swapped for port in self.ports]
+        valid = [port in members for port in self.ports]
         sums = []
         for port, port_valid in zip(self.ports, valid):
             sums += port.closed if port_valid else [(0, 0)] * 16
         for port in self.ports:
             port.swapped = False
+            port.fresh = False
         number = self.number
         self.number = (self.number + 1) & 0xFFFF
         if time_ps < self.busy_until:
@@ -702,7 +754,10 @@ class Chip:
     # Run
 
     def run(self, scenario, frames_a, frames_b):
-        """Streams both ports' frames with the scenario's timing and resets, returns the samples."""
+        """Streams both ports' frames with the scenario's timing and resets, returns the samples.
+
+        A frame given as None is not sent, which models a link that stops for a while.
+        """
         periods = (scenario.get("period_a_ps", 10000), scenario.get("period_b_ps", 10000))
         offsets = (0, scenario.get("offset_b_ps", 0))
         frames = (frames_a, frames_b)
@@ -711,10 +766,14 @@ class Chip:
         def frame_time(port, frame, byte):
             return offsets[port] + (frame * 64 + byte) * periods[port]
 
+        # Coil k is taken with byte 4k + 3. At equal times a release comes before a frame start.
         for port in range(2):
-            for k in range(len(frames[port])):
-                events.append((frame_time(port, k, 3), 1, port, "start", k))
-                events.append((frame_time(port, k, 63), 1, port, "end", k))
+            for k, frame in enumerate(frames[port]):
+                if frame is None:
+                    continue
+                events.append((frame_time(port, k, 3), 2, port, "start", k))
+                events.append((frame_time(port, k, 35), 1, port, "middle", k))
+                events.append((frame_time(port, k, 63), 2, port, "end", k))
         reset_keys = (("reset_a_on", 0, "reset_on"), ("reset_a_off", 0, "reset_off"),
                       ("reset_b_on", 1, "reset_on"), ("reset_b_off", 1, "reset_off"),
                       ("engine_reset_on", 0, "engine_on"), ("engine_reset_off", 0, "engine_off"))
@@ -727,9 +786,12 @@ class Chip:
         for port in self.ports:
             port.state = self.start_state(port)
         for time_ps, _, port_index, kind, frame in events:
+            self.expire(time_ps)
             port = self.ports[port_index]
             if kind == "start":
-                self.frame_start(port)
+                self.frame_start(port, time_ps)
+            elif kind == "middle":
+                self.frame_middle(port, time_ps)
             elif kind == "end":
                 self.frame_end(port, frames[port_index][frame], time_ps)
             elif kind == "reset_on":
@@ -740,4 +802,7 @@ class Chip:
                 self.reset_engine()
             elif kind == "engine_off":
                 self.release_engine(time_ps)
+
+        # Both streams have ended, so every port still aligned stops in the end
+        self.expire(math.inf)
         return self.samples

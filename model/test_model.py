@@ -17,6 +17,7 @@ import ptx_model as model
 
 IDENTITY = [32767] + [0] * 127
 PMAX = 2 * 32767 * 32767
+WINDOW = model.window_minimum(model.LANES)
 
 
 def engine_config(**fields):
@@ -30,7 +31,7 @@ def snapshot_from_history(number, history, window=64, hist_gain=0):
     return model.Snapshot(number, window, sums, True, True)
 
 
-def chip_with_taps(nco=0, window=64, first_tap=0, **chip_options):
+def chip_with_taps(nco=0, window=WINDOW, first_tap=0, **chip_options):
     chip = model.Chip(**chip_options)
     chip.write(model.COEF_ADDR, 0)
     chip.write(model.COEF_DATA, first_tap)
@@ -134,7 +135,7 @@ def test_motion_sample_bytes_are_packed_msb_first():
 # Front end
 
 def test_port_reset_realigns():
-    window = 64
+    window = WINDOW
     nco = 0x01234567
     frames_a = ramp_frames(5 * window, 0, seed=4)
     frames_b = ramp_frames(5 * window, 1, seed=4)
@@ -163,9 +164,76 @@ def test_port_reset_realigns():
     assert samples[1].status >> 14 & 3 == 0b10
 
 
+@pytest.mark.parametrize("offset_ns, first_frame", [(500, 191), (100, 192)])
+def test_rejoin_takes_frame_nearest_to_window(offset_ns, first_frame):
+    # Port A's window 2 starts with its frame 192. Port B's frame 191 starts 140 ns before it at an
+    # offset of 500 ns, and its frame 192 starts 100 ns after it at an offset of 100 ns.
+    window = WINDOW
+    nco = 0x00F0F0F1
+    frames_a = ramp_frames(6 * window, 0, seed=9)
+    frames_b = ramp_frames(6 * window, 1, seed=9)
+    chip = chip_with_taps(nco=nco)
+    reset_off = window + 20
+    scenario = {"offset_b_ps": offset_ns * 1000, "reset_b_on": window + 10, "reset_b_off": reset_off}
+    samples = chip.run(scenario, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    assert [s.number for s in samples] == list(range(6))
+    assert [s.valid_b for s in snapshots] == [True, False, True, True, True, True]
+    assert chip.ports[0].slips == 0 and chip.ports[1].slips == 0
+    for n in range(2, 6):
+        expected_a = window_sums(frames_a, n * window, window, lambda k: (k * nco) & model.MASK32)
+        expected_b = window_sums(frames_b, first_frame + (n - 2) * window, window,
+                                 lambda k: ((k - reset_off - 1) * nco) & model.MASK32)
+        assert snapshots[n].sums[:16] == expected_a
+        assert snapshots[n].sums[16:] == expected_b
+
+
+def test_stopped_port_loses_alignment():
+    # Port B sends nothing from frame 232 to 393. Its last frame starts 2,133 ns before its
+    # timeout, so port A drops its frames 233 and 234 and then goes on alone.
+    window = WINDOW
+    frames_a = ramp_frames(8 * window, 0, seed=3)
+    frames_b = ramp_frames(8 * window, 1, seed=3)
+    stop, resume = 2 * window + 40, 4 * window + 10
+    frames_b[stop:resume] = [None] * (resume - stop)
+    chip = chip_with_taps()
+    samples = chip.run({}, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    assert [s.number for s in samples] == list(range(7))
+    assert all(s.valid_a for s in snapshots)
+    assert [s.valid_b for s in snapshots] == [True, True, False, False, False, True, True]
+    assert chip.ports[0].slips == 2 and chip.ports[1].slips == 0
+    assert [s.slip for s in snapshots] == [False, False, True, False, False, False, False]
+
+    kept = [frames_a[k] for k in range(2 * window, 2 * window + 98) if k not in (233, 234)]
+    assert snapshots[2].sums[:16] == window_sums(kept, 0, window, lambda k: 0)
+    assert snapshots[3].sums[:16] == window_sums(frames_a, 2 * window + 98, window, lambda k: 0)
+
+    # Port B rejoins with port A's window that starts at frame 482
+    assert snapshots[5].sums[16:] == window_sums(frames_b, 5 * window + 2, window, lambda k: 0)
+
+
+def test_released_port_without_frames_waits_again():
+    # Port B is released for port A's window 2 but sends no frame until frame 300. It waits for
+    # port A's window 4 instead of joining late with a stale count.
+    window = WINDOW
+    frames_a = ramp_frames(6 * window, 0, seed=6)
+    frames_b = ramp_frames(6 * window, 1, seed=6)
+    frames_b[190:300] = [None] * 110
+    chip = chip_with_taps()
+    samples = chip.run({"reset_b_on": window + 10, "reset_b_off": window + 20}, frames_a, frames_b)
+
+    assert [s.number for s in samples] == list(range(6))
+    assert [s.valid_b for s in chip.snapshots] == [True, False, False, False, True, True]
+    assert chip.ports[0].slips == 0 and chip.ports[1].slips == 0
+    assert chip.snapshots[4].sums[16:] == window_sums(frames_b, 4 * window, window, lambda k: 0)
+
+
 def test_history_headroom():
     # Half-scale tone at phase 0, N = 64
-    chip = chip_with_taps(window=64)
+    chip = chip_with_taps(window=64, lanes=4)
     frames = [[(16384, 0)] * 16 for _ in range(64)]
     samples = chip.run({}, frames, frames)
     assert chip.engine.history[5][0] == (8192, 0)
@@ -182,7 +250,7 @@ def test_history_headroom():
         assert not clipped
 
     # Full-scale tone through the front end
-    for window in (64, 100, 4096):
+    for window in (WINDOW, 100, 4096):
         chip = chip_with_taps(window=window, nco=0x05000000)
         frames = []
         for k in range(window):
@@ -194,19 +262,21 @@ def test_history_headroom():
 
 
 def test_overrun_skips_windows_and_flags_next_sample():
-    chip = chip_with_taps(window=64, engine_cycles=4400)
-    frames = ramp_frames(6 * 64, 0)
-    samples = chip.run({"period_a_ps": 7800, "period_b_ps": 7800}, frames, frames)
+    # A window of 96 frames at 7.2 ns a byte lasts 5,308 cycles, less than the engine's 5,600
+    chip = chip_with_taps()
+    assert chip.engine_ps == 5600 * model.CORE_PERIOD_PS
+    frames = ramp_frames(6 * WINDOW, 0)
+    samples = chip.run({"period_a_ps": 7200, "period_b_ps": 7200}, frames, frames)
     assert [s.number for s in samples] == [0, 2, 4]
     assert [s.status >> 8 & 1 for s in samples] == [0, 1, 1]
     assert chip.overruns == 3
 
 
 def test_rate_difference_drops_frames_on_fast_port():
-    # Both streams end together, because a port whose stream has stopped holds the other one back
-    chip = chip_with_taps(window=64)
-    frames_a = ramp_frames(10 * 64, 0)
-    frames_b = frames_a[:10 * 64 * 10000 // 10500]
+    # Both streams end together, so that no window closes after one port has stopped
+    chip = chip_with_taps()
+    frames_a = ramp_frames(10 * WINDOW, 0)
+    frames_b = frames_a[:10 * WINDOW * 10000 // 10500]
     samples = chip.run({"period_b_ps": 10500}, frames_a, frames_b)
     assert abs(chip.ports[0].slips - (len(frames_a) - len(frames_b))) <= 2
     assert chip.ports[1].slips <= 1
@@ -215,11 +285,11 @@ def test_rate_difference_drops_frames_on_fast_port():
 
 
 def test_engine_reset_restarts_numbering_and_state():
-    frames_a = ramp_frames(8 * 64, 0, seed=7)
-    frames_b = ramp_frames(8 * 64, 1, seed=7)
-    chip = chip_with_taps(window=64, first_tap=0x40004000)
+    frames_a = ramp_frames(8 * WINDOW, 0, seed=7)
+    frames_b = ramp_frames(8 * WINDOW, 1, seed=7)
+    chip = chip_with_taps(first_tap=0x40004000)
     samples = chip.run({"engine_reset_on": 100, "engine_reset_off": 110}, frames_a, frames_b)
-    fresh = chip_with_taps(window=64, first_tap=0x40004000)
+    fresh = chip_with_taps(first_tap=0x40004000)
     expected = fresh.run({}, frames_a[111:], frames_b[111:])
     assert [s.number for s in samples] == [0, 0, 1, 2, 3, 4, 5]
     assert [s.hex for s in samples[1:]] == [s.hex for s in expected]
@@ -359,6 +429,14 @@ def test_access_plan_cycle_counts_match_phase_table():
     assert steps["filter"] == 2048
     assert steps["covariance 0"] + steps["covariance 1"] == 576
     assert steps["power 0"] + steps["power 1"] == 1024
+
+
+@pytest.mark.parametrize("lanes", [3, 4, 5, 6])
+def test_engine_busy_time_fits_shortest_window(lanes):
+    _, spans = access_plan.schedule(lanes)
+    lane_steps = sum(steps for _, _, steps, _ in spans)
+    window_cycles = model.window_minimum(lanes) * 640000 // model.CORE_PERIOD_PS
+    assert lane_steps < model.engine_busy_cycles(lanes) < window_cycles
 
 
 # Cases

@@ -56,6 +56,9 @@ module ptx_accum (
   logic [1:0]       half;
   logic [1:0]       swapped;
   logic [1:0][1:0]  lead;
+  logic [1:0]       alone;
+  logic [1:0]       joining;
+  logic [1:0][7:0]  quiet;
 
   logic [1:0][1:0]  state_next;
   logic [1:0]       frame_open_next;
@@ -65,6 +68,9 @@ module ptx_accum (
   logic [1:0]       half_next;
   logic [1:0]       swapped_next;
   logic [1:0][1:0]  lead_next;
+  logic [1:0]       alone_next;
+  logic [1:0]       joining_next;
+  logic [1:0][7:0]  quiet_next;
 
   logic [1:0] port_enable;
   logic [1:0] port_rst_n;
@@ -82,6 +88,8 @@ module ptx_accum (
   logic [1:0]       accept;
   logic [1:0]       dropped;
   logic [1:0]       aligned;
+  logic [1:0]       arm_point;
+  logic [1:0]       stopped;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -100,9 +108,14 @@ module ptx_accum (
         index_after[p] = frame_index[p];
       end
       half_after[p] = half[p] ^ swap[p];
+
+      // Coil 8 of the last frame of a window, half a frame before the swap
+      arm_point[p] = mix_valid && (mix_port == p[0]) && !mix_iq && (mix_coil == 4'd8)
+                  && frame_open[p] && (frame_index[p] == window_len[p] - 13'd1);
     end
 
-    // Slip rule, and the first frame of a port that arms while the other is running
+    // Slip rule, and the first frame of an armed port. A port armed at coil 8 joins with whatever
+    // frame comes next, and the slip rule then drops the other port's frames until the counts meet.
     for (int p = 0; p < 2; p++) begin
       accept[p] = 1'b0;
       dropped[p] = 1'b0;
@@ -114,8 +127,11 @@ module ptx_accum (
         end
       end
       if (start_event[p] && state[p] == ARMED) begin
-        accept[p] = !(aligned[1-p] && lead[1-p] > 2'd1);
+        accept[p] = joining[p] || !(aligned[1-p] && lead[1-p] > 2'd1);
       end
+
+      // Only accepted frames count as started, so a port that keeps dropping frames times out too
+      stopped[p] = (aligned[p] || joining[p]) && !accept[p] && (quiet[p] == 8'hFF);
     end
   end
 
@@ -129,11 +145,9 @@ module ptx_accum (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      // The waiting port is released by the first frame of the aligned port's next window. Both
-      // events are then seen on the coil 0 word, so the decision does not depend on how far the
-      // ports' frames are apart.
-      release_wait[p] = (state[p] == WAITING) && aligned[1-p] && accept[1-p]
-                     && (index_after[1-p] == '0);
+      // Arm the waiting port half a frame before the aligned port swaps. Its next frame then starts
+      // within 320 ns of the new window, whichever port the mixer serves first.
+      release_wait[p] = (state[p] == WAITING) && aligned[1-p] && arm_point[1-p];
       realign[p] = aligned[p] && swap[1-p] && swapped[1-p] && !swapped[p];
 
       state_next[p] = state[p];
@@ -150,11 +164,15 @@ module ptx_accum (
           ARMED: begin
             if (start_event[p]) begin
               state_next[p] = accept[p] ? ALIGNED : WAITING;
+            end else if (stopped[p]) begin
+              state_next[p] = IDLE;
             end
           end
           default: begin
             if (realign[p]) begin
               state_next[p] = WAITING;
+            end else if (stopped[p]) begin
+              state_next[p] = IDLE;
             end
           end
         endcase
@@ -164,9 +182,10 @@ module ptx_accum (
     for (int p = 0; p < 2; p++) begin
       swapped_now[p] = swapped[p] || swap[p];
     end
+    // A port that joins during the other port's last frame has no part in that window
     any_swapped = swapped_now[0] || swapped_now[1];
-    both_swapped = (swapped_now[0] || state_next[0] != ALIGNED)
-                && (swapped_now[1] || state_next[1] != ALIGNED);
+    both_swapped = (swapped_now[0] || state_next[0] != ALIGNED || alone[1])
+                && (swapped_now[1] || state_next[1] != ALIGNED || alone[0]);
     close_event = any_swapped && both_swapped;
 
     for (int p = 0; p < 2; p++) begin
@@ -191,16 +210,30 @@ module ptx_accum (
       end else begin
         window_len_next[p] = window_len[p];
       end
+
+      alone_next[p] = (state_next[p] == ALIGNED)
+                   && (release_wait[1-p] || (alone[p] && !swap[p]));
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      joining_next[p] = (state_next[p] == ARMED) && (state_next[1-p] == ALIGNED)
+                     && (release_wait[p] || joining[p]);
+
+      // Frame-start watchdog, also run for a port armed at coil 8
+      if ((state_next[p] != ALIGNED && !joining_next[p]) || accept[p]) begin
+        quiet_next[p] = '0;
+      end else begin
+        quiet_next[p] = quiet[p] + 8'd1;
+      end
     end
 
     // Frames started since the ports were last in step, kept small by taking the common part off.
-    // The window start that releases a waiting port is a new common point.
+    // Arming a waiting port makes a new common point, since it joins with the count that the aligned
+    // port will have at the start of its next window.
     for (int p = 0; p < 2; p++) begin
-      if (state_next[p] != ALIGNED) begin
+      if (state_next[p] != ALIGNED || release_wait[1-p]) begin
         lead_next[p] = '0;
-      end else if (release_wait[1-p]) begin
-        lead_next[p] = {1'b0, accept[p]};
-      end else if (accept[p] && lead[p] != 2'd2) begin
+      end else if (accept[p] && lead[p] != 2'd3) begin
         lead_next[p] = lead[p] + 2'd1;
       end else begin
         lead_next[p] = lead[p];
@@ -222,6 +255,9 @@ module ptx_accum (
     logic half_held;
     logic swapped_held;
     logic [1:0] lead_held;
+    logic alone_held;
+    logic joining_held;
+    logic [7:0] quiet_held;
 
     always_ff @(posedge clk or negedge port_rst_n[p]) begin
       if (!port_rst_n[p]) begin
@@ -233,6 +269,9 @@ module ptx_accum (
         half_held <= 1'b0;
         swapped_held <= 1'b0;
         lead_held <= '0;
+        alone_held <= 1'b0;
+        joining_held <= 1'b0;
+        quiet_held <= '0;
       end else begin
         state_held <= state_next[p];
         frame_open_held <= frame_open_next[p];
@@ -242,6 +281,9 @@ module ptx_accum (
         half_held <= half_next[p];
         swapped_held <= swapped_next[p];
         lead_held <= lead_next[p];
+        alone_held <= alone_next[p];
+        joining_held <= joining_next[p];
+        quiet_held <= quiet_next[p];
       end
     end
 
@@ -253,6 +295,9 @@ module ptx_accum (
     assign half[p] = half_held;
     assign swapped[p] = swapped_held;
     assign lead[p] = lead_held;
+    assign alone[p] = alone_held;
+    assign joining[p] = joining_held;
+    assign quiet[p] = quiet_held;
   end
 
   // Update pipeline: issue, SRAM read, read data, add and write

@@ -1,0 +1,89 @@
+# Seriema-PTX physical flow (OpenROAD-flow-scripts, ihp-sg13g2)
+
+NUM_CORES ?= 8
+PTX_SCRATCH ?= 0
+ifeq ($(PTX_SCRATCH),1)
+WORK = build/ptx_top_scratch
+RTL = $(WORK)/rtl/ptx_top.sv
+else
+WORK = build/ptx_top
+RTL = $(sort $(wildcard rtl/*.sv))
+endif
+RESULTS = $(WORK)/results/ihp-sg13g2/ptx_top/base
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) PTX_SCRATCH=$(PTX_SCRATCH)
+STAGE = scripts/stage.sh
+
+# Synthesis reads the RTL and the settings above the floorplan section. The SDC only sets the clock
+# period for ABC, which config.mk fixes, so a constraint change refreshes the SDC without resynthesis.
+SYNTH_INPUTS = $(RTL) "flow/config.mk@\# Floorplan"
+FLOW_COMMON = flow/config.mk flow/ptx_top.sdc flow/setup.tcl
+FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+  flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
+CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl
+ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON)
+
+PTX_ECO_TCL ?=
+
+.PHONY: synth floorplan place cts route gds eco early signoff check-floorplan check-floorplan-bad images \
+  cells clean-flow
+
+synth:
+	@$(STAGE) $(WORK)/synth.stamp $(SYNTH_INPUTS) -- $(ORFS) clean_synth synth
+
+# ORFS's do- targets run a stage whatever the dates of its inputs
+floorplan: synth
+	@$(STAGE) $(WORK)/floorplan.stamp $(FLOORPLAN_INPUTS) -- sh -c '\
+	  cp flow/ptx_top.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan'
+
+place: floorplan
+	@$(STAGE) $(WORK)/place.stamp $(PLACE_INPUTS) -- $(ORFS) do-place
+
+cts: place
+	@$(STAGE) $(WORK)/cts.stamp $(CTS_INPUTS) -- $(ORFS) do-cts
+
+route: cts
+	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- $(ORFS) do-route
+
+gds: route
+	@$(STAGE) $(WORK)/gds.stamp $(WORK)/route.stamp -- $(ORFS) do-finish
+
+# Logic cells of the netlist, buffers, ties, pads and SRAMs aside
+cells: synth
+	@grep -oE "^ *sg13g2_[a-z0-9_]+ " $(RESULTS)/1_2_yosys.v | sort | uniq -c | \
+	  awk '$$2 !~ /^sg13g2_(buf|tie|IOPad)/ { logic += $$1 } $$2 ~ /^sg13g2_(buf|tie)/ { other += $$1 } \
+	    END { printf "logic cells %d, buffers and ties %d\n", logic, other }'
+
+# ECO round on the routed database, with edits from PTX_ECO_TCL
+eco: gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL))
+
+# Constraints and placement before routing
+early: place
+	signoff run signoff/ptx_top.toml --early $(RESULTS)/3_place.odb
+
+signoff: gds
+	signoff run signoff/ptx_top.toml
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --settings flow/config.mk --odb $(RESULTS)/3_place.odb \
+	  --sdc flow/ptx_top.sdc
+
+# The check must reject a pad order and a bank orientation that break the plan
+check-floorplan-bad: place
+	@if $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
+	    --settings tests/cases/floorplan_bad/config.mk \
+	    --odb $(RESULTS)/3_place.odb --sdc flow/ptx_top.sdc; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan rejected tests/cases/floorplan_bad as expected"; \
+	fi
+
+images: place
+	$(PYTHON) scripts/placement_images.py --odb $(RESULTS)/3_place.odb --out runs/img
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.stamp

@@ -1,0 +1,111 @@
+# ORFS settings for ptx_top, by stage
+
+export DESIGN_NAME = ptx_top
+export DESIGN_NICKNAME = ptx_top
+export PLATFORM = ihp-sg13g2
+
+PTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PTX_FLOW = $(PTX_ROOT)/flow
+export PTX_ROOT
+
+# Sources
+ifeq ($(PTX_SCRATCH),1)
+export VERILOG_FILES = $(PTX_ROOT)/build/ptx_top_scratch/rtl/ptx_top.sv
+else
+export VERILOG_FILES = $(sort $(wildcard $(PTX_ROOT)/rtl/*.sv))
+endif
+export SDC_FILE = $(PTX_FLOW)/ptx_top.sdc
+export PTX_SDC = $(SDC_FILE)
+
+# SRAMs, from the PDK (the platform folder lacks the 256x32 macros)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Corners: repair at slow and fast, macros in both
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+# Yosys's generic ABC pass ran over 37 minutes on the normalizer alone. The liberty mapping that
+# follows does the real work, so the generic pass is skipped.
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+# The sine table reads as a 7,680-bit memory, but it is a constant table that maps to gates
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan: the die follows the 38 south pads, the core sits 35 um inside the pad cells
+export PTX_CORE_HEIGHT ?= 1100
+PTX_DIE_WIDTH = 3700
+PTX_DIE_HEIGHT = $(shell echo "$(PTX_CORE_HEIGHT) + 710" | bc)
+export DIE_AREA = 0 0 $(PTX_DIE_WIDTH) $(PTX_DIE_HEIGHT)
+export CORE_AREA = 355 355 $(shell echo "$(PTX_DIE_WIDTH) - 355" | bc) $(shell echo "$(PTX_DIE_HEIGHT) - 355" | bc)
+export FOOTPRINT_TCL = $(PTX_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(PTX_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PTX_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PTX_FLOW)/scan.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Pad ring, south and north from the west, east and west from the south
+export IO_SOUTH_PINS = \
+  u_pad_sa_data_0 u_pad_sa_data_1 u_pad_sa_data_2 u_pad_sa_data_3 u_pad_sa_clk u_pad_sa_frame \
+  u_pad_sa_data_4 u_pad_sa_data_5 u_pad_sa_data_6 u_pad_sa_data_7 \
+  u_pad_iovss_0 u_pad_iovdd_0 u_pad_vss_0 u_pad_vdd_0 \
+  u_pad_sb_data_0 u_pad_sb_data_1 u_pad_sb_data_2 u_pad_sb_data_3 u_pad_sb_clk u_pad_sb_frame \
+  u_pad_sb_data_4 u_pad_sb_data_5 u_pad_sb_data_6 u_pad_sb_data_7 \
+  u_pad_iovss_1 u_pad_iovdd_1 u_pad_vss_1 u_pad_vdd_1 \
+  u_pad_mo_data_0 u_pad_mo_data_1 u_pad_mo_data_2 u_pad_mo_data_3 u_pad_mo_clk u_pad_mo_valid \
+  u_pad_mo_data_4 u_pad_mo_data_5 u_pad_mo_data_6 u_pad_mo_data_7
+export IO_EAST_PINS = \
+  u_pad_mo_cardiac_trig u_pad_mo_resp_gate u_pad_iovdd_2 u_pad_iovss_2 u_pad_vdd_2 u_pad_vss_2
+export IO_NORTH_PINS = \
+  u_pad_iovss_3 u_pad_iovdd_3 u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso \
+  u_pad_irq_n u_pad_core_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en
+export IO_WEST_PINS = u_pad_vdd_3 u_pad_vss_3
+
+# Supply pads get a filler of this width on both sides. The 1 um filler is left out, since it breaks LU.d.
+export PTX_SUPPLY_GAP = 2
+export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400
+
+# Macros
+export PTX_MACRO_HALO = 20
+export PTX_CHANNEL = 100
+export PTX_STRIP = 40
+export PTX_BANK_LOWER = MX
+export PTX_BANK_UPPER = R0
+export PTX_ACCUM_ORIENT = MX
+export PTX_COEF_ORIENT = R0
+export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
+
+# Power grid
+export PDN_TCL = $(PTX_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PTX_FLOW)/scan.tcl
+
+# Scan: chain k enters on sa_data[k] and leaves on mo_data[k]
+export PTX_SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk sa_clk sb_clk spi_sclk
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PTX_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPORT_METRICS ?= 0
