@@ -66,13 +66,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=minwindow",
       "+test=offset320",
       "+test=offset600",
       "+test=ppm200",
       "+test=reset_a",
+      "+test=reset_b",
       "+test=fullscale",
-      "+test=minwindow",
       "+test=overrun",
       "+test=spi",
       "+test=resets",

@@ -118,7 +118,7 @@ Second review
      - high
      - After its reset a port discards frames until the aligned port next swaps, and its coils are
        flagged invalid until then.
-     - ``test_port_reset_realigns``, ``test=reset_a``, ``test=resets``
+     - ``test_port_reset_realigns``, ``test=reset_a``, ``test=reset_b``, ``test=resets``
    * - B5
      - History samples clip for pilot tones above an eighth of full scale.
      - high

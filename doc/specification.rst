@@ -127,7 +127,8 @@ difference one frame is dropped each time the drift passes a whole frame.
 
 A port that starts no frame for 256 core cycles (about three frame times) loses its alignment, so that a
 stopped digitizer link cannot hold the other port back. Its window is invalid, and it rejoins as after
-its own reset when its frames resume.
+its own reset when its frames resume. Frames dropped by the slip rule do not count as started. A port
+that has been released to join but starts no frame within 256 core cycles goes back to waiting.
 
 Snapshot numbers count window closes from 0 after reset or engine reset (16 bits, wrapping).
 A window that closes while the engine is still busy with the previous snapshot is skipped. Its
@@ -316,23 +317,27 @@ Lane engine
 The sequencer runs one schedule per snapshot on LANES lanes in lockstep. A lane has two signed 32x16
 multipliers and four 56-bit accumulators, which is two real products per cycle.
 
-=====================  ==================================================  ======================
-Phase                  Work                                                Cycles at LANES = 4
-=====================  ==================================================  ======================
-Load                   64 accumulator reads, history write                 about 400 (read slots)
-Filter                 128 taps, 32 coils, 2 bands                         2,048
-Mean                   32 respiratory means                                about 40
-Covariance             528 elements, 2 bands, two cycles each              576
-Power step             32 rows of 32 complex products, 2 bands             1,024
-Normalize and project  per band, on the normalizer                         about 600 (overlapped)
-Motion sample          8 bytes at 60 MHz                                   16
-=====================  ==================================================  ======================
+=====================  ============================================  ==========  ==========
+Phase                  Work                                          LANES = 3   LANES = 4
+=====================  ============================================  ==========  ==========
+Load                   64 accumulator reads, history write           about 400   about 400
+Filter                 128 taps, 32 coils, 2 bands                   2,816       2,048
+Mean                   32 respiratory means                          about 60    about 60
+Covariance             528 elements, 2 bands, two cycles each        748         576
+Power step             32 rows of 32 complex products, 2 bands       1,408       1,024
+Normalize and project  per band, on the normalizer                   about 270   about 270
+Motion sample          8 bytes at 60 MHz                             16          16
+=====================  ============================================  ==========  ==========
 
-Between the close of a window and the last byte of its motion sample the budget is 4,400 cycles,
-against 4,915 in a 64-sample window (64 x 640 ns at 8.333 ns). The testbench measures the largest
-such count and the specification's limit is 4,900. With three lanes the work needs over 5,000
-cycles, so the window minimum follows ``LANES``: 64 for four to six lanes and 96 for three. A smaller
-``WINDOW`` value is clamped to it.
+The load overlaps the filter, and the cardiac normalization overlaps the respiratory power step.
+The testbench measures the largest count of core cycles from the close of a window to the last byte of
+its motion sample. At four lanes the budget is 4,915 cycles in a 64-sample window (64 x 640 ns at
+8.333 ns), and the specification's limit is 4,900. With three lanes the work needs over 5,000 cycles,
+so the window minimum follows ``LANES``: 64 for four to six lanes and 96 for three, where a window is
+7,373 cycles. A smaller ``WINDOW`` value is clamped to it.
+
+``LANES`` is 3. At the first synthesis every lane count gave far more than the 32,000 logic cells of
+the estimate, and three lanes came nearest (``runs/``). The shortest window is therefore 96 samples.
 
 Bank map
 ~~~~~~~~

@@ -141,10 +141,6 @@ def unit_gains(seed):
 def runs():
     table = []
 
-    run = base_run("basic", 8)
-    run["comment"] = f"both ports in step, N = {SHORTEST_WINDOW}"
-    table.append(run)
-
     for offset in (320, 600):
         run = base_run(f"offset{offset}", 8, seed=offset)
         run["comment"] = f"port B {offset} ns behind port A"
