@@ -127,7 +127,9 @@ difference one frame is dropped each time the drift passes a whole frame.
 
 A port that starts no frame for 256 core cycles (about three frame times) loses its alignment, so that a
 stopped digitizer link cannot hold the other port back. Its window is invalid, and it rejoins as after
-its own reset when its frames resume. Frames dropped by the slip rule do not count as started. A port
+its own reset when its frames resume. Until then the running port counts as ahead, so a frame or two of
+it can be dropped as slips, and the motion samples of that time carry the slip bit. Frames dropped by the
+slip rule do not count as started. A port
 that has been released to join but starts no frame within 256 core cycles goes back to waiting.
 
 Snapshot numbers count window closes from 0 after reset or engine reset (16 bits, wrapping).

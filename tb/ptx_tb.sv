@@ -351,13 +351,12 @@ module ptx_tb;
   always @(posedge core_clk)
     core_cycles++;
 
+  // The port clocks follow period_a_ns and period_b_ns from the next rising edge, so a run can speed a port up.
   task automatic run_clock_a();
-    real high_ns;
-    high_ns = (period_a_ps / 2) / 1000.0;
     next_rise_a = period_a_ns;
     forever begin
       #(next_rise_a - $realtime) sa_clk = 1'b1;
-      #(high_ns) sa_clk = 1'b0;
+      #(period_a_ns / 2.0) sa_clk = 1'b0;
       next_rise_a = next_rise_a + period_a_ns;
     end
   endtask
@@ -365,13 +364,11 @@ module ptx_tb;
   // Port B's clock can be moved once to put an edge exactly offset_b_ps after port A's first frame. The move
   // only stretches one low phase.
   task automatic run_clock_b();
-    real high_ns;
     real steps;
-    high_ns = (period_b_ps / 2) / 1000.0;
     next_rise_b = period_b_ns * 0.5;
     forever begin
       #(next_rise_b - $realtime) sb_clk = 1'b1;
-      #(high_ns) sb_clk = 1'b0;
+      #(period_b_ns / 2.0) sb_clk = 1'b0;
       next_rise_b = next_rise_b + period_b_ns;
       if (align_b_time >= 0.0) begin
         steps = $ceil((next_rise_b - align_b_time) / period_b_ns);
@@ -409,6 +406,47 @@ module ptx_tb;
     return frame_start(port_b, frame) + (FRAME_BYTES / 2) * (port_b ? period_b_ns : period_a_ns);
   endfunction
 
+  task automatic port_edge(bit port_b);
+    if (port_b)
+      @(posedge sb_clk);
+    else
+      @(posedge sa_clk);
+  endtask
+
+  task automatic drive_port(bit port_b, logic frame, logic [7:0] data);
+    if (port_b) begin
+      sb_frame = frame;
+      sb_data = data;
+    end else begin
+      sa_frame = frame;
+      sa_data = data;
+    end
+  endtask
+
+  // A port stops its link for hold_bytes[port] bytes at its next frame boundary. Its later frames start that
+  // much later, and stream_start moves with them so that frame_start() stays right.
+  int     hold_bytes[2] = '{0, 0};
+  int     shift_bytes[2] = '{0, 0};
+  longint hold_start_cycle[2];
+  longint hold_end_cycle[2];
+  bit     streaming[2] = '{1'b0, 1'b0};
+
+  task automatic hold_port(bit port_b, real period);
+    hold_start_cycle[port_b] = core_cycles;
+    for (int index = 0; index < hold_bytes[port_b]; index++) begin
+      #(period * PORT_DELAY_FRACTION);
+      drive_port(port_b, 1'b0, 8'h00);
+      port_edge(port_b);
+    end
+    if (port_b)
+      stream_start_b += hold_bytes[port_b] * period;
+    else
+      stream_start_a += hold_bytes[port_b] * period;
+    shift_bytes[port_b] += hold_bytes[port_b];
+    hold_end_cycle[port_b] = core_cycles;
+    hold_bytes[port_b] = 0;
+  endtask
+
   // Bytes change PORT_DELAY_FRACTION of a period after the edge before the one that captures them.
   task automatic stream_port(bit port_b, bit endless);
     realtime start;
@@ -419,6 +457,7 @@ module ptx_tb;
     frames = port_b ? frames_b : frames_a;
     if (frames == 0)
       return;
+    streaming[port_b] = 1'b1;
     forever begin
       if (port_b)
         @(posedge sb_clk);
@@ -428,6 +467,8 @@ module ptx_tb;
         break;
     end
     for (longint frame = 0; endless || frame < frames; frame++) begin
+      if (hold_bytes[port_b] > 0)
+        hold_port(port_b, period);
       for (int index = 0; index < FRAME_BYTES; index++) begin
         #(period * PORT_DELAY_FRACTION);
         if (port_b) begin
@@ -455,6 +496,7 @@ module ptx_tb;
       sa_frame = 1'b0;
       sa_data = 8'h00;
     end
+    streaming[port_b] = 1'b0;
   endtask
 
   // Port A's first byte is captured on an sa_clk edge at least a microsecond ahead, port B's offset_b_ps later.
@@ -907,6 +949,63 @@ module ptx_tb;
                      shadow[REG_IRQ_ENABLE][5:0]));
   endtask
 
+  // FIFO overflow. A port streams alone at twice its clock rate, which is more words than the mixer can take, so
+  // its FIFO overflows. Two floods apart, each seen on IRQ_STATUS.fifo_overflow and irq_n and cleared in
+  // between, show that every overflow is reported and not only the first one after reset.
+  localparam int FLOOD_FRAMES = 16;
+
+  task automatic flood_port(bit port_b);
+    real saved;
+    real period;
+    saved = port_b ? period_b_ns : period_a_ns;
+    period = saved / 2.0;
+    if (port_b)
+      period_b_ns = period;
+    else
+      period_a_ns = period;
+    repeat (2)
+      port_edge(port_b);
+    for (int frame = 0; frame < FLOOD_FRAMES; frame++)
+      for (int index = 0; index < FRAME_BYTES; index++) begin
+        #(period * PORT_DELAY_FRACTION);
+        drive_port(port_b, index == 0, 8'(index));
+        port_edge(port_b);
+      end
+    #(period * PORT_DELAY_FRACTION);
+    drive_port(port_b, 1'b0, 8'h00);
+    if (port_b)
+      period_b_ns = saved;
+    else
+      period_a_ns = saved;
+  endtask
+
+  task automatic run_overflow_checks();
+    logic [31:0] value;
+    logic [31:0] saved_enable;
+    string       name;
+    wait (!streaming[0] && !streaming[1]);
+    saved_enable = shadow[REG_IRQ_ENABLE];
+    spi_write(REG_IRQ_ENABLE, 32'h10);
+    spi_write(REG_IRQ_STATUS, 32'h3F);
+    expect_irq_n(1'b1, spi_last_edge_cycle, WRITE_EFFECT_CYCLES + 2, "with only fifo_overflow enabled");
+    for (int port = 0; port < 2; port++) begin
+      name = port ? "port B" : "port A";
+      for (int flood = 0; flood < 2; flood++) begin
+        flood_port(port[0]);
+        expect_irq_n(1'b0, core_cycles, 16, $sformatf("after flood %0d of %s", flood, name));
+        spi_read(REG_IRQ_STATUS, value);
+        if (!value[4])
+          fail($sformatf("IRQ_STATUS.fifo_overflow is clear after flood %0d of %s", flood, name));
+        #(2000.0);
+        spi_write(REG_IRQ_STATUS, 32'h10);
+        expect_irq_n(1'b1, spi_last_edge_cycle, WRITE_EFFECT_CYCLES + 2,
+                     $sformatf("after fifo_overflow is cleared, %s", name));
+        check_irq_n_holds(1'b1, 200, $sformatf("with %s idle after its flood", name));
+      end
+    end
+    spi_write(REG_IRQ_ENABLE, saved_enable);
+  endtask
+
   // Scenario runs
 
   task automatic run_stream();
@@ -946,6 +1045,8 @@ module ptx_tb;
     end
     if (test_name == "overrun" && skipped_total == 0)
       fail("no window was skipped in the overrun run");
+    if (test_name == "overrun")
+      run_overflow_checks();
     if (workload != 0)
       report_workload();
   endtask
@@ -1370,6 +1471,80 @@ module ptx_tb;
     note("rst_n swept over one SPI write");
   endtask
 
+  // Stopped link. The port idles for STOP_FRAMES frames and resumes JOIN_LAG_BYTES behind the other port, so
+  // that its first frame after joining starts inside the other port's last frame of a window. Every window must
+  // still close in its turn, from the LAST_CYCLES of each sample. Windows that close while the link is down
+  // carry only the other port's valid bit, and windows from two windows after the resume carry both.
+  localparam int STOP_FRAMES = 150;
+  localparam int JOIN_LAG_BYTES = 46;
+  localparam int STOP_CYCLES = 256;
+  localparam int FRAME_CYCLES = 77;
+
+  task automatic stop_link(bit port_b);
+    string       name;
+    int          phase;
+    int          first;
+    int          index;
+    int          down_count;
+    bit          joined;
+    longint      close_cycle[$];
+    longint      window_cycles;
+    longint      spacing;
+    longint      slack;
+    logic [15:0] status;
+    logic [31:0] value;
+    realtime     deadline;
+    name = port_b ? "port B" : "port A";
+    window_cycles = longint'(window_n * FRAME_BYTES * period_a_ns / core_period_ns);
+    phase = ((shift_bytes[port_b] - shift_bytes[!port_b]) % FRAME_BYTES + FRAME_BYTES) % FRAME_BYTES;
+    hold_end_cycle[port_b] = -1;
+    hold_bytes[port_b] = STOP_FRAMES * FRAME_BYTES + (JOIN_LAG_BYTES - phase + FRAME_BYTES) % FRAME_BYTES;
+    first = received;
+    deadline = $realtime + (STOP_FRAMES + 4 * window_n) * FRAME_BYTES * period_a_ns;
+    joined = 1'b0;
+    while (!joined) begin
+      index = first + close_cycle.size();
+      wait_samples(index + 1, deadline, {name, " stopped and resumed"});
+      if (received <= index)
+        return;
+      spi_read(REG_LAST_CYCLES, value);
+      close_cycle.push_back(sample_cycle[index] - value[15:0]);
+      joined = hold_end_cycle[port_b] >= 0
+               && close_cycle[close_cycle.size()-1] > hold_end_cycle[port_b] + 2 * window_cycles + STOP_CYCLES;
+    end
+    note($sformatf("%s stopped for %0d bytes, core cycles %0d to %0d", name, shift_bytes[port_b],
+                   hold_start_cycle[port_b], hold_end_cycle[port_b]));
+
+    // A window may close early by the lag between the ports, or late by the time the stop takes to be noticed
+    slack = STOP_CYCLES + 2 * FRAME_CYCLES;
+    down_count = 0;
+    foreach (close_cycle[i]) begin
+      status = sample_status[first + i];
+      if (i > 0) begin
+        spacing = close_cycle[i] - close_cycle[i-1];
+        if (spacing < window_cycles - slack || spacing > window_cycles + slack)
+          fail($sformatf("%s stopped: window of sample %0d closed %0d core cycles after the previous one, a window is %0d",
+                         name, first + i, spacing, window_cycles));
+      end
+      if (status[port_b ? ST_VALID_A : ST_VALID_B] !== 1'b1)
+        fail($sformatf("%s stopped: sample %0d (status %04h) lacks the other port's valid bit", name, first + i,
+                       status));
+      if (close_cycle[i] > hold_start_cycle[port_b] + STOP_CYCLES + FRAME_CYCLES
+          && close_cycle[i] <= hold_end_cycle[port_b]) begin
+        down_count++;
+        if (status[port_b ? ST_VALID_B : ST_VALID_A] !== 1'b0)
+          fail($sformatf("%s stopped: sample %0d (status %04h) closed while the link was down but keeps its valid bit",
+                         name, first + i, status));
+      end
+      if (close_cycle[i] > hold_end_cycle[port_b] + 2 * window_cycles + STOP_CYCLES
+          && status[port_b ? ST_VALID_B : ST_VALID_A] !== 1'b1)
+        fail($sformatf("%s stopped: sample %0d (status %04h), two windows after the link resumed, lacks its valid bit",
+                       name, first + i, status));
+    end
+    if (down_count == 0)
+      fail($sformatf("%s stopped: no window closed while the link was down", name));
+  endtask
+
   task automatic run_resets();
     realtime     landing;
     logic [31:0] enables;
@@ -1438,6 +1613,10 @@ module ptx_tb;
     spi_write(REG_IRQ_STATUS, 32'h3F);
     clear_seen_flags();
     wait_recovery("the sweeps", 4);
+
+    // each link stopped while the other runs on
+    stop_link(1'b1);
+    stop_link(1'b0);
     wait_samples(received + 2, $realtime + 3.0 * window_n * FRAME_BYTES * period_a_ns + 60000.0,
                  "samples after the resets");
     end_checks(1'b1);
