@@ -43,8 +43,11 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # The sine table reads as a 7,680-bit memory, but it is a constant table that maps to gates
 export SYNTH_MEMORY_MAX_BITS = 8192
 
-# Floorplan: the die follows the 38 south pads, the core sits 35 um inside the pad cells
-export PTX_CORE_HEIGHT ?= 1100
+# Floorplan: the die follows the 38 south pads, the core sits 35 um inside the pad cells.
+# The core height comes from the cell area. The first full synthesis gave 1.51 mm2 of cells (LANES = 3),
+# which needs 3.2 mm2 beside the 1.68 mm2 of SRAMs and halos, or 1,640 um at the core width of 2,990 um.
+# Placed with scan and repair buffers, that came to 53.5%. The bank columns alone need 1,085 um.
+export PTX_CORE_HEIGHT ?= 1640
 PTX_DIE_WIDTH = 3700
 PTX_DIE_HEIGHT = $(shell echo "$(PTX_CORE_HEIGHT) + 710" | bc)
 export DIE_AREA = 0 0 $(PTX_DIE_WIDTH) $(PTX_DIE_HEIGHT)
@@ -85,13 +88,16 @@ export PTX_BANK_UPPER = R0
 export PTX_ACCUM_ORIENT = MX
 export PTX_COEF_ORIENT = R0
 export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
+export PTX_LANE_GUIDE ?= 0
 
 # Power grid
 export PDN_TCL = $(PTX_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement aborts in the resizer's rebuffering at this size (an assertion in
+# sta::RequiredCmp::requiredsSave), so placement is driven by wire length and routability
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PTX_FLOW)/scan.tcl
 

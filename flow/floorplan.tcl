@@ -136,15 +136,20 @@ foreach inst [concat $banks [list $accum $coef]] {
 }
 
 # Lanes and crossbar are kept in the middle band between the columns, the accumulator and the
-# coefficient SRAM. The band is sized for the guided cells at the placement density.
+# coefficient SRAM. The band is sized for the guided cells at the placement density. With 64,000 guided
+# cells the placer's region overflow stayed at 2.82 from the first iteration, so PTX_LANE_GUIDE turns
+# the guide off until that is understood.
 set guided {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  if {[regexp {^u_engine/(gen_lane[^/]*u_lane|u_xbar)/} [$inst getName]]} { lappend guided $inst }
-}
-if {[llength $guided] == 0} {
-  utl::warn FLW 905 "no lane or crossbar cells found, placement guide skipped"
+if {$::env(PTX_LANE_GUIDE)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^u_engine/(gen_lane[^/]*u_lane|u_xbar)/} [$inst getName]]} { lappend guided $inst }
+  }
+  if {![llength $guided]} { utl::warn FLW 905 "no lane or crossbar cells found, placement guide skipped" }
 } else {
+  utl::warn FLW 907 "lane placement guide off (PTX_LANE_GUIDE = 0)"
+}
+if {[llength $guided]} {
   set guided_area 0.0
   foreach inst $guided {
     set master [$inst getMaster]

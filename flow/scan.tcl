@@ -28,8 +28,10 @@ proc ptx_scan_replace {inst master} {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$iterm isSpecial]} { dict set nets [[$iterm getMTerm] getName] $net }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block $master $name]
+  if {$group ne "NULL"} { $group addInst $twin }
   dict for {pin net} $nets {
     [$twin findITerm $pin] connect $net
   }
