@@ -39,8 +39,11 @@ floorplan: synth
 	@$(STAGE) $(WORK)/floorplan.stamp $(FLOORPLAN_INPUTS) -- sh -c '\
 	  cp flow/ptx_top.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan'
 
+# Setup and hold repair on the placed design, which the stock place stage leaves to the clock tree
 place: floorplan
-	@$(STAGE) $(WORK)/place.stamp $(PLACE_INPUTS) -- $(ORFS) do-place
+	@$(STAGE) $(WORK)/place.stamp $(PLACE_INPUTS) -- sh -c '\
+	  $(ORFS) do-place do-3_6_place_repair_timing && \
+	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb'
 
 cts: place
 	@$(STAGE) $(WORK)/cts.stamp $(CTS_INPUTS) -- $(ORFS) do-cts
@@ -87,3 +90,18 @@ images: place
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.stamp
+
+# Model, cases and the function checks of the sign-off
+.PHONY: model-test cases function ci
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+function:
+	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# Continuous integration: model, bench and mutants, the flow through placement, early sign-off and the
+# floorplan check with its bad case
+ci: model-test function place early check-floorplan check-floorplan-bad

@@ -33,10 +33,11 @@ export CORNERS = slow fast
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
 # Yosys's generic ABC pass ran over 37 minutes on the normalizer alone. The liberty mapping that
-# follows does the real work, so the generic pass is skipped.
-export SYNTH_ARGS = -noabc
+# follows does the real work, so the generic pass is skipped. Booth multipliers and the speed script
+# took the logic cells from 114,974 to 92,402, below the size check's 96,000 (runs/synthesis.rst).
+export ABC_AREA = 0
+export SYNTH_ARGS = -noabc -booth
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*

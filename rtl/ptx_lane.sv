@@ -1,8 +1,9 @@
 // Multiply-accumulate lane of the engine. Two signed 32x16 multipliers feed four 56-bit
 // accumulators, followed by a short chain that forms filter outputs, covariance updates or
-// power-step results. The lane keeps no schedule of its own: the sequencer broadcasts the
-// controls of every stage already aligned to it, and the lane only adds its row (group base plus
-// INDEX) to form bank addresses and to decide whether it takes part in a step.
+// power-step results. The lane keeps no schedule of its own. The sequencer broadcasts the
+// controls of every stage, and the lane only adds its row (group base plus INDEX) to form bank
+// addresses and to decide whether it takes part in a step. The controls from the operand stage on
+// arrive a cycle early and are registered in the lane before use.
 
 module ptx_lane #(
   parameter int INDEX = 0
@@ -177,6 +178,37 @@ module ptx_lane #(
     end
   end
 
+  // Operand controls. The sequencer issues the controls of this and every later stage a cycle
+  // early, and each lane registers its own copy on the free-running clock. The copy matches the
+  // broadcast value cycle for cycle, and the wide selects start from a flop next to them.
+  logic [2:0] op_sel;
+  logic       op_coef;
+  logic       op_b0_low;
+  logic       op_b1_low;
+  logic       op_conj;
+  logic [5:0] op_base;
+  logic [4:0] op_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_sel    <= '0;
+      op_coef   <= 1'b0;
+      op_b0_low <= 1'b0;
+      op_b1_low <= 1'b0;
+      op_conj   <= 1'b0;
+      op_base   <= '0;
+      op_col    <= '0;
+    end else begin
+      op_sel    <= bc_op_sel;
+      op_coef   <= bc_op_coef;
+      op_b0_low <= bc_op_b0_low;
+      op_b1_low <= bc_op_b1_low;
+      op_conj   <= bc_op_conj;
+      op_base   <= bc_op_base;
+      op_col    <= bc_op_col;
+    end
+  end
+
   // Operand select
   logic [5:0]         op_row;
   logic               op_diagonal;
@@ -190,20 +222,20 @@ module ptx_lane #(
   logic signed [15:0] b1_word;
   logic               op_negate;
 
-  assign op_row      = bc_op_base + LANE;
-  assign op_diagonal = op_row == {1'b0, bc_op_col};
+  assign op_row      = op_base + LANE;
+  assign op_diagonal = op_row == {1'b0, op_col};
   assign row_word    = op_diagonal ? rf_word : row_reg;
   assign row_i       = row_word[31:16];
   assign row_q       = row_word[15:0];
-  assign b_word      = bc_op_coef ? coef_word : rf_word;
-  assign b1_word     = bc_op_b1_low ? b_word[15:0] : b_word[31:16];
+  assign b_word      = op_coef ? coef_word : rf_word;
+  assign b1_word     = op_b1_low ? b_word[15:0] : b_word[31:16];
 
   // Below the diagonal the power step reads C(j, i) and needs its conjugate, so the product with
   // C_i is negated through b1. Eigenvector elements never reach -32768, so the negation is exact.
-  assign op_negate   = bc_op_conj && {1'b0, bc_op_col} < op_row;
+  assign op_negate   = op_conj && {1'b0, op_col} < op_row;
 
   always_comb begin
-    case (bc_op_sel)
+    case (op_sel)
       OP_FILT_EVEN: begin
         next_a0 = 32'(signed'(read_data[63:48]));
         next_a1 = 32'(signed'(read_data[47:32]));
@@ -235,9 +267,9 @@ module ptx_lane #(
   always_ff @(posedge gclk) begin
     a0 <= next_a0;
     a1 <= next_a1;
-    b0 <= bc_op_b0_low ? b_word[15:0] : b_word[31:16];
+    b0 <= op_b0_low ? b_word[15:0] : b_word[31:16];
     b1 <= op_negate ? -b1_word : b1_word;
-    if (bc_op_sel == OP_COV_RE && op_diagonal) begin
+    if (op_sel == OP_COV_RE && op_diagonal) begin
       row_reg <= rf_word;
     end
   end
@@ -251,6 +283,68 @@ module ptx_lane #(
     p1 <= a1 * b1;
   end
 
+  // Accumulate, combine and result controls
+  logic acc_en;
+  logic acc_pair;
+  logic acc_load;
+  logic acc_bias;
+  logic comb_pair;
+  logic comb_sub;
+  logic cova_low;
+  logic covb_en;
+  logic covb_low;
+  logic pow_en;
+  logic pow_low;
+  logic filt_en;
+  logic filt_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_en    <= 1'b0;
+      acc_pair  <= 1'b0;
+      acc_load  <= 1'b0;
+      acc_bias  <= 1'b0;
+      comb_pair <= 1'b0;
+      comb_sub  <= 1'b0;
+      cova_low  <= 1'b0;
+      covb_en   <= 1'b0;
+      covb_low  <= 1'b0;
+      pow_en    <= 1'b0;
+      pow_low   <= 1'b0;
+      filt_en   <= 1'b0;
+      filt_pair <= 1'b0;
+    end else begin
+      acc_en    <= bc_acc_en;
+      acc_pair  <= bc_acc_pair;
+      acc_load  <= bc_acc_load;
+      acc_bias  <= bc_acc_bias;
+      comb_pair <= bc_comb_pair;
+      comb_sub  <= bc_comb_sub;
+      cova_low  <= bc_cova_low;
+      covb_en   <= bc_covb_en;
+      covb_low  <= bc_covb_low;
+      pow_en    <= bc_pow_en;
+      pow_low   <= bc_pow_low;
+      filt_en   <= bc_filt_en;
+      filt_pair <= bc_filt_pair;
+    end
+  end
+
+  // Shift settings change only at a snapshot start, long before the covariance and power phases
+  // use them, so a local copy a cycle behind is safe and takes the broadcast wire off the shifters.
+  logic [3:0] cov_shift_q;
+  logic [2:0] power_shift_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cov_shift_q   <= '0;
+      power_shift_q <= '0;
+    end else begin
+      cov_shift_q   <= cov_shift;
+      power_shift_q <= power_shift;
+    end
+  end
+
   // Accumulators
   logic signed [55:0] acc0;
   logic signed [55:0] acc1;
@@ -262,10 +356,10 @@ module ptx_lane #(
   logic signed [55:0] acc_sum1;
 
   always_comb begin
-    if (bc_acc_load) begin
-      acc_base0 = bc_acc_bias ? FILTER_BIAS : '0;
-      acc_base1 = bc_acc_bias ? FILTER_BIAS : '0;
-    end else if (bc_acc_pair) begin
+    if (acc_load) begin
+      acc_base0 = acc_bias ? FILTER_BIAS : '0;
+      acc_base1 = acc_bias ? FILTER_BIAS : '0;
+    end else if (acc_pair) begin
       acc_base0 = acc2;
       acc_base1 = acc3;
     end else begin
@@ -278,26 +372,30 @@ module ptx_lane #(
   assign acc_sum1 = acc_base1 + 56'(p1);
 
   always_ff @(posedge gclk) begin
-    if (bc_acc_en && !bc_acc_pair) begin
+    if (acc_en && !acc_pair) begin
       acc0 <= acc_sum0;
       acc1 <= acc_sum1;
     end
-    if (bc_acc_en && bc_acc_pair) begin
+    if (acc_en && acc_pair) begin
       acc2 <= acc_sum0;
       acc3 <= acc_sum1;
     end
   end
 
-  // Combine a pair
+  // Combine a pair. The difference is formed as a + ~b + 1 in one adder, with the carry-in
+  // entered through an extra low bit, because a separate add and subtract left a long chain.
   logic signed [55:0] comb_a;
   logic signed [55:0] comb_b;
+  logic signed [55:0] comb_sum;
+  logic               comb_low_unused;
   logic signed [55:0] comb;
 
-  assign comb_a = bc_comb_pair ? acc2 : acc0;
-  assign comb_b = bc_comb_pair ? acc3 : acc1;
+  assign comb_a = comb_pair ? acc2 : acc0;
+  assign comb_b = comb_pair ? acc3 : acc1;
+  assign {comb_sum, comb_low_unused} = {comb_a, comb_sub} + {comb_b ^ {56{comb_sub}}, comb_sub};
 
   always_ff @(posedge gclk) begin
-    comb <= bc_comb_sub ? comb_a - comb_b : comb_a + comb_b;
+    comb <= comb_sum;
   end
 
   // Dither
@@ -319,7 +417,7 @@ module ptx_lane #(
   assign hash1_high = hash0[31:17] ^ hash0[18:4];
   assign hash2      = hash1_low ^ hash1_high;
   assign hash3      = hash2 ^ {hash2[9:0], 5'd0};
-  assign dith_mask  = 15'((32'd1 << cov_shift) - 32'd1);
+  assign dith_mask  = 15'((32'd1 << cov_shift_q) - 32'd1);
 
   always_ff @(posedge gclk) begin
     dither <= hash3 & dith_mask;
@@ -330,7 +428,7 @@ module ptx_lane #(
   logic signed [34:0] cov_step;
   logic signed [31:0] cov_hold;
 
-  assign cov_old = bc_cova_low ? read_data[31:0] : read_data[63:32];
+  assign cov_old = cova_low ? read_data[31:0] : read_data[63:32];
 
   always_ff @(posedge gclk) begin
     cov_step <= 35'(signed'(comb[32:0])) - 35'(cov_old) + 35'(signed'({1'b0, dither}));
@@ -341,7 +439,7 @@ module ptx_lane #(
   logic signed [35:0] cov_sum;
   logic signed [31:0] cov_new;
 
-  assign cov_sum = 36'(cov_hold) + 36'(cov_step >>> cov_shift);
+  assign cov_sum = 36'(cov_hold) + 36'(cov_step >>> cov_shift_q);
 
   always_comb begin
     if (cov_sum > 36'(SAT32_MAX)) begin
@@ -358,7 +456,7 @@ module ptx_lane #(
   logic signed [31:0] pow_new;
   logic               pow_clip;
 
-  assign pow_shifted = 41'(comb >>> (6'd15 + 6'(power_shift)));
+  assign pow_shifted = 41'(comb >>> (6'd15 + 6'(power_shift_q)));
 
   always_comb begin
     pow_clip = 1'b1;
@@ -378,8 +476,8 @@ module ptx_lane #(
   logic signed [15:0] filt_y_a;
   logic signed [15:0] filt_y_b;
 
-  assign filt_a = bc_filt_pair ? acc2 : acc0;
-  assign filt_b = bc_filt_pair ? acc3 : acc1;
+  assign filt_a = filt_pair ? acc2 : acc0;
+  assign filt_b = filt_pair ? acc3 : acc1;
 
   function automatic logic signed [15:0] sat16_q15(input logic signed [55:0] value);
     logic signed [40:0] shifted;
@@ -397,21 +495,21 @@ module ptx_lane #(
 
   // Results
   always_ff @(posedge gclk) begin
-    if (bc_filt_en) begin
+    if (filt_en) begin
       res_hi     <= 32'(filt_y_a);
       res_lo     <= 32'(filt_y_b);
       res_sat_hi <= 1'b0;
       res_sat_lo <= 1'b0;
-    end else if (bc_covb_en && !bc_covb_low) begin
+    end else if (covb_en && !covb_low) begin
       res_hi     <= cov_new;
       res_sat_hi <= 1'b0;
-    end else if (bc_covb_en && bc_covb_low) begin
+    end else if (covb_en && covb_low) begin
       res_lo     <= cov_new;
       res_sat_lo <= 1'b0;
-    end else if (bc_pow_en && !bc_pow_low) begin
+    end else if (pow_en && !pow_low) begin
       res_hi     <= pow_new;
       res_sat_hi <= pow_clip;
-    end else if (bc_pow_en && bc_pow_low) begin
+    end else if (pow_en && pow_low) begin
       res_lo     <= pow_new;
       res_sat_lo <= pow_clip;
     end

@@ -308,7 +308,9 @@ module ptx_sequencer #(
         drain_count <= drain_count + 5'd1;
       end
 
-      if (snapshot_start) begin
+      // Rearm at the end of a snapshot rather than at snap_close, which keeps the token logic off
+      // the wide snapshot_start fanout. The token is idle in between, so nothing sees the change.
+      if (state == S_FINISH) begin
         tok         <= '0;
         tok.phase   <= PH_FILT;
         issue_done  <= 1'b0;
@@ -405,8 +407,10 @@ module ptx_sequencer #(
     end
   end
 
-  // Lane broadcast, stage by stage. A control that the lanes use D cycles after its token comes
-  // from tok_d[D-1], so a read token reaches the lane request register two cycles after tok.
+  // Lane broadcast, stage by stage. A request control that the lanes use D cycles after its token
+  // comes from tok_d[D-1], so a read token reaches the lane request register two cycles after tok.
+  // From the operand stage on, every lane registers its own copy of each control, so those come
+  // from tok_d[D-2].
   function automatic logic at(input logic [3:0] k, input logic [1:0] phase);
     return tok_d[k].valid && tok_d[k].phase == phase;
   endfunction
@@ -498,30 +502,30 @@ module ptx_sequencer #(
       tap_addr <= {coef_set_q, tap_index};
 
       // operand stage
-      if (at(2, PH_COV)) begin
-        bc_op_sel    <= tok_d[2].sub[0] ? OP_COV_IM : OP_COV_RE;
+      if (at(1, PH_COV)) begin
+        bc_op_sel    <= tok_d[1].sub[0] ? OP_COV_IM : OP_COV_RE;
         bc_op_coef   <= 1'b0;
         bc_op_b0_low <= 1'b0;
         bc_op_b1_low <= 1'b1;
         bc_op_conj   <= 1'b0;
-        bc_op_base   <= tok_d[2].base;
-        bc_op_col    <= tok_d[2].col[4:0];
-      end else if (at(6, PH_POW)) begin
+        bc_op_base   <= tok_d[1].base;
+        bc_op_col    <= tok_d[1].col[4:0];
+      end else if (at(5, PH_POW)) begin
         bc_op_sel    <= OP_POW;
         bc_op_coef   <= 1'b0;
-        bc_op_b0_low <= tok_d[6].sub[0];
-        bc_op_b1_low <= !tok_d[6].sub[0];
+        bc_op_b0_low <= tok_d[5].sub[0];
+        bc_op_b1_low <= !tok_d[5].sub[0];
         bc_op_conj   <= 1'b1;
-        bc_op_base   <= tok_d[6].base;
-        bc_op_col    <= tok_d[6].col[4:0];
+        bc_op_base   <= tok_d[5].base;
+        bc_op_col    <= tok_d[5].col[4:0];
       end else begin
-        bc_op_sel    <= tok_d[6].sub[1] ? OP_FILT_ODD : OP_FILT_EVEN;
+        bc_op_sel    <= tok_d[5].sub[1] ? OP_FILT_ODD : OP_FILT_EVEN;
         bc_op_coef   <= 1'b1;
-        bc_op_b0_low <= tok_d[6].sub[0];
-        bc_op_b1_low <= tok_d[6].sub[0];
+        bc_op_b0_low <= tok_d[5].sub[0];
+        bc_op_b1_low <= tok_d[5].sub[0];
         bc_op_conj   <= 1'b0;
-        bc_op_base   <= tok_d[6].base;
-        bc_op_col    <= tok_d[6].col[4:0];
+        bc_op_base   <= tok_d[5].base;
+        bc_op_col    <= tok_d[5].col[4:0];
       end
 
       // accumulate stage
@@ -529,28 +533,28 @@ module ptx_sequencer #(
       bc_acc_pair <= 1'b0;
       bc_acc_load <= 1'b0;
       bc_acc_bias <= 1'b0;
-      if (at(4, PH_COV)) begin
+      if (at(3, PH_COV)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[4].sub[0];
+        bc_acc_pair <= tok_d[3].sub[0];
         bc_acc_load <= 1'b1;
-      end else if (at(8, PH_POW)) begin
+      end else if (at(7, PH_POW)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[8].sub[0];
-        bc_acc_load <= tok_d[8].first;
-      end else if (at(8, PH_FILT)) begin
+        bc_acc_pair <= tok_d[7].sub[0];
+        bc_acc_load <= tok_d[7].first;
+      end else if (at(7, PH_FILT)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[8].sub[0];
-        bc_acc_load <= tok_d[8].first && !tok_d[8].sub[1];
+        bc_acc_pair <= tok_d[7].sub[0];
+        bc_acc_load <= tok_d[7].first && !tok_d[7].sub[1];
         bc_acc_bias <= 1'b1;
       end
 
       // combine and dither
-      if (at(5, PH_COV)) begin
-        bc_comb_pair <= tok_d[5].sub[0];
-        bc_comb_sub  <= tok_d[5].sub[0];
+      if (at(4, PH_COV)) begin
+        bc_comb_pair <= tok_d[4].sub[0];
+        bc_comb_sub  <= tok_d[4].sub[0];
       end else begin
-        bc_comb_pair <= tok_d[9].sub[0];
-        bc_comb_sub  <= !tok_d[9].sub[0];
+        bc_comb_pair <= tok_d[8].sub[0];
+        bc_comb_sub  <= !tok_d[8].sub[0];
       end
       bc_dith_band <= tok_d[5].band;
       bc_dith_comp <= tok_d[5].sub[0];
@@ -558,21 +562,21 @@ module ptx_sequencer #(
       bc_dith_col  <= tok_d[5].col[4:0];
 
       // covariance update
-      bc_cova_low <= tok_d[6].sub[0];
-      bc_covb_en  <= at(7, PH_COV);
-      bc_covb_low <= tok_d[7].sub[0];
+      bc_cova_low <= tok_d[5].sub[0];
+      bc_covb_en  <= at(6, PH_COV);
+      bc_covb_low <= tok_d[6].sub[0];
 
       // power-step result
-      bc_pow_en  <= at(10, PH_POW) && tok_d[10].last;
-      bc_pow_low <= tok_d[10].sub[0];
+      bc_pow_en  <= at(9, PH_POW) && tok_d[9].last;
+      bc_pow_low <= tok_d[9].sub[0];
 
       // filter results, cardiac then respiratory
       bc_filt_en   <= 1'b0;
       bc_filt_pair <= 1'b0;
-      if (at(9, PH_FILT) && tok_d[9].last && tok_d[9].sub == 2'd3) begin
+      if (at(8, PH_FILT) && tok_d[8].last && tok_d[8].sub == 2'd3) begin
         bc_filt_en <= 1'b1;
       end
-      if (at(10, PH_FILT) && tok_d[10].last && tok_d[10].sub == 2'd3) begin
+      if (at(9, PH_FILT) && tok_d[9].last && tok_d[9].sub == 2'd3) begin
         bc_filt_en   <= 1'b1;
         bc_filt_pair <= 1'b1;
       end
@@ -715,7 +719,6 @@ module ptx_sequencer #(
   end
 
   // Own bank port
-  logic        port_free;
   logic        port_slot;
   logic        port_go;
   logic [4:0]  job_coil;
@@ -730,10 +733,12 @@ module ptx_sequencer #(
   logic        rf_done;
 
   // During the filter the lanes read on cycles 0 mod 4 and write on odd cycles, so the
-  // sequencer takes only the cycles 2 mod 4 of the filter grid.
-  assign port_free = !req_valid || req_ready;
+  // sequencer takes only the cycles 2 mod 4 of the filter grid. Outside the filter no lane
+  // touches a bank while the port is busy. Every request is therefore taken at once, and the
+  // port issues without looking at req_ready, which keeps the crossbar out of the paths into
+  // the request registers. The check at the end catches a request that is not taken.
   assign port_slot = (state == S_FILTER) ? tok.sub == 2'd3 : 1'b1;
-  assign port_go   = port_free && port_slot;
+  assign port_go   = port_slot;
   assign hbuf_take = port_state == P_IDLE && hbuf_valid && (state == S_FILTER || state == S_MEAN);
   assign rf_filling = port_state == P_RF_READ || port_state == P_RF_WAIT;
   assign rf_done    = rf_filling && rsp_valid && rf_fill == 6'd31;
@@ -812,9 +817,7 @@ module ptx_sequencer #(
       rf_issue     <= '0;
       rf_fill      <= '0;
     end else begin
-      if (port_free) begin
-        req_valid <= 1'b0;
-      end
+      req_valid <= 1'b0;
       if (rsp_valid) begin
         rsp_count <= rsp_count + 2'd1;
       end
@@ -1083,9 +1086,24 @@ module ptx_sequencer #(
     end
   end
 
+  // The clear flag is a flop because it fans out to every bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+    end else if (state == S_CLEAR && clear_count == 9'd511) begin
+      clear <= 1'b0;
+    end
+  end
+
   assign lane_phase_start = rf_done;
-  assign clear            = state == S_CLEAR;
   assign clear_addr       = clear_count;
   assign busy             = state != S_IDLE;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      assert (req_ready) else $error("ptx_sequencer: bank request not taken");
+    end
+  end
 
 endmodule

@@ -73,12 +73,15 @@ module ptx_xbar #(
     end
   end
 
-  // Lanes are always taken because the access plan keeps them apart. The others wait for a free bank.
+  // Lanes are always taken because the access plan keeps them apart. The others wait while a
+  // requester ahead of them uses the same bank. Ready compares bank numbers directly to keep the
+  // path into the requesters short, and it has no clear term because nobody requests during the
+  // clear pass (checked below).
   always_comb begin
     req_ready = '1;
-    for (int b = 0; b < 8; b++) begin
-      for (int r = LANES; r < PORTS; r++) begin
-        if (hit[b][r] && (clear || !grant[b][r])) begin
+    for (int r = LANES; r < PORTS; r++) begin
+      for (int q = 0; q < r; q++) begin
+        if (req_valid[r] && req_valid[q] && req_bank[q] == req_bank[r]) begin
           req_ready[r] = 1'b0;
         end
       end
@@ -206,6 +209,7 @@ module ptx_xbar #(
 
   always_ff @(posedge clk) begin
     if (check_enable) begin
+      assert (!(clear && |req_valid)) else $error("ptx_xbar: bank request during the clear pass");
       for (int b = 0; b < 8; b++) begin
         assert (lane_hits[b] <= 4'd1)
           else $error("ptx_xbar: %0d lane requests to bank %0d in one cycle", lane_hits[b], b);

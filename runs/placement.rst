@@ -1,7 +1,7 @@
 First placement of ptx_top
 ==========================
 
-The RTL in ``rtl/`` as it stood at 21:30 (``LANES`` = 3) went through ``make place``: synthesis,
+The RTL of commit 05e185a (``LANES`` = 3) went through ``make place``: synthesis,
 floorplan with the pad ring, SRAMs and grid, scan insertion and placement. The normalizer and the
 accumulators changed a few minutes later, so this run predates them.
 
