@@ -1,4 +1,4 @@
-// Sequential CORDIC, one iteration a cycle, for the normalizer's phase step
+// Sequential CORDIC, one iteration every two cycles, for the normalizer's phase step
 module ptx_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,40 +47,49 @@ module ptx_cordic (
   assign z_start = z_in;
   assign flip    = rotate ? (z_start > 16'sd16384 || z_start < -16'sd16384) : x_in[35];
 
-  // One iteration
-  logic               counter_clockwise;
-  logic signed [35:0] x_shifted;
-  logic signed [35:0] y_shifted;
-  logic        [15:0] atan_k;
-
-  assign counter_clockwise = rotate_q ? !z_q[15] : y_q[35];
-  assign x_shifted         = x_q >>> step_q;
-  assign y_shifted         = y_q >>> step_q;
-  assign atan_k            = atan_entry(step_q);
+  // One iteration over two cycles, shift then add
+  logic               add_q;
+  logic               counter_clockwise_q;
+  logic signed [35:0] x_shifted_q;
+  logic signed [35:0] y_shifted_q;
+  logic        [15:0] atan_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q   <= 1'b0;
-      rotate_q <= 1'b0;
-      step_q   <= '0;
-      x_q      <= '0;
-      y_q      <= '0;
-      z_q      <= '0;
-      done     <= 1'b0;
+      busy_q              <= 1'b0;
+      rotate_q            <= 1'b0;
+      step_q              <= '0;
+      add_q               <= 1'b0;
+      counter_clockwise_q <= 1'b0;
+      x_shifted_q         <= '0;
+      y_shifted_q         <= '0;
+      atan_q              <= '0;
+      x_q                 <= '0;
+      y_q                 <= '0;
+      z_q                 <= '0;
+      done                <= 1'b0;
     end else begin
-      done <= busy_q && step_q == 4'd15;
+      done <= busy_q && add_q && step_q == 4'd15;
       if (start) begin
         busy_q   <= 1'b1;
         rotate_q <= rotate;
         step_q   <= '0;
+        add_q    <= 1'b0;
         x_q      <= flip ? -x_in : x_in;
         y_q      <= flip ? -y_in : y_in;
         z_q      <= flip ? z_in + 16'h8000 : z_in;
+      end else if (busy_q && !add_q) begin
+        counter_clockwise_q <= rotate_q ? !z_q[15] : y_q[35];
+        x_shifted_q         <= x_q >>> step_q;
+        y_shifted_q         <= y_q >>> step_q;
+        atan_q              <= atan_entry(step_q);
+        add_q               <= 1'b1;
       end else if (busy_q) begin
-        x_q    <= counter_clockwise ? x_q - y_shifted : x_q + y_shifted;
-        y_q    <= counter_clockwise ? y_q + x_shifted : y_q - x_shifted;
-        z_q    <= counter_clockwise ? z_q - atan_k : z_q + atan_k;
+        x_q    <= counter_clockwise_q ? x_q - y_shifted_q : x_q + y_shifted_q;
+        y_q    <= counter_clockwise_q ? y_q + x_shifted_q : y_q - x_shifted_q;
+        z_q    <= counter_clockwise_q ? z_q - atan_q : z_q + atan_q;
         step_q <= step_q + 4'd1;
+        add_q  <= 1'b0;
         if (step_q == 4'd15) begin
           busy_q <= 1'b0;
         end

@@ -142,6 +142,9 @@ module ptx_normalizer (
   logic        [2:0]  fifo_head_q;
   logic        [2:0]  fifo_tail_q;
   logic        [3:0]  fifo_count_q;
+  logic        [3:0]  fifo_count_pushed;
+  logic        [2:0]  fifo_head_next;
+  logic               fifo_write_ready;
   logic               fifo_push;
   logic        [31:0] fifo_push_data;
   logic               fifo_pop;
@@ -180,7 +183,7 @@ module ptx_normalizer (
         end
       end
       IS_UPDATE: begin
-        if (fifo_count_q != 4'd0) begin
+        if (fifo_write_ready) begin
           next_valid   = 1'b1;
           next_write   = 1'b1;
           next_kind    = new_kind;
@@ -205,7 +208,11 @@ module ptx_normalizer (
 
   assign req_wdata = {{16{write_word_q[31]}}, write_word_q[31:16], {16{write_word_q[15]}}, write_word_q[15:0]};
 
-  assign fifo_pop = load_slot && issue_q == IS_UPDATE && next_write;
+  // req_ready arrives late from the crossbar, so it only selects between values made from our own registers
+  assign fifo_write_ready  = issue_q == IS_UPDATE && fifo_count_q != 4'd0;
+  assign fifo_pop          = load_slot && fifo_write_ready;
+  assign fifo_count_pushed = fifo_count_q + 4'(fifo_push);
+  assign fifo_head_next    = fifo_head_q == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_head_q + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,9 +321,11 @@ module ptx_normalizer (
         fifo_tail_q         <= fifo_tail_q == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_tail_q + 3'd1;
       end
       if (fifo_pop) begin
-        fifo_head_q <= fifo_head_q == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_head_q + 3'd1;
+        fifo_head_q  <= fifo_head_next;
+        fifo_count_q <= fifo_count_pushed - 4'd1;
+      end else begin
+        fifo_count_q <= fifo_count_pushed;
       end
-      fifo_count_q <= fifo_count_q + 4'(fifo_push) - 4'(fifo_pop);
     end
   end
 
@@ -508,8 +517,9 @@ module ptx_normalizer (
   logic [19:0] div_rem_a;
   logic [20:0] div_diff_a;
   logic        quotient_bit_a;
-  logic [18:0] div_rem_a_next;
-  logic [19:0] div_rem_b;
+  logic [20:0] div_diff_low;
+  logic [22:0] div_diff_high;
+  logic [18:0] div_rem_b;
   logic [20:0] div_diff_b;
   logic        quotient_bit_b;
   logic [18:0] div_rem_b_next;
@@ -519,11 +529,14 @@ module ptx_normalizer (
   assign div_rem_a      = {remainder_q[18:0], div_step_q == 4'd0};
   assign div_diff_a     = {1'b0, div_rem_a} - {2'b00, divisor};
   assign quotient_bit_a = !div_diff_a[20];
-  assign div_rem_a_next = quotient_bit_a ? div_diff_a[18:0] : div_rem_a[18:0];
-  assign div_rem_b      = {div_rem_a_next, 1'b0};
-  assign div_diff_b     = {1'b0, div_rem_b} - {2'b00, divisor};
+
+  // Second bit for both values of the first, as 2r - d and 2r - 3d
+  assign div_diff_low   = {1'b0, div_rem_a[18:0], 1'b0} - {2'b00, divisor};
+  assign div_diff_high  = {2'b00, div_rem_a, 1'b0} - {3'b000, divisor, 1'b0} - {4'b0000, divisor};
+  assign div_diff_b     = quotient_bit_a ? div_diff_high[20:0] : div_diff_low;
+  assign div_rem_b      = quotient_bit_a ? {div_diff_a[17:0], 1'b0} : {div_rem_a[17:0], 1'b0};
   assign quotient_bit_b = !div_diff_b[20];
-  assign div_rem_b_next = quotient_bit_b ? div_diff_b[18:0] : div_rem_b[18:0];
+  assign div_rem_b_next = quotient_bit_b ? div_diff_b[18:0] : div_rem_b;
   assign quotient_next  = {quotient_q, quotient_bit_a, quotient_bit_b};
 
   // New u, sign and projection sums
@@ -629,11 +642,14 @@ module ptx_normalizer (
   logic signed [19:0] p_im_q;
   logic signed [15:0] g_re;
   logic signed [15:0] g_im;
-  logic signed [30:0] power_re_q;
+  logic signed [31:0] power_q;
   logic               average_im_q;
   logic signed [40:0] average_work_q;
-  logic signed [31:0] power;
-  logic signed [39:0] average;
+  logic signed [30:0] power_re;
+  logic signed [39:0] average_q;
+  logic signed [39:0] average_next;
+  logic signed [31:0] vector_re_q;
+  logic signed [31:0] vector_im_q;
   logic        [15:0] phi_q;
   logic signed [39:0] avg_re;
   logic signed [39:0] avg_im;
@@ -655,9 +671,9 @@ module ptx_normalizer (
   assign g_im          = 16'(p_im_q >>> 4);
 
   // Average update, real part then imaginary part on one datapath
-  assign power_im = m1_p_q <<< 1;
-  assign power    = average_im_q ? power_im : 32'($signed(power_re_q));
-  assign average  = average_im_q ? avg_im : avg_re;
+  assign power_im     = m1_p_q <<< 1;
+  assign power_re     = 31'(m1_p_q - m2_p_q);
+  assign average_next = average_q + 40'(average_work_q);
 
   // CORDIC
   logic               cordic_start;
@@ -671,8 +687,9 @@ module ptx_normalizer (
 
   assign cordic_start  = ph_q == PH_VECTOR_START || ph_q == PH_ROTATE_START;
   assign cordic_rotate = ph_q == PH_ROTATE_START;
-  assign cordic_x_in   = cordic_rotate ? 36'(p_re_q) : 36'($signed(avg_re[39:8]));
-  assign cordic_y_in   = cordic_rotate ? 36'(p_im_q) : 36'($signed(avg_im[39:8]));
+  // The vector inputs are copies of the new average, to keep the band_q select off the start path
+  assign cordic_x_in   = cordic_rotate ? 36'(p_re_q) : 36'(vector_re_q);
+  assign cordic_y_in   = cordic_rotate ? 36'(p_im_q) : 36'(vector_im_q);
   assign cordic_z_in   = cordic_rotate ? 16'd0 - phi_q : 16'd0;
 
   ptx_cordic u_cordic (
@@ -710,9 +727,12 @@ module ptx_normalizer (
       ph_q           <= PH_IDLE;
       p_re_q         <= '0;
       p_im_q         <= '0;
-      power_re_q     <= '0;
+      power_q        <= '0;
       average_im_q   <= 1'b0;
       average_work_q <= '0;
+      average_q      <= '0;
+      vector_re_q    <= '0;
+      vector_im_q    <= '0;
       motion_round_q <= '0;
       phi_q          <= '0;
       for (int b = 0; b < 2; b++) begin
@@ -740,14 +760,15 @@ module ptx_normalizer (
           ph_q <= PH_POWER;
         end
         PH_POWER: begin
-          power_re_q   <= 31'(m1_p_q - m2_p_q);
+          power_q      <= 32'(power_re);
+          average_q    <= avg_re;
           average_im_q <= 1'b0;
           ph_q         <= PH_AVERAGE_DIFF;
         end
 
-        // m1 keeps the cross product until the rotation, so power_im is still valid here
+        // m1 keeps the cross product until the rotation, so power_im is still valid at the real add
         PH_AVERAGE_DIFF: begin
-          average_work_q <= {power[31], power, 8'd0} - 41'(average);
+          average_work_q <= {power_q[31], power_q, 8'd0} - 41'(average_q);
           ph_q           <= PH_AVERAGE_SHIFT;
         end
         PH_AVERAGE_SHIFT: begin
@@ -756,10 +777,14 @@ module ptx_normalizer (
         end
         PH_AVERAGE_ADD: begin
           if (average_im_q) begin
-            avg_im_q[band_q] <= average + 40'(average_work_q);
+            avg_im_q[band_q] <= average_next;
+            vector_im_q      <= average_next[39:8];
             ph_q             <= PH_VECTOR_START;
           end else begin
-            avg_re_q[band_q] <= average + 40'(average_work_q);
+            avg_re_q[band_q] <= average_next;
+            vector_re_q      <= average_next[39:8];
+            average_q        <= avg_im;
+            power_q          <= power_im;
             ph_q             <= PH_AVERAGE_DIFF;
           end
           average_im_q <= !average_im_q;
@@ -1043,7 +1068,8 @@ module ptx_normalizer (
   end
 
   assign unused_bits = &{1'b0, scan_en, m_re_full[31:16], m_im_full[31:16], cordic_x[35:24], cordic_z[0],
-                        root_diff_a[23:22], root_diff_b[23:22], div_diff_a[19], div_diff_b[19]};
+                        root_diff_a[23:22], root_diff_b[23:22], div_diff_a[19:18], div_diff_high[22:21],
+                        div_diff_b[19]};
 
   // Checks
 
