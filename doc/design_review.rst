@@ -130,3 +130,51 @@ Second review
      - high
      - A hashed dither, uniform in [0, 2^s), is added before the shift, so the mean update is exact.
      - ``test_weak_signal_builds_covariance``, ``test=review``
+
+Findings of the design work
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A port that rejoins after its own reset restarts its frame count at 0, so the slip rule sees
+       the other port far ahead and drops every one of its frames.
+     - high
+     - The joining port takes the aligned port's count at the start of the window it joins.
+     - ``test_port_reset_realigns``, ``test=reset_a``, ``test=reset_b``
+   * - C2
+     - A port whose link stops while it is still enabled holds the other port back for good, with
+       no snapshot and every frame of the running port dropped.
+     - high
+     - A port that starts no frame for 256 core cycles loses its alignment and rejoins as after its
+       own reset.
+     - ``test_stopped_port_loses_alignment``, ``test=resets`` (stopped link)
+   * - C3
+     - Releasing a waiting port at the aligned port's swap or next coil 0 makes the join depend on a
+       few nanoseconds at an offset of 0 ns, and on the mixer's port A priority: port A joined one
+       frame late.
+     - medium
+     - The waiting port is released at coil 8 of the aligned port's last frame and joins with the
+       frame that starts nearest to the aligned port's new window.
+     - ``test=reset_a``, ``test=reset_b``
+   * - C4
+     - A lane synthesizes to about twice the planned 5,000 cells, so the sizing rule picks three
+       lanes, and the locked 4,900-cycle goal, which assumes four lanes and a 64-sample window,
+       cannot be met.
+     - medium
+     - LANES is 3 and the shortest window is 96 samples (7,373 cycles). The goal stays open in
+       ``signoff/pending``.
+     - ``runs/lanes.rst``, ``test=workload`` (FIGURE snapshot_cycles)
+   * - C5
+     - A reset synchronizer in core_clk releases the falling-edge mo_clk divider with only half a
+       cycle of recovery time.
+     - low
+     - Not fixed yet. The path is in the placement record and must be closed before routing.
+     - ``runs/placement.rst`` (recovery path of ``u_motion_tx``)

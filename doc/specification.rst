@@ -327,7 +327,7 @@ Filter                 128 taps, 32 coils, 2 bands                   2,816      
 Mean                   32 respiratory means                          about 60    about 60
 Covariance             528 elements, 2 bands, two cycles each        748         576
 Power step             32 rows of 32 complex products, 2 bands       1,408       1,024
-Normalize and project  per band, on the normalizer                   about 270   about 270
+Normalize and project  per band, on the normalizer                   about 285   about 285
 Motion sample          8 bytes at 60 MHz                             16          16
 =====================  ============================================  ==========  ==========
 
