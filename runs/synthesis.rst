@@ -20,3 +20,6 @@ Settings                               Logic cells    Buffers and ties    Area (
 The area includes the SRAMs and the pad cells. The flow now uses the last row, the only one below
 the size check's bar. Its timing is judged at placement in the next run. Its lane is still about
 16,000 cells with buffers, so the design stays far above the estimate of 32,000 cells.
+
+On commit f163b4b the flow's synthesis gave 91,858 logic cells and 16,417 buffers and ties, and
+``signoff run --only size`` passed with 91,859 cells against 96,000 (``synth_cells`` 108,320).
