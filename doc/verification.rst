@@ -42,3 +42,49 @@ workload           1: print ``FIGURE snapshot_cycles N`` at the end
 A frame in whose middle a port reset is set is lost. Frames up to and including the one in whose
 middle it is cleared are lost too, and the port's NCO phase restarts at 0 with the next frame. An
 engine reset keeps the NCO phases running.
+
+Runs
+----
+
+============  ===========================================================================================
+Run           What it shows
+============  ===========================================================================================
+minwindow     WINDOW written as 16 reads back 96 and every sample matches the model at N = 96
+offset320     port B 320 ns behind port A
+offset600     port B 600 ns behind port A
+ppm200        sb_clk 200 ppm slow over 16 windows, no slip
+reset_a       port A reset in frame 30 of a window, rejoining by the rule of the specification
+reset_b       port B 500 ns behind and reset, rejoining with the frame nearest port A's window
+fullscale     full-scale pilot tone at cov_shift 15
+overrun       windows closing faster than the engine; then each port's FIFO overflowed (IRQ_STATUS bit 4)
+spi           register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns after the
+              last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
+resets        each reset alone in traffic, minimum lengths alone and together, a reset edge swept over a
+              FIFO write and an SPI toggle, first accesses after each reset, a stopped link on each port
+workload      the sustained workload at the shortest window; prints ``FIGURE snapshot_cycles``
+review        the second review's cases at N = 100: zeros before the tone, a quadrature cardiac signal,
+              a static carrier with opposite respiratory motion, and weak signals
+============  ===========================================================================================
+
+Every run checks the motion port's phase (data and valid change only while mo_clk is high and at
+least 3 ns after its rising edge), which backs the SDC's multicycle path. The crossbar's assertions
+(no two lane requests to one bank in a cycle, and every bank read back on the fifth edge) and the
+normalizer's read-latency assertion are live in every run.
+
+Surviving mutants
+-----------------
+
+``signoff run --only mutants`` on commit f163b4b caught 26 of 30 mutants over all modules and 17 of
+20 in control logic. These survived, and no test of the bench can decide them:
+
+* The normalizer takes ``status_in`` at the respiratory start. Latching it later gives the same
+  bytes, because the sequencer holds it from that start to the sample.
+* A clock gate's test enable stuck at 0 shows only with ``scan_en`` high, which the documents define
+  for shift mode alone, where the chains that the flow inserts are tested.
+* SLIPS saturates at 65,535 frames, which needs about 42 ms of simulated time.
+* The first stage of a reset synchronizer without its reset delays the assertion of a port reset by
+  one core edge. The documents give no cycle-level timing for the assertion, and nothing of it
+  reaches the pins.
+* Two mutants in the accumulators' stop logic change terms that are redundant with the counter's
+  state, and one in the sequencer's mean pass changes a select whose inputs do not change in that
+  state.
