@@ -75,15 +75,19 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/config.mk --odb $(RESULTS)/3_place.odb \
 	  --sdc flow/ptx_top.sdc
 
-# The check must reject a pad order and a bank orientation that break the plan
+# The check must reject the bad case's swapped pads and rotated banks, and for those reasons
 check-floorplan-bad: place
+	@mkdir -p $(WORK)
 	@if $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
 	    --settings tests/cases/floorplan_bad/config.mk \
-	    --odb $(RESULTS)/3_place.odb --sdc flow/ptx_top.sdc; then \
+	    --odb $(RESULTS)/3_place.odb --sdc flow/ptx_top.sdc > $(WORK)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan rejected tests/cases/floorplan_bad as expected"; \
 	fi
+	@grep -q "^FAIL  settings: south pad order" $(WORK)/floorplan_bad.log || \
+	  { echo "check_floorplan failed the bad case for another reason"; cat $(WORK)/floorplan_bad.log; exit 1; }
+	@grep -q "^FAIL  settings: PTX_BANK_UPPER" $(WORK)/floorplan_bad.log || \
+	  { echo "check_floorplan failed the bad case for another reason"; cat $(WORK)/floorplan_bad.log; exit 1; }
+	@echo "check_floorplan rejected tests/cases/floorplan_bad for its pad order and bank orientation"
 
 images: place
 	$(PYTHON) scripts/placement_images.py --odb $(RESULTS)/3_place.odb --out runs/img

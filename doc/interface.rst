@@ -101,8 +101,9 @@ first:
 * Read: a command byte with bit 7 set and the address, then a turnaround byte, during which the read
   crosses to the core, then 32 data bits on ``spi_miso``.
 
-``spi_miso`` is driven low from the fall of ``spi_cs_n`` and carries the data bits from the falling
-edge that follows the last turnaround bit. It is high-impedance while ``spi_cs_n`` is high. A write
+``spi_miso`` leaves high impedance within two spi_sclk periods after ``spi_cs_n`` falls, is driven
+low until the data bits, and carries the data bits from the falling edge that follows the last
+turnaround bit. The master takes it only in the data phase. It is high-impedance while ``spi_cs_n`` is high. A write
 takes effect in the core within 5 core cycles after the rising edge of its last data bit. A transfer
 that ends before its last data bit has no effect, and bits after it are ignored.
 

@@ -88,3 +88,8 @@ Surviving mutants
 * Two mutants in the accumulators' stop logic change terms that are redundant with the counter's
   state, and one in the sequencer's mean pass changes a select whose inputs do not change in that
   state.
+
+The motion port's multicycle path is backed by the phase check above. The two-period multicycle on
+spi_miso's output enable rests on the SPI protocol, in which the master takes spi_miso only in the
+data phase. The bench also reads the command and turnaround bits as 0, but at zero delay, so that
+check says nothing of the enable's timing.
