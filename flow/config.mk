@@ -98,6 +98,9 @@ export PDN_TCL = $(PTX_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 # Timing-driven placement aborts in the resizer's rebuffering at this size (an assertion in
 # sta::RequiredCmp::requiredsSave), so placement is driven by wire length and routability
+# Setup repair after placement targets the worst path of each endpoint only. A full TNS repair with hold
+# ran past 15 minutes on 3,340 endpoints without finishing its first iteration.
+export TNS_END_PERCENT = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PTX_FLOW)/scan.tcl

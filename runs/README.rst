@@ -11,7 +11,7 @@ Run    Commit     Stage reached                   WNS (ns)    TNS (ns)   Hold (n
 L1     351d222    per-unit synthesis, LANES 3-6   --          --         --         --       --        --   71,907 to 105,658 cells
 P1     05e185a    placement, one setup pass       -1.04       -226       not run    not run  not run   --   1.72 mm2, 114,974 cells
 S1     a65b24c+   synthesis settings compared     --          --         --         --       --        --   92,402 to 114,974 cells
-P2     f163b4b    placement with setup repair     P2_WNS      P2_TNS     P2_HOLD    not run  not run   --   P2_AREA
+P2     f163b4b    placement with setup repair     -4.47       -3,612     1 viol.    not run  not run   --   1.74 mm2, 91,858 cells
 =====  =========  ==============================  ==========  =========  =========  =======  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2).

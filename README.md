@@ -12,6 +12,9 @@ The chip is one flat level, `ptx_top`, in IHP SG13G2 at 120 MHz, with ten SRAMs 
 
 ![Placed chip](runs/img/ptx_top_place.png)
 
+The picture is the placement of run P1 (commit 05e185a): banks in facing pairs in the west and east
+columns, the accumulator SRAM south and the coefficient SRAM north in the center, lanes in orange.
+
 ## Status
 
 Not signed off. The RTL, the bit-exact model and the testbench are complete, and the chip has been
@@ -21,17 +24,17 @@ Figures come from commit f163b4b unless the run column says otherwise (run recor
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner | placed WNS P2_WNS ns after setup repair (goal at placement: -0.42 ns) | P2 |
+| Core clock | 120 MHz (8.333 ns), slow corner | placed WNS -4.47 ns, TNS -3,612 ns after setup repair (goal at placement: -0.42 ns) | P2 |
 | Bank access | 5 cycles for every bank | 5 cycles by construction; the crossbar asserts the fifth edge in every bench run | bench |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,606 cycles at three lanes, against a 96-sample window of 7,373 cycles | bench `test=workload` |
 | Size | about 32,000 cells (estimate); size check 96,000 | 91,859 logic cells, 16,417 buffers and ties | S1, `signoff --only size` |
-| Utilization | 52% of the free core | P2_UTIL | P2 |
+| Utilization | 52% of the free core | 54.1% after detailed placement | P2 |
 | Core and die | core height set at RTL freeze | core 2,989 x 1,637 um, die 3,700 x 2,350 um (trial, before freeze) | P1, P2 |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model | `signoff --only lock,design,bench` |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Early sign-off | SDC and exceptions | P2_EARLY | P2 |
-| Floorplan and scan targets | pads, macros, halos, chains, layers | P2_FLOORPLAN | P2 |
+| Early sign-off | SDC and exceptions | `signoff --early` on the placed database: lock, sdc, constrained, exceptions passed | P2 |
+| Floorplan and scan targets | pads, macros, halos, chains, layers | `scripts/check_floorplan.py` passed; fails on `tests/cases/floorplan_bad` as intended | P2 |
 | Setup and hold at every corner, IR drop, DRC, LVS | signoff | not run | |
 
 
@@ -43,6 +46,9 @@ Open, with the reason:
   (`p0`, `p1`), the lanes' result and accumulate adders, the normalizer's 16x32 multiplier and its
   square-root and divide steps. They need a second pipeline stage in the multipliers, with the
   sequencer's lane controls moved to match.
+* The size check passes only with ABC's speed script, which maps those multipliers slower: the same
+  path missed by 1.01 ns in P1 and by 4.47 ns in P2. The multipliers' second stage should settle both.
+* `.ci/run` takes about an hour (mutants and the flow through placement), over the 20 minutes aimed at.
 * The design is about three times the estimate of 32,000 cells. A lane takes about 16,000 cells and
   the normalizer about 22,000, so the sizing rule chose three lanes and the shortest window is 96
   samples. The locked snapshot goal of 4,900 cycles assumes four lanes and a 64-sample window, so it
