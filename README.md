@@ -78,7 +78,7 @@ access-plan check for LANES 3 to 6, the full RTL, the testbench, the size check,
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py`, and the floorplan check's bad case |
 | `flow/` | constraints and the physical flow (OpenROAD-flow-scripts with the team's hooks) |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and utilities |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | run table, run records and pictures |
 
