@@ -1,9 +1,9 @@
-// Multiply-accumulate lane of the engine. Two signed 32x16 multipliers feed four 56-bit
-// accumulators, followed by a short chain that forms filter outputs, covariance updates or
-// power-step results. The lane keeps no schedule of its own. The sequencer broadcasts the
-// controls of every stage, and the lane only adds its row (group base plus INDEX) to form bank
+// Multiply-accumulate lane of the engine. Two signed 32x16 multipliers, three stages deep, feed
+// four 56-bit accumulators, followed by a short chain that forms filter outputs, covariance
+// updates or power-step results. The lane keeps no schedule of its own. The sequencer broadcasts
+// the controls of every stage, and the lane only adds its row (group base plus INDEX) to form bank
 // addresses and to decide whether it takes part in a step. The controls from the operand stage on
-// arrive a cycle early and are registered in the lane before use.
+// arrive a cycle early (the accumulate controls two) and are registered in the lane before use.
 
 module ptx_lane #(
   parameter int INDEX = 0
@@ -274,20 +274,50 @@ module ptx_lane #(
     end
   end
 
-  // Multipliers
+  // Multipliers, in three stages. The first forms the four 16x8 products of the halves of a and
+  // the bytes of b, the second adds them in pairs and the third adds the pairs. No stage then
+  // holds an adder wider than 32 bits.
+  logic signed [31:0] mul_a [2];
+  logic signed [15:0] mul_b [2];
+  logic [23:0]        part_ll [2];
+  logic signed [24:0] part_lh [2];
+  logic signed [24:0] part_hl [2];
+  logic signed [23:0] part_hh [2];
+  logic signed [32:0] pair_low [2];
+  logic signed [32:0] pair_high [2];
+  logic signed [47:0] product [2];
+
+  assign mul_a[0] = a0;
+  assign mul_a[1] = a1;
+  assign mul_b[0] = b0;
+  assign mul_b[1] = b1;
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 2; m++) begin
+      part_ll[m]   <= mul_a[m][15:0] * mul_b[m][7:0];
+      part_lh[m]   <= $signed({1'b0, mul_a[m][15:0]}) * $signed(mul_b[m][15:8]);
+      part_hl[m]   <= $signed(mul_a[m][31:16]) * $signed({1'b0, mul_b[m][7:0]});
+      part_hh[m]   <= $signed(mul_a[m][31:16]) * $signed(mul_b[m][15:8]);
+      pair_low[m]  <= $signed({9'd0, part_ll[m]}) + (33'(part_lh[m]) <<< 8);
+      pair_high[m] <= 33'(part_hl[m]) + (33'(part_hh[m]) <<< 8);
+      product[m]   <= 48'(pair_low[m]) + (48'(pair_high[m]) <<< 16);
+    end
+  end
+
   logic signed [47:0] p0;
   logic signed [47:0] p1;
 
-  always_ff @(posedge gclk) begin
-    p0 <= a0 * b0;
-    p1 <= a1 * b1;
-  end
+  assign p0 = product[0];
+  assign p1 = product[1];
 
-  // Accumulate, combine and result controls
+  // Accumulate, combine and result controls. The accumulate controls arrive a cycle earlier than
+  // the others and pass two flops, the first of which selects the base of the next step.
+  logic acc_early_en;
+  logic acc_early_pair;
+  logic acc_early_load;
+  logic acc_early_bias;
   logic acc_en;
   logic acc_pair;
-  logic acc_load;
-  logic acc_bias;
   logic comb_pair;
   logic comb_sub;
   logic cova_low;
@@ -300,10 +330,12 @@ module ptx_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      acc_early_en   <= 1'b0;
+      acc_early_pair <= 1'b0;
+      acc_early_load <= 1'b0;
+      acc_early_bias <= 1'b0;
       acc_en    <= 1'b0;
       acc_pair  <= 1'b0;
-      acc_load  <= 1'b0;
-      acc_bias  <= 1'b0;
       comb_pair <= 1'b0;
       comb_sub  <= 1'b0;
       cova_low  <= 1'b0;
@@ -314,10 +346,12 @@ module ptx_lane #(
       filt_en   <= 1'b0;
       filt_pair <= 1'b0;
     end else begin
-      acc_en    <= bc_acc_en;
-      acc_pair  <= bc_acc_pair;
-      acc_load  <= bc_acc_load;
-      acc_bias  <= bc_acc_bias;
+      acc_early_en   <= bc_acc_en;
+      acc_early_pair <= bc_acc_pair;
+      acc_early_load <= bc_acc_load;
+      acc_early_bias <= bc_acc_bias;
+      acc_en    <= acc_early_en;
+      acc_pair  <= acc_early_pair;
       comb_pair <= bc_comb_pair;
       comb_sub  <= bc_comb_sub;
       cova_low  <= bc_cova_low;
@@ -350,22 +384,31 @@ module ptx_lane #(
   logic signed [55:0] acc1;
   logic signed [55:0] acc2;
   logic signed [55:0] acc3;
+  logic signed [55:0] acc_base_next0;
+  logic signed [55:0] acc_base_next1;
   logic signed [55:0] acc_base0;
   logic signed [55:0] acc_base1;
   logic signed [55:0] acc_sum0;
   logic signed [55:0] acc_sum1;
 
+  // The base of each step is registered a cycle ahead. Successive steps always alternate the
+  // pairs or load, so the pair taken here is never written on the same edge.
   always_comb begin
-    if (acc_load) begin
-      acc_base0 = acc_bias ? FILTER_BIAS : '0;
-      acc_base1 = acc_bias ? FILTER_BIAS : '0;
-    end else if (acc_pair) begin
-      acc_base0 = acc2;
-      acc_base1 = acc3;
+    if (acc_early_load) begin
+      acc_base_next0 = acc_early_bias ? FILTER_BIAS : '0;
+      acc_base_next1 = acc_early_bias ? FILTER_BIAS : '0;
+    end else if (acc_early_pair) begin
+      acc_base_next0 = acc2;
+      acc_base_next1 = acc3;
     end else begin
-      acc_base0 = acc0;
-      acc_base1 = acc1;
+      acc_base_next0 = acc0;
+      acc_base_next1 = acc1;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    acc_base0 <= acc_base_next0;
+    acc_base1 <= acc_base_next1;
   end
 
   assign acc_sum0 = acc_base0 + 56'(p0);
@@ -423,23 +466,27 @@ module ptx_lane #(
     dither <= hash3 & dith_mask;
   end
 
-  // Covariance update, stage A: t = P - C + d
+  // Covariance update in four stages: P - C, then the dither and the shift, then C + (t >>> s),
+  // then the saturation into the result register. An even number of stages keeps the write-back
+  // of each element on an odd cycle, as the access plan needs.
   logic signed [31:0] cov_old;
+  logic signed [33:0] cov_diff;
   logic signed [34:0] cov_step;
+  logic signed [35:0] cov_sum;
   logic signed [31:0] cov_hold;
+  logic signed [31:0] cov_base;
 
   assign cov_old = cova_low ? read_data[31:0] : read_data[63:32];
 
   always_ff @(posedge gclk) begin
-    cov_step <= 35'(signed'(comb[32:0])) - 35'(cov_old) + 35'(signed'({1'b0, dither}));
+    cov_diff <= 34'(signed'(comb[32:0])) - 34'(cov_old);
     cov_hold <= cov_old;
+    cov_step <= (35'(cov_diff) + 35'(signed'({1'b0, dither}))) >>> cov_shift_q;
+    cov_base <= cov_hold;
+    cov_sum  <= 36'(cov_base) + 36'(cov_step);
   end
 
-  // Covariance update, stage B: C + (t >>> s), saturated
-  logic signed [35:0] cov_sum;
   logic signed [31:0] cov_new;
-
-  assign cov_sum = 36'(cov_hold) + 36'(cov_step >>> cov_shift_q);
 
   always_comb begin
     if (cov_sum > 36'(SAT32_MAX)) begin

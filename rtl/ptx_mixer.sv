@@ -1,6 +1,7 @@
 // Time-shared complex mixer for both sample ports. Each FIFO's head word is held in a register, and
 // the port to serve is decided a cycle ahead, so a word is taken every other cycle at most (port A
-// first) and its I and Q products are formed in the two cycles after. Each port's NCO advances after
+// first) and its I and Q passes use the two multipliers in the two cycles after. Each pass is
+// registered as partial products, then as two sums, then rounded. Each port's NCO advances after
 // coil 15 of every frame to a phase whose cosine and sine have already been looked up, since the
 // shared sine table works ahead on each port's next phase in alternate cycles.
 
@@ -80,6 +81,8 @@ module ptx_mixer (
   // so that a port reset that clears port A's grant still leaves port B served in that cycle.
   logic [1:0] issue;
   logic       issue_any;
+  logic [1:0] take;
+  logic       select_b;
   logic [1:0] head_valid_next;
   logic [1:0] head_start_next;
   logic [1:0] grant_next;
@@ -93,10 +96,11 @@ module ptx_mixer (
   // cycle, so that no accumulator word is read while its previous write is still in flight.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      fifo_read[p] = !fifo_empty[p] && (!head_valid[p] || issue[p]);
-      head_valid_next[p] = !fifo_empty[p] || (head_valid[p] && !issue[p]);
-      head_start_next[p] = fifo_read[p] ? fifo_start[p] : head_start[p];
-      head_coil_next[p] = fifo_read[p] ? fifo_coil[p] : head_coil[p];
+      take[p] = !head_valid[p] || issue[p];
+      fifo_read[p] = !fifo_empty[p] && take[p];
+      head_valid_next[p] = !fifo_empty[p] || !take[p];
+      head_start_next[p] = take[p] ? fifo_start[p] : head_start[p];
+      head_coil_next[p] = take[p] ? fifo_coil[p] : head_coil[p];
       grant_next[p] = !issue_any && head_valid_next[p]
                    && !(word_valid && word_start && word_port == p[0] && head_start_next[p]);
     end
@@ -128,11 +132,28 @@ module ptx_mixer (
       end
     end
 
+    // The data is taken from an empty FIFO too, but then the head is not valid
     always_ff @(posedge clk) begin
-      if (fifo_read[p]) begin
+      if (take[p]) begin
         i_held <= fifo_i[p];
         q_held <= fifo_q[p];
       end
+    end
+
+    // A copy of port A's inverted grant selects the word's data, so the wide capture muxes do not
+    // load the grant itself. It is set by port A's reset as the grant is cleared.
+    if (p == 0) begin : g_select
+      logic select_b_held;
+
+      always_ff @(posedge clk or negedge port_rst_n[p]) begin
+        if (!port_rst_n[p]) begin
+          select_b_held <= 1'b1;
+        end else begin
+          select_b_held <= !grant_next[p];
+        end
+      end
+
+      assign select_b = select_b_held;
     end
 
     assign head_valid[p] = valid_held;
@@ -145,6 +166,8 @@ module ptx_mixer (
   end
 
   // Word capture
+  // The word registers load in every cycle but the I pass. Between words the loaded values are
+  // never used, so no enable from the grants is needed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -155,37 +178,39 @@ module ptx_mixer (
     end else begin
       word_valid <= issue_any;
       word_q_pass <= word_valid;
-      if (issue_any) begin
-        word_port <= issue[1];
-        word_coil <= head_coil[issue[1]];
-        word_start <= head_start[issue[1]];
+      if (!word_valid) begin
+        word_port <= select_b;
+        word_coil <= head_coil[select_b];
+        word_start <= head_start[select_b];
       end
     end
   end
 
-  // I pass: I*c and Q*s. Q pass: Q*c and I*s.
-  // The operands swap after the I pass, which keeps the operand select off the multiplier inputs.
+  // I pass: I*c and Q*s. Q pass: Q*c and I*(-s).
+  // The operands swap and the sine changes sign after the I pass, which keeps both the operand
+  // select and the subtraction off the multipliers.
   always_ff @(posedge clk) begin
-    if (issue_any) begin
-      cos_operand <= head_i[issue[1]];
-      sin_operand <= head_q[issue[1]];
-      word_cos <= cos[issue[1]];
-      word_sin <= sin[issue[1]];
-    end else if (word_valid) begin
+    if (word_valid) begin
       cos_operand <= sin_operand;
       sin_operand <= cos_operand;
+      word_sin <= -word_sin;
+    end else begin
+      cos_operand <= head_i[select_b];
+      sin_operand <= head_q[select_b];
+      word_cos <= cos[select_b];
+      word_sin <= sin[select_b];
     end
   end
 
   // Sine table lookahead
   // The table serves port A and port B in alternate cycles with the phase each port will take at
-  // its next advance. A port advances at most once in 32 cycles, so its pending phase is always
-  // current, but a frequency word written less than three cycles before an advance is used one
-  // frame later than it would be without the lookahead.
-  logic               table_port;
-  logic [31:0]        table_phase;
-  logic signed [15:0] table_sin;
-  logic signed [15:0] table_cos;
+  // its next advance, and takes three cycles: the sum, the quadrant fold and the quarter-wave read.
+  // Each stage carries the phase and the port, so a pending phase always matches its cosine and sine.
+  // A port advances at most once in 32 cycles, so its pending phase is always current, but a
+  // frequency word written less than five cycles before an advance is used one frame later than it
+  // would be without the lookahead.
+  logic        table_port;
+  logic [31:0] table_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,11 +222,84 @@ module ptx_mixer (
     end
   end
 
+  // Quadrant fold. Quadrants 1 and 3 read the quarter wave backwards, 2 and 3 negate it.
+  logic [9:0]  sin_angle;
+  logic [9:0]  cos_angle;
+  logic        fold_port;
+  logic [31:0] fold_phase;
+  logic [8:0]  fold_sin_index;
+  logic [8:0]  fold_cos_index;
+  logic        fold_sin_negative;
+  logic        fold_cos_negative;
+
+  assign sin_angle = table_phase[31:22];
+  assign cos_angle = table_phase[31:22] + 10'd256;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_port <= 1'b0;
+      fold_phase <= '0;
+      fold_sin_index <= '0;
+      fold_cos_index <= '0;
+      fold_sin_negative <= 1'b0;
+      fold_cos_negative <= 1'b0;
+    end else begin
+      fold_port <= table_port;
+      fold_phase <= table_phase;
+      fold_sin_index <= sin_angle[8] ? 9'd256 - {1'b0, sin_angle[7:0]} : {1'b0, sin_angle[7:0]};
+      fold_cos_index <= cos_angle[8] ? 9'd256 - {1'b0, cos_angle[7:0]} : {1'b0, cos_angle[7:0]};
+      fold_sin_negative <= sin_angle[9];
+      fold_cos_negative <= cos_angle[9];
+    end
+  end
+
+  // Quarter-wave read. The table is given first-quadrant angles only, and index 256 is the peak.
+  logic signed [15:0] rom_sin;
+  logic signed [15:0] rom_cos;
+  logic signed [15:0] unused_rom_sin_cosine;
+  logic signed [15:0] unused_rom_cos_cosine;
+
   ptx_sine_rom u_sine_rom (
-    .phase  (table_phase[31:22]),
-    .sine   (table_sin),
-    .cosine (table_cos)
+    .phase  ({2'b00, fold_sin_index[7:0]}),
+    .sine   (rom_sin),
+    .cosine (unused_rom_sin_cosine)
   );
+
+  ptx_sine_rom u_cosine_rom (
+    .phase  ({2'b00, fold_cos_index[7:0]}),
+    .sine   (rom_cos),
+    .cosine (unused_rom_cos_cosine)
+  );
+
+  logic               look_port;
+  logic [31:0]        look_phase;
+  logic signed [15:0] look_sin;
+  logic signed [15:0] look_cos;
+  logic               look_sin_negative;
+  logic               look_cos_negative;
+  logic signed [15:0] table_sin;
+  logic signed [15:0] table_cos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_port <= 1'b0;
+      look_phase <= '0;
+      look_sin <= '0;
+      look_cos <= 16'sd32767;
+      look_sin_negative <= 1'b0;
+      look_cos_negative <= 1'b0;
+    end else begin
+      look_port <= fold_port;
+      look_phase <= fold_phase;
+      look_sin <= fold_sin_index[8] ? 16'sd32767 : rom_sin;
+      look_cos <= fold_cos_index[8] ? 16'sd32767 : rom_cos;
+      look_sin_negative <= fold_sin_negative;
+      look_cos_negative <= fold_cos_negative;
+    end
+  end
+
+  assign table_sin = look_sin_negative ? -look_sin : look_sin;
+  assign table_cos = look_cos_negative ? -look_cos : look_cos;
 
   // NCO phases
   // A reset phase of 0 gives cos 32767 and sin 0
@@ -230,8 +328,8 @@ module ptx_mixer (
         cos_held <= 16'sd32767;
         sin_held <= '0;
       end else begin
-        if (table_port == p[0]) begin
-          pending_phase <= table_phase;
+        if (look_port == p[0]) begin
+          pending_phase <= look_phase;
           pending_cos <= table_cos;
           pending_sin <= table_sin;
         end
@@ -249,18 +347,16 @@ module ptx_mixer (
   end
 
   // Products
-  // Each 16x16 product is registered as two partial products, on the operand's upper signed byte
-  // and on its lower unsigned byte.
+  // Each 16x16 product is registered as eight partial products, one per bit pair of the operand.
+  // The top pair is signed and the others unsigned, and every partial product fits in 18 bits.
   logic               product_valid;
   logic               product_iq;
   logic               product_port;
   logic [3:0]         product_coil;
   logic               product_start;
   logic               product_last;
-  logic signed [23:0] product_cos_high;
-  logic signed [24:0] product_cos_low;
-  logic signed [23:0] product_sin_high;
-  logic signed [24:0] product_sin_low;
+  logic [7:0][17:0]   product_cos;
+  logic [7:0][17:0]   product_sin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,35 +376,80 @@ module ptx_mixer (
     end
   end
 
-  logic signed [7:0]  cos_high;
-  logic signed [8:0]  cos_low;
-  logic signed [7:0]  sin_high;
-  logic signed [8:0]  sin_low;
+  logic [7:0][2:0]    cos_pair;
+  logic [7:0][2:0]    sin_pair;
 
-  assign cos_high = cos_operand[15:8];
-  assign cos_low = {1'b0, cos_operand[7:0]};
-  assign sin_high = sin_operand[15:8];
-  assign sin_low = {1'b0, sin_operand[7:0]};
-
-  always_ff @(posedge clk) begin
-    if (word_valid || word_q_pass) begin
-      product_cos_high <= cos_high * word_cos;
-      product_cos_low <= cos_low * word_cos;
-      product_sin_high <= sin_high * word_sin;
-      product_sin_low <= sin_low * word_sin;
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      if (n == 7) begin
+        cos_pair[n] = {cos_operand[15], cos_operand[15:14]};
+        sin_pair[n] = {sin_operand[15], sin_operand[15:14]};
+      end else begin
+        cos_pair[n] = {1'b0, cos_operand[2*n +: 2]};
+        sin_pair[n] = {1'b0, sin_operand[2*n +: 2]};
+      end
     end
   end
 
-  // Sum and round
-  // The sum stays within 32 bits because |I c + Q s| <= |I + jQ| * 32767.
-  logic signed [31:0] product_cos;
-  logic signed [31:0] product_sin;
+  // No enable here: a partial product is only used in the cycle after a pass.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      product_cos[n] <= 18'($signed(cos_pair[n]) * word_cos);
+      product_sin[n] <= 18'($signed(sin_pair[n]) * word_sin);
+    end
+  end
+
+  // Sums
+  // The I*c and Q*s sums stay within 31 bits, and so does their total, because
+  // |I c + Q s| <= |I + jQ| * 32767.
+  logic               sum_valid;
+  logic               sum_iq;
+  logic               sum_port;
+  logic [3:0]         sum_coil;
+  logic               sum_start;
+  logic               sum_last;
+  logic signed [31:0] sum_cos;
+  logic signed [31:0] sum_sin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_iq <= 1'b0;
+      sum_port <= 1'b0;
+      sum_coil <= '0;
+      sum_start <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+      sum_iq <= product_iq;
+      sum_port <= product_port;
+      sum_coil <= product_coil;
+      sum_start <= product_start;
+      sum_last <= product_last;
+    end
+  end
+
+  logic signed [31:0] cos_total;
+  logic signed [31:0] sin_total;
+
+  always_comb begin
+    cos_total = '0;
+    sin_total = '0;
+    for (int n = 0; n < 8; n++) begin
+      cos_total = cos_total + (32'($signed(product_cos[n])) <<< (2 * n));
+      sin_total = sin_total + (32'($signed(product_sin[n])) <<< (2 * n));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_cos <= cos_total;
+    sum_sin <= sin_total;
+  end
+
+  // Round
   logic signed [31:0] mix_sum;
 
-  assign product_cos = (32'(product_cos_high) <<< 8) + 32'(product_cos_low);
-  assign product_sin = (32'(product_sin_high) <<< 8) + 32'(product_sin_low);
-  assign mix_sum = product_iq ? (product_cos - product_sin + 32'sd2048)
-                              : (product_cos + product_sin + 32'sd2048);
+  assign mix_sum = sum_cos + sum_sin + 32'sd2048;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,12 +461,12 @@ module ptx_mixer (
       mix_last <= 1'b0;
       mix_value <= '0;
     end else begin
-      mix_valid <= product_valid;
-      mix_port <= product_port;
-      mix_coil <= product_coil;
-      mix_iq <= product_iq;
-      mix_start <= product_start;
-      mix_last <= product_last;
+      mix_valid <= sum_valid;
+      mix_port <= sum_port;
+      mix_coil <= sum_coil;
+      mix_iq <= sum_iq;
+      mix_start <= sum_start;
+      mix_last <= sum_last;
       mix_value <= 20'(mix_sum >>> 12);
     end
   end

@@ -34,10 +34,19 @@ module ptx_motion_tx (
     end
   end
 
-  // mo_clk is high at the rising edge in the middle of its high phase
+  // Launch phase
+  // A rising-edge copy of the divider gives the enables a full cycle instead of the half cycle from
+  // the falling-edge flop. Both leave reset on the same release of clock_rst_n, so the copy is high
+  // in exactly the cycles that end half way through mo_clk's high phase.
   logic launch;
 
-  assign launch = mo_clk;
+  always_ff @(posedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
+      launch <= 1'b1;
+    end else begin
+      launch <= !launch;
+    end
+  end
 
   // Sample buffer
   logic [63:0] buffer;

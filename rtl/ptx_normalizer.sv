@@ -1,6 +1,6 @@
 // The normalizer turns a band's power-step output w into the new unit eigenvector u, with its sign
 // kept continuous, and projects y on it. We read w once for the common shift and once for the norm,
-// take the square root and reciprocal two bits a cycle, then read w, the previous u and y for the sign
+// take the square root and reciprocal one bit a cycle, then read w, the previous u and y for the sign
 // and projection sums, and read w a last time to write u while the CORDIC resolves the phase. After
 // the respiratory band we apply polarity, trigger and gate and hand over the motion sample.
 module ptx_normalizer (
@@ -36,8 +36,8 @@ module ptx_normalizer (
   localparam logic [2:0] KIND_W = 3'd3;
 
   localparam int          FIFO_DEPTH          = 6;
-  localparam logic [3:0]  DIVIDE_LAST_STEP    = 4'd15;
-  localparam logic [3:0]  PROJECT_ISSUE_STEP  = 4'd8;
+  localparam logic [4:0]  DIVIDE_LAST_STEP    = 5'd31;
+  localparam logic [4:0]  PROJECT_ISSUE_STEP  = 5'd24;
   localparam logic signed [15:0] INVERSE_GAIN = 16'sd19898;
 
   typedef enum logic [3:0] {
@@ -68,11 +68,12 @@ module ptx_normalizer (
     PASS_UPDATE
   } pass_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     PH_IDLE,
     PH_ROUND,
     PH_SQUARE,
     PH_CROSS,
+    PH_SUM,
     PH_POWER,
     PH_AVERAGE_DIFF,
     PH_AVERAGE_SHIFT,
@@ -82,6 +83,7 @@ module ptx_normalizer (
     PH_ROTATE_START,
     PH_ROTATE,
     PH_SCALE,
+    PH_SCALE_SUM,
     PH_ROUND_MOTION,
     PH_RESULT
   } phase_t;
@@ -257,7 +259,9 @@ module ptx_normalizer (
       issue_q         <= IS_FALLBACK;
       issue_element_q <= '0;
     end else if (load_slot) begin
-      read_loaded_q <= issue_q == IS_UPDATE && next_valid && !next_write;
+      // The last projection read also counts, so that the first update read waits a cycle and its u is
+      // pushed after the sign sum has taken its last product
+      read_loaded_q <= (issue_q == IS_UPDATE && next_valid && !next_write) || issue_q == IS_PROJECT;
       case (issue_q)
         IS_LOAD: begin
           issue_element_q <= issue_element_q + 5'd1;
@@ -432,30 +436,51 @@ module ptx_normalizer (
 
   logic signed [15:0] m0_a_q;
   logic signed [31:0] reciprocal_q;
+  logic signed [40:0] m0_low_q;
+  logic signed [39:0] m0_high_q;
   logic signed [47:0] m0_p_q;
   logic signed [15:0] m1_a_q;
   logic signed [15:0] m1_b_q;
+  logic signed [24:0] m1_low_q;
+  logic signed [23:0] m1_high_q;
   logic signed [31:0] m1_p_q;
   logic signed [15:0] m2_a_q;
   logic signed [15:0] m2_b_q;
+  logic signed [24:0] m2_low_q;
+  logic signed [23:0] m2_high_q;
   logic signed [31:0] m2_p_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_p_q <= '0;
-      m1_p_q <= '0;
-      m2_p_q <= '0;
+      m0_low_q  <= '0;
+      m0_high_q <= '0;
+      m0_p_q    <= '0;
+      m1_low_q  <= '0;
+      m1_high_q <= '0;
+      m1_p_q    <= '0;
+      m2_low_q  <= '0;
+      m2_high_q <= '0;
+      m2_p_q    <= '0;
     end else begin
-      m0_p_q <= 48'(m0_a_q) * 48'(reciprocal_q);
-      m1_p_q <= 32'(m1_a_q) * 32'(m1_b_q);
-      m2_p_q <= 32'(m2_a_q) * 32'(m2_b_q);
+      // m0 as two 8x32 partial products, added in the next cycle
+      m0_low_q  <= 41'($signed({1'b0, m0_a_q[7:0]})) * 41'(reciprocal_q);
+      m0_high_q <= 40'($signed(m0_a_q[15:8])) * 40'(reciprocal_q);
+      m0_p_q    <= (48'(m0_high_q) <<< 8) + 48'(m0_low_q);
+
+      // m1 and m2 the same way, two cycles from operands to product
+      m1_low_q  <= 25'(m1_a_q) * 25'($signed({1'b0, m1_b_q[7:0]}));
+      m1_high_q <= 24'(m1_a_q) * 24'($signed(m1_b_q[15:8]));
+      m1_p_q    <= (32'(m1_high_q) <<< 8) + 32'(m1_low_q);
+      m2_low_q  <= 25'(m2_a_q) * 25'($signed({1'b0, m2_b_q[7:0]}));
+      m2_high_q <= 24'(m2_a_q) * 24'($signed(m2_b_q[15:8]));
+      m2_p_q    <= (32'(m2_high_q) <<< 8) + 32'(m2_low_q);
     end
   end
 
   // Norm
 
-  logic [1:0]  square_stage_q;
-  logic [1:0]  square_last_q;
+  logic [2:0]  square_stage_q;
+  logic [2:0]  square_last_q;
   logic [39:0] n2_q;
   logic        norm_ready_q;
 
@@ -466,84 +491,58 @@ module ptx_normalizer (
       n2_q           <= '0;
       norm_ready_q   <= 1'b0;
     end else begin
-      square_stage_q <= {square_stage_q[0], rd_norm};
-      square_last_q  <= {square_last_q[0], rd_norm && rd_element_q == 5'd31};
-      norm_ready_q   <= square_stage_q[1] && square_last_q[1];
+      square_stage_q <= {square_stage_q[1:0], rd_norm};
+      square_last_q  <= {square_last_q[1:0], rd_norm && rd_element_q == 5'd31};
+      norm_ready_q   <= square_stage_q[2] && square_last_q[2];
       if (start_band) begin
         n2_q <= '0;
-      end else if (square_stage_q[1]) begin
+      end else if (square_stage_q[2]) begin
         n2_q <= n2_q + 40'(m1_p_q[30:0]) + 40'(m2_p_q[30:0]);
       end else if (state_q == ST_SQRT) begin
-        n2_q <= {n2_q[35:0], 4'b0000};
+        n2_q <= {n2_q[37:0], 2'b00};
       end
     end
   end
 
-  // Square root, two bits a cycle
+  // Square root, one bit a cycle
   logic [21:0] remainder_q;
   logic [19:0] root_q;
-  logic [3:0]  sqrt_step_q;
-  logic [23:0] root_rem_a;
-  logic [23:0] root_trial_a;
-  logic [24:0] root_diff_a;
-  logic        root_bit_a;
-  logic [21:0] root_rem_a_next;
-  logic [19:0] root_a;
-  logic [23:0] root_rem_b;
-  logic [23:0] root_trial_b;
-  logic [24:0] root_diff_b;
-  logic        root_bit_b;
-  logic [21:0] root_rem_b_next;
-  logic [19:0] root_b;
+  logic [4:0]  sqrt_step_q;
+  logic [23:0] root_rem;
+  logic [23:0] root_trial;
+  logic [24:0] root_diff;
+  logic        root_bit;
+  logic [21:0] root_rem_next;
 
-  assign root_rem_a      = {remainder_q, n2_q[39:38]};
-  assign root_trial_a    = {2'b00, root_q, 2'b01};
-  assign root_diff_a     = {1'b0, root_rem_a} - {1'b0, root_trial_a};
-  assign root_bit_a      = !root_diff_a[24];
-  assign root_rem_a_next = root_bit_a ? root_diff_a[21:0] : root_rem_a[21:0];
-  assign root_a          = {root_q[18:0], root_bit_a};
-  assign root_rem_b      = {root_rem_a_next, n2_q[37:36]};
-  assign root_trial_b    = {2'b00, root_a, 2'b01};
-  assign root_diff_b     = {1'b0, root_rem_b} - {1'b0, root_trial_b};
-  assign root_bit_b      = !root_diff_b[24];
-  assign root_rem_b_next = root_bit_b ? root_diff_b[21:0] : root_rem_b[21:0];
-  assign root_b          = {root_a[18:0], root_bit_b};
+  assign root_rem      = {remainder_q, n2_q[39:38]};
+  assign root_trial    = {2'b00, root_q, 2'b01};
+  assign root_diff     = {1'b0, root_rem} - {1'b0, root_trial};
+  assign root_bit      = !root_diff[24];
+  assign root_rem_next = root_bit ? root_diff[21:0] : root_rem[21:0];
 
-  // Reciprocal floor(2^31 / n), two bits a cycle
+  // Reciprocal floor(2^31 / n), one bit a cycle
   logic [18:0] divisor;
-  logic [29:0] quotient_q;
-  logic [3:0]  div_step_q;
+  logic [30:0] quotient_q;
+  logic [4:0]  div_step_q;
   logic        reciprocal_ready_q;
-  logic [19:0] div_rem_a;
-  logic [20:0] div_diff_a;
-  logic        quotient_bit_a;
-  logic [20:0] div_diff_low;
-  logic [22:0] div_diff_high;
-  logic [18:0] div_rem_b;
-  logic [20:0] div_diff_b;
-  logic        quotient_bit_b;
-  logic [18:0] div_rem_b_next;
+  logic [19:0] div_rem;
+  logic [20:0] div_diff;
+  logic        quotient_bit;
+  logic [18:0] div_rem_next;
   logic [31:0] quotient_next;
 
-  assign divisor        = root_q[18:0];
-  assign div_rem_a      = {remainder_q[18:0], div_step_q == 4'd0};
-  assign div_diff_a     = {1'b0, div_rem_a} - {2'b00, divisor};
-  assign quotient_bit_a = !div_diff_a[20];
-
-  // Second bit for both values of the first, as 2r - d and 2r - 3d
-  assign div_diff_low   = {1'b0, div_rem_a[18:0], 1'b0} - {2'b00, divisor};
-  assign div_diff_high  = {2'b00, div_rem_a, 1'b0} - {3'b000, divisor, 1'b0} - {4'b0000, divisor};
-  assign div_diff_b     = quotient_bit_a ? div_diff_high[20:0] : div_diff_low;
-  assign div_rem_b      = quotient_bit_a ? {div_diff_a[17:0], 1'b0} : {div_rem_a[17:0], 1'b0};
-  assign quotient_bit_b = !div_diff_b[20];
-  assign div_rem_b_next = quotient_bit_b ? div_diff_b[18:0] : div_rem_b;
-  assign quotient_next  = {quotient_q, quotient_bit_a, quotient_bit_b};
+  assign divisor       = root_q[18:0];
+  assign div_rem       = {remainder_q[18:0], div_step_q == 5'd0};
+  assign div_diff      = {1'b0, div_rem} - {2'b00, divisor};
+  assign quotient_bit  = !div_diff[20];
+  assign div_rem_next  = quotient_bit ? div_diff[18:0] : div_rem[18:0];
+  assign quotient_next = {quotient_q, quotient_bit};
 
   // New u, sign and projection sums
 
   logic signed [15:0] m_hold_q;
-  logic        [3:0]  u_stage_q;
-  logic        [3:0]  u_update_q;
+  logic        [4:0]  u_stage_q;
+  logic        [4:0]  u_update_q;
   logic signed [15:0] u_re_q;
   logic signed [15:0] u_im_q;
   logic signed [15:0] u_scaled;
@@ -551,8 +550,11 @@ module ptx_normalizer (
   logic signed [15:0] prev_im_q;
   logic signed [15:0] y_re_q;
   logic signed [15:0] y_im_q;
-  logic        [4:0]  proj_stage_q;
-  logic        [4:0]  proj_last_q;
+  logic signed [15:0] prev_im_hold_q;
+  logic signed [15:0] y_re_hold_q;
+  logic signed [15:0] y_im_hold_q;
+  logic        [6:0]  proj_stage_q;
+  logic        [6:0]  proj_last_q;
   logic               proj_ready_q;
   logic signed [37:0] sign_sum_q;
   logic signed [37:0] proj_re_sum_q;
@@ -562,7 +564,7 @@ module ptx_normalizer (
   assign u_scaled  = sat16(40'((m0_p_q + 48'sd32768) >>> 16));
   assign flip_sign = sign_sum_q < 0;
 
-  assign fifo_push      = u_stage_q[3] && u_update_q[3];
+  assign fifo_push      = u_stage_q[4] && u_update_q[4];
   assign fifo_push_data = flip_sign ? {-u_re_q, -u_im_q} : {u_re_q, u_im_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -577,6 +579,9 @@ module ptx_normalizer (
       prev_im_q     <= '0;
       y_re_q        <= '0;
       y_im_q        <= '0;
+      prev_im_hold_q <= '0;
+      y_re_hold_q    <= '0;
+      y_im_hold_q    <= '0;
       proj_stage_q  <= '0;
       proj_last_q   <= '0;
       proj_ready_q  <= 1'b0;
@@ -584,11 +589,11 @@ module ptx_normalizer (
       proj_re_sum_q <= '0;
       proj_im_sum_q <= '0;
     end else begin
-      u_stage_q    <= {u_stage_q[2:0], rd_w};
-      u_update_q   <= {u_update_q[2:0], rd_pass_q == PASS_UPDATE};
-      proj_stage_q <= {proj_stage_q[3:0], rd_y};
-      proj_last_q  <= {proj_last_q[3:0], rd_y && rd_element_q == 5'd31};
-      proj_ready_q <= proj_stage_q[4] && proj_last_q[4];
+      u_stage_q    <= {u_stage_q[3:0], rd_w};
+      u_update_q   <= {u_update_q[3:0], rd_pass_q == PASS_UPDATE};
+      proj_stage_q <= {proj_stage_q[5:0], rd_y};
+      proj_last_q  <= {proj_last_q[5:0], rd_y && rd_element_q == 5'd31};
+      proj_ready_q <= proj_stage_q[6] && proj_last_q[6];
 
       // m times R, real part first
       if (rd_w) begin
@@ -597,10 +602,10 @@ module ptx_normalizer (
       end else if (u_stage_q[0]) begin
         m0_a_q <= m_hold_q;
       end
-      if (u_stage_q[1]) begin
+      if (u_stage_q[2]) begin
         u_re_q <= u_scaled;
       end
-      if (u_stage_q[2]) begin
+      if (u_stage_q[3]) begin
         u_im_q <= u_scaled;
       end
 
@@ -613,16 +618,24 @@ module ptx_normalizer (
         y_im_q <= rd_data_q[15:0];
       end
 
+      // Hold the operands of the second and third products, because u is ready only a cycle after y and
+      // the next element's prev and y can arrive meanwhile
+      if (proj_stage_q[1]) begin
+        prev_im_hold_q <= prev_im_q;
+        y_re_hold_q    <= y_re_q;
+        y_im_hold_q    <= y_im_q;
+      end
+
       if (start_band) begin
         sign_sum_q    <= '0;
         proj_re_sum_q <= '0;
         proj_im_sum_q <= '0;
       end else begin
-        if (proj_stage_q[2] || proj_stage_q[3]) begin
+        if (proj_stage_q[4] || proj_stage_q[5]) begin
           sign_sum_q    <= sign_sum_q + 38'(m1_p_q);
           proj_re_sum_q <= proj_re_sum_q + 38'(m2_p_q);
         end
-        if (proj_stage_q[4]) begin
+        if (proj_stage_q[6]) begin
           proj_im_sum_q <= proj_im_sum_q + 38'(m1_p_q) - 38'(m2_p_q);
         end
       end
@@ -757,6 +770,9 @@ module ptx_normalizer (
           ph_q <= PH_CROSS;
         end
         PH_CROSS: begin
+          ph_q <= PH_SUM;
+        end
+        PH_SUM: begin
           ph_q <= PH_POWER;
         end
         PH_POWER: begin
@@ -809,6 +825,9 @@ module ptx_normalizer (
           end
         end
         PH_SCALE: begin
+          ph_q <= PH_SCALE_SUM;
+        end
+        PH_SCALE_SUM: begin
           ph_q <= PH_ROUND_MOTION;
         end
         PH_ROUND_MOTION: begin
@@ -841,21 +860,21 @@ module ptx_normalizer (
       m1_b_q <= m_re;
       m2_a_q <= m_im;
       m2_b_q <= m_im;
-    end else if (proj_stage_q[0]) begin
+    end else if (proj_stage_q[1]) begin
       m1_a_q <= u_re_q;
       m1_b_q <= prev_re_q;
       m2_a_q <= u_re_q;
       m2_b_q <= y_re_q;
-    end else if (proj_stage_q[1]) begin
-      m1_a_q <= u_im_q;
-      m1_b_q <= prev_im_q;
-      m2_a_q <= u_im_q;
-      m2_b_q <= y_im_q;
     end else if (proj_stage_q[2]) begin
-      m1_a_q <= u_re_q;
-      m1_b_q <= y_im_q;
+      m1_a_q <= u_im_q;
+      m1_b_q <= prev_im_hold_q;
       m2_a_q <= u_im_q;
-      m2_b_q <= y_re_q;
+      m2_b_q <= y_im_hold_q;
+    end else if (proj_stage_q[3]) begin
+      m1_a_q <= u_re_q;
+      m1_b_q <= y_im_hold_q;
+      m2_a_q <= u_im_q;
+      m2_b_q <= y_re_hold_q;
     end else if (ph_q == PH_SQUARE) begin
       m1_a_q <= g_re;
       m1_b_q <= g_re;
@@ -923,10 +942,10 @@ module ptx_normalizer (
           end
         end
         ST_SQRT: begin
-          remainder_q <= root_rem_b_next;
-          root_q      <= root_b;
-          sqrt_step_q <= sqrt_step_q + 4'd1;
-          if (sqrt_step_q == 4'd9) begin
+          remainder_q <= root_rem_next;
+          root_q      <= {root_q[18:0], root_bit};
+          sqrt_step_q <= sqrt_step_q + 5'd1;
+          if (sqrt_step_q == 5'd19) begin
             remainder_q <= '0;
             quotient_q  <= '0;
             div_step_q  <= '0;
@@ -934,9 +953,9 @@ module ptx_normalizer (
           end
         end
         ST_DIVIDE: begin
-          remainder_q <= 22'(div_rem_b_next);
-          quotient_q  <= quotient_next[29:0];
-          div_step_q  <= div_step_q + 4'd1;
+          remainder_q <= 22'(div_rem_next);
+          quotient_q  <= quotient_next[30:0];
+          div_step_q  <= div_step_q + 5'd1;
           if (div_step_q == DIVIDE_LAST_STEP) begin
             // floor(2^31 / 1) does not fit; 2^31 - 1 gives the same saturated u
             reciprocal_q       <= quotient_next[31] ? 32'sh7fffffff : quotient_next;
@@ -1068,8 +1087,7 @@ module ptx_normalizer (
   end
 
   assign unused_bits = &{1'b0, scan_en, m_re_full[31:16], m_im_full[31:16], cordic_x[35:24], cordic_z[0],
-                        root_diff_a[23:22], root_diff_b[23:22], div_diff_a[19:18], div_diff_high[22:21],
-                        div_diff_b[19]};
+                        root_diff[23:22], div_diff[19]};
 
   // Checks
 

@@ -117,8 +117,8 @@ module ptx_sequencer #(
 );
 
   localparam logic [5:0] LANE_COUNT = 6'(LANES);
-  localparam int         DEPTH      = 14;
-  localparam int         DRAIN      = 16;
+  localparam int         DEPTH      = 16;
+  localparam int         DRAIN      = 18;
 
   localparam logic [31:0] SEED_RESET = 32'hACE12468;
   localparam logic [31:0] SEED_TAPS  = 32'h80200003;
@@ -157,7 +157,7 @@ module ptx_sequencer #(
     S_FINISH
   } state_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     P_IDLE,
     P_INIT,
     P_HIST_READ,
@@ -167,7 +167,9 @@ module ptx_sequencer #(
     P_MEAN_READ_M,
     P_MEAN_WAIT,
     P_MEAN_DIFF,
+    P_MEAN_SHIFT,
     P_MEAN_UPDATE,
+    P_MEAN_ROUND,
     P_MEAN_OUT,
     P_MEAN_WRITE_M,
     P_MEAN_WRITE_Y,
@@ -410,10 +412,28 @@ module ptx_sequencer #(
   // Lane broadcast, stage by stage. A request control that the lanes use D cycles after its token
   // comes from tok_d[D-1], so a read token reaches the lane request register two cycles after tok.
   // From the operand stage on, every lane registers its own copy of each control, so those come
-  // from tok_d[D-2].
+  // from tok_d[D-2]. The accumulate controls pass two lane flops and come from tok_d[D-3].
   function automatic logic at(input logic [3:0] k, input logic [1:0] phase);
     return tok_d[k].valid && tok_d[k].phase == phase;
   endfunction
+
+  // A lane product takes three cycles after its operand registers. The covariance phase takes its
+  // operands from the register file rather than from the banks, so its bank reads are issued two
+  // taps late and the old C(i, j) still meets the combined product in the lane.
+  logic       read_cov;
+  logic       read_go;
+  logic [1:0] read_phase;
+  logic       read_band;
+  logic [5:0] read_base;
+  logic [5:0] read_col;
+
+  assign read_cov   = tok_d[0].phase == PH_COV;
+  assign read_go    = read_cov ? tok_d[2].valid && tok_d[2].sub == 2'd0
+                               : tok_d[0].valid && tok_d[0].sub == 2'd0;
+  assign read_phase = read_cov ? tok_d[2].phase : tok_d[0].phase;
+  assign read_band  = read_cov ? tok_d[2].band : tok_d[0].band;
+  assign read_base  = read_cov ? tok_d[2].base : tok_d[0].base;
+  assign read_col   = read_cov ? tok_d[2].col : tok_d[0].col;
 
   logic [6:0] tap_slot;
   logic [6:0] tap_index;
@@ -458,43 +478,44 @@ module ptx_sequencer #(
       tap_read     <= 1'b0;
       tap_addr     <= '0;
     end else begin
-      // request stage: reads from tok_d[0], write-backs from later taps
-      bc_req_read  <= tok_d[0].valid && tok_d[0].sub == 2'd0;
+      // request stage: reads from tok_d[0] (tok_d[2] in the covariance phase), write-backs from
+      // later taps
+      bc_req_read  <= read_go;
       bc_req_write <= 1'b0;
-      bc_req_mode  <= (tok_d[0].phase == PH_FILT) ? MODE_HIST : MODE_COV;
-      bc_req_upper <= tok_d[0].phase == PH_COV;
+      bc_req_mode  <= (read_phase == PH_FILT) ? MODE_HIST : MODE_COV;
+      bc_req_upper <= read_phase == PH_COV;
       bc_req_kind  <= KIND_Y;
-      bc_req_band  <= tok_d[0].band;
-      bc_req_base  <= tok_d[0].base;
-      bc_req_index <= tok_d[0].col;
-      if (at(9, PH_COV) && tok_d[9].sub == 2'd0) begin
+      bc_req_band  <= read_band;
+      bc_req_base  <= read_base;
+      bc_req_index <= read_col;
+      if (at(13, PH_COV) && tok_d[13].sub == 2'd0) begin
         bc_req_write <= 1'b1;
         bc_req_mode  <= MODE_COV;
         bc_req_upper <= 1'b1;
-        bc_req_band  <= tok_d[9].band;
-        bc_req_base  <= tok_d[9].base;
-        bc_req_index <= tok_d[9].col;
-      end
-      if (at(10, PH_FILT) && tok_d[10].last && tok_d[10].sub == 2'd3) begin
-        bc_req_write <= 1'b1;
-        bc_req_mode  <= MODE_VEC;
-        bc_req_kind  <= KIND_Y;
-        bc_req_band  <= 1'b0;
-        bc_req_base  <= tok_d[10].base;
+        bc_req_band  <= tok_d[13].band;
+        bc_req_base  <= tok_d[13].base;
+        bc_req_index <= tok_d[13].col;
       end
       if (at(12, PH_FILT) && tok_d[12].last && tok_d[12].sub == 2'd3) begin
         bc_req_write <= 1'b1;
         bc_req_mode  <= MODE_VEC;
         bc_req_kind  <= KIND_Y;
-        bc_req_band  <= 1'b1;
+        bc_req_band  <= 1'b0;
         bc_req_base  <= tok_d[12].base;
       end
-      if (at(13, PH_POW) && tok_d[13].last && tok_d[13].sub == 2'd0) begin
+      if (at(14, PH_FILT) && tok_d[14].last && tok_d[14].sub == 2'd3) begin
+        bc_req_write <= 1'b1;
+        bc_req_mode  <= MODE_VEC;
+        bc_req_kind  <= KIND_Y;
+        bc_req_band  <= 1'b1;
+        bc_req_base  <= tok_d[14].base;
+      end
+      if (at(15, PH_POW) && tok_d[15].last && tok_d[15].sub == 2'd0) begin
         bc_req_write <= 1'b1;
         bc_req_mode  <= MODE_VEC;
         bc_req_kind  <= KIND_W;
-        bc_req_band  <= tok_d[13].band;
-        bc_req_base  <= tok_d[13].base;
+        bc_req_band  <= tok_d[15].band;
+        bc_req_base  <= tok_d[15].base;
       end
 
       // coefficient reads for the even and the odd slot of each history word
@@ -528,55 +549,55 @@ module ptx_sequencer #(
         bc_op_col    <= tok_d[5].col[4:0];
       end
 
-      // accumulate stage
+      // accumulate stage, a cycle ahead of the others because the lane selects its base early
       bc_acc_en   <= 1'b0;
       bc_acc_pair <= 1'b0;
       bc_acc_load <= 1'b0;
       bc_acc_bias <= 1'b0;
-      if (at(3, PH_COV)) begin
+      if (at(4, PH_COV)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[3].sub[0];
+        bc_acc_pair <= tok_d[4].sub[0];
         bc_acc_load <= 1'b1;
-      end else if (at(7, PH_POW)) begin
+      end else if (at(8, PH_POW)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[7].sub[0];
-        bc_acc_load <= tok_d[7].first;
-      end else if (at(7, PH_FILT)) begin
+        bc_acc_pair <= tok_d[8].sub[0];
+        bc_acc_load <= tok_d[8].first;
+      end else if (at(8, PH_FILT)) begin
         bc_acc_en   <= 1'b1;
-        bc_acc_pair <= tok_d[7].sub[0];
-        bc_acc_load <= tok_d[7].first && !tok_d[7].sub[1];
+        bc_acc_pair <= tok_d[8].sub[0];
+        bc_acc_load <= tok_d[8].first && !tok_d[8].sub[1];
         bc_acc_bias <= 1'b1;
       end
 
       // combine and dither
-      if (at(4, PH_COV)) begin
-        bc_comb_pair <= tok_d[4].sub[0];
-        bc_comb_sub  <= tok_d[4].sub[0];
+      if (at(6, PH_COV)) begin
+        bc_comb_pair <= tok_d[6].sub[0];
+        bc_comb_sub  <= tok_d[6].sub[0];
       end else begin
-        bc_comb_pair <= tok_d[8].sub[0];
-        bc_comb_sub  <= !tok_d[8].sub[0];
+        bc_comb_pair <= tok_d[10].sub[0];
+        bc_comb_sub  <= !tok_d[10].sub[0];
       end
-      bc_dith_band <= tok_d[5].band;
-      bc_dith_comp <= tok_d[5].sub[0];
-      bc_dith_base <= tok_d[5].base[4:0];
-      bc_dith_col  <= tok_d[5].col[4:0];
+      bc_dith_band <= tok_d[8].band;
+      bc_dith_comp <= tok_d[8].sub[0];
+      bc_dith_base <= tok_d[8].base[4:0];
+      bc_dith_col  <= tok_d[8].col[4:0];
 
-      // covariance update
-      bc_cova_low <= tok_d[5].sub[0];
-      bc_covb_en  <= at(6, PH_COV);
-      bc_covb_low <= tok_d[6].sub[0];
+      // covariance update, first and last of its four stages
+      bc_cova_low <= tok_d[7].sub[0];
+      bc_covb_en  <= at(10, PH_COV);
+      bc_covb_low <= tok_d[10].sub[0];
 
       // power-step result
-      bc_pow_en  <= at(9, PH_POW) && tok_d[9].last;
-      bc_pow_low <= tok_d[9].sub[0];
+      bc_pow_en  <= at(11, PH_POW) && tok_d[11].last;
+      bc_pow_low <= tok_d[11].sub[0];
 
       // filter results, cardiac then respiratory
       bc_filt_en   <= 1'b0;
       bc_filt_pair <= 1'b0;
-      if (at(8, PH_FILT) && tok_d[8].last && tok_d[8].sub == 2'd3) begin
+      if (at(10, PH_FILT) && tok_d[10].last && tok_d[10].sub == 2'd3) begin
         bc_filt_en <= 1'b1;
       end
-      if (at(9, PH_FILT) && tok_d[9].last && tok_d[9].sub == 2'd3) begin
+      if (at(11, PH_FILT) && tok_d[11].last && tok_d[11].sub == 2'd3) begin
         bc_filt_en   <= 1'b1;
         bc_filt_pair <= 1'b1;
       end
@@ -743,7 +764,7 @@ module ptx_sequencer #(
   assign rf_filling = port_state == P_RF_READ || port_state == P_RF_WAIT;
   assign rf_done    = rf_filling && rsp_valid && rf_fill == 6'd31;
 
-  // Mean pass arithmetic, I and Q side by side
+  // Mean pass arithmetic, I and Q side by side, one adder or shifter per state
   logic signed [15:0] mean_y_i;
   logic signed [15:0] mean_y_q;
   logic signed [31:0] mean_m_i;
@@ -752,6 +773,8 @@ module ptx_sequencer #(
   logic signed [32:0] mean_diff_q;
   logic signed [31:0] mean_new_i;
   logic signed [31:0] mean_new_q;
+  logic signed [16:0] mean_round_i;
+  logic signed [16:0] mean_round_q;
   logic signed [15:0] mean_out_i;
   logic signed [15:0] mean_out_q;
   logic signed [31:0] mean_step_i;
@@ -761,30 +784,29 @@ module ptx_sequencer #(
   assign mean_y_q    = rsp_first[15:0];
   assign mean_m_i    = rsp_second[63:32];
   assign mean_m_q    = rsp_second[31:0];
-  assign mean_step_i = 32'(33'(mean_m_i) + (mean_diff_i >>> mean_shift_q));
-  assign mean_step_q = 32'(33'(mean_m_q) + (mean_diff_q >>> mean_shift_q));
-
-  function automatic logic signed [15:0] remove_mean(input logic signed [15:0] y,
-                                                       input logic signed [31:0] mean);
-    logic signed [32:0] rounded;
-    logic signed [32:0] value;
-    rounded = (33'(mean) + 33'sd32768) >>> 16;
-    value   = 33'(y) - rounded;
-    return sat16(value);
-  endfunction
+  assign mean_step_i = 32'(33'(mean_m_i) + mean_diff_i);
+  assign mean_step_q = 32'(33'(mean_m_q) + mean_diff_q);
 
   always_ff @(posedge clk) begin
     if (port_state == P_MEAN_DIFF) begin
       mean_diff_i <= 33'(signed'({mean_y_i, 16'h0000})) - 33'(mean_m_i);
       mean_diff_q <= 33'(signed'({mean_y_q, 16'h0000})) - 33'(mean_m_q);
     end
+    if (port_state == P_MEAN_SHIFT) begin
+      mean_diff_i <= mean_diff_i >>> mean_shift_q;
+      mean_diff_q <= mean_diff_q >>> mean_shift_q;
+    end
     if (port_state == P_MEAN_UPDATE) begin
       mean_new_i <= mean_step_i;
       mean_new_q <= mean_step_q;
     end
+    if (port_state == P_MEAN_ROUND) begin
+      mean_round_i <= 17'((33'(mean_new_i) + 33'sd32768) >>> 16);
+      mean_round_q <= 17'((33'(mean_new_q) + 33'sd32768) >>> 16);
+    end
     if (port_state == P_MEAN_OUT) begin
-      mean_out_i <= remove_mean(mean_y_i, mean_new_i);
-      mean_out_q <= remove_mean(mean_y_q, mean_new_q);
+      mean_out_i <= sat16(33'(mean_y_i) - 33'(mean_round_i));
+      mean_out_q <= sat16(33'(mean_y_q) - 33'(mean_round_q));
     end
     if (rsp_valid && rsp_count == 2'd0) begin
       rsp_first <= {rsp_data[47:32], rsp_data[15:0]};
@@ -903,9 +925,15 @@ module ptx_sequencer #(
           end
         end
         P_MEAN_DIFF: begin
+          port_state <= P_MEAN_SHIFT;
+        end
+        P_MEAN_SHIFT: begin
           port_state <= P_MEAN_UPDATE;
         end
         P_MEAN_UPDATE: begin
+          port_state <= P_MEAN_ROUND;
+        end
+        P_MEAN_ROUND: begin
           port_state <= P_MEAN_OUT;
         end
         P_MEAN_OUT: begin
@@ -997,8 +1025,8 @@ module ptx_sequencer #(
       if (norm_done && !norm_band) begin
         norm_first_done <= 1'b1;
       end
-      if (at(12, PH_FILT) && tok_d[12].last && tok_d[12].sub == 2'd3) begin
-        coils_done <= group_end(tok_d[12].base);
+      if (at(14, PH_FILT) && tok_d[14].last && tok_d[14].sub == 2'd3) begin
+        coils_done <= group_end(tok_d[14].base);
       end
 
       case (state)
