@@ -95,6 +95,10 @@ images: place
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.stamp
 
+# The project's own checks: scan shift, four-state reset, utilization, outline, bank latency, current density
+include flow/own_checks.mk
+include flow/phys_checks.mk
+
 # Model, cases and the function checks of the sign-off
 .PHONY: model-test cases function ci
 model-test:

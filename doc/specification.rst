@@ -497,11 +497,14 @@ Floorplan
 The banks stand in a west and an east column, in facing pairs around a channel. The SRAMs' pins are
 on their bottom edge, so the lower bank of a pair is mirrored (MX) and both pin edges face the
 channel. The channel holds the bank-side registers and carries the two banks' 280 bus wires on
-Metal3 and Metal5 towards the center, about two thirds of its tracks at 100 um, so 100 um is the
-least channel height. The SRAMs block Metal1 to Metal4, so bank buses never cross a bank.
+Metal3 and Metal5 towards the center. At 100 um they took about two thirds of its tracks on paper,
+but the first routed pass (run F1 in ``runs/``) overflowed at the channels' mouths, where every bus
+turns towards the lanes and meets the logic placed there. The channel is therefore 150 um, and soft
+placement blockages keep it free of logic other than buffers. The SRAMs block Metal1 to Metal4, so
+bank buses never cross a bank.
 
-A column is 40 um of strip, four banks of 191.34 um, two channels of 100 um and three 20 um halos
-plus one 40 um gap between the pairs, about 1,085 um, which is the floor for the core height. The
+A column is 40 um of strip, four banks of 191.34 um, two channels of 150 um, two 20 um halos and
+one 40 um gap between the pairs, about 1,185 um, which is the floor for the core height. The
 center between the columns is 2,970 - 2 x 784.48 - 4 x 20 = 1,321 um wide and holds the logic at
 about 60% density, with the lanes kept near the crossbar by placement guides. The accumulator SRAM
 faces north towards the mixer and away from port B's pads, and the coefficient SRAM sits north of the

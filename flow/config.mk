@@ -47,8 +47,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Floorplan: the die follows the 38 south pads, the core sits 35 um inside the pad cells.
 # The core height comes from the cell area. The first full synthesis gave 1.51 mm2 of cells (LANES = 3),
 # which needs 3.2 mm2 beside the 1.68 mm2 of SRAMs and halos, or 1,640 um at the core width of 2,990 um.
-# Placed with scan and repair buffers, that came to 53.5%. The bank columns alone need 1,085 um.
-export PTX_CORE_HEIGHT ?= 1640
+# Placed with scan and repair buffers, that came to 53.5%. The bank columns alone need 1,185 um.
+export PTX_CORE_HEIGHT ?= 1775
 PTX_DIE_WIDTH = 3700
 PTX_DIE_HEIGHT = $(shell echo "$(PTX_CORE_HEIGHT) + 710" | bc)
 export DIE_AREA = 0 0 $(PTX_DIE_WIDTH) $(PTX_DIE_HEIGHT)
@@ -82,7 +82,7 @@ export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 
 
 # Macros
 export PTX_MACRO_HALO = 20
-export PTX_CHANNEL = 100
+export PTX_CHANNEL = 150
 export PTX_STRIP = 40
 export PTX_BANK_LOWER = MX
 export PTX_BANK_UPPER = R0
@@ -113,9 +113,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTX_FLOW)/clock.tcl
+export PTX_CTS_REPAIR ?= setup hold
 export HOLD_SLACK_MARGIN = 0.03
 
-# Routing
+# Routing: signals on Metal2 to Metal5, layer capacity and SRAM antenna diodes set before global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export SKIP_REPORT_METRICS ?= 0
+export PRE_GLOBAL_ROUTE_TCL = $(PTX_FLOW)/route.tcl
+export SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_REPORT_METRICS ?= 1
+
+# Fill cells only: the decap cells break M1.b next to some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -135,6 +135,18 @@ foreach inst [concat $banks [list $accum $coef]] {
   ptx_block_halo $inst $halo
 }
 
+# The placer fills the bank channels with logic, and global routing then overflows at their mouths,
+# where every bank net turns towards the lanes. Soft blockages keep the channels to buffers.
+foreach x $column_x {
+  foreach y [list $bank_y0 $bank_y2] {
+    set y0 [expr {$y + $bank_height + $halo}]
+    set y1 [expr {$y + $bank_height + $channel - $halo}]
+    set blockage [odb::dbBlockage_create $block [ptx_um $x] [ptx_um $y0] \
+      [ptx_um [expr {$x + $bank_width}]] [ptx_um $y1]]
+    $blockage setSoft
+  }
+}
+
 # Lanes and crossbar are kept in the middle band between the columns, the accumulator and the
 # coefficient SRAM. The band is sized for the guided cells at the placement density. With 64,000 guided
 # cells the placer's region overflow stayed at 2.82 from the first iteration, so PTX_LANE_GUIDE turns

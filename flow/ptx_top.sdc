@@ -185,8 +185,15 @@ if {$mode ne "shift"} {
 
 # rst_n gets a zero input delay only to complete its constraints
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports rst_n]
-# rst_n is asynchronous, and every domain releases it through its own synchronizer
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous, and every domain releases it through its own synchronizer. It reaches the
+# flops directly only through the test_mode bypass, which shifts at 25 MHz, so outside functional mode
+# the shift period bounds it.
+if {$mode eq "func"} {
+  set reset_bound $core_period
+} else {
+  set reset_bound 40.0
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # rst_n: no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
 

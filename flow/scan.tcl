@@ -180,7 +180,7 @@ proc ptx_scan_stitch {} {
     set pad_in [$pad findITerm c2p]
     set functional [$pad_in getNet]
     set mux [odb::dbInst_create $block $mux_master ptx_scan_out_$k]
-    set out_net [odb::dbNet_create $block ptx_scan_out_$k]
+    set out_net [odb::dbNet_create $block ptx_scan_out_net_$k]
     $pad_in disconnect
     [$mux findITerm A0] connect $functional
     [$mux findITerm A1] connect $previous

@@ -44,3 +44,12 @@ proc ptx_block_halo {inst halo} {
     [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
+
+# Instances whose master matches a glob pattern
+proc ptx_insts_like {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}

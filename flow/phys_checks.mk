@@ -1,0 +1,99 @@
+# Utilization, outline, bank latency and current density, with the bad cases that each must reject
+
+PHYS_WORK = build/own_phys
+PHYS_ODB ?= build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.odb
+PHYS_SDC ?= flow/ptx_top.sdc
+PHYS_CLOCKS ?= propagated
+PHYS_SPEF_SLOW ?=
+PHYS_SPEF_FAST ?=
+PHYS_IR ?= build/signoff/ptx_top/ir
+PHYS_THREADS ?= 2
+PHYS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PHYS_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PHYS_CASES = tests/cases/phys_bad
+
+BANK_LATENCY = PTX_SDC=$(PHYS_SDC) PTX_CLOCKS=$(PHYS_CLOCKS) PTX_SPEF_SLOW=$(PHYS_SPEF_SLOW) \
+  PTX_SPEF_FAST=$(PHYS_SPEF_FAST) PTX_THREADS=$(PHYS_THREADS) \
+  openroad -no_splash -exit -threads $(PHYS_THREADS) scripts/bank_latency.tcl
+
+.PHONY: utilization utilization-bad outline outline-bad bank-latency bank-latency-bad current-density \
+  current-density-bad
+
+utilization:
+	$(PHYS_PYTHON) scripts/utilization.py --odb $(PHYS_ODB)
+
+# Lane 2 deleted from a copy of the database
+utilization-bad:
+	@mkdir -p $(PHYS_WORK)
+	@PTX_ODB=$(PHYS_ODB) PTX_BAD_ODB=$(PHYS_WORK)/utilization_bad.odb \
+	  openroad -no_splash -exit $(PHYS_CASES)/utilization_lane_removed.tcl > $(PHYS_WORK)/utilization_bad.log 2>&1 || \
+	  { echo "could not build the bad database"; cat $(PHYS_WORK)/utilization_bad.log; exit 1; }
+	@if $(PHYS_PYTHON) scripts/utilization.py --odb $(PHYS_WORK)/utilization_bad.odb \
+	    >> $(PHYS_WORK)/utilization_bad.log 2>&1; then \
+	  echo "utilization passed a database without lane 2"; exit 1; \
+	fi
+	@grep -q "^utilization: FAIL, .* is below the band" $(PHYS_WORK)/utilization_bad.log || \
+	  { echo "utilization failed the bad case for another reason"; cat $(PHYS_WORK)/utilization_bad.log; exit 1; }
+	@grep "^utilization: FAIL" $(PHYS_WORK)/utilization_bad.log
+	@echo "utilization rejected the database without lane 2 for its low utilization"
+
+outline:
+	$(PHYS_PYTHON) scripts/outline.py --odb $(PHYS_ODB) --settings flow/config.mk \
+	  --limits signoff/ptx_top.limits.toml
+
+# Settings for a 1,000 um core, which the database does not have and the bank columns do not fit
+outline-bad:
+	@mkdir -p $(PHYS_WORK)
+	@if $(PHYS_PYTHON) scripts/outline.py --odb $(PHYS_ODB) --settings flow/config.mk \
+	    --settings $(PHYS_CASES)/outline.mk --limits signoff/ptx_top.limits.toml \
+	    > $(PHYS_WORK)/outline_bad.log 2>&1; then \
+	  echo "outline passed a 1,000 um core"; exit 1; \
+	fi
+	@for line in "die is DIE_AREA" "core is CORE_AREA" "core at least 1185 um high"; do \
+	  grep -q "^FAIL  $$line" $(PHYS_WORK)/outline_bad.log || \
+	    { echo "outline failed the bad case for another reason"; cat $(PHYS_WORK)/outline_bad.log; exit 1; }; \
+	done
+	@if [ "$$(grep -c '^FAIL  ' $(PHYS_WORK)/outline_bad.log)" != 3 ]; then \
+	  echo "outline failed the bad case for another reason"; cat $(PHYS_WORK)/outline_bad.log; exit 1; \
+	fi
+	@echo "outline rejected $(PHYS_CASES)/outline.mk for its die, core and core height"
+
+bank-latency:
+	PTX_ODB=$(PHYS_ODB) PTX_NOTE=runs/bank_latency.rst $(BANK_LATENCY)
+
+# One more register on a read-data bit of bank 5; only bank 5 may show another stage count
+bank-latency-bad:
+	@mkdir -p $(PHYS_WORK)
+	@PTX_ODB=$(PHYS_ODB) PTX_BAD_ODB=$(PHYS_WORK)/bank_bad.odb \
+	  openroad -no_splash -exit $(PHYS_CASES)/bank_extra_stage.tcl > $(PHYS_WORK)/bank_bad.log 2>&1 || \
+	  { echo "could not build the bad database"; cat $(PHYS_WORK)/bank_bad.log; exit 1; }
+	@if PTX_ODB=$(PHYS_WORK)/bank_bad.odb $(BANK_LATENCY) >> $(PHYS_WORK)/bank_bad.log 2>&1; then \
+	  echo "bank_latency passed a sixth register"; exit 1; \
+	fi
+	@grep -q "^  FAIL  bank 5: lanes at 2 registers before and 3/4 after the SRAM" $(PHYS_WORK)/bank_bad.log || \
+	  { echo "bank_latency failed the bad case for another reason"; cat $(PHYS_WORK)/bank_bad.log; exit 1; }
+	@if grep -E "^  FAIL  bank [0-7]: .*(edges, documented|after the SRAM)" $(PHYS_WORK)/bank_bad.log | \
+	    grep -qv "bank 5:"; then \
+	  echo "bank_latency failed the bad case for another reason"; cat $(PHYS_WORK)/bank_bad.log; exit 1; \
+	fi
+	@grep "^  FAIL  bank 5" $(PHYS_WORK)/bank_bad.log
+	@echo "bank_latency rejected the extra register behind bank 5"
+
+current-density:
+	$(PHYS_PYTHON) scripts/current_density.py --odb $(PHYS_ODB) --lef $(PHYS_LEF) \
+	  --current $(PHYS_IR)/VDD.current.csv $(PHYS_IR)/VSS.current.csv
+
+# The two samples differ only in the current of one TopMetal1 strap segment
+current-density-bad:
+	@mkdir -p $(PHYS_WORK)
+	@$(PHYS_PYTHON) scripts/current_density.py --odb $(PHYS_ODB) --lef $(PHYS_LEF) \
+	  --current $(PHYS_CASES)/current_good/VDD.current.csv > $(PHYS_WORK)/current_good.log 2>&1 || \
+	  { echo "current_density failed the good sample"; cat $(PHYS_WORK)/current_good.log; exit 1; }
+	@if $(PHYS_PYTHON) scripts/current_density.py --odb $(PHYS_ODB) --lef $(PHYS_LEF) \
+	    --current $(PHYS_CASES)/current_over/VDD.current.csv > $(PHYS_WORK)/current_bad.log 2>&1; then \
+	  echo "current_density passed 40 mA in a 2.2 um TopMetal1 strap"; exit 1; \
+	fi
+	@grep -q "^current_density: FAIL, over the limit on VDD TopMetal1$$" $(PHYS_WORK)/current_bad.log || \
+	  { echo "current_density failed the bad case for another reason"; cat $(PHYS_WORK)/current_bad.log; exit 1; }
+	@grep "FAIL$$" $(PHYS_WORK)/current_bad.log
+	@echo "current_density passed the good sample and rejected the overloaded TopMetal1 strap"
