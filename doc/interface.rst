@@ -168,8 +168,10 @@ Coefficient write to the active set            allowed; taps read before the wri
                                                word, later ones the new word
 CONTROL.coef_set change                        taken at the next snapshot start
 Register write against engine use              WINDOW is taken by each port at its next window
-                                               start, NCO words at the next frame, every other
-                                               engine field at the next snapshot start
+                                               start, NCO words at the next frame (one frame
+                                               later if written in the last five core cycles
+                                               before the frame's last coil is mixed), every
+                                               other engine field at the next snapshot start
 SPI read of a counter that changes             the value in the core cycle that takes the request
 Event and W1C clear of one IRQ_STATUS bit      the bit stays set
 in one cycle

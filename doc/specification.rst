@@ -92,7 +92,9 @@ values for the frame's phase, the product is the sample turned by minus the phas
     mix_q = rnd(Q * c - I * s, 12)
 
 Both fit in 20 bits. The mixer forms I in one cycle and Q in the next on two 16x16 multipliers and
-serves both ports' FIFOs, port A first when both hold a word.
+serves both ports' FIFOs, port A first when both hold a word. The table lookup takes three pipeline
+stages and each product two (partial products, then their sum), so a word reaches its accumulator a
+few cycles after it leaves the FIFO, equally for both ports, and a new word can start every cycle.
 
 Accumulators and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +319,10 @@ Lane engine
 -----------
 
 The sequencer runs one schedule per snapshot on LANES lanes in lockstep. A lane has two signed 32x16
-multipliers and four 56-bit accumulators, which is two real products per cycle.
+multipliers and four 56-bit accumulators, which is two real products per cycle. Each multiplier has
+three stages (four 16x8 partial products, two pair sums, the product), and the covariance update has
+four, so the sequencer issues a lane's accumulate and write-back controls that many cycles after its
+bank reads.
 
 =====================  ============================================  ==========  ==========
 Phase                  Work                                          LANES = 3   LANES = 4
@@ -327,7 +332,7 @@ Filter                 128 taps, 32 coils, 2 bands                   2,816      
 Mean                   32 respiratory means                          about 60    about 60
 Covariance             528 elements, 2 bands, two cycles each        748         576
 Power step             32 rows of 32 complex products, 2 bands       1,408       1,024
-Normalize and project  per band, on the normalizer                   about 285   about 285
+Normalize and project  per band, on the normalizer                   about 315   about 315
 Motion sample          8 bytes at 60 MHz                             16          16
 =====================  ============================================  ==========  ==========
 
@@ -436,7 +441,9 @@ that is high in the core cycle that starts half way through mo_clk's high phase,
 12.5 ns before the capturing rising edge of mo_clk and 4.17 ns after the previous one. Against the
 port's 7.5 ns setup and 1.0 ns hold budget that leaves 5.0 ns and 3.2 ns before pad mismatch. The
 two-cycle path that this implies is a multicycle path in the SDC, and the testbench asserts the
-enable's phase against mo_clk on every byte.
+enable's phase against mo_clk on every byte. The enable comes from a rising-edge register that
+toggles beside the divider, so it has a full core cycle to the motion registers. The divider's own
+reset release, from the rising-edge core synchronizer, has half a cycle (4.17 ns) of recovery time.
 
 Resets and modes
 ----------------
