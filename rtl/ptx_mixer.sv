@@ -204,11 +204,9 @@ module ptx_mixer (
 
   // Sine table lookahead
   // The table serves port A and port B in alternate cycles with the phase each port will take at
-  // its next advance, and takes three cycles: the sum, the quadrant fold and the quarter-wave read.
-  // Each stage carries the phase and the port, so a pending phase always matches its cosine and sine.
-  // A port advances at most once in 32 cycles, so its pending phase is always current, but a
-  // frequency word written less than five cycles before an advance is used one frame later than it
-  // would be without the lookahead.
+  // its next advance, and takes two cycles: the sum and the table read. A port advances at most once
+  // in 32 cycles, so its pending phase is always current, but a frequency word written less than four
+  // cycles before an advance is used one frame later than it would be without the lookahead.
   logic        table_port;
   logic [31:0] table_phase;
 
@@ -222,84 +220,56 @@ module ptx_mixer (
     end
   end
 
-  // Quadrant fold. Quadrants 1 and 3 read the quarter wave backwards, 2 and 3 negate it.
-  logic [9:0]  sin_angle;
-  logic [9:0]  cos_angle;
-  logic        fold_port;
-  logic [31:0] fold_phase;
-  logic [8:0]  fold_sin_index;
-  logic [8:0]  fold_cos_index;
-  logic        fold_sin_negative;
-  logic        fold_cos_negative;
-
-  assign sin_angle = table_phase[31:22];
-  assign cos_angle = table_phase[31:22] + 10'd256;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fold_port <= 1'b0;
-      fold_phase <= '0;
-      fold_sin_index <= '0;
-      fold_cos_index <= '0;
-      fold_sin_negative <= 1'b0;
-      fold_cos_negative <= 1'b0;
-    end else begin
-      fold_port <= table_port;
-      fold_phase <= table_phase;
-      fold_sin_index <= sin_angle[8] ? 9'd256 - {1'b0, sin_angle[7:0]} : {1'b0, sin_angle[7:0]};
-      fold_cos_index <= cos_angle[8] ? 9'd256 - {1'b0, cos_angle[7:0]} : {1'b0, cos_angle[7:0]};
-      fold_sin_negative <= sin_angle[9];
-      fold_cos_negative <= cos_angle[9];
-    end
-  end
-
-  // Quarter-wave read. The table is given first-quadrant angles only, and index 256 is the peak.
+  // Quarter-wave read
+  // The table is given only the angle within the quadrant, so its sine and cosine are first-quadrant
+  // values, and the quadrant then swaps and negates them.
+  logic [1:0]         quadrant;
   logic signed [15:0] rom_sin;
   logic signed [15:0] rom_cos;
-  logic signed [15:0] unused_rom_sin_cosine;
-  logic signed [15:0] unused_rom_cos_cosine;
+
+  assign quadrant = table_phase[31:30];
 
   ptx_sine_rom u_sine_rom (
-    .phase  ({2'b00, fold_sin_index[7:0]}),
+    .phase  ({2'b00, table_phase[29:22]}),
     .sine   (rom_sin),
-    .cosine (unused_rom_sin_cosine)
-  );
-
-  ptx_sine_rom u_cosine_rom (
-    .phase  ({2'b00, fold_cos_index[7:0]}),
-    .sine   (rom_cos),
-    .cosine (unused_rom_cos_cosine)
+    .cosine (rom_cos)
   );
 
   logic               look_port;
   logic [31:0]        look_phase;
+  logic [1:0]         look_quadrant;
   logic signed [15:0] look_sin;
   logic signed [15:0] look_cos;
-  logic               look_sin_negative;
-  logic               look_cos_negative;
-  logic signed [15:0] table_sin;
-  logic signed [15:0] table_cos;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_port <= 1'b0;
       look_phase <= '0;
+      look_quadrant <= '0;
       look_sin <= '0;
       look_cos <= 16'sd32767;
-      look_sin_negative <= 1'b0;
-      look_cos_negative <= 1'b0;
     end else begin
-      look_port <= fold_port;
-      look_phase <= fold_phase;
-      look_sin <= fold_sin_index[8] ? 16'sd32767 : rom_sin;
-      look_cos <= fold_cos_index[8] ? 16'sd32767 : rom_cos;
-      look_sin_negative <= fold_sin_negative;
-      look_cos_negative <= fold_cos_negative;
+      look_port <= table_port;
+      look_phase <= table_phase;
+      look_quadrant <= quadrant;
+      look_sin <= rom_sin;
+      look_cos <= rom_cos;
     end
   end
 
-  assign table_sin = look_sin_negative ? -look_sin : look_sin;
-  assign table_cos = look_cos_negative ? -look_cos : look_cos;
+  // With s and c read from the table, the sine and cosine are (c, -s) in quadrant 1, (-s, -c) in
+  // quadrant 2 and (-c, s) in quadrant 3
+  logic               table_swap;
+  logic signed [15:0] sin_magnitude;
+  logic signed [15:0] cos_magnitude;
+  logic signed [15:0] table_sin;
+  logic signed [15:0] table_cos;
+
+  assign table_swap = look_quadrant[0];
+  assign sin_magnitude = table_swap ? look_cos : look_sin;
+  assign cos_magnitude = table_swap ? look_sin : look_cos;
+  assign table_sin = look_quadrant[1] ? -sin_magnitude : sin_magnitude;
+  assign table_cos = (look_quadrant[1] ^ look_quadrant[0]) ? -cos_magnitude : cos_magnitude;
 
   // NCO phases
   // A reset phase of 0 gives cos 32767 and sin 0

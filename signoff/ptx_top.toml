@@ -3,10 +3,14 @@ include = "signoff/ptx_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; -D work=NAME judges another run of the flow
+[vars]
+work = "ptx_top"
+
 [files]
-synth = "build/ptx_top/results/ihp-sg13g2/ptx_top/base/1_2_yosys.v"
-odb = "build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.odb"
-gds = "build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.gds"
+synth = "build/$work/results/ihp-sg13g2/ptx_top/base/1_2_yosys.v"
+odb = "build/$work/results/ihp-sg13g2/ptx_top/base/6_final.odb"
+gds = "build/$work/results/ihp-sg13g2/ptx_top/base/6_sealed.gds"
 
 [[mode]]
 name = "func"
