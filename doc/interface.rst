@@ -169,7 +169,7 @@ Coefficient write to the active set            allowed; taps read before the wri
 CONTROL.coef_set change                        taken at the next snapshot start
 Register write against engine use              WINDOW is taken by each port at its next window
                                                start, NCO words at the next frame (one frame
-                                               later if written in the last five core cycles
+                                               later if written in the last four core cycles
                                                before the frame's last coil is mixed), every
                                                other engine field at the next snapshot start
 SPI read of a counter that changes             the value in the core cycle that takes the request

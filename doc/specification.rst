@@ -92,9 +92,11 @@ values for the frame's phase, the product is the sample turned by minus the phas
     mix_q = rnd(Q * c - I * s, 12)
 
 Both fit in 20 bits. The mixer forms I in one cycle and Q in the next on two 16x16 multipliers and
-serves both ports' FIFOs, port A first when both hold a word. The table lookup takes three pipeline
-stages and each product two (partial products, then their sum), so a word reaches its accumulator a
-few cycles after it leaves the FIFO, equally for both ports, and a new word can start every cycle.
+serves both ports' FIFOs, port A first when both hold a word. One quarter-wave table serves both
+values: it is read with the angle inside the quadrant, and the quadrant then swaps and negates its
+two outputs. The lookup takes two pipeline stages (phase sum, table read) and each product two
+(partial products, then their sum), so a word reaches its accumulator a few cycles after it leaves
+the FIFO, equally for both ports, and a new word can start every cycle.
 
 Accumulators and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
