@@ -24,9 +24,11 @@ FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pd
   flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
 CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl
-ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON)
+ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
+GDS_INPUTS = $(WORK)/route.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
+FUNCTION_JOBS ?= 4
 
 .PHONY: synth floorplan place cts route gds eco early signoff check-floorplan check-floorplan-bad images \
   cells clean-flow
@@ -51,8 +53,11 @@ cts: place
 route: cts
 	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- $(ORFS) do-route
 
+# The flow's GDS, then the kit's seal ring and density fill
 gds: route
-	@$(STAGE) $(WORK)/gds.stamp $(WORK)/route.stamp -- $(ORFS) do-finish
+	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '\
+	  $(ORFS) do-finish do-gds && \
+	  $(MAKE) --no-print-directory gds-finish IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/6_sealed.gds'
 
 # Logic cells of the netlist, buffers, ties, pads and SRAMs aside
 cells: synth
@@ -68,8 +73,14 @@ eco: gds
 early: place
 	signoff run signoff/ptx_top.toml --early $(RESULTS)/3_place.odb
 
+# Sign-off, then the project's own checks; every one runs, and any failure fails the target
+OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density
 signoff: gds
-	signoff run signoff/ptx_top.toml
+	@status=0; signoff run signoff/ptx_top.toml -j $(NUM_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/config.mk --odb $(RESULTS)/3_place.odb \
@@ -98,6 +109,7 @@ clean-flow:
 # The project's own checks: scan shift, four-state reset, utilization, outline, bank latency, current density
 include flow/own_checks.mk
 include flow/phys_checks.mk
+include flow/gds.mk
 
 # Model, cases and the function checks of the sign-off
 .PHONY: model-test cases function ci
@@ -108,7 +120,7 @@ cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # Continuous integration: model, bench and mutants, the flow through placement, early sign-off and the
 # floorplan check with its bad case

@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+"""Seal ring and density fill for the flow's GDS (run with a Python that has the klayout module)."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import time
+
+import klayout.db as db
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
+KIT_KLAYOUT = os.path.join(KIT, "libs.tech", "klayout")
+SEALRING_PY = os.path.join(KIT_KLAYOUT, "tech", "scripts", "sealring.py")
+
+FILL_DATATYPE = 22
+NOFILL_DATATYPE = 23
+SLIT_DATATYPE = 24
+
+# Fill passes per layer, in um: (width, height, gap), largest first, each into what the one before
+# left. A shape sits inside its fill box with half the gap all round, so neighbours stand one gap
+# apart, and it stands at least clearance + gap / 2 from drawn shapes of its own layer.
+METAL_PASSES = [(3.6, 3.6, 1.4), (1.2, 1.2, 0.6)]
+LAYERS = [
+    # name, layer, passes, clearance
+    ("Metal1", 8, METAL_PASSES, 0.6),
+    ("Metal2", 10, METAL_PASSES, 0.6),
+    ("Metal3", 30, METAL_PASSES, 0.6),
+    ("Metal4", 50, METAL_PASSES, 0.6),
+    ("Metal5", 67, METAL_PASSES, 0.6),
+    # Gaps of 3.2 um: the kit's own filler leaves 3.05, because TopMetal fill at exactly the 3.0 um
+    # minimum gave stray TMxFil markers.
+    ("TopMetal1", 126, [(5.0, 10.0, 3.2)], 1.6),
+    ("TopMetal2", 134, [(5.0, 10.0, 3.2)], 1.6),
+]
+
+ACTIV = 1
+GATPOLY = 5
+
+# Activ and GatPoly fill share one 7.6 x 4.4 um tile: a 3.4 um Activ square and a 2.0 x 3.6 um
+# GatPoly bar beside it. Poly never crosses Activ fill, and the two stand 1.1 um apart. The bar is
+# wide because the cells give far less GatPoly than its 15% minimum.
+FEOL_PITCH = (7.6, 4.4)
+FEOL_SHAPES = [
+    (ACTIV, (0.55, 0.5, 3.95, 3.9)),
+    (GATPOLY, (5.05, 0.4, 7.05, 4.0)),
+]
+FEOL_CLEARANCE = 1.5
+
+KEEPOUT_MARGIN = 1.0
+SEAL_CLEARANCE = 5.0
+TILE = 400.0
+
+MACRO_CELLS = re.compile(r"^RM_IHPSG13_")
+PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
+
+
+def um(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def die_from_layout(layout, top):
+    """The DEF's DIEAREA, which the platform's map writes to 189/4 in the top cell."""
+    index = layout.find_layer(189, 4)
+    if index is not None:
+        box = db.Box()
+        for shape in top.shapes(index).each():
+            box += shape.bbox()
+        if not box.empty():
+            return box
+    return top.bbox()
+
+
+def make_sealring(width, height, left, bottom, workdir):
+    output = os.path.join(workdir, "sealring.gds")
+    env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KIT_KLAYOUT)
+
+    # The kit's PCell takes w along y and l along x, so width and height go in swapped. The ring's
+    # box is checked against the die below.
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", SEALRING_PY,
+               "-rd", f"width={height:.3f}", "-rd", f"height={width:.3f}",
+               "-rd", f"offset_x={left:.3f}", "-rd", f"offset_y={bottom:.3f}",
+               "-rd", f"output={output}"]
+    result = subprocess.run(command, env=env, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(output):
+        sys.stdout.write(result.stdout + result.stderr)
+        raise SystemExit("sealring.py failed")
+    return output
+
+
+def add_sealring(layout, top, die, seal_file):
+    before = {cell.cell_index() for cell in layout.top_cells()}
+    layout.read(seal_file)
+    added = [cell for cell in layout.top_cells() if cell.cell_index() not in before]
+    if len(added) != 1:
+        raise SystemExit(f"expected one seal ring cell, got {len(added)}")
+    top.insert(db.CellInstArray(added[0].cell_index(), db.Trans()))
+
+    boundary = db.Region(added[0].begin_shapes_rec(layout.layer(39, 4)))
+    if boundary.bbox() != die:
+        raise SystemExit(f"seal ring boundary {boundary.bbox()} does not match the die {die}")
+    ring = db.Region(added[0].begin_shapes_rec(layout.layer(39, 0))).merged()
+    return ring.holes().merged()
+
+
+def instance_boxes(top, pattern=None, exclude=None):
+    boxes = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if pattern is not None and not pattern.match(name):
+            continue
+        if exclude is not None and exclude.match(name):
+            continue
+        boxes.insert(instance.bbox())
+    return boxes.merged()
+
+
+def layer_shapes(layout, top, layer, box, skip):
+    region = db.Region()
+    for datatype in (0, 2, FILL_DATATYPE, NOFILL_DATATYPE, SLIT_DATATYPE):
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec_touching(index, box)
+        for pattern in skip:
+            shapes.unselect_cells(pattern)
+        region.insert(shapes)
+    return region
+
+
+def fill_cells(layout, name, passes):
+    cells = []
+    for width, height, gap, shapes in passes:
+        cell = layout.create_cell(f"ptx_fill_{name}_{int(width * 1000)}x{int(height * 1000)}")
+        for layer, box in shapes:
+            cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(db.DBox(*box))
+        cells.append((cell.cell_index(), um(layout, width + gap), um(layout, height + gap)))
+    return cells
+
+
+def tiles(die, pitch_x, pitch_y, tile):
+    """Tile boxes whose edges fall on the first pass's grid, so that none of its fill boxes straddles two."""
+    step_x = max(1, tile // pitch_x) * pitch_x
+    step_y = max(1, tile // pitch_y) * pitch_y
+    x = die.left
+    while x < die.right:
+        y = die.bottom
+        while y < die.top:
+            yield db.Box(x, y, min(x + step_x, die.right), min(y + step_y, die.top))
+            y += step_y
+        x += step_x
+
+
+def fill(layout, top, die, allowed, cells, tile, layer=None, clearance=0.0, skip=()):
+    _, pitch_x, pitch_y = cells[0]
+    for box in tiles(die, pitch_x, pitch_y, um(layout, tile)):
+        region = allowed & db.Region(box)
+        if region.is_empty():
+            continue
+        if layer is not None:
+            reach = um(layout, clearance + 1.0)
+            drawn = layer_shapes(layout, top, layer, box.enlarged(reach, reach), skip)
+            region -= drawn.sized(um(layout, clearance))
+
+        for index, step_x, step_y in cells:
+            if region.is_empty():
+                break
+            rest = db.Region()
+            top.fill_region(region, index, db.Box(0, 0, step_x, step_y), db.Vector(step_x, 0),
+                            db.Vector(0, step_y), die.p1, rest, db.Vector(), None)
+            region = rest
+
+
+def count_fill(top, cells):
+    indexes = {index for index, _, _ in cells}
+    return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index in indexes)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="die box in um (default: the DIEAREA in the GDS)")
+    parser.add_argument("--top", help="top cell (default: the single top cell)")
+    parser.add_argument("--tile", type=float, default=TILE, help="work tile in um")
+    parser.add_argument("--no-fill", action="store_true", help="seal ring only")
+    args = parser.parse_args()
+    start = time.time()
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.cell(args.top) if args.top else layout.top_cell()
+    if top is None:
+        raise SystemExit("no top cell")
+
+    if args.die:
+        die = db.DBox(*args.die).to_itype(layout.dbu)
+    else:
+        die = die_from_layout(layout, top)
+    if not top.bbox().inside(die):
+        raise SystemExit(f"shapes outside the die {die.to_dtype(layout.dbu)}: {top.bbox().to_dtype(layout.dbu)}")
+    die_um = die.to_dtype(layout.dbu)
+    print(f"top {top.name}, die {die_um}")
+
+    # Seal ring
+    with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.output))) as workdir:
+        seal_file = make_sealring(die_um.width(), die_um.height(), die_um.left, die_um.bottom, workdir)
+        inside = add_sealring(layout, top, die, seal_file)
+    print(f"seal ring placed, {time.time() - start:.0f} s")
+
+    if not args.no_fill:
+        macros = instance_boxes(top, MACRO_CELLS)
+        pads = instance_boxes(top, PAD_CELLS)
+        outlines = instance_boxes(top, exclude=re.compile(r"^(VIA_|ptx_fill_|sealring)"))
+        allowed = inside.sized(-um(layout, SEAL_CLEARANCE)) - (macros + pads).sized(um(layout, KEEPOUT_MARGIN))
+        print(f"keep-out: {macros.count()} macros, {outlines.count()} cell areas")
+
+        # Metal fill. Macro and pad contents are skipped, since fill stays out of them anyway. Standard
+        # cells are too for Metal1, where no fill square fits between their shapes.
+        skip = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*"]
+        for name, layer, passes, clearance in LAYERS:
+            layer_allowed = allowed
+            layer_skip = skip
+            if layer == 8:
+                layer_allowed = allowed - outlines.sized(um(layout, KEEPOUT_MARGIN))
+                layer_skip = skip + ["sg13g2_*"]
+            layer_cells = fill_cells(layout, name, [
+                (width, height, gap, [(layer, (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
+                for width, height, gap in passes])
+            fill(layout, top, die, layer_allowed, layer_cells, args.tile, layer, clearance, layer_skip)
+            print(f"{name}: {count_fill(top, layer_cells)} fill shapes, {time.time() - start:.0f} s")
+
+        # Activ and GatPoly stay off every cell outline: standard cells, fillers, macros and pads
+        feol_allowed = allowed - outlines.sized(um(layout, FEOL_CLEARANCE))
+        for layer in (ACTIV, GATPOLY):
+            feol_allowed -= layer_shapes(layout, top, layer, die, ["*"]).sized(um(layout, FEOL_CLEARANCE))
+        feol_cells = fill_cells(layout, "ActivGatPoly", [(FEOL_PITCH[0], FEOL_PITCH[1], 0.0, FEOL_SHAPES)])
+        fill(layout, top, die, feol_allowed, feol_cells, args.tile)
+        print(f"Activ and GatPoly: {count_fill(top, feol_cells)} fill tiles, {time.time() - start:.0f} s")
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(args.output, options)
+    print(f"wrote {args.output}, {time.time() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
