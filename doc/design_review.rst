@@ -178,3 +178,31 @@ Findings of the design work
      - low
      - Not fixed yet. The path is in the placement record and must be closed before routing.
      - ``runs/placement.rst`` (recovery path of ``u_motion_tx``)
+   * - C6
+     - The bank buses leave their 100 um channels on Metal3 and Metal5 into logic that the placer
+       packs up to the channels' mouths, and global routing overflows there (1,921 edges after 25
+       rounds).
+     - high
+     - Channels of 150 um with soft placement blockages, so only buffers stand in them.
+     - ``runs/first_pass.rst`` (F1), global routing of F2
+   * - C7
+     - The mixer's timing rework used two copies of the sine table, and the chip's synthesis rose to
+       97,660 logic cells, over the size check's 96,000.
+     - medium
+     - One table serves the cosine and the sine: it is read with the angle inside the quadrant, and
+       the quadrant swaps and negates its outputs.
+     - sign-off ``size``, ``make cells``, the bench's every run
+   * - C8
+     - With ``test_mode`` free in the flow, rst_n reaches every flop through the reset bypass and is
+       held to one core period, which the flow's repair cannot meet through a 10,000-load net.
+     - low
+     - The bypass is used only in shift mode, so outside functional mode rst_n is bounded by the
+       40 ns shift period. In functional mode ``test_mode`` is held low and the path does not exist.
+     - sign-off ``timing`` in modes func and shift
+   * - C9
+     - Icarus stops on a field select of an element of the sequencer's unpacked array of packed
+       structures (``rtl/ptx_sequencer.sv``), so the four-state reset check cannot run on the RTL.
+     - low
+     - The check runs on the synthesized netlist with the kit's cell models, which is more
+       pessimistic about unknowns than the RTL.
+     - ``make xcheck``, ``make xcheck-bad``
