@@ -117,8 +117,9 @@ if {$mode ne "shift"} {
   set outside [at_mean_arrival core_clk]
   set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports mo_clk]
   set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports mo_clk]
-  # irq_n is a level with no board budget: it only has to settle within a core period
-  set_max_delay $core_period -to [get_ports irq_n]
+  # irq_n is a level with no board budget. Its pad alone takes 4.5 ns into 10 pF at the slow corner,
+  # so it is given two core periods from the clock edge to settle.
+  set_max_delay [expr {2 * $core_period}] -to [get_ports irq_n]
 }
 
 # Before the tree the clocks are ideal, and mo_clk would reach its pin with no delay at all. The flow
@@ -185,11 +186,12 @@ if {$mode ne "shift"} {
 
 # rst_n gets a zero input delay only to complete its constraints
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports rst_n]
-# rst_n is asynchronous, and every domain releases it through its own synchronizer. It reaches the
-# flops directly only through the test_mode bypass, which shifts at 25 MHz, so outside functional mode
-# the shift period bounds it.
+# rst_n is asynchronous, and every domain releases it through its own synchronizer. Its assertion
+# only has to reach the synchronizers within two core periods. It reaches the flops directly only
+# through the test_mode bypass, which shifts at 25 MHz, so outside functional mode the shift period
+# bounds it.
 if {$mode eq "func"} {
-  set reset_bound $core_period
+  set reset_bound [expr {2 * $core_period}]
 } else {
   set reset_bound 40.0
 }
@@ -205,5 +207,14 @@ if {$mode eq "flow"} {
     set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to $motion
     # Scan-out: no hold relation to mo_clk
     set_false_path -hold -from [get_clocks $launch] -to $motion
+  }
+
+  # The core_clk chains' tails reach the motion port through the same muxes, from anywhere on the die,
+  # and would be held to the motion port's budget. Once the chains are stitched, the flow bounds them
+  # by the shift period too.
+  set scan_out [get_pins -quiet ptx_scan_out_*/A1]
+  if {[llength $scan_out]} {
+    # Scan-out of the core_clk chains, in the flow only
+    set_max_delay 40.0 -ignore_clock_latency -through $scan_out -to $motion
   }
 }

@@ -14,12 +14,12 @@ gds = "build/$work/results/ihp-sg13g2/ptx_top/base/6_sealed.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/ptx_top.sdc"]
+sdc = ["flow/ptx_top.sdc", "flow/modes.sdc"]
 vars = { PTX_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["flow/ptx_top.sdc"]
+sdc = ["flow/ptx_top.sdc", "flow/modes.sdc"]
 vars = { PTX_MODE = "shift" }
 
 # Pad cells' Liberty at each locked corner
