@@ -447,6 +447,32 @@ enable's phase against mo_clk on every byte. The enable comes from a rising-edge
 toggles beside the divider, so it has a full core cycle to the motion registers. The divider's own
 reset release, from the rising-edge core synchronizer, has half a cycle (4.17 ns) of recovery time.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree from its pad. IHP's Liberty limits every net, clock nets too, to a fanout
+of 8, so the leaves are clusters of at most eight registers within 50 um, and the trunks have a buffer
+every 100 um. Gated branches (the three lanes, the motion buffer and the FIFO entries) get trees of
+their own below their clock gates, which the builder then balances against the free branch.
+
+The ten SRAMs sit on a separate tree of their own, which is not balanced against the registers: in run
+F1 the banks' clock pins were 2.2 to 2.4 ns from the core_clk pad and the bank-side registers 3.8 to
+4.2 ns. We keep that skew on purpose. The SRAM's clock-to-output is 6.42 to 6.56 ns at the slow corner,
+so on a balanced tree the read stage (SRAM to the lane read-data register) would have well under a
+nanosecond for wire and mux, whereas the address and write data have several nanoseconds to spare and
+gain hold margin from the early clock. At the fast corner the access takes 2.35 ns, more than the early
+clock takes away, so the read-data registers keep their hold margin. ``make bank-latency`` reports each
+bank's stages and slacks after routing (``runs/bank_latency.rst``).
+
+The port registers sit at the core_clk trees' leaves like any others. The sample capture registers
+are the only sinks of sa_clk and sb_clk apart from the FIFO write sides, so their trees are short and
+local to the south strip. The motion launch registers are on the free core_clk branch. Their data
+passes the scan-out mux and an output pad (4.5 ns into 10 pF at the slow corner), and mo_clk passes
+the same kind of pad after its divider, so the two pad delays cancel at the board.
+
+mo_clk is a generated clock on its output port, core_clk divided by two from the falling-edge divider.
+The SDC is read again after the tree is built, so that the port budgets follow the propagated clocks.
+
 Resets and modes
 ----------------
 
