@@ -74,20 +74,48 @@ normalizer's read-latency assertion are live in every run.
 Surviving mutants
 -----------------
 
-``signoff run --only mutants`` on commit f163b4b caught 26 of 30 mutants over all modules and 17 of
-20 in control logic. These survived, and no test of the bench can decide them:
+``signoff run --only coverage,mutants`` on commit 586ff23 (the pipelined RTL) passed coverage and
+caught enough mutants to pass, with eight survivors. No test of the bench decides these six:
 
-* The normalizer takes ``status_in`` at the respiratory start. Latching it later gives the same
-  bytes, because the sequencer holds it from that start to the sample.
-* A clock gate's test enable stuck at 0 shows only with ``scan_en`` high, which the documents define
-  for shift mode alone, where the chains that the flow inserts are tested.
-* SLIPS saturates at 65,535 frames, which needs about 42 ms of simulated time.
-* The first stage of a reset synchronizer without its reset delays the assertion of a port reset by
-  one core edge. The documents give no cycle-level timing for the assertion, and nothing of it
+* The normalizer takes ``status_in`` at the respiratory start (survivor 2). Latching it later gives
+  the same bytes, because the sequencer holds it from that start to the sample.
+* A clock gate's test enable stuck at 0 (11) shows only with ``scan_en`` high, which the documents
+  define for shift mode alone, where the chains that the flow inserts are tested.
+* SLIPS saturates at 65,535 frames (14), which needs about 42 ms of simulated time.
+* The first stage of a reset synchronizer without its reset (15) delays the assertion of a port reset
+  by one core edge. The documents give no cycle-level timing for the assertion, and nothing of it
   reaches the pins.
-* Two mutants in the accumulators' stop logic change terms that are redundant with the counter's
-  state, and one in the sequencer's mean pass changes a select whose inputs do not change in that
-  state.
+* A term in the accumulators' stop logic (90) is redundant with the counter's state, and a select in
+  the sequencer's mean pass (101) has inputs that do not change in that state.
+* The sequencer's ``bc_covb_en`` without its reset (111) is written in every cycle from the schedule
+  before any lane reads it, so no reset state of it can be seen.
+
+One survivor is a gap in the bench, and stays open until a run decides it:
+
+* Bit 7 of a port's quiet counter inverted (92) makes a stopped link lose its alignment after 128
+  core cycles instead of 256. Every run has frames less than 128 cycles apart or stops a link for
+  good, so none tells the two apart. A run that pauses one port for about 200 core cycles, which must
+  keep its alignment, would.
+
+Own checks and their bad cases
+------------------------------
+
+==========================  ==================================================  =======================
+Check                       Bad case                                            Result
+==========================  ==================================================  =======================
+``make scan-shift``         chain 6 bypasses its head flop                      rejected
+``make xcheck``             the mo_clk divider without its reset                rejected
+``make xcheck-bad-valid``   mo_valid without its reset                          passed (listed miss)
+``make utilization``        lane 2 removed from a copy of the database          rejected
+``make outline``            settings for a 1,000 um core                        rejected
+``make bank-latency``       one more register behind bank 5                     rejected
+``make current-density``    40 mA in a 2.2 um TopMetal1 strap                   rejected
+``make check-floorplan``    swapped south pads and rotated banks                rejected
+==========================  ==================================================  =======================
+
+Since the motion transmitter loads mo_valid in every cycle, reset included, dropping its reset no
+longer leaves an unknown output, so the four-state check passes that variant. It stays as a listed
+miss, and the divider, which toggles from an unknown start for good, is the bad case that counts.
 
 The motion port's multicycle path is backed by the phase check above. The two-period multicycle on
 spi_miso's output enable rests on the SPI protocol, in which the master takes spi_miso only in the
