@@ -186,7 +186,7 @@ Resets
 Reset          What it clears                                  What keeps its state         Minimum
 =============  ==============================================  ===========================  =========
 rst_n          everything                                      nothing                      100 ns
-port A reset   port A receiver, both sides of its FIFO, its   registers, port B, engine    40 ns
+port A reset   port A receiver, both sides of its FIFO, its    registers, port B, engine    40 ns
 (CONTROL.4)    NCO phase, frame counter and alignment
 port B reset   the same for port B                             registers, port A, engine    40 ns
 (CONTROL.5)

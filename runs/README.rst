@@ -5,20 +5,20 @@ Each run that decided something has a record beside this table. Slack is setup s
 corner in func mode with ideal clocks, as the flow reports it after the stage named. Area is the
 standard-cell area.
 
-=====  =========  ==============================  ==========  =========  =========  =======  ========  ===  ============================
-Run    Commit     Stage reached                   WNS (ns)    TNS (ns)   Hold (ns)  Overflow DRC       LVS  Area
-=====  =========  ==============================  ==========  =========  =========  =======  ========  ===  ============================
-L1     351d222    per-unit synthesis, LANES 3-6   --          --         --         --       --        --   71,907 to 105,658 cells
-P1     05e185a    placement, one setup pass       -1.04       -226       not run    not run  not run   --   1.72 mm2, 114,974 cells
-S1     a65b24c+   synthesis settings compared     --          --         --         --       --        --   92,402 to 114,974 cells
-P2     f163b4b    placement with setup repair     -4.47       -3,612     1 viol.    not run  not run   --   1.74 mm2, 91,858 cells
-F1     ad6a4bb    P2 through tree, global route   -9.44 (GR)  -18,892    fixed      85       see rec.  --   P2 netlist, 502 hold buf.
-P3     62dab17    placement with setup repair     -0.67       -125       fixed      --       --        --   1.91 mm2, 123,451 cells
-C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --       --        --   599 hold buffers
-G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0        --        --   0 antenna violations
-=====  =========  ==============================  ==========  =========  =========  =======  ========  ===  ============================
+=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
+Run    Commit     Stage reached                   WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC       LVS  Area
+=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
+L1     351d222    per-unit synthesis, LANES 3-6   --          --         --         --        --        --   71,907 to 105,658 cells
+P1     05e185a    placement, one setup pass       -1.04       -226       not run    not run   not run   --   1.72 mm2, 114,974 cells
+S1     a65b24c+   synthesis settings compared     --          --         --         --        --        --   92,402 to 114,974 cells
+P2     f163b4b    placement with setup repair     -4.47       -3,612     1 viol.    not run   not run   --   1.74 mm2, 91,858 cells
+F1     ad6a4bb    P2 through tree, global route   -9.44 (GR)  -18,892    fixed      85        see rec.  --   P2 netlist, 502 hold buf.
+P3     62dab17    placement with setup repair     -0.67       -125       fixed      --        --        --   1.91 mm2, 123,451 cells
+C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --        --        --   599 hold buffers
+G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0         --        --   0 antenna violations
+=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
-Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
-``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's own, with the
-tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's mode with ``scan_en``
+Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rs t`` (P2),
+``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's ow n, with the
+tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's mode with `` scan_en``
 and ``test_mode`` free. F1 repaired no setup on purpose.

@@ -12,7 +12,7 @@ Unit                   LANES 3   LANES 4   LANES 5   LANES 6
 Lanes (10,231 each)    30,693    40,924    51,155    61,386
 Sequencer              8,339     8,193     8,380     8,444
 Crossbar               5,247     6,171     8,016     8,200
-Banks and coefficients 1,378     1,378     1,378     1,378
+Banks, coefficients    1,378     1,378     1,378     1,378
 Normalizer             15,545    15,545    15,545    15,545
 Front end, SPI,        10,705    10,705    10,705    10,705
 registers, top

@@ -86,18 +86,18 @@ Violating endpoints         3,567          824
 The goal at placement is -0.42 ns. The worst paths after the repair pass are single-cycle multipliers
 and broadcast fanouts:
 
-==================================================  ===================================  =======
-Start                                               End                                  Slack
-==================================================  ===================================  =======
-``u_mixer/word_q_pass``                             ``u_mixer/product_cos[25]``          -1.04
-``u_engine/gen_lane[1].u_lane/b0[5]``               ``.../u_lane/p0[44]``                -1.01
-``u_engine/u_sequencer/bc_comb_pair``               ``gen_lane[1].u_lane/comb[54]``      -0.97
-``u_accum/snap_close``                              ``u_engine/u_sequencer/tok[0]``      -0.82
-``u_engine/u_normalizer/m0_a_q[15]``                ``u_engine/u_normalizer/m0_p_q[47]`` -0.80
-``u_engine/u_sequencer/bc_acc_pair``                ``gen_lane[2].u_lane/acc1[36]``      -0.79
-``u_engine/u_bank_5/.../A_DOUT[47]`` (SRAM)         ``u_engine/u_bank_5/rdata[47]``      -0.76
-``u_rst_engine/held`` (recovery)                    ``u_motion_tx/mo_clk`` (falling)     -0.36
-==================================================  ===================================  =======
+==================================================  ====================================  =======
+Start                                               End                                   Slack
+==================================================  ====================================  =======
+``u_mixer/word_q_pass``                             ``u_mixer/product_cos[25]``           -1.04
+``u_engine/gen_lane[1].u_lane/b0[5]``               ``.../u_lane/p0[44]``                 -1.01
+``u_engine/u_sequencer/bc_comb_pair``               ``gen_lane[1].u_lane/comb[54]``       -0.97
+``u_accum/snap_close``                              ``u_engine/u_sequencer/tok[0]``       -0.82
+``u_engine/u_normalizer/m0_a_q[15]``                ``u_engine/u_normalizer/m0_p_q[47]``  -0.80
+``u_engine/u_sequencer/bc_acc_pair``                ``gen_lane[2].u_lane/acc1[36]``       -0.79
+``u_engine/u_bank_5/.../A_DOUT[47]`` (SRAM)         ``u_engine/u_bank_5/rdata[47]``       -0.76
+``u_rst_engine/held`` (recovery)                    ``u_motion_tx/mo_clk`` (falling)      -0.36
+==================================================  ====================================  =======
 
 The SRAM read path misses by 0.67 to 0.76 ns with ideal clocks, so the banks' clocks will have to
 lead their registers after the tree. The mo_clk divider is reset from a rising-edge synchronizer and

@@ -53,15 +53,15 @@ false in func mode for sign-off, and shift mode times it.
 Checks on this placement
 ------------------------
 
-=======================  ================================================================
-Check                    Result
-=======================  ================================================================
-``make early``           lock, sdc, constrained, exceptions passed
-``make check-floorplan`` passed (12,726 flops on eight chains)
-``make utilization``     52.9% (band 50 to 54%); 52% needs a core of 2,989 x 1,794 um
-``make scan-shift``      eight chains, every bit at its ``mo_data`` pin after the chain's length
-``make xcheck``          every output known from the first core cycle after reset
-=======================  ================================================================
+========================  ================================================================
+Check                     Result
+========================  ================================================================
+``make early``            lock, sdc, constrained, exceptions passed
+``make check-floorplan``  passed (12,726 flops on eight chains)
+``make utilization``      52.9% (band 50 to 54%); 52% needs a core of 2,989 x 1,794 um
+``make scan-shift``       eight chains, every bit at its ``mo_data`` pin after the chain's length
+``make xcheck``           every output known from the first core cycle after reset
+========================  ================================================================
 
 The placement picture is ``img/ptx_top_place.png``. The channels between the banks are now empty
 but for the bank-side registers along their edges.
