@@ -176,8 +176,10 @@ Findings of the design work
      - A reset synchronizer in core_clk releases the falling-edge mo_clk divider with only half a
        cycle of recovery time.
      - low
-     - Not fixed yet. The path is in the placement record and must be closed before routing.
-     - ``runs/placement.rst`` (recovery path of ``u_motion_tx``)
+     - Kept, since half a cycle is enough: after the tree the recovery slack is +0.32 ns at the slow
+       corner with placement parasitics (run C3). The motion registers' launch enable no longer
+       comes from the divider but from a rising-edge register beside it, with a full cycle.
+     - ``runs/placement.rst``, sign-off ``slack`` (recovery)
    * - C6
      - The bank buses leave their 100 um channels on Metal3 and Metal5 into logic that the placer
        packs up to the channels' mouths, and global routing overflows there (1,921 edges after 25
