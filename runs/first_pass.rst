@@ -69,5 +69,23 @@ The fix went into the floorplan for the next run rather than into routing settin
 150 um instead of 100 um, with soft placement blockages that keep them free of logic other than
 buffers. The pin access step alone took 7.5 to 10 minutes on 124,939 instances.
 
-Not checked in this run: setup timing after the tree (not repaired on purpose) and the stages after
-global routing, which are recorded below as they finish.
+Detailed routing
+----------------
+
+With the guides of that script, detailed routing on 8 threads took 1 h 3 min (7 h 36 min of CPU,
+6.5 GB) and ended with no violation. The 85 overflowing edges of global routing did not matter to it.
+The antenna check afterwards found 362 violations, because the script had left out the repair that
+the stock stage runs after global routing:
+
+::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 07:36:05, elapsed time = 01:02:37, memory = 5826.46 (MB)
+    [INFO GRT-0012] Found 362 antenna violations.
+
+The first repair round started the router's pin access again (about ten minutes at this size). F1 was
+stopped there, since the run of the reworked RTL had reached detailed routing with the repair done
+after global routing, and the machine was needed for it. F1 therefore has no GDS and no sign-off.
+
+Not checked in this run: setup timing after the tree (not repaired on purpose), antenna repair after
+detailed routing, and everything after it.
