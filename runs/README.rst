@@ -12,7 +12,7 @@ L1     351d222    per-unit synthesis, LANES 3-6   --          --         --     
 P1     05e185a    placement, one setup pass       -1.04       -226       not run    not run   not run   --   1.72 mm2, 114,974 cells
 S1     a65b24c+   synthesis settings compared     --          --         --         --        --        --   92,402 to 114,974 cells
 P2     f163b4b    placement with setup repair     -4.47       -3,612     1 viol.    not run   not run   --   1.74 mm2, 91,858 cells
-F1     ad6a4bb    P2 through tree, global route   -9.44 (GR)  -18,892    fixed      85        see rec.  --   P2 netlist, 502 hold buf.
+F1     ad6a4bb    detailed routing, stopped       -9.44 (GR)  -18,892    fixed      85        0 (DRT)   --   362 antenna violations
 P3     62dab17    placement with setup repair     -0.67       -125       fixed      --        --        --   1.91 mm2, 123,451 cells
 C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --        --        --   599 hold buffers
 G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0         --        --   0 antenna violations
