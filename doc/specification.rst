@@ -562,7 +562,19 @@ Free for standard cells                     1.537
 Cells at 52%                                0.800
 ==========================================  ==============
 
-The core height is fixed at RTL freeze from the placed cell area at 52%.
+The core height is fixed at RTL freeze from the placed cell area at 52%. The RTL was frozen after
+run P3, which placed 1.913 mm2 of standard cells (123,451 instances, fill excluded) in a core of
+2,989 x 1,773 um, or 52.9%. At 52% the cells need 3.679 mm2 of free core, so the core is 2,989.44 x
+1,793.5 um, which the rows round to ``PTX_CORE_HEIGHT = 1798``:
+
+=====================  ===========================  ==============
+Outline                Corners (um)                 Area (um2)
+=====================  ===========================  ==============
+Die                    (0, 0) to (3700, 2508)       9,279,600
+Core                   (355, 355) to (3345, 2153)   5,376,020
+=====================  ===========================  ==============
+
+Runs up to and including P3 and its routing used a core 1,775 um high.
 
 Power
 -----
