@@ -37,11 +37,16 @@ engine_reset_off   port A frame in whose middle CONTROL.6 is cleared (-1: none)
 samples            motion samples that the run must receive
 check              1: every sample must equal expect.hex; 0: format and status checks only
 workload           1: print ``FIGURE snapshot_cycles N`` at the end
+pause_a_at         port A frame after which port A pauses for the first time (optional, -1: none)
+pause_b_at         the same for port B (optional)
+pause_every        frames from one pause of a port to its next (optional, 0: one pause)
+pause_bytes        length of every pause, in bytes of the port's clock (optional)
 =================  ========================================================================================
 
 A frame in whose middle a port reset is set is lost. Frames up to and including the one in whose
 middle it is cleared are lost too, and the port's NCO phase restarts at 0 with the next frame. An
-engine reset keeps the NCO phases running.
+engine reset keeps the NCO phases running. During a pause the port's frame pin and data stay low, and
+the port then goes on with the next frame of its file, so no frame of the file is lost.
 
 Runs
 ----
@@ -62,6 +67,10 @@ spi           register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_
 resets        each reset alone in traffic, minimum lengths alone and together, a reset edge swept over a
               FIFO write and an SPI toggle, first accesses after each reset, a stopped link on each port
 workload      the sustained workload at the shortest window; prints ``FIGURE snapshot_cycles``
+pause         each port in turn pauses three times for 96 bytes, which puts two of its frame starts 192 core
+              cycles apart (between half the quiet limit and the limit). Every sample matches the stream
+              without pauses, and no frame is dropped. Run by hand (``+test=pause``), since the
+              sign-off's design check allows twelve runs
 review        the second review's cases at N = 100: zeros before the tone, a quadrature cardiac signal,
               a static carrier with opposite respiratory motion, and weak signals
 ============  ===========================================================================================
@@ -75,7 +84,7 @@ Surviving mutants
 -----------------
 
 ``signoff run --only coverage,mutants`` on commit 586ff23 (the pipelined RTL) passed coverage and
-caught enough mutants to pass, with eight survivors. No test of the bench decides these six:
+caught enough mutants to pass, with eight survivors. No test of the bench decides these seven:
 
 * The normalizer takes ``status_in`` at the respiratory start (survivor 2). Latching it later gives
   the same bytes, because the sequencer holds it from that start to the sample.
@@ -89,13 +98,16 @@ caught enough mutants to pass, with eight survivors. No test of the bench decide
   the sequencer's mean pass (101) has inputs that do not change in that state.
 * The sequencer's ``bc_covb_en`` without its reset (111) is written in every cycle from the schedule
   before any lane reads it, so no reset state of it can be seen.
-
-One survivor is a gap in the bench, and stays open until a run decides it:
-
-* Bit 7 of a port's quiet counter inverted (92) makes a stopped link lose its alignment after 128
-  core cycles instead of 256. Every run has frames less than 128 cycles apart or stops a link for
-  good, so none tells the two apart. A run that pauses one port for about 200 core cycles, which must
-  keep its alignment, would.
+* Bit 7 of port B's quiet counter inverted at the flop output (92) is equivalent. The inverted value
+  is fed back through the increment, so the counter reads 128 above its count in every other cycle
+  and exactly its count in the cycles between. The stop value 255 is odd and falls in a cycle where
+  both agree, so the link still stops after 256 core cycles. The 256 pairs of true and mutant value
+  that can be reached from a clear all give the same result for the compare. The ``pause`` run,
+  whose frame starts are 192 core cycles apart at each pause, passes on the mutant. On a copy of the
+  RTL in which port B stops at 128 cycles instead, six of its eight samples differ and two frames
+  are dropped. These results come from bench builds outside the sign-off on commit 6387f49's RTL.
+  The run is not yet among the sign-off's twelve, whose design check refuses a thirteenth, so it
+  should be folded into one of them.
 
 Own checks and their bad cases
 ------------------------------

@@ -18,6 +18,7 @@ SHORTEST_WINDOW = model.window_minimum(model.LANES)
 SCENARIO_KEYS = ("frames_a", "frames_b", "period_a_ps", "period_b_ps", "offset_b_ps",
                  "reset_a_on", "reset_a_off", "reset_b_on", "reset_b_off",
                  "engine_reset_on", "engine_reset_off", "samples", "check", "workload")
+PAUSE_KEYS = ("pause_a_at", "pause_b_at", "pause_every", "pause_bytes")
 
 
 # Filters
@@ -202,6 +203,17 @@ def runs():
     run["scenario"]["workload"] = 1
     table.append(run)
 
+    # A pause moves the paused port 960 ns back against the other. The ports start 480 ns apart and
+    # take turns, so the offset swings between +480 and -480 ns and no frame is dropped.
+    run = base_run("pause", 8, seed=190)
+    run["comment"] = ("port B 480 ns behind port A. Port A pauses for 96 bytes after frames 150, 390 and "
+                      "630, port B after frames 238, 478 and 718, so each port's frame starts are 192 core "
+                      "cycles apart at a pause and the ports keep their alignment. The expected samples "
+                      "are those of the stream without pauses")
+    run["scenario"].update(offset_b_ps=480000, pause_a_at=150, pause_b_at=238, pause_every=240,
+                           pause_bytes=96)
+    table.append(run)
+
     run = base_run("review", 10, window=100, seed=100)
     run["comment"] = ("N = 100, coefficient set 1, silent start, coil 0 disconnected, cardiac j*m(t) "
                       "on every coil, respiratory +m on coils 0-15 and -m on 16-31")
@@ -259,7 +271,8 @@ def simulate(run):
 def write_case(directory, run, scenario, writes, frames_a, frames_b, samples):
     directory.mkdir(parents=True, exist_ok=True)
     lines = [HEADER] + ["# " + line for line in textwrap.wrap(f"{run['name']}: {run['comment']}", 98)]
-    lines += [f"{key} {scenario[key]}" for key in SCENARIO_KEYS]
+    keys = SCENARIO_KEYS + tuple(key for key in PAUSE_KEYS if key in scenario)
+    lines += [f"{key} {scenario[key]}" for key in keys]
     (directory / "scenario.txt").write_text("\n".join(lines) + "\n")
 
     lines = [HEADER] + [f"{address:02X} {data:08X}" for address, data in writes]

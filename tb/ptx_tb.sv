@@ -123,6 +123,10 @@ module ptx_tb;
   int samples = 0;
   int check = 0;
   int workload = 0;
+  int pause_a_at = -1;
+  int pause_b_at = -1;
+  int pause_every = 0;
+  int pause_bytes = 0;
 
   // Case data
   logic [6:0]  config_address[$];
@@ -252,6 +256,10 @@ module ptx_tb;
         "samples":          samples = value;
         "check":            check = value;
         "workload":         workload = value;
+        "pause_a_at":       pause_a_at = value;
+        "pause_b_at":       pause_b_at = value;
+        "pause_every":      pause_every = value;
+        "pause_bytes":      pause_bytes = value;
         default:            note({"scenario key not used by the bench: ", key});
       endcase
     end
@@ -447,6 +455,27 @@ module ptx_tb;
     hold_bytes[port_b] = 0;
   endtask
 
+  // Scenario pauses, each ahead of the frame after pause_a_at or pause_b_at and then every pause_every frames
+  longint pause_end_cycle[2][$];
+
+  function automatic bit pause_due(bit port_b, longint frame);
+    int at;
+    at = port_b ? pause_b_at : pause_a_at;
+    if (at < 0 || pause_bytes <= 0 || frame <= at)
+      return 1'b0;
+    if (pause_every <= 0)
+      return frame == at + 1;
+    return (frame - at - 1) % pause_every == 0;
+  endfunction
+
+  function automatic int pause_count(bit port_b, int frames);
+    int count;
+    count = 0;
+    for (int frame = 0; frame < frames; frame++)
+      count += pause_due(port_b, frame);
+    return count;
+  endfunction
+
   // Bytes change PORT_DELAY_FRACTION of a period after the edge before the one that captures them.
   task automatic stream_port(bit port_b, bit endless);
     realtime start;
@@ -467,6 +496,8 @@ module ptx_tb;
         break;
     end
     for (longint frame = 0; endless || frame < frames; frame++) begin
+      if (pause_due(port_b, frame))
+        hold_bytes[port_b] = pause_bytes;
       if (hold_bytes[port_b] > 0)
         hold_port(port_b, period);
       for (int index = 0; index < FRAME_BYTES; index++) begin
@@ -485,6 +516,8 @@ module ptx_tb;
             frame_end_cycle_b.push_back(core_cycles);
           else
             frame_end_cycle_a.push_back(core_cycles);
+          if (pause_due(port_b, frame))
+            pause_end_cycle[port_b].push_back(core_cycles);
         end
       end
     end
@@ -1006,6 +1039,26 @@ module ptx_tb;
     spi_write(REG_IRQ_ENABLE, saved_enable);
   endtask
 
+  // A pause is meant to fall between half the quiet limit and the limit. The spacing of the last bytes of the
+  // frames around it is measured in core cycles.
+  function automatic void check_pauses();
+    int     at;
+    int     previous;
+    longint spacing;
+    for (int port = 0; port < 2; port++) begin
+      at = port ? pause_b_at : pause_a_at;
+      foreach (pause_end_cycle[port][i]) begin
+        previous = at + i * pause_every;
+        spacing = pause_end_cycle[port][i] - (port ? frame_end_cycle_b[previous] : frame_end_cycle_a[previous]);
+        note($sformatf("port %s paused after frame %0d, frame ends %0d core cycles apart", port ? "B" : "A",
+                       previous, spacing));
+        if (spacing <= STOP_CYCLES / 2 || spacing >= STOP_CYCLES)
+          fail($sformatf("bench: a pause of port %s spaces its frames %0d core cycles apart, outside %0d to %0d",
+                         port ? "B" : "A", spacing, STOP_CYCLES / 2, STOP_CYCLES));
+      end
+    end
+  endfunction
+
   // Scenario runs
 
   task automatic run_stream();
@@ -1028,6 +1081,7 @@ module ptx_tb;
     if (frame_start(1'b1, frames_b) > deadline)
       deadline = frame_start(1'b1, frames_b);
     deadline = deadline + 100000.0;
+    deadline += pause_bytes * (pause_count(1'b0, frames_a) * period_a_ns + pause_count(1'b1, frames_b) * period_b_ns);
     wait_samples(samples, deadline, "scenario");
 
     end_checks(ports_in_spec());
@@ -1049,6 +1103,8 @@ module ptx_tb;
       run_overflow_checks();
     if (workload != 0)
       report_workload();
+    if (pause_bytes > 0)
+      check_pauses();
   endtask
 
   // SPI run
