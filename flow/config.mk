@@ -45,10 +45,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan: the die follows the 38 south pads, the core sits 35 um inside the pad cells.
-# The core height comes from the cell area. The first full synthesis gave 1.51 mm2 of cells (LANES = 3),
-# which needs 3.2 mm2 beside the 1.68 mm2 of SRAMs and halos, or 1,640 um at the core width of 2,990 um.
-# Placed with scan and repair buffers, that came to 53.5%. The bank columns alone need 1,185 um.
-export PTX_CORE_HEIGHT ?= 1775
+# The core height is frozen from run P3, whose 1.913 mm2 of placed cells need 3.679 mm2 of free core
+# at 52% beside the 1.684 mm2 of SRAMs and halos, or 1,794 um at the core width of 2,989 um, rounded to
+# rows. P3 itself ran at 1,775 um (52.9%). The bank columns alone need 1,185 um.
+export PTX_CORE_HEIGHT ?= 1798
 PTX_DIE_WIDTH = 3700
 PTX_DIE_HEIGHT = $(shell echo "$(PTX_CORE_HEIGHT) + 710" | bc)
 export DIE_AREA = 0 0 $(PTX_DIE_WIDTH) $(PTX_DIE_HEIGHT)

@@ -18,18 +18,70 @@ in orange.
 
 ## Status
 
-Not signed off. @STATUS@
+Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 123,451 standard cells at placement) has
+been synthesized, placed, given its clock trees and routed globally without overflow, and detailed
+routing has reached no violation (run R3). The antenna repair after detailed routing, the GDS with seal
+ring and fill, and the full `signoff run` on the routed chip had not finished when these figures were
+taken. The setup slack at the slow corner still misses by about 0.7 to 0.9 ns in the flow's own
+figures, so the chip would not pass sign-off as it stands.
 
-RTL freeze is declared at commit @FREEZE@: later RTL changes need a reason from a report, a review or
+Layout figures come from the flow inputs of commit 62dab17 (runs P3, C3, G3, R3), with a core 1,775 um
+high. The checks that ran on the RTL name their commit in the table. Later commits change documents,
+checks and records only, apart from the frozen core height of 1,798 um, which the next layout run
+takes.
+
+RTL freeze is declared at commit 6387f49: later RTL changes need a reason from a report, a review or
 a failing test. Run records are in `runs/`, and the run table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-@TABLE@
+| Core clock | 120 MHz (8.333 ns), slow corner, scan, gates, OCV and uncertainty in | WNS -0.67 ns after placement repair (goal -0.42), -0.77 ns after the tree, -0.87 ns at global routing (flow's figures, func clocks with scan free) | P3, C3, G3 |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations after 6 rounds; antenna repair after it not finished | G3, R3 |
+| Bank access | 5 edges for every bank | 5 by construction, asserted in every bench run; `make bank-latency` traces 5 on every bank (P2 database) | bench, `make bank-latency` |
+| Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,652 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 6387f49 |
+| Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | `signoff --only size`, 6387f49 |
+| Utilization | 52% of the free core | 52.9% after placement (band 50 to 54%) | P3, `make utilization` |
+| Core and die at freeze | core height from 52% | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2) | P3 |
+| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model; a 13th run (`pause`) passes by hand | `signoff --only design,bench`, 6387f49 |
+| Coverage | lines and branches | passed | `signoff --only coverage`, 586ff23 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | `signoff --only mutants`, 586ff23 |
+| Early sign-off | SDC and exceptions | lock, sdc, constrained, exceptions passed | P3, `make early` |
+| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed, 12,726 flops on eight chains; bad case rejected | P3, `make check-floorplan` |
+| Scan shift | every chain shifts | 8 chains, every bit at its `mo_data` pin after the chain's length; bad case rejected | P3, `make scan-shift` |
+| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | `make xcheck`, 6387f49 |
+| Setup and hold at every corner and mode, IR drop and current density, DRC, LVS | signoff | not run on a routed database yet | |
 
 ## Open items
 
-@OPEN@
+Open, with the reason:
+
+* Setup timing at the slow corner misses by 0.7 to 0.9 ns in the flow's figures. The worst paths are
+  the normalizer's 8x32 and the lanes' 16x8 partial products, each a full product with its final
+  adder in one cycle. Carry-save outputs there (the final add moved to the next stage) are the next RTL
+  change, which the freeze allows on the strength of these reports.
+* The placement goal of -0.42 ns is missed by 0.25 ns (P3).
+* The routed run's antenna repair, GDS, seal ring and fill, and the full `signoff run` in both modes
+  at the three corners, with `make bank-latency` and `make current-density` on the routed database,
+  have not finished. The seal ring and fill script passed the kit's density rules on a placed test
+  GDS only, where GatPoly reached 15.04% against a minimum of 15%.
+* The lane placement guide is off: with it, the placer's region overflow stayed at 2.82.
+* Timing-driven global placement is off, because OpenSTA stops on an assertion in
+  `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
+* `.ci/run` took 3,343 s on the last measured submission. The bench and mutants now run beside the flow,
+  which has not been timed yet. Synthesis and placement with repair alone take about 45 minutes, over
+  the 20 minutes aimed at.
+* The locked snapshot goal of 4,900 cycles assumes four lanes and a 64-sample window, and the sizing
+  rule chose three lanes, so it stays open in `signoff/pending`. The design is about three times the
+  estimate of 32,000 cells.
+* The four-state check runs on the synthesized netlist, because Icarus stops on the sequencer's
+  array of packed structures. The `pause` run is not among the sign-off's twelve runs.
+* The package fit of the 38 south pads on a 64-lead QFN is an open item for the customer.
+
+Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C9), the
+bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
+freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
+reset, utilization, outline, bank latency, current density), each seen to reject a bad case, and the
+flow through detailed routing.
 
 ## Layout of the repository
 
