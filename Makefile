@@ -12,7 +12,9 @@ endif
 RESULTS = $(WORK)/results/ihp-sg13g2/ptx_top/base
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# ORFS's do- targets have no dependencies between them, so its make must run them one at a time
+# even under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) PTX_SCRATCH=$(PTX_SCRATCH)
 STAGE = scripts/stage.sh
 
