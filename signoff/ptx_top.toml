@@ -80,19 +80,15 @@ reason = "held SPI words, taken by the core only after the synchronized toggle"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs/*", "u_spi/read_addr", "u_spi/read_valid"]
+from = ["u_regs/*"]
 to = ["u_spi/shift"]
 reason = "read data is fetched during the turnaround byte and stays unchanged until spi_sclk loads it"
 
-# Resets: rst_n and the CONTROL reset bits reach every domain through its reset synchronizer
+# Resets: rst_n and the port reset bits reach every other domain through its reset synchronizer.
+# The engine reset bit stays in core_clk, so it is no crossing. Shift mode only shifts the chains,
+# and the sign-off searches it for none.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_regs/reset_a", "u_regs/reset_b", "u_regs/reset_engine"]
+from = ["rst_n", "u_regs/reset_a", "u_regs/reset_b"]
 modes = ["func"]
 reason = "outside pin and CONTROL bits, released by a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_regs/reset_a", "u_regs/reset_b", "u_regs/reset_engine"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so rst_n drives every reset directly"
