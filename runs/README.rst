@@ -16,9 +16,12 @@ F1     ad6a4bb    detailed routing, stopped       -9.44 (GR)  -18,892    fixed  
 P3     62dab17    placement with setup repair     -0.67       -125       fixed      --        --        --   1.91 mm2, 123,451 cells
 C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --        --        --   599 hold buffers
 G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0         --        --   0 antenna violations
+R3     62dab17    routed, sealed GDS, sign-off    -1.25 (SO)  -137       -0.029     0         0 (DRT)   --   2.10 mm2, 132,290 cells
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rs t`` (P2),
 ``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's ow n, with the
 tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's mode with `` scan_en``
-and ``test_mode`` free. F1 repaired no setup on purpose.
+and ``test_mode`` free. F1 repaired no setup on purpose. R3's slack is the sign-off's (SO), func mode
+at the slow corner for setup and the fast corner for hold, on extracted parasitics; its record is
+``route_3.rst``.

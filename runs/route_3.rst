@@ -43,3 +43,30 @@ Most of the violations of the first rounds were Metal2 spacing and shorts (4,746
 after the second round), which is the layer with the largest capacity reduction. The antenna check
 after routing found 61 violations, so the stock stage added diodes and routed again, starting from
 pin access.
+
+Sign-off of the routed chip
+---------------------------
+
+After the antenna round the router ended with no violation and the antenna check with none. The
+fill cells, the final report (extraction, 1.82% drop in the flow's own analysis), the flow's GDS and
+``make gds-finish`` (seal ring, metal, Activ and GatPoly fill, 8.6 minutes) followed. The sign-off
+ran in three groups side by side. The timing figures, on its own extraction:
+
+============================  ===========  ==========================================================
+Item                          Slack (ns)   Worst path
+============================  ===========  ==========================================================
+setup, func, slow             -1.25        ``u_mixer/table_phase[26]`` to ``u_mixer/look_cos[6]``
+setup, typical and fast       met
+setup, shift, slow            met
+hold, func and shift, fast    -0.029       ``u_motion_tx/buffer[56]`` to ``u_rst_accum_b/meta`` (SCD)
+============================  ===========  ==========================================================
+
+Of the setup misses (420 endpoints, TNS -137 ns) the worst ones are the mixer's table read, in which
+the table's block was driven through chains of ``sg13g2_buf_1`` fanout buffers (1.5 ns before the
+first gate), the crossbar's bank select into the banks' write data (-1.02 ns), the lanes' partial
+products (-0.96 ns) and ``mo_data[3]`` (-0.92 ns). The flow's repair had worked on its own worst
+endpoint only, in its own mode, and never reached these. Slew (530 pins) and capacitance (306 pins)
+limits are broken at the slow corner. Placement, macros, grid, antenna, corners, parasitics and power
+passed, and so did lock, design, size, structure, equivalence, bench and coverage. The crossings check
+failed three entries that named signals which are not crossings, which the configuration now drops.
+DRC, LVS and the remaining checks were still running when this record was written.

@@ -18,52 +18,67 @@ in orange.
 
 ## Status
 
-Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 123,451 standard cells at placement) has
-been synthesized, placed, given its clock trees and routed globally without overflow, and detailed
-routing has reached no violation (run R3). The antenna repair after detailed routing, the GDS with seal
-ring and fill, and the full `signoff run` on the routed chip had not finished when these figures were
-taken. The setup slack at the slow corner still misses by about 0.7 to 0.9 ns in the flow's own
-figures, so the chip would not pass sign-off as it stands.
+Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 123,451 standard cells at
+placement) has been synthesized, placed, given its clock trees, routed without overflow or router
+violation, repaired for antennas, and streamed with the kit's seal ring and fill (run R3,
+`6_sealed.gds`). The sign-off of the routed chip ran in three groups side by side
+(`build/signoff/phys`, `func`, `decks`). At the time of these figures the timing and layout checks
+had given their verdicts except drop analysis and routing, the function and logic checks all but
+mutants, gate simulation and the RTL match, and DRC and LVS had only started. Setup at the slow
+corner misses by 1.25 ns, a few scan paths miss hold by 29 ps at the fast corner, and slew and
+capacitance limits are broken, so the chip fails sign-off as it stands (rows in `signoff/pending`).
 
 Layout figures come from the flow inputs of commit 62dab17 (runs P3, C3, G3, R3), with a core 1,775 um
 high. The checks that ran on the RTL name their commit in the table. Later commits change documents,
-checks and records only, apart from the frozen core height of 1,798 um, which the next layout run
-takes.
+checks, sign-off entries and records only, apart from the frozen core height of 1,798 um, which the
+next layout run takes.
 
 RTL freeze is declared at commit 6387f49: later RTL changes need a reason from a report, a review or
 a failing test. Run records are in `runs/`, and the run table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner, scan, gates, OCV and uncertainty in | WNS -0.67 ns after placement repair (goal -0.42), -0.77 ns after the tree, -0.87 ns at global routing (flow's figures, func clocks with scan free) | P3, C3, G3 |
-| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations after 6 rounds; antenna repair after it not finished | G3, R3 |
-| Bank access | 5 edges for every bank | 5 by construction, asserted in every bench run; `make bank-latency` traces 5 on every bank (P2 database) | bench, `make bank-latency` |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -1.25 ns at the slow corner (420 of 26,160 endpoints), met at typical and fast; hold -0.029 ns on 6 scan endpoints at the fast corner. Flow: -0.67 ns after placement (goal -0.42), -0.77 after the tree, -0.87 at global routing | R3 sign-off; P3, C3, G3 |
+| Electrical | Liberty and SDC limits | 530 slew and 306 capacitance misses at the slow corner | R3 sign-off |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations after 6 rounds; antenna check clean | G3, R3, sign-off `antenna` |
+| Placement, macros, grid, corners, parasitics, power | sign-off | passed | R3 sign-off |
+| Seal ring and fill | kit's seal ring, density rules | `6_sealed.gds` written (8.6 min); density rules passed on a placed test GDS, not yet on R3 | R3, `make gds-finish` |
+| DRC, LVS, IR drop, current density | sign-off, `make current-density` | not finished at these figures | |
+| Bank access | 5 edges for every bank | 5 by construction, asserted in every bench run; `make bank-latency` traces 5 on every bank (P2 database, ideal clocks) | bench, `make bank-latency` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,652 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 6387f49 |
-| Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | `signoff --only size`, 6387f49 |
-| Utilization | 52% of the free core | 52.9% after placement (band 50 to 54%) | P3, `make utilization` |
-| Core and die at freeze | core height from 52% | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2) | P3 |
-| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model; a 13th run (`pause`) passes by hand | `signoff --only design,bench`, 6387f49 |
-| Coverage | lines and branches | passed | `signoff --only coverage`, 586ff23 |
+| Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | R3 sign-off |
+| Utilization | 52% of the free core | 52.9% after placement; 58.2% on the routed database (own check fails, pending) | P3, R3, `make utilization` |
+| Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); R3 ran at 1,775 um, and `make outline` passes on it with its own settings | P3 |
+| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model; a 13th run (`pause`) passes by hand | R3 sign-off `bench` |
+| Equivalence and structure | final netlist against the synthesized one | passed | R3 sign-off |
+| Crossings | every crossing has its scheme | 6 of 9 items; three entries named signals that are no crossings, corrected and not yet run again | R3 sign-off |
+| Coverage | lines and branches | passed | R3 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | `signoff --only mutants`, 586ff23 |
 | Early sign-off | SDC and exceptions | lock, sdc, constrained, exceptions passed | P3, `make early` |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed, 12,726 flops on eight chains; bad case rejected | P3, `make check-floorplan` |
-| Scan shift | every chain shifts | 8 chains, every bit at its `mo_data` pin after the chain's length; bad case rejected | P3, `make scan-shift` |
+| Scan shift | every chain shifts | 8 chains, every bit at its `mo_data` pin after the chain's length; bad case rejected | R3 and P3, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | `make xcheck`, 6387f49 |
-| Setup and hold at every corner and mode, IR drop and current density, DRC, LVS | signoff | not run on a routed database yet | |
 
 ## Open items
 
 Open, with the reason:
 
-* Setup timing at the slow corner misses by 0.7 to 0.9 ns in the flow's figures. The worst paths are
-  the normalizer's 8x32 and the lanes' 16x8 partial products, each a full product with its final
-  adder in one cycle. Carry-save outputs there (the final add moved to the next stage) are the next RTL
-  change, which the freeze allows on the strength of these reports.
+* Setup at the slow corner misses by 1.25 ns in sign-off (420 endpoints). The worst paths are the
+  mixer's sine table read, where the table's own block was left with chains of small fanout buffers,
+  the crossbar's bank select into the banks' write data, the lanes' 16x8 and the normalizer's 8x32
+  partial products (each a whole product with its final adder in one cycle), and the motion port.
+  The next changes are a register inside the table read, carry-save partial products, and a setup
+  repair that works on every failing endpoint rather than on the worst one only. The freeze allows the
+  RTL part on the strength of these reports.
+* Hold misses by 29 ps on six scan paths at the fast corner, and 530 slew and 306 capacitance limits
+  are broken, most on nets with the SRAM antenna diodes and on spi_miso's pad (10.25 pF against 10).
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* The routed run's antenna repair, GDS, seal ring and fill, and the full `signoff run` in both modes
-  at the three corners, with `make bank-latency` and `make current-density` on the routed database,
-  have not finished. The seal ring and fill script passed the kit's density rules on a placed test
-  GDS only, where GatPoly reached 15.04% against a minimum of 15%.
+* DRC, LVS, drop analysis, `make bank-latency` and `make current-density` on the routed database had
+  not finished at these figures. The crossings check has not run again since its entries were
+  corrected.
+* Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
+  add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
+  asks.
 * The lane placement guide is off: with it, the placer's region overflow stayed at 2.82.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
   `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
@@ -81,7 +96,7 @@ Closed: the specification and interface, the design review table (A1 to A10, B1 
 bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
 freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
 reset, utilization, outline, bank latency, current density), each seen to reject a bad case, and the
-flow through detailed routing.
+flow from RTL to a sealed, filled GDS.
 
 ## Layout of the repository
 
