@@ -55,8 +55,8 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
+# Every port budget counts from its clock's edge at the clock pin, since the board sees the pads. The
+# clocks are defined on their ports, so a plain -clock gives exactly that, before and after the tree.
 set sample_a [get_ports {sa_frame sa_data[*]}]
 set sample_b [get_ports {sb_frame sb_data[*]}]
 set motion [get_ports {mo_valid mo_data[*] mo_cardiac_trig mo_resp_gate}]
@@ -64,20 +64,20 @@ set spi_in [get_ports {spi_cs_n spi_mosi}]
 
 if {$mode ne "shift"} {
   # Sample ports, against their own forwarded clocks
-  set outside [at_mean_arrival sa_clk]
+  set outside [list -clock sa_clk]
   set_input_delay {*}$outside -max 4.5 $sample_a
   set_input_delay {*}$outside -min 1.0 $sample_a
-  set outside [at_mean_arrival sb_clk]
+  set outside [list -clock sb_clk]
   set_input_delay {*}$outside -max 4.5 $sample_b
   set_input_delay {*}$outside -min 1.0 $sample_b
 
   # Motion port, against mo_clk at its pin
-  set outside [at_mean_arrival mo_clk]
+  set outside [list -clock mo_clk]
   set_output_delay {*}$outside -max 7.5 $motion
   set_output_delay {*}$outside -min -1.0 $motion
 
   # SPI, mode 0: the master changes MOSI and CS on the falling edge and samples MISO on the rising one
-  set outside [at_mean_arrival spi_sclk]
+  set outside [list -clock spi_sclk]
   set_input_delay {*}$outside -clock_fall -max 10.0 $spi_in
   set_input_delay {*}$outside -clock_fall -min 0.0 $spi_in
   set_output_delay {*}$outside -max 10.0 [get_ports spi_miso]
@@ -86,7 +86,7 @@ if {$mode ne "shift"} {
   # Scan chain k enters on sa_data[k] and leaves on mo_data[k]
   set chain_clocks {core_clk core_clk core_clk core_clk core_clk sa_clk sb_clk spi_sclk}
   for {set k 0} {$k < 8} {incr k} {
-    set outside [at_mean_arrival [lindex $chain_clocks $k]]
+    set outside [list -clock [lindex $chain_clocks $k]]
     set_input_delay {*}$outside -max 10.0 [get_ports "sa_data\[$k\]"]
     set_input_delay {*}$outside -min 0.0 [get_ports "sa_data\[$k\]"]
     set_output_delay {*}$outside -max 10.0 [get_ports "mo_data\[$k\]"]
@@ -94,18 +94,18 @@ if {$mode ne "shift"} {
   }
 
   # Other pins at the shift clock
-  set outside [at_mean_arrival sa_clk]
+  set outside [list -clock sa_clk]
   set_input_delay {*}$outside -max 10.0 [get_ports sa_frame]
   set_input_delay {*}$outside -min 0.0 [get_ports sa_frame]
-  set outside [at_mean_arrival sb_clk]
+  set outside [list -clock sb_clk]
   set_input_delay {*}$outside -max 10.0 $sample_b
   set_input_delay {*}$outside -min 0.0 $sample_b
-  set outside [at_mean_arrival spi_sclk]
+  set outside [list -clock spi_sclk]
   set_input_delay {*}$outside -max 10.0 $spi_in
   set_input_delay {*}$outside -min 0.0 $spi_in
   set_output_delay {*}$outside -max 10.0 [get_ports spi_miso]
   set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
-  set outside [at_mean_arrival core_clk]
+  set outside [list -clock core_clk]
   set core_outputs [get_ports {mo_clk mo_valid mo_cardiac_trig mo_resp_gate irq_n}]
   set_output_delay {*}$outside -max 10.0 $core_outputs
   set_output_delay {*}$outside -min 0.0 $core_outputs
@@ -114,7 +114,7 @@ if {$mode ne "shift"} {
 # mo_clk carries its own generated clock, so the timer ends no path there, and its delay only
 # completes the port's constraints
 if {$mode ne "shift"} {
-  set outside [at_mean_arrival core_clk]
+  set outside [list -clock core_clk]
   set_output_delay {*}$outside -clock_fall -max 0.0 [get_ports mo_clk]
   set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports mo_clk]
   # irq_n is a level with no board budget. Its pad alone takes 4.5 ns into 10 pF at the slow corner,
@@ -185,7 +185,7 @@ if {$mode ne "shift"} {
 }
 
 # rst_n gets a zero input delay only to complete its constraints
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 # rst_n is asynchronous, and every domain releases it through its own synchronizer. Its assertion
 # only has to reach the synchronizers within two core periods. It reaches the flops directly only
 # through the test_mode bypass, which shifts at 25 MHz, so outside functional mode the shift period

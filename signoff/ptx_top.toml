@@ -84,6 +84,15 @@ from = ["u_regs/*"]
 to = ["u_spi/shift"]
 reason = "read data is fetched during the turnaround byte and stays unchanged until spi_sclk loads it"
 
+# SPI: spi_sclk runs only during a transfer, so the SPI logic has no reset synchronizer. rst_n and
+# spi_cs_n reset it directly, and spi_sclk is low whenever either changes.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi/*"]
+modes = ["func"]
+reason = "asynchronous reset of the SPI logic, released while spi_sclk is low and before its first edge"
+
 # Resets: rst_n and the port reset bits reach every other domain through its reset synchronizer.
 # The engine reset bit stays in core_clk, so it is no crossing. Shift mode only shifts the chains,
 # and the sign-off searches it for none.
