@@ -76,11 +76,14 @@ early: place
 	signoff run signoff/ptx_top.toml --early $(RESULTS)/3_place.odb
 
 # Sign-off, then the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density
+SIGNOFF_OUTPUTS = PHYS_IR=build/signoff/ptx_top/ir \
+  PHYS_SPEF_SLOW=build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef \
+  PHYS_SPEF_FAST=build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef
+OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers
 signoff: gds
 	@status=0; signoff run signoff/ptx_top.toml -j $(NUM_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_OUTPUTS) || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 

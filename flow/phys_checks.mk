@@ -97,3 +97,20 @@ current-density-bad:
 	  { echo "current_density failed the bad case for another reason"; cat $(PHYS_WORK)/current_bad.log; exit 1; }
 	@grep "FAIL$$" $(PHYS_WORK)/current_bad.log
 	@echo "current_density passed the good sample and rejected the overloaded TopMetal1 strap"
+
+# Signal and clock wires by layer. It stands in for the sign-off's top_layer item, which counts the pad
+# pins of the kit's I/O cells and bond pads on TopMetal2 as nets above Metal5.
+.PHONY: signal-layers signal-layers-bad
+signal-layers:
+	openroad -python -no_splash -exit scripts/signal_layers.py --odb $(PHYS_ODB) --top-layer Metal5
+
+# The same database held to Metal4, which its Metal5 wires break
+signal-layers-bad:
+	@mkdir -p $(PHYS_WORK)
+	@if openroad -python -no_splash -exit scripts/signal_layers.py --odb $(PHYS_ODB) --top-layer Metal4 \
+	    > $(PHYS_WORK)/signal_layers_bad.log 2>&1; then \
+	  echo "signal_layers passed Metal5 wires under a Metal4 limit"; exit 1; \
+	fi
+	@grep -q "^signal_layers: FAIL, [0-9]* nets routed above Metal4" $(PHYS_WORK)/signal_layers_bad.log || \
+	  { echo "signal_layers failed the bad case for another reason"; cat $(PHYS_WORK)/signal_layers_bad.log; exit 1; }
+	@echo "signal_layers rejected Metal5 wires under a Metal4 limit"
