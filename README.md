@@ -22,11 +22,13 @@ Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 123,451 sta
 placement) has been synthesized, placed, given its clock trees, routed without overflow or router
 violation, repaired for antennas, and streamed with the kit's seal ring and fill (run R3,
 `6_sealed.gds`). The sign-off of the routed chip ran in three groups side by side
-(`build/signoff/phys`, `func`, `decks`). At the time of these figures the timing and layout checks
-had given their verdicts except drop analysis and routing, the function and logic checks all but
-mutants, gate simulation and the RTL match, and DRC and LVS had only started. Setup at the slow
-corner misses by 1.25 ns, a few scan paths miss hold by 29 ps at the fast corner, and slew and
-capacitance limits are broken, so the chip fails sign-off as it stands (rows in `signoff/pending`).
+(`build/signoff/phys`, `func`, `decks`), and the timing group again after the port budgets were
+corrected (`timing2`). Every check has given its verdict except DRC and LVS, which were still running,
+and the RTL match. Setup at the slow corner misses by 1.25 ns, scan-in paths miss hold in shift mode
+by up to 2.67 ns, and slew, capacitance and clock slew limits are broken, so the chip fails sign-off
+as it stands (rows in `signoff/pending`). The sign-off's `top_layer` item counts the kit's pad pins on
+TopMetal2 as nets above Metal5; it stays open as a `tool:` row, and `make signal-layers` stands in for
+it (no signal or clock wire above Metal5).
 
 Layout figures come from the flow inputs of commit 62dab17 (runs P3, C3, G3, R3), with a core 1,775 um
 high. The checks that ran on the RTL name their commit in the table. Later commits change documents,
@@ -38,22 +40,25 @@ a failing test. Run records are in `runs/`, and the run table in `runs/README.rs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -1.25 ns at the slow corner (420 of 26,160 endpoints), met at typical and fast; hold -0.029 ns on 6 scan endpoints at the fast corner. Flow: -0.67 ns after placement (goal -0.42), -0.77 after the tree, -0.87 at global routing | R3 sign-off; P3, C3, G3 |
-| Electrical | Liberty and SDC limits | 530 slew and 306 capacitance misses at the slow corner | R3 sign-off |
-| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations after 6 rounds; antenna check clean | G3, R3, sign-off `antenna` |
-| Placement, macros, grid, corners, parasitics, power | sign-off | passed | R3 sign-off |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -1.25 ns at the slow corner (420 of 26,160 endpoints), met at typical and fast; hold -0.029 ns on 6 scan endpoints in func mode; in shift mode hold -2.67 ns on 23 scan inputs and mo_clk's output -0.20 ns. Flow: -0.67 ns after placement (goal -0.42), -0.77 after the tree, -0.87 at global routing | R3 sign-off (`timing2`); P3, C3, G3 |
+| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed with budgets from the pin edge | R3 sign-off (`timing2`) |
+| Electrical | Liberty and SDC limits | 530 slew and 306 capacitance misses at the slow corner; clock slew 162 ps on 3 pins at typical | R3 sign-off |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations after 6 rounds; antenna clean; sign-off `routing` 5 of 6 (`top_layer`, `tool:` row); `make signal-layers`: no signal wire above Metal5 | G3, R3 |
+| Placement, macros, grid, corners, parasitics, power, IR drop | sign-off; drop at most 3% | passed; 139 mW, drop 1.78% (21.4 mV) | R3 sign-off |
+| Current density | technology LEF's DC limits | passed, worst Metal1 rail at 0.86 of its limit | R3, `make current-density` |
 | Seal ring and fill | kit's seal ring, density rules | `6_sealed.gds` written (8.6 min); density rules passed on a placed test GDS, not yet on R3 | R3, `make gds-finish` |
-| DRC, LVS, IR drop, current density | sign-off, `make current-density` | not finished at these figures | |
-| Bank access | 5 edges for every bank | 5 by construction, asserted in every bench run; `make bank-latency` traces 5 on every bank (P2 database, ideal clocks) | bench, `make bank-latency` |
+| DRC, LVS | sign-off | still running at these figures | |
+| Bank access | 5 edges for every bank | 5 on every bank; SRAM read stage +0.85 to +1.16 ns from the early SRAM clock; the bank request stage misses by up to 0.86 ns on 5 banks (`runs/bank_latency.rst`) | R3, `make bank-latency` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,652 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 6387f49 |
 | Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | R3 sign-off |
 | Utilization | 52% of the free core | 52.9% after placement; 58.2% on the routed database (own check fails, pending) | P3, R3, `make utilization` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); R3 ran at 1,775 um, and `make outline` passes on it with its own settings | P3 |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model; a 13th run (`pause`) passes by hand | R3 sign-off `bench` |
 | Equivalence and structure | final netlist against the synthesized one | passed | R3 sign-off |
-| Crossings | every crossing has its scheme | 6 of 9 items; three entries named signals that are no crossings, corrected and not yet run again | R3 sign-off |
+| Crossings | every crossing has its scheme | passed after the entries were corrected | R3 sign-off (`cross`) |
+| Gate simulation | bench on the synthesized and final netlists | passed | R3 sign-off |
 | Coverage | lines and branches | passed | R3 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | `signoff --only mutants`, 586ff23 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | R3 sign-off; 586ff23 |
 | Early sign-off | SDC and exceptions | lock, sdc, constrained, exceptions passed | P3, `make early` |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed, 12,726 flops on eight chains; bad case rejected | P3, `make check-floorplan` |
 | Scan shift | every chain shifts | 8 chains, every bit at its `mo_data` pin after the chain's length; bad case rejected | R3 and P3, `make scan-shift` |
@@ -70,12 +75,17 @@ Open, with the reason:
   The next changes are a register inside the table read, carry-save partial products, and a setup
   repair that works on every failing endpoint rather than on the worst one only. The freeze allows the
   RTL part on the strength of these reports.
-* Hold misses by 29 ps on six scan paths at the fast corner, and 530 slew and 306 capacitance limits
-  are broken, most on nets with the SRAM antenna diodes and on spi_miso's pad (10.25 pF against 10).
+* Hold misses by 29 ps on six scan paths at the fast corner, and in shift mode by up to 2.67 ns on
+  the scan inputs, which the flow had timed from the mean clock arrival; the constraints now count
+  every port budget from the pin edge, and the next layout run repairs against them. 530 slew and 306
+  capacitance limits are broken, most on nets with the SRAM antenna diodes and on spi_miso's pad
+  (10.25 pF against 10), and three clock pins have 162 ps of slew at typical.
+* The bank request stage behind the crossbar's bank select misses setup by up to 0.86 ns.
+* The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
+  `make signal-layers` stands in.
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* DRC, LVS, drop analysis, `make bank-latency` and `make current-density` on the routed database had
-  not finished at these figures. The crossings check has not run again since its entries were
-  corrected.
+* DRC and LVS of the sealed GDS and the RTL match had not finished at these figures. The routed
+  layout picture has not been drawn.
 * Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
   add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
   asks.
