@@ -16,6 +16,11 @@ The picture is the placement of run P3: banks in facing pairs in the west and ea
 empty 150 um channels, the accumulator SRAM south and the coefficient SRAM north in the center, lanes
 in orange.
 
+![Routed chip](runs/img/ptx_top_route.png)
+
+The routed chip of run R3 as the flow streams it, before seal ring and fill (drawn by
+`scripts/gds_picture.py`).
+
 ## Status
 
 Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 123,451 standard cells at
@@ -84,8 +89,7 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
   `make signal-layers` stands in.
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* DRC and LVS of the sealed GDS and the RTL match had not finished at these figures. The routed
-  layout picture has not been drawn.
+* DRC and LVS of the sealed GDS and the RTL match had not finished at these figures.
 * Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
   add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
   asks.
