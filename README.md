@@ -28,8 +28,8 @@ placement) has been synthesized, placed, given its clock trees, routed without o
 violation, repaired for antennas, and streamed with the kit's seal ring and fill (run R3,
 `6_sealed.gds`). The sign-off of the routed chip ran in three groups side by side
 (`build/signoff/phys`, `func`, `decks`), and the timing group again after the port budgets were
-corrected (`timing2`). Every check has given its verdict except DRC and LVS, which were still running,
-and the RTL match. Setup at the slow corner misses by 1.25 ns, scan-in paths miss hold in shift mode
+corrected (`timing2`). Every check has given its verdict except DRC and LVS, which were still
+running. Setup at the slow corner misses by 1.25 ns, scan-in paths miss hold in shift mode
 by up to 2.67 ns, and slew, capacitance and clock slew limits are broken, so the chip fails sign-off
 as it stands (rows in `signoff/pending`). The sign-off's `top_layer` item counts the kit's pad pins on
 TopMetal2 as nets above Metal5; it stays open as a `tool:` row, and `make signal-layers` stands in for
@@ -59,7 +59,7 @@ a failing test. Run records are in `runs/`, and the run table in `runs/README.rs
 | Utilization | 52% of the free core | 52.9% after placement; 58.2% on the routed database (own check fails, pending) | P3, R3, `make utilization` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); R3 ran at 1,775 um, and `make outline` passes on it with its own settings | P3 |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model; a 13th run (`pause`) passes by hand | R3 sign-off `bench` |
-| Equivalence and structure | final netlist against the synthesized one | passed | R3 sign-off |
+| Equivalence, structure, RTL match | final netlist against the synthesized one and the RTL | passed | R3 sign-off |
 | Crossings | every crossing has its scheme | passed after the entries were corrected | R3 sign-off (`cross`) |
 | Gate simulation | bench on the synthesized and final netlists | passed | R3 sign-off |
 | Coverage | lines and branches | passed | R3 sign-off |
@@ -89,7 +89,8 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
   `make signal-layers` stands in.
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* DRC and LVS of the sealed GDS and the RTL match had not finished at these figures.
+* DRC and LVS of the sealed GDS had not finished at these figures. The sign-off's `record` check
+  compares only the timing and layout figures that `runs/signoff.csv` holds so far.
 * Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
   add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
   asks.
