@@ -28,8 +28,8 @@ placement) has been synthesized, placed, given its clock trees, routed without o
 violation, repaired for antennas, and streamed with the kit's seal ring and fill (run R3,
 `6_sealed.gds`). The sign-off of the routed chip ran in three groups side by side
 (`build/signoff/phys`, `func`, `decks`), and the timing group again after the port budgets were
-corrected (`timing2`). Every check has given its verdict except DRC and LVS, which were still
-running. Setup at the slow corner misses by 1.25 ns, scan-in paths miss hold in shift mode
+corrected (`timing2`). Every check has given its verdict except DRC, which was still running; LVS
+of the sealed GDS passed. Setup at the slow corner misses by 1.25 ns, scan-in paths miss hold in shift mode
 by up to 2.67 ns, and slew, capacitance and clock slew limits are broken, so the chip fails sign-off
 as it stands (rows in `signoff/pending`). The sign-off's `top_layer` item counts the kit's pad pins on
 TopMetal2 as nets above Metal5; it stays open as a `tool:` row, and `make signal-layers` stands in for
@@ -52,7 +52,8 @@ a failing test. Run records are in `runs/`, and the run table in `runs/README.rs
 | Placement, macros, grid, corners, parasitics, power, IR drop | sign-off; drop at most 3% | passed; 139 mW, drop 1.78% (21.4 mV) | R3 sign-off |
 | Current density | technology LEF's DC limits | passed, worst Metal1 rail at 0.86 of its limit | R3, `make current-density` |
 | Seal ring and fill | kit's seal ring, density rules | `6_sealed.gds` written (8.6 min); density rules passed on a placed test GDS, not yet on R3 | R3, `make gds-finish` |
-| DRC, LVS | sign-off | still running at these figures | |
+| LVS | sign-off | passed, 26 of 26 items | R3 sign-off (`decks`) |
+| DRC | sign-off, density rules after fill | still running at these figures | |
 | Bank access | 5 edges for every bank | 5 on every bank; SRAM read stage +0.85 to +1.16 ns from the early SRAM clock; the bank request stage misses by up to 0.86 ns on 5 banks (`runs/bank_latency.rst`) | R3, `make bank-latency` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,652 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 6387f49 |
 | Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | R3 sign-off |
@@ -89,7 +90,7 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
   `make signal-layers` stands in.
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* DRC and LVS of the sealed GDS had not finished at these figures. The sign-off's `record` check
+* DRC of the sealed GDS had not finished at these figures. The sign-off's `record` check
   compares only the timing and layout figures that `runs/signoff.csv` holds so far.
 * Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
   add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
