@@ -53,7 +53,7 @@ a failing test. Run records are in `runs/`, and the run table in `runs/README.rs
 | Current density | technology LEF's DC limits | passed, worst Metal1 rail at 0.86 of its limit | R3, `make current-density` |
 | Seal ring and fill | kit's seal ring, density rules | `6_sealed.gds` written (8.6 min); density rules passed on a placed test GDS, not yet on R3 | R3, `make gds-finish` |
 | LVS | sign-off | passed, 26 of 26 items | R3 sign-off (`decks`) |
-| DRC | sign-off, density rules after fill | still running at these figures | |
+| DRC | sign-off, density rules after fill | density: Metal2 23.9% of the die (minimum 35%) and 57 windows under 25% on Metal2 to Metal5; the extra rules finished without markers; the main rules still running at these figures | R3 sign-off (`decks`) |
 | Bank access | 5 edges for every bank | 5 on every bank; SRAM read stage +0.85 to +1.16 ns from the early SRAM clock; the bank request stage misses by up to 0.86 ns on 5 banks (`runs/bank_latency.rst`) | R3, `make bank-latency` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,652 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 6387f49 |
 | Size | about 32,000 cells (estimate); size check 96,000 | 94,813 logic cells, 16,297 buffers and ties; size check passed | R3 sign-off |
@@ -90,7 +90,10 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
   `make signal-layers` stands in.
 * The placement goal of -0.42 ns is missed by 0.25 ns (P3).
-* DRC of the sealed GDS had not finished at these figures. The sign-off's `record` check
+* The fill leaves Metal2 at 23.9% of the die against a minimum of 35%, and 57 windows of 800 um on
+  Metal2 to Metal5 under 25%: its smallest shapes rarely fit between the routed wires, so it needs a
+  finer pass on the metal layers. The main DRC rules of the sealed GDS had not finished at these
+  figures. The sign-off's `record` check
   compares only the timing and layout figures that `runs/signoff.csv` holds so far.
 * Utilization on the routed database is 58.2%, over the 54% band, since the trees, repair and diodes
   add 0.19 mm2 after placement. The frozen core height follows the placed area, as the specification
