@@ -25,7 +25,7 @@ FLOW_COMMON = flow/config.mk flow/ptx_top.sdc flow/setup.tcl
 FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
-CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl
+CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
 GDS_INPUTS = $(WORK)/route.stamp scripts/gds_finish.py
 
@@ -49,8 +49,13 @@ place: floorplan
 	  $(ORFS) do-place do-3_6_place_repair_timing && \
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb'
 
+# The tree, then hold repair in shift mode in a session of its own (flow/shift_hold.tcl)
 cts: place
-	@$(STAGE) $(WORK)/cts.stamp $(CTS_INPUTS) -- $(ORFS) do-cts
+	@$(STAGE) $(WORK)/cts.stamp $(CTS_INPUTS) -- sh -c '\
+	  $(ORFS) do-cts && rm -f $(RESULTS)/4_cts.odb.shift_hold.ok && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    PTX_HOLD_IN=4_cts.odb PTX_HOLD_OUT=4_cts.odb && \
+	  test -f $(RESULTS)/4_cts.odb.shift_hold.ok'
 
 route: cts
 	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- $(ORFS) do-route

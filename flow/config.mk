@@ -114,13 +114,17 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTX_FLOW)/clock.tcl
 export PTX_CTS_REPAIR ?= setup hold
-export HOLD_SLACK_MARGIN = 0.03
+# Hold met by 0.03 ns in the flow left six scan paths 0.029 ns short at sign-off's fast corner
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing: signals on Metal2 to Metal5, layer capacity and SRAM antenna diodes set before global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PTX_FLOW)/route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
+# Slew and capacitance repair keeps a fifth in hand, since long nets read worse once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS ?= 1
 
 # Fill cells only: the decap cells break M1.b next to some cells

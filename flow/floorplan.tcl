@@ -35,10 +35,33 @@ proc ptx_is_supply_pad {name} {
   return [regexp {^u_pad_(io)?v(dd|ss)_\d+$} $name]
 }
 
+# I/O filler widths, widest first. The pad filler fills each gap from the widest cell down and
+# stops with an error where a remainder is left, so every gap is checked the same way here.
+set io_fill [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
+set io_fill_widths {}
+foreach name $io_fill {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { utl::error FLW 906 "I/O filler $name not found" }
+  lappend io_fill_widths [ptx_to_um [$master getWidth]]
+}
+set io_fill_widths [lsort -real -decreasing $io_fill_widths]
+
+proc ptx_fillable {gap widths} {
+  set left [expr {round($gap * 1000)}]
+  if {$left < 0} { return 0 }
+  foreach width $widths {
+    set step [expr {round($width * 1000)}]
+    set left [expr {$left % $step}]
+  }
+  return [expr {$left == 0}]
+}
+
 # Spread pads go on a 10 um grid and packed ones on a 2 um grid, so that every gap is filled
 # without the 1 um filler, which breaks LU.d
-# Pitch along a row: packed with gaps next to supply pads where the row is full, spread evenly otherwise
-proc ptx_place_row {row names row_length pad_width supply_gap row_start} {
+# Pitch along a row: packed with gaps next to supply pads where the row is full, spread evenly otherwise.
+# Where the row's length leaves an end gap that the fillers cannot close, the pad next to that end
+# moves by a few um until both gaps beside it can be filled.
+proc ptx_place_row {row names row_length pad_width supply_gap row_start widths} {
   set gaps 0
   set previous ""
   foreach name $names {
@@ -54,26 +77,60 @@ proc ptx_place_row {row names row_length pad_width supply_gap row_start} {
   set position [expr {$row_start + ($spread > 0 ? $spread : ($row_length - $packed) / 2.0)}]
   set grid [expr {$spread > 0 ? 10.0 : 2.0}]
   set previous ""
+  set locations {}
   foreach name $names {
     if {$spread == 0 && $previous ne "" && ([ptx_is_supply_pad $name] || [ptx_is_supply_pad $previous])} {
       set position [expr {$position + $supply_gap}]
     }
-    place_pad -row $row -location [expr {$grid * round($position / $grid)}] $name
+    lappend locations [expr {$grid * round($position / $grid)}]
     set position [expr {$position + $pad_width + $spread}]
     set previous $name
+  }
+  set row_end [expr {$row_start + $row_length}]
+  foreach end {first last} {
+    set index [expr {$end eq "first" ? 0 : $count - 1}]
+    set here [lindex $locations $index]
+    set best ""
+    set was_before [expr {$index == 0 ? $here - $row_start : $here - [lindex $locations [expr {$index - 1}]] - $pad_width}]
+    set was_after [expr {$index == $count - 1 ? $row_end - $here - $pad_width : [lindex $locations [expr {$index + 1}]] - $here - $pad_width}]
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
+      set at [expr {$here + $shift}]
+      set before [expr {$index == 0 ? $at - $row_start : $at - [lindex $locations [expr {$index - 1}]] - $pad_width}]
+      set after [expr {$index == $count - 1 ? $row_end - $at - $pad_width : [lindex $locations [expr {$index + 1}]] - $at - $pad_width}]
+      # a pad that had a filler beside it keeps one
+      if {($was_before > 0 && $before <= 0) || ($was_after > 0 && $after <= 0)} { continue }
+      if {[ptx_fillable $before $widths] && [ptx_fillable $after $widths]} {
+        set best $at
+        break
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 905 "$row: no position of [lindex $names $index] near $here um leaves gaps the I/O fillers can close"
+    }
+    lset locations $index $best
+  }
+  set previous_end $row_start
+  foreach name $names location $locations {
+    if {![ptx_fillable [expr {$location - $previous_end}] $widths]} {
+      utl::error FLW 907 "$row: the gap of [expr {$location - $previous_end}] um before $name cannot be filled"
+    }
+    place_pad -row $row -location $location $name
+    set previous_end [expr {$location + $pad_width}]
+  }
+  if {![ptx_fillable [expr {$row_end - $previous_end}] $widths]} {
+    utl::error FLW 907 "$row: the end gap of [expr {$row_end - $previous_end}] um cannot be filled"
   }
 }
 
 set horizontal_length [expr {$die_width - 2 * $row_start}]
 set vertical_length [expr {$die_height - 2 * $row_start}]
-ptx_place_row IO_SOUTH $::env(IO_SOUTH_PINS) $horizontal_length $pad_width $supply_gap $row_start
-ptx_place_row IO_NORTH $::env(IO_NORTH_PINS) $horizontal_length $pad_width $supply_gap $row_start
-ptx_place_row IO_EAST $::env(IO_EAST_PINS) $vertical_length $pad_width $supply_gap $row_start
-ptx_place_row IO_WEST $::env(IO_WEST_PINS) $vertical_length $pad_width $supply_gap $row_start
+ptx_place_row IO_SOUTH $::env(IO_SOUTH_PINS) $horizontal_length $pad_width $supply_gap $row_start $io_fill_widths
+ptx_place_row IO_NORTH $::env(IO_NORTH_PINS) $horizontal_length $pad_width $supply_gap $row_start $io_fill_widths
+ptx_place_row IO_EAST $::env(IO_EAST_PINS) $vertical_length $pad_width $supply_gap $row_start $io_fill_widths
+ptx_place_row IO_WEST $::env(IO_WEST_PINS) $vertical_length $pad_width $supply_gap $row_start $io_fill_widths
 
 # Corners, fillers and bond pads
 place_corners sg13g2_Corner
-set io_fill [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$io_fill
 }
