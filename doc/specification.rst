@@ -84,8 +84,10 @@ sine table::
     sin_table[k] = round(32767 * sin(2 * pi * k / 1024)),   k = 0 .. 1023
     cos_table[k] = sin_table[(k + 256) mod 1024]
 
-Rounding is half away from zero. The table is built from a 257-entry quarter wave in
-``rtl/ptx_sine_rom.sv``, which ``scripts/gen_sine_rom.py`` writes. With ``c`` and ``s`` the table
+Rounding is half away from zero. The table is built from a 257-entry quarter wave and stored in
+``rtl/ptx_sine_rom.sv`` (written by ``scripts/gen_sine_rom.py``) as eight 64-entry segments, four of
+sine entries 0 to 255 and four of cosine entries 256 down to 1, so that both values are read with
+the same six address bits and no subtraction in front of the cosine. With ``c`` and ``s`` the table
 values for the frame's phase, the product is the sample turned by minus the phase::
 
     mix_i = rnd(I * c + Q * s, 12)
@@ -94,8 +96,9 @@ values for the frame's phase, the product is the sample turned by minus the phas
 Both fit in 20 bits. The mixer forms I in one cycle and Q in the next on two 16x16 multipliers and
 serves both ports' FIFOs, port A first when both hold a word. One quarter-wave table serves both
 values: it is read with the angle inside the quadrant, and the quadrant then swaps and negates its
-two outputs. The lookup takes two pipeline stages (phase sum, table read) and each product two
-(partial products, then their sum), so a word reaches its accumulator a few cycles after it leaves
+two outputs. The lookup takes two pipeline stages (phase sum, table read of all eight segments)
+and the segment is chosen with the quadrant in the stage after. Each product takes two stages
+(partial products, then a carry-save sum) and its final add shares the rounding stage, so a word reaches its accumulator a few cycles after it leaves
 the FIFO, equally for both ports, and a new word can start every cycle.
 
 Accumulators and windows
@@ -322,8 +325,8 @@ Lane engine
 
 The sequencer runs one schedule per snapshot on LANES lanes in lockstep. A lane has two signed 32x16
 multipliers and four 56-bit accumulators, which is two real products per cycle. Each multiplier has
-three stages (four 16x8 partial products, two pair sums, the product), and the covariance update has
-four, so the sequencer issues a lane's accumulate and write-back controls that many cycles after its
+three stages (four partial products of a 16-bit half by four radix-4 Booth digits, two pair sums, the
+product), and the covariance update has four, so the sequencer issues a lane's accumulate and write-back controls that many cycles after its
 bank reads.
 
 =====================  ============================================  ==========  ==========
@@ -334,14 +337,14 @@ Filter                 128 taps, 32 coils, 2 bands                   2,816      
 Mean                   32 respiratory means                          about 60    about 60
 Covariance             528 elements, 2 bands, two cycles each        748         576
 Power step             32 rows of 32 complex products, 2 bands       1,408       1,024
-Normalize and project  per band, on the normalizer                   about 315   about 315
+Normalize and project  per band, on the normalizer                   about 348   about 348
 Motion sample          8 bytes at 60 MHz                             16          16
 =====================  ============================================  ==========  ==========
 
 The load overlaps the filter, and the cardiac normalization overlaps the respiratory power step.
 The testbench measures the largest count of core cycles from the close of a window to the last byte of
-its motion sample. At four lanes the budget is 4,915 cycles in a 64-sample window (64 x 640 ns at
-8.333 ns), and the specification's limit is 4,900. With three lanes the work needs over 5,000 cycles,
+its motion sample. At four lanes the estimate is about 4,950 cycles in a 64-sample window (64 x 640 ns
+at 8.333 ns), and the specification's limit is 4,900. With three lanes the work needs over 5,000 cycles,
 so the window minimum follows ``LANES``: 64 for four to six lanes and 96 for three, where a window is
 7,373 cycles. A smaller ``WINDOW`` value is clamped to it.
 
@@ -388,7 +391,8 @@ reads on even cycles of a phase and write-backs on odd cycles only.
   cycle.
 
 The reference model checks this plan for every LANES from 3 to 6, and an assertion in the crossbar
-fails on any bank that gets two requests in one cycle.
+fails when two lanes request one bank in the same cycle. The lanes are not ranked against each other,
+and a lane request wins over the sequencer's or the normalizer's in the final select.
 
 Bank access pipeline
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Sequential CORDIC, one iteration every two cycles, for the normalizer's phase step
+// Sequential CORDIC, one iteration every three cycles, for the normalizer's phase step
 module ptx_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,52 +47,90 @@ module ptx_cordic (
   assign z_start = z_in;
   assign flip    = rotate ? (z_start > 16'sd16384 || z_start < -16'sd16384) : x_in[35];
 
-  // One iteration over two cycles, shift then add
-  logic               add_q;
+  // One iteration over three cycles: shift, low half add, high half add. The subtraction is folded
+  // into the shift cycle as an inverted addend with a carry in, and the carry between the halves is
+  // registered, so each cycle holds at most an 18-bit add.
+  typedef enum logic [1:0] {
+    PHASE_SHIFT,
+    PHASE_LOW,
+    PHASE_HIGH
+  } phase_t;
+
+  phase_t             phase_q;
   logic               counter_clockwise_q;
-  logic signed [35:0] x_shifted_q;
-  logic signed [35:0] y_shifted_q;
+  logic signed [35:0] x_addend_q;
+  logic signed [35:0] y_addend_q;
+  logic               x_carry_q;
+  logic               y_carry_q;
   logic        [15:0] atan_q;
+
+  logic               counter_clockwise;
+  logic signed [35:0] x_shifted;
+  logic signed [35:0] y_shifted;
+  logic        [18:0] x_low_sum;
+  logic        [18:0] y_low_sum;
+
+  assign counter_clockwise = rotate_q ? !z_q[15] : y_q[35];
+  assign x_shifted         = x_q >>> step_q;
+  assign y_shifted         = y_q >>> step_q;
+  assign x_low_sum         = 19'(x_q[17:0]) + 19'(x_addend_q[17:0]) + 19'(x_carry_q);
+  assign y_low_sum         = 19'(y_q[17:0]) + 19'(y_addend_q[17:0]) + 19'(y_carry_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q              <= 1'b0;
       rotate_q            <= 1'b0;
       step_q              <= '0;
-      add_q               <= 1'b0;
+      phase_q             <= PHASE_SHIFT;
       counter_clockwise_q <= 1'b0;
-      x_shifted_q         <= '0;
-      y_shifted_q         <= '0;
+      x_addend_q          <= '0;
+      y_addend_q          <= '0;
+      x_carry_q           <= 1'b0;
+      y_carry_q           <= 1'b0;
       atan_q              <= '0;
       x_q                 <= '0;
       y_q                 <= '0;
       z_q                 <= '0;
       done                <= 1'b0;
     end else begin
-      done <= busy_q && add_q && step_q == 4'd15;
+      done <= busy_q && phase_q == PHASE_HIGH && step_q == 4'd15;
       if (start) begin
         busy_q   <= 1'b1;
         rotate_q <= rotate;
         step_q   <= '0;
-        add_q    <= 1'b0;
+        phase_q  <= PHASE_SHIFT;
         x_q      <= flip ? -x_in : x_in;
         y_q      <= flip ? -y_in : y_in;
         z_q      <= flip ? z_in + 16'h8000 : z_in;
-      end else if (busy_q && !add_q) begin
-        counter_clockwise_q <= rotate_q ? !z_q[15] : y_q[35];
-        x_shifted_q         <= x_q >>> step_q;
-        y_shifted_q         <= y_q >>> step_q;
-        atan_q              <= atan_entry(step_q);
-        add_q               <= 1'b1;
       end else if (busy_q) begin
-        x_q    <= counter_clockwise_q ? x_q - y_shifted_q : x_q + y_shifted_q;
-        y_q    <= counter_clockwise_q ? y_q + x_shifted_q : y_q - x_shifted_q;
-        z_q    <= counter_clockwise_q ? z_q - atan_q : z_q + atan_q;
-        step_q <= step_q + 4'd1;
-        add_q  <= 1'b0;
-        if (step_q == 4'd15) begin
-          busy_q <= 1'b0;
-        end
+        case (phase_q)
+          PHASE_SHIFT: begin
+            counter_clockwise_q <= counter_clockwise;
+            x_addend_q          <= counter_clockwise ? ~y_shifted : y_shifted;
+            y_addend_q          <= counter_clockwise ? x_shifted : ~x_shifted;
+            x_carry_q           <= counter_clockwise;
+            y_carry_q           <= !counter_clockwise;
+            atan_q              <= atan_entry(step_q);
+            phase_q             <= PHASE_LOW;
+          end
+          PHASE_LOW: begin
+            x_q[17:0] <= x_low_sum[17:0];
+            y_q[17:0] <= y_low_sum[17:0];
+            x_carry_q <= x_low_sum[18];
+            y_carry_q <= y_low_sum[18];
+            phase_q   <= PHASE_HIGH;
+          end
+          default: begin
+            x_q[35:18] <= x_q[35:18] + x_addend_q[35:18] + 18'(x_carry_q);
+            y_q[35:18] <= y_q[35:18] + y_addend_q[35:18] + 18'(y_carry_q);
+            z_q        <= counter_clockwise_q ? z_q - atan_q : z_q + atan_q;
+            step_q     <= step_q + 4'd1;
+            phase_q    <= PHASE_SHIFT;
+            if (step_q == 4'd15) begin
+              busy_q <= 1'b0;
+            end
+          end
+        endcase
       end
     end
   end

@@ -58,6 +58,7 @@ module ptx_engine #(
   logic [LANES+1:0] req_valid;
   logic [LANES+1:0] req_write;
   logic [2:0]       req_bank  [LANES+2];
+  logic [7:0]       lane_select [LANES];
   logic [8:0]       req_addr  [LANES+2];
   logic [63:0]      req_wdata [LANES+2];
   logic [LANES+1:0] req_ready;
@@ -270,6 +271,7 @@ module ptx_engine #(
       .req_valid    (req_valid[l]),
       .req_write    (req_write[l]),
       .req_bank     (req_bank[l]),
+      .req_select   (lane_select[l]),
       .req_addr     (req_addr[l]),
       .req_wdata    (req_wdata[l]),
       .req_ready    (req_ready[l]),
@@ -289,23 +291,24 @@ module ptx_engine #(
   ptx_xbar #(
     .LANES (LANES)
   ) u_xbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_bank   (req_bank),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .req_ready  (req_ready),
-    .rsp_valid  (rsp_valid),
-    .rsp_data   (rsp_data),
-    .clear      (clear),
-    .clear_addr (clear_addr),
-    .bank_valid (bank_valid),
-    .bank_write (bank_write),
-    .bank_addr  (bank_addr),
-    .bank_wdata (bank_wdata),
-    .bank_rdata (bank_rdata)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_write   (req_write),
+    .req_bank    (req_bank),
+    .lane_select (lane_select),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_ready   (req_ready),
+    .rsp_valid   (rsp_valid),
+    .rsp_data    (rsp_data),
+    .clear       (clear),
+    .clear_addr  (clear_addr),
+    .bank_valid  (bank_valid),
+    .bank_write  (bank_write),
+    .bank_addr   (bank_addr),
+    .bank_wdata  (bank_wdata),
+    .bank_rdata  (bank_rdata)
   );
 
   ptx_bank u_bank_0 (

@@ -62,6 +62,7 @@ module ptx_lane #(
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
+  output logic [7:0]  req_select,
   output logic [8:0]  req_addr,
   output logic [63:0] req_wdata,
   input  logic        req_ready,
@@ -134,13 +135,18 @@ module ptx_lane #(
     endcase
   end
 
+  // The bank select is req_bank decoded and gated by req_valid, registered here so that the
+  // crossbar has no compare in front of the bank registers. It runs on the free clock like
+  // req_valid, which is exact because a lane only requests while its clock is enabled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_write <= 1'b0;
+      req_valid  <= 1'b0;
+      req_write  <= 1'b0;
+      req_select <= '0;
     end else begin
-      req_valid <= next_valid;
-      req_write <= bc_req_write;
+      req_valid  <= next_valid;
+      req_write  <= bc_req_write;
+      req_select <= next_valid ? 8'(1) << next_bank : '0;
     end
   end
 
@@ -259,29 +265,85 @@ module ptx_lane #(
     endcase
   end
 
+  // We register b as eight radix-4 Booth digits (negate, one, two) to take the encoder and its
+  // fanout out of the partial-product stage.
+  typedef struct packed {
+    logic negate;
+    logic one;
+    logic two;
+  } digit_t;
+
+  function automatic digit_t [7:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [2:0]  triple;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      triple = bits[2 * k +: 3];
+      booth_digits[k].negate = triple[2] && !(triple[1] && triple[0]);
+      booth_digits[k].one    = triple[1] ^ triple[0];
+      booth_digits[k].two    = (triple == 3'b100) || (triple == 3'b011);
+    end
+  endfunction
+
   logic signed [31:0] a0;
   logic signed [31:0] a1;
-  logic signed [15:0] b0;
-  logic signed [15:0] b1;
+  logic signed [15:0] next_b0;
+  logic signed [15:0] next_b1;
+  digit_t [7:0]       b0;
+  digit_t [7:0]       b1;
+
+  assign next_b0 = op_b0_low ? b_word[15:0] : b_word[31:16];
+  assign next_b1 = op_negate ? -b1_word : b1_word;
 
   always_ff @(posedge gclk) begin
     a0 <= next_a0;
     a1 <= next_a1;
-    b0 <= op_b0_low ? b_word[15:0] : b_word[31:16];
-    b1 <= op_negate ? -b1_word : b1_word;
+    b0 <= booth_digits(next_b0);
+    b1 <= booth_digits(next_b1);
     if (op_sel == OP_COV_RE && op_diagonal) begin
       row_reg <= rf_word;
     end
   end
 
-  // Multipliers, in three stages. The first forms the four 16x8 products of the halves of a and
-  // the bytes of b, the second adds them in pairs and the third adds the pairs. No stage then
-  // holds an adder wider than 32 bits.
+  // Multipliers, in three stages. The first forms four partial products, each a half of a times
+  // four Booth digits of b. The low digits stand for the low byte of b read as signed, and the high
+  // digits for the high byte plus bit 7, so the usual shifted sum still gives a * b exactly. The
+  // second stage adds the partials in pairs and the third adds the pairs.
+  function automatic logic signed [24:0] booth_partial(input logic signed [16:0] half,
+                                                       input digit_t [3:0] digits);
+    logic [24:0] rows [4];
+    logic [24:0] sum1;
+    logic [24:0] carry1;
+    logic [24:0] sum2;
+    logic [24:0] carry2;
+    logic [17:0] select;
+
+    // Digit rows
+    for (int k = 0; k < 4; k++) begin
+      select  = ({18{digits[k].one}} & 18'(half)) | ({18{digits[k].two}} & (18'(half) <<< 1));
+      rows[k] = 25'(signed'(select ^ {18{digits[k].negate}})) << (2 * k);
+    end
+
+    // The +1 of a negated row goes into a free low bit of a later row. Digit 3 finds no free bit
+    // and is added with the final sum instead.
+    rows[1][0] = digits[0].negate;
+    rows[2][2] = digits[1].negate;
+    rows[3][4] = digits[2].negate;
+
+    // Two carry-save levels
+    sum1   = rows[1] ^ rows[2] ^ rows[3];
+    carry1 = ((rows[1] & rows[2]) | (rows[1] & rows[3]) | (rows[2] & rows[3])) << 1;
+    sum2   = sum1 ^ carry1 ^ rows[0];
+    carry2 = ((sum1 & carry1) | (sum1 & rows[0]) | (carry1 & rows[0])) << 1;
+
+    return sum2 + carry2 + (25'(digits[3].negate) << 6);
+  endfunction
+
   logic signed [31:0] mul_a [2];
-  logic signed [15:0] mul_b [2];
-  logic [23:0]        part_ll [2];
+  digit_t [7:0]       mul_b [2];
+  logic signed [24:0] part_ll [2];
   logic signed [24:0] part_lh [2];
-  logic signed [24:0] part_hl [2];
+  logic signed [23:0] part_hl [2];
   logic signed [23:0] part_hh [2];
   logic signed [32:0] pair_low [2];
   logic signed [32:0] pair_high [2];
@@ -294,11 +356,11 @@ module ptx_lane #(
 
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
-      part_ll[m]   <= mul_a[m][15:0] * mul_b[m][7:0];
-      part_lh[m]   <= $signed({1'b0, mul_a[m][15:0]}) * $signed(mul_b[m][15:8]);
-      part_hl[m]   <= $signed(mul_a[m][31:16]) * $signed({1'b0, mul_b[m][7:0]});
-      part_hh[m]   <= $signed(mul_a[m][31:16]) * $signed(mul_b[m][15:8]);
-      pair_low[m]  <= $signed({9'd0, part_ll[m]}) + (33'(part_lh[m]) <<< 8);
+      part_ll[m]   <= booth_partial({1'b0, mul_a[m][15:0]}, mul_b[m][3:0]);
+      part_lh[m]   <= booth_partial({1'b0, mul_a[m][15:0]}, mul_b[m][7:4]);
+      part_hl[m]   <= 24'(booth_partial(17'(signed'(mul_a[m][31:16])), mul_b[m][3:0]));
+      part_hh[m]   <= 24'(booth_partial(17'(signed'(mul_a[m][31:16])), mul_b[m][7:4]));
+      pair_low[m]  <= 33'(part_ll[m]) + (33'(part_lh[m]) <<< 8);
       pair_high[m] <= 33'(part_hl[m]) + (33'(part_hh[m]) <<< 8);
       product[m]   <= 48'(pair_low[m]) + (48'(pair_high[m]) <<< 16);
     end
@@ -472,19 +534,31 @@ module ptx_lane #(
   logic signed [31:0] cov_old;
   logic signed [33:0] cov_diff;
   logic signed [34:0] cov_step;
+  logic               cov_round;
+  logic signed [35:0] cov_total;
+  logic               cov_total_low_unused;
   logic signed [35:0] cov_sum;
   logic signed [31:0] cov_hold;
   logic signed [31:0] cov_base;
+  logic [15:0]        dith_sum;
 
   assign cov_old = cova_low ? read_data[31:0] : read_data[63:32];
 
+  // Because the dither is below 2^s, (d + dither) >>> s equals (d >>> s) plus the carry out of
+  // the low s bits. We form that carry beside the shifter and feed it to the next adder as its
+  // carry-in, to keep a 35-bit add out of the shifter stage.
+  assign dith_sum = {1'b0, cov_diff[14:0] & dith_mask} + {1'b0, dither};
+
   always_ff @(posedge gclk) begin
-    cov_diff <= 34'(signed'(comb[32:0])) - 34'(cov_old);
-    cov_hold <= cov_old;
-    cov_step <= (35'(cov_diff) + 35'(signed'({1'b0, dither}))) >>> cov_shift_q;
-    cov_base <= cov_hold;
-    cov_sum  <= 36'(cov_base) + 36'(cov_step);
+    cov_diff  <= 34'(signed'(comb[32:0])) - 34'(cov_old);
+    cov_hold  <= cov_old;
+    cov_step  <= 35'(cov_diff) >>> cov_shift_q;
+    cov_round <= dith_sum[cov_shift_q];
+    cov_base  <= cov_hold;
+    cov_sum   <= cov_total;
   end
+
+  assign {cov_total, cov_total_low_unused} = {36'(cov_base), cov_round} + {36'(cov_step), cov_round};
 
   logic signed [31:0] cov_new;
 

@@ -1,9 +1,10 @@
 // Time-shared complex mixer for both sample ports. Each FIFO's head word is held in a register, and
 // the port to serve is decided a cycle ahead, so a word is taken every other cycle at most (port A
 // first) and its I and Q passes use the two multipliers in the two cycles after. Each pass is
-// registered as partial products, then as two sums, then rounded. Each port's NCO advances after
-// coil 15 of every frame to a phase whose cosine and sine have already been looked up, since the
-// shared sine table works ahead on each port's next phase in alternate cycles.
+// registered as partial products, then as a carry-save pair of words, then added and rounded. Each
+// port's NCO advances after coil 15 of every frame to a phase whose cosine and sine have already
+// been looked up, since the shared sine table works ahead on each port's next phase in alternate
+// cycles.
 
 module ptx_mixer (
   input  logic               clk,
@@ -222,40 +223,46 @@ module ptx_mixer (
 
   // Quarter-wave read
   // The table is given only the angle within the quadrant, so its sine and cosine are first-quadrant
-  // values, and the quadrant then swaps and negates them.
-  logic [1:0]         quadrant;
-  logic signed [15:0] rom_sin;
-  logic signed [15:0] rom_cos;
-
-  assign quadrant = table_phase[31:30];
+  // values, and the quadrant then swaps and negates them. The read is split over two cycles: all
+  // four 64-entry segments are read into registers, and the angle's top bits pick one of them in the
+  // cycle that folds the quadrant, so the lookup keeps its two stages.
+  logic [3:0][14:0] rom_sin;
+  logic [3:0][14:0] rom_cos;
 
   ptx_sine_rom u_sine_rom (
-    .phase  ({2'b00, table_phase[29:22]}),
-    .sine   (rom_sin),
-    .cosine (rom_cos)
+    .address (table_phase[27:22]),
+    .sine    (rom_sin),
+    .cosine  (rom_cos)
   );
 
   logic               look_port;
   logic [31:0]        look_phase;
-  logic [1:0]         look_quadrant;
-  logic signed [15:0] look_sin;
-  logic signed [15:0] look_cos;
+  logic [3:0][14:0]   look_sin_segment;
+  logic [3:0][14:0]   look_cos_segment;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_port <= 1'b0;
       look_phase <= '0;
-      look_quadrant <= '0;
-      look_sin <= '0;
-      look_cos <= 16'sd32767;
+      look_sin_segment <= '0;
+      look_cos_segment <= {4{15'h7fff}};
     end else begin
       look_port <= table_port;
       look_phase <= table_phase;
-      look_quadrant <= quadrant;
-      look_sin <= rom_sin;
-      look_cos <= rom_cos;
+      look_sin_segment <= rom_sin;
+      look_cos_segment <= rom_cos;
     end
   end
+
+  logic [1:0]         look_quadrant;
+  logic [1:0]         look_segment;
+  logic signed [15:0] look_sin;
+  logic signed [15:0] look_cos;
+
+  assign look_quadrant = look_phase[31:30];
+  assign look_segment = look_phase[29:28];
+  assign look_sin = {1'b0, look_sin_segment[look_segment]};
+  assign look_cos = {1'b0, look_cos_segment[look_segment]};
 
   // With s and c read from the table, the sine and cosine are (c, -s) in quadrant 1, (-s, -c) in
   // quadrant 2 and (-c, s) in quadrant 3
@@ -370,16 +377,17 @@ module ptx_mixer (
   end
 
   // Sums
-  // The I*c and Q*s sums stay within 31 bits, and so does their total, because
-  // |I c + Q s| <= |I + jQ| * 32767.
+  // All sixteen partial products and the rounding constant are reduced to a sum word and a carry
+  // word, so the only carry chain is left to the round stage. The arithmetic wraps at 32 bits,
+  // which is exact because |I c + Q s| <= |I + jQ| * 32767 keeps the true total within 31 bits.
   logic               sum_valid;
   logic               sum_iq;
   logic               sum_port;
   logic [3:0]         sum_coil;
   logic               sum_start;
   logic               sum_last;
-  logic signed [31:0] sum_cos;
-  logic signed [31:0] sum_sin;
+  logic [31:0]        sum_word;
+  logic [31:0]        sum_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,27 +407,60 @@ module ptx_mixer (
     end
   end
 
-  logic signed [31:0] cos_total;
-  logic signed [31:0] sin_total;
+  // Carry-save tree, 17 rows down to 2 in six levels of full adders
+  localparam int ROWS = 17;
+  localparam int LEVELS = 6;
+
+  function automatic int rows_at(input int level);
+    int count = ROWS;
+    for (int l = 0; l < level; l++) count = count - count / 3;
+    return count;
+  endfunction
+
+  logic [ROWS-1:0][31:0] first_row;
 
   always_comb begin
-    cos_total = '0;
-    sin_total = '0;
     for (int n = 0; n < 8; n++) begin
-      cos_total = cos_total + (32'($signed(product_cos[n])) <<< (2 * n));
-      sin_total = sin_total + (32'($signed(product_sin[n])) <<< (2 * n));
+      first_row[n] = 32'($signed(product_cos[n])) << (2 * n);
+      first_row[8 + n] = 32'($signed(product_sin[n])) << (2 * n);
+    end
+    first_row[16] = 32'd2048;
+  end
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int INPUTS = rows_at(l);
+    localparam int GROUPS = INPUTS / 3;
+
+    logic [INPUTS-1:0][31:0] in_row;
+    logic [INPUTS-GROUPS-1:0][31:0] out_row;
+
+    if (l == 0) begin : g_first
+      assign in_row = first_row;
+    end else begin : g_next
+      assign in_row = g_level[l - 1].out_row;
+    end
+
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        out_row[2 * g] = in_row[3 * g] ^ in_row[3 * g + 1] ^ in_row[3 * g + 2];
+        out_row[2 * g + 1] = ((in_row[3 * g] & in_row[3 * g + 1]) | (in_row[3 * g] & in_row[3 * g + 2])
+                           | (in_row[3 * g + 1] & in_row[3 * g + 2])) << 1;
+      end
+      for (int r = 3 * GROUPS; r < INPUTS; r++) begin
+        out_row[r - GROUPS] = in_row[r];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_cos <= cos_total;
-    sum_sin <= sin_total;
+    sum_word <= g_level[LEVELS - 1].out_row[0];
+    sum_carry <= g_level[LEVELS - 1].out_row[1];
   end
 
   // Round
   logic signed [31:0] mix_sum;
 
-  assign mix_sum = sum_cos + sum_sin + 32'sd2048;
+  assign mix_sum = sum_word + sum_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

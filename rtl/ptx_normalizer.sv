@@ -396,8 +396,9 @@ module ptx_normalizer (
   // Common shift
 
   logic        [30:0] range_q;
+  logic        [30:0] range_next;
   logic        [4:0]  bit_length;
-  logic        [4:0]  shift;
+  logic        [4:0]  shift_q;
   logic signed [31:0] w_re;
   logic signed [31:0] w_im;
   logic signed [31:0] m_re_full;
@@ -405,30 +406,35 @@ module ptx_normalizer (
   logic signed [15:0] m_re;
   logic signed [15:0] m_im;
 
+  assign w_re       = rd_data_q[63:32];
+  assign w_im       = rd_data_q[31:0];
+  assign range_next = range_q | magnitude_bits(w_re) | magnitude_bits(w_im);
+
   always_comb begin
     bit_length = '0;
     for (int b = 0; b < 31; b++) begin
-      if (range_q[b]) begin
+      if (range_next[b]) begin
         bit_length = 5'(b + 1);
       end
     end
   end
 
-  assign shift     = bit_length > 5'd15 ? bit_length - 5'd15 : 5'd0;
-  assign w_re      = rd_data_q[63:32];
-  assign w_im      = rd_data_q[31:0];
-  assign m_re_full = w_re >>> shift;
-  assign m_im_full = w_im >>> shift;
+  assign m_re_full = w_re >>> shift_q;
+  assign m_im_full = w_im >>> shift_q;
   assign m_re      = m_re_full[15:0];
   assign m_im      = m_im_full[15:0];
 
+  // The shift is registered with the range, so the norm pass sees it without the priority encoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_q <= '0;
+      shift_q <= '0;
     end else if (start_band) begin
       range_q <= '0;
+      shift_q <= '0;
     end else if (rd_range) begin
-      range_q <= range_q | magnitude_bits(w_re) | magnitude_bits(w_im);
+      range_q <= range_next;
+      shift_q <= bit_length > 5'd15 ? bit_length - 5'd15 : 5'd0;
     end
   end
 
@@ -436,51 +442,96 @@ module ptx_normalizer (
 
   logic signed [15:0] m0_a_q;
   logic signed [31:0] reciprocal_q;
-  logic signed [40:0] m0_low_q;
-  logic signed [39:0] m0_high_q;
+  logic        [47:0] m0_sum_q;
+  logic        [47:0] m0_carry_q;
   logic signed [47:0] m0_p_q;
   logic signed [15:0] m1_a_q;
   logic signed [15:0] m1_b_q;
-  logic signed [24:0] m1_low_q;
-  logic signed [23:0] m1_high_q;
+  logic        [31:0] m1_sum_q;
+  logic        [31:0] m1_carry_q;
   logic signed [31:0] m1_p_q;
   logic signed [15:0] m2_a_q;
   logic signed [15:0] m2_b_q;
-  logic signed [24:0] m2_low_q;
-  logic signed [23:0] m2_high_q;
+  logic        [31:0] m2_sum_q;
+  logic        [31:0] m2_carry_q;
   logic signed [31:0] m2_p_q;
+
+  // Each product is kept in carry-save form for a cycle: radix-4 Booth rows reduced by full adders to a
+  // sum and a carry word, which the next cycle adds. They are written out in gates, because a plain
+  // product gets its own carry chain in the first cycle. Columns only feed upwards, so m1 and m2 keep
+  // the low 32 bits of the same 48-bit form and the upper columns are removed.
+  function automatic logic [1:0][47:0] carry_save(input logic [47:0] a, input logic [47:0] b,
+                                                  input logic [47:0] c);
+    return {{(a & b) | (a & c) | (b & c)} << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [1:0][47:0] product_save(input logic [15:0] a, input logic [47:0] b);
+    logic [8:0][47:0] rows;
+    logic [1:0][47:0] level1 [3];
+    logic [1:0][47:0] level2 [2];
+    logic [1:0][47:0] level3;
+    logic [2:0]       digit;
+    logic [47:0]      multiple;
+
+    rows[8] = '0;
+    for (int k = 0; k < 8; k++) begin
+      digit = {a[2 * k + 1], a[2 * k], k == 0 ? 1'b0 : a[2 * k - 1]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = b;
+        3'b011, 3'b100:                 multiple = b << 1;
+        default:                        multiple = '0;
+      endcase
+      // An inverted row stands for its negation once 1 is added at its lowest bit
+      rows[k]        = (multiple ^ {48{digit[2]}}) << (2 * k);
+      rows[8][2 * k] = digit[2];
+    end
+
+    level1[0] = carry_save(rows[0], rows[1], rows[2]);
+    level1[1] = carry_save(rows[3], rows[4], rows[5]);
+    level1[2] = carry_save(rows[6], rows[7], rows[8]);
+    level2[0] = carry_save(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = carry_save(level1[1][1], level1[2][0], level1[2][1]);
+    level3    = carry_save(level2[0][0], level2[0][1], level2[1][0]);
+    return carry_save(level3[0], level3[1], level2[1][1]);
+  endfunction
+
+  logic [1:0][47:0] m0_save;
+  logic [1:0][47:0] m1_save;
+  logic [1:0][47:0] m2_save;
+
+  assign m0_save = product_save(m0_a_q, 48'(reciprocal_q));
+  assign m1_save = product_save(m1_a_q, 48'(m1_b_q));
+  assign m2_save = product_save(m2_a_q, 48'(m2_b_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m0_low_q  <= '0;
-      m0_high_q <= '0;
-      m0_p_q    <= '0;
-      m1_low_q  <= '0;
-      m1_high_q <= '0;
-      m1_p_q    <= '0;
-      m2_low_q  <= '0;
-      m2_high_q <= '0;
-      m2_p_q    <= '0;
+      m0_sum_q   <= '0;
+      m0_carry_q <= '0;
+      m0_p_q     <= '0;
+      m1_sum_q   <= '0;
+      m1_carry_q <= '0;
+      m1_p_q     <= '0;
+      m2_sum_q   <= '0;
+      m2_carry_q <= '0;
+      m2_p_q     <= '0;
     end else begin
-      // m0 as two 8x32 partial products, added in the next cycle
-      m0_low_q  <= 41'($signed({1'b0, m0_a_q[7:0]})) * 41'(reciprocal_q);
-      m0_high_q <= 40'($signed(m0_a_q[15:8])) * 40'(reciprocal_q);
-      m0_p_q    <= (48'(m0_high_q) <<< 8) + 48'(m0_low_q);
-
-      // m1 and m2 the same way, two cycles from operands to product
-      m1_low_q  <= 25'(m1_a_q) * 25'($signed({1'b0, m1_b_q[7:0]}));
-      m1_high_q <= 24'(m1_a_q) * 24'($signed(m1_b_q[15:8]));
-      m1_p_q    <= (32'(m1_high_q) <<< 8) + 32'(m1_low_q);
-      m2_low_q  <= 25'(m2_a_q) * 25'($signed({1'b0, m2_b_q[7:0]}));
-      m2_high_q <= 24'(m2_a_q) * 24'($signed(m2_b_q[15:8]));
-      m2_p_q    <= (32'(m2_high_q) <<< 8) + 32'(m2_low_q);
+      m0_sum_q   <= m0_save[0];
+      m0_carry_q <= m0_save[1];
+      m0_p_q     <= $signed(m0_sum_q + m0_carry_q);
+      m1_sum_q   <= m1_save[0][31:0];
+      m1_carry_q <= m1_save[1][31:0];
+      m1_p_q     <= $signed(m1_sum_q + m1_carry_q);
+      m2_sum_q   <= m2_save[0][31:0];
+      m2_carry_q <= m2_save[1][31:0];
+      m2_p_q     <= $signed(m2_sum_q + m2_carry_q);
     end
   end
 
   // Norm
 
-  logic [2:0]  square_stage_q;
-  logic [2:0]  square_last_q;
+  logic [3:0]  square_stage_q;
+  logic [3:0]  square_last_q;
+  logic [31:0] square_sum_q;
   logic [39:0] n2_q;
   logic        norm_ready_q;
 
@@ -488,16 +539,18 @@ module ptx_normalizer (
     if (!rst_n) begin
       square_stage_q <= '0;
       square_last_q  <= '0;
+      square_sum_q   <= '0;
       n2_q           <= '0;
       norm_ready_q   <= 1'b0;
     end else begin
-      square_stage_q <= {square_stage_q[1:0], rd_norm};
-      square_last_q  <= {square_last_q[1:0], rd_norm && rd_element_q == 5'd31};
-      norm_ready_q   <= square_stage_q[2] && square_last_q[2];
+      square_stage_q <= {square_stage_q[2:0], rd_norm};
+      square_last_q  <= {square_last_q[2:0], rd_norm && rd_element_q == 5'd31};
+      norm_ready_q   <= square_stage_q[3] && square_last_q[3];
+      square_sum_q   <= 32'(m1_p_q[30:0]) + 32'(m2_p_q[30:0]);
       if (start_band) begin
         n2_q <= '0;
-      end else if (square_stage_q[2]) begin
-        n2_q <= n2_q + 40'(m1_p_q[30:0]) + 40'(m2_p_q[30:0]);
+      end else if (square_stage_q[3]) begin
+        n2_q <= n2_q + 40'(square_sum_q);
       end else if (state_q == ST_SQRT) begin
         n2_q <= {n2_q[37:0], 2'b00};
       end
@@ -1003,7 +1056,7 @@ module ptx_normalizer (
 
   logic signed [15:0] out_c;
   logic signed [15:0] out_r;
-  logic signed [15:0] out_c_negated;
+  logic signed [15:0] out_c_negated_q;
   logic        [15:0] pos_next;
   logic        [15:0] neg_next;
   logic        [16:0] window_count_next;
@@ -1011,20 +1064,22 @@ module ptx_normalizer (
   logic               pol_flip;
   logic               trigger;
   logic               gate;
+  logic               trigger_q;
+  logic               gate_q;
   logic        [15:0] status;
 
   assign out_c             = pol_q ? -motion_q[0] : motion_q[0];
   assign out_r             = motion_q[1];
-  assign out_c_negated     = -out_c_q;
   assign pos_next          = out_c_q > $signed(pos_q) ? out_c_q : pos_q;
-  assign neg_next          = out_c_negated > $signed(neg_q) ? out_c_negated : neg_q;
+  assign neg_next          = out_c_negated_q > $signed(neg_q) ? out_c_negated_q : neg_q;
   assign window_count_next = 17'(window_count_q) + 17'd1;
   assign window_end        = polarity_window != 16'd0 && window_count_next >= 17'(polarity_window);
   assign pol_flip          = window_end && 17'(neg_q) > 17'(pos_q) + 17'(pos_q >> 2);
   assign trigger           = prev_out_q < $signed(trig_threshold) && out_c_q >= $signed(trig_threshold)
                              && refractory_q == 16'd0;
   assign gate              = out_r >= $signed(gate_lo) && out_r <= $signed(gate_hi);
-  assign status            = status_q | {2'b00, vector_valid_q[0], vector_valid_q[1], pol_q, trigger, gate, 9'd0};
+  assign status            = status_q | {2'b00, vector_valid_q[0], vector_valid_q[1], pol_q, trigger_q,
+                                         gate_q, 9'd0};
 
   // The sequencer may still set the power-step saturation bit while the cardiac band runs, so the status
   // is taken at the respiratory start, after the respiratory power step has finished.
@@ -1038,36 +1093,46 @@ module ptx_normalizer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pol_q          <= 1'b0;
-      out_c_q        <= '0;
-      pos_q          <= '0;
-      neg_q          <= '0;
-      window_count_q <= '0;
-      refractory_q   <= '0;
-      prev_out_q     <= 16'sd32767;
-      sample_valid   <= 1'b0;
-      sample_bytes   <= '0;
-      event_trigger  <= 1'b0;
+      pol_q           <= 1'b0;
+      out_c_q         <= '0;
+      out_c_negated_q <= '0;
+      pos_q           <= '0;
+      neg_q           <= '0;
+      window_count_q  <= '0;
+      refractory_q    <= '0;
+      prev_out_q      <= 16'sd32767;
+      sample_valid    <= 1'b0;
+      sample_bytes    <= '0;
+      event_trigger   <= 1'b0;
+      trigger_q       <= 1'b0;
+      gate_q          <= 1'b0;
     end else begin
       sample_valid  <= 1'b0;
       event_trigger <= 1'b0;
 
       // Tracker and polarity over three cycles, to keep the compare chain short
       if (state_q == ST_PREPARE) begin
-        out_c_q <= out_c;
+        out_c_q         <= out_c;
+        out_c_negated_q <= pol_q ? motion_q[0] : -motion_q[0];
       end
       if (state_q == ST_TRACK && polarity_window != 16'd0) begin
         pos_q <= pos_next;
         neg_q <= neg_next;
       end
 
+      // Trigger and gate a cycle ahead, off the threshold and limit inputs from the registers
+      if (state_q == ST_TRACK) begin
+        trigger_q <= trigger;
+        gate_q    <= gate;
+      end
+
       if (state_q == ST_SAMPLE) begin
         sample_valid  <= 1'b1;
         sample_bytes  <= {snap_number, out_c_q, out_r, status};
-        event_trigger <= trigger;
+        event_trigger <= trigger_q;
         prev_out_q    <= out_c_q;
 
-        if (trigger) begin
+        if (trigger_q) begin
           refractory_q <= trig_refractory;
         end else if (refractory_q != 16'd0) begin
           refractory_q <= refractory_q - 16'd1;

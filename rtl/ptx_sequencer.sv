@@ -401,6 +401,7 @@ module ptx_sequencer #(
   // Broadcast register file
   logic [31:0] rf [32];
   logic [5:0]  rf_fill;
+  logic        rf_fill_last;
   logic        rf_filling;
 
   always_ff @(posedge clk) begin
@@ -752,6 +753,7 @@ module ptx_sequencer #(
   logic [5:0]  rf_issue;
   logic [2:0]  rf_kind;
   logic        rf_done;
+  logic        rf_loaded;
 
   // During the filter the lanes read on cycles 0 mod 4 and write on odd cycles, so the
   // sequencer takes only the cycles 2 mod 4 of the filter grid. Outside the filter no lane
@@ -762,7 +764,7 @@ module ptx_sequencer #(
   assign port_go   = port_slot;
   assign hbuf_take = port_state == P_IDLE && hbuf_valid && (state == S_FILTER || state == S_MEAN);
   assign rf_filling = port_state == P_RF_READ || port_state == P_RF_WAIT;
-  assign rf_done    = rf_filling && rsp_valid && rf_fill == 6'd31;
+  assign rf_done    = rf_filling && rsp_valid && rf_fill_last;
 
   // Mean pass arithmetic, I and Q side by side, one adder or shifter per state
   logic signed [15:0] mean_y_i;
@@ -838,6 +840,7 @@ module ptx_sequencer #(
       rsp_count    <= '0;
       rf_issue     <= '0;
       rf_fill      <= '0;
+      rf_fill_last <= 1'b0;
     end else begin
       req_valid <= 1'b0;
       if (rsp_valid) begin
@@ -857,10 +860,11 @@ module ptx_sequencer #(
             port_state <= P_HIST_READ;
           end else if ((state == S_FILTER || state == S_MEAN) && mean_coil < coils_done) begin
             port_state <= P_MEAN_READ_Y;
-          end else if (state == S_LOAD_RF) begin
-            rf_issue   <= '0;
-            rf_fill    <= '0;
-            port_state <= P_RF_READ;
+          end else if (state == S_LOAD_RF && !rf_loaded) begin
+            rf_issue     <= '0;
+            rf_fill      <= '0;
+            rf_fill_last <= 1'b0;
+            port_state   <= P_RF_READ;
           end
         end
 
@@ -961,7 +965,8 @@ module ptx_sequencer #(
         // broadcast register file: one vector of 32 elements
         P_RF_READ: begin
           if (rsp_valid) begin
-            rf_fill <= rf_fill + 6'd1;
+            rf_fill      <= rf_fill + 6'd1;
+            rf_fill_last <= rf_fill == 6'd30;
           end
           if (port_go) begin
             req_valid <= 1'b1;
@@ -976,7 +981,8 @@ module ptx_sequencer #(
         end
         P_RF_WAIT: begin
           if (rsp_valid) begin
-            rf_fill <= rf_fill + 6'd1;
+            rf_fill      <= rf_fill + 6'd1;
+            rf_fill_last <= rf_fill == 6'd30;
           end
           if (rf_done) begin
             port_state <= P_IDLE;
@@ -1065,7 +1071,7 @@ module ptx_sequencer #(
           end
         end
         S_LOAD_RF: begin
-          if (rf_done) begin
+          if (rf_loaded) begin
             state <= (rf_phase == PH_COV) ? S_COV : S_POW;
           end
         end
@@ -1114,6 +1120,16 @@ module ptx_sequencer #(
     end
   end
 
+  // Start the lanes one cycle after the last register-file word. The start comes from a flop
+  // because rsp_valid arrives late from the crossbar and the start fans out to the whole token.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rf_loaded <= 1'b0;
+    end else begin
+      rf_loaded <= rf_done;
+    end
+  end
+
   // The clear flag is a flop because it fans out to every bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1123,7 +1139,7 @@ module ptx_sequencer #(
     end
   end
 
-  assign lane_phase_start = rf_done;
+  assign lane_phase_start = rf_loaded;
   assign clear_addr       = clear_count;
   assign busy             = state != S_IDLE;
 

@@ -14,6 +14,7 @@ module ptx_xbar #(
   input  logic [LANES+1:0]     req_valid,
   input  logic [LANES+1:0]     req_write,
   input  logic [2:0]           req_bank  [LANES+2],
+  input  logic [7:0]           lane_select [LANES],
   input  logic [8:0]           req_addr  [LANES+2],
   input  logic [63:0]          req_wdata [LANES+2],
   output logic [LANES+1:0]     req_ready,
@@ -35,41 +36,70 @@ module ptx_xbar #(
   localparam int PORTS = LANES + 2;
   localparam int TAG_BITS = $clog2(PORTS);
 
-  // Request select per bank
+  // Request select per bank. The lanes are not ranked among themselves, because the access plan
+  // never sends two of them to one bank in a cycle (asserted below). A lane select then depends on
+  // that lane's own request only. The lanes register their select already decoded and gated by
+  // valid, so a lane hit is a plain flop output in front of the bank register.
   logic [PORTS-1:0] hit   [8];
   logic [PORTS-1:0] grant [8];
+  logic [7:0]       lane_any;
   logic [7:0]       bank_read;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int r = 0; r < PORTS; r++) begin
+      for (int r = 0; r < LANES; r++) begin
+        hit[b][r] = lane_select[r][b];
+      end
+      for (int r = LANES; r < PORTS; r++) begin
         hit[b][r] = req_valid[r] && req_bank[r] == 3'(b);
       end
-      grant[b] = '0;
-      for (int r = PORTS - 1; r >= 0; r--) begin
-        if (hit[b][r]) begin
-          grant[b] = '0;
-          grant[b][r] = 1'b1;
-        end
-      end
+      lane_any[b] = |hit[b][LANES-1:0];
+      grant[b] = hit[b];
+      grant[b][LANES] = hit[b][LANES] && !lane_any[b];
+      grant[b][LANES+1] = hit[b][LANES+1] && !lane_any[b] && !hit[b][LANES];
     end
   end
 
+  // Bank request. The lane buses are merged first and ORed with the sequencer or normalizer bus in
+  // the last gate, which is exact because the other bus is zero whenever a lane holds the bank.
+  // The clear pass needs no gating of the request buses because nobody requests during it.
+  logic [8:0]  lane_addr   [8];
+  logic [63:0] lane_wdata  [8];
+  logic        lane_write  [8];
+  logic [8:0]  other_addr  [8];
+  logic [63:0] other_wdata [8];
+  logic        other_write [8];
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_valid[b] = clear;
-      bank_write[b] = clear;
-      bank_addr[b]  = clear ? clear_addr : 9'd0;
-      bank_wdata[b] = '0;
-      if (!clear) begin
-        for (int r = 0; r < PORTS; r++) begin
-          bank_valid[b] = bank_valid[b] | grant[b][r];
-          bank_write[b] = bank_write[b] | (grant[b][r] & req_write[r]);
-          bank_addr[b]  = bank_addr[b] | (grant[b][r] ? req_addr[r] : 9'd0);
-          bank_wdata[b] = bank_wdata[b] | (grant[b][r] ? req_wdata[r] : 64'd0);
-        end
+      lane_addr[b]  = '0;
+      lane_wdata[b] = '0;
+      lane_write[b] = 1'b0;
+      for (int r = 0; r < LANES; r++) begin
+        lane_addr[b]  = lane_addr[b] | (hit[b][r] ? req_addr[r] : 9'd0);
+        lane_wdata[b] = lane_wdata[b] | (hit[b][r] ? req_wdata[r] : 64'd0);
+        lane_write[b] = lane_write[b] | (hit[b][r] & req_write[r]);
       end
-      bank_read[b] = bank_valid[b] && !bank_write[b];
+
+      if (grant[b][LANES]) begin
+        other_addr[b]  = req_addr[LANES];
+        other_wdata[b] = req_wdata[LANES];
+        other_write[b] = req_write[LANES];
+      end else if (grant[b][LANES+1]) begin
+        other_addr[b]  = req_addr[LANES+1];
+        other_wdata[b] = req_wdata[LANES+1];
+        other_write[b] = req_write[LANES+1];
+      end else begin
+        other_addr[b]  = clear && !lane_any[b] ? clear_addr : 9'd0;
+        other_wdata[b] = '0;
+        other_write[b] = clear && !lane_any[b];
+      end
+
+      bank_valid[b] = clear | (|hit[b]);
+      bank_write[b] = lane_write[b] | other_write[b];
+      bank_addr[b]  = lane_addr[b] | other_addr[b];
+      bank_wdata[b] = lane_wdata[b] | other_wdata[b];
+      bank_read[b]  = bank_valid[b] && !bank_write[b];
     end
   end
 
@@ -210,6 +240,10 @@ module ptx_xbar #(
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!(clear && |req_valid)) else $error("ptx_xbar: bank request during the clear pass");
+      for (int r = 0; r < LANES; r++) begin
+        assert (lane_select[r] == (req_valid[r] ? 8'(1) << req_bank[r] : 8'd0))
+          else $error("ptx_xbar: lane %0d select does not match its bank number", r);
+      end
       for (int b = 0; b < 8; b++) begin
         assert (lane_hits[b] <= 4'd1)
           else $error("ptx_xbar: %0d lane requests to bank %0d in one cycle", lane_hits[b], b);
