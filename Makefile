@@ -27,7 +27,8 @@ FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pd
 PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
 CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
-GDS_INPUTS = $(WORK)/route.stamp scripts/gds_finish.py
+ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL)
+GDS_INPUTS = $(WORK)/eco.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
@@ -57,13 +58,28 @@ cts: place
 	    PTX_HOLD_IN=4_cts.odb PTX_HOLD_OUT=4_cts.odb && \
 	  test -f $(RESULTS)/4_cts.odb.shift_hold.ok'
 
+# Detailed routing and the flow's final report; 6_final_route.odb keeps the routed database for the ECO
 route: cts
-	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- $(ORFS) do-route
+	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- sh -c '\
+	  $(ORFS) do-route do-finish && cp $(RESULTS)/6_final.odb $(RESULTS)/6_final_route.odb'
+
+# ECO round on the routed database (flow/eco.tcl): the sign-off extracts it, the repairs work on those
+# parasitics, and the flow's final report then takes the result
+ECO_SPEF = build/signoff/$(notdir $(WORK))_eco/parasitics
+eco: route
+	@$(STAGE) $(WORK)/eco.stamp $(ECO_INPUTS) -- sh -c '\
+	  cp $(RESULTS)/6_final_route.odb $(RESULTS)/6_final.odb && \
+	  signoff run signoff/ptx_top.toml --only parasitics -D work=$(notdir $(WORK)) \
+	    --out build/signoff/$(notdir $(WORK))_eco -j $(NUM_CORES) && \
+	  rm -f $(RESULTS)/6_1_fill.odb.eco.ok && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco PTX_ECO_IN=6_final_route.odb \
+	    PTX_ECO_SPEF=$(CURDIR)/$(ECO_SPEF) PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) && \
+	  test -f $(RESULTS)/6_1_fill.odb.eco.ok && $(ORFS) do-6_report'
 
 # The flow's GDS, then the kit's seal ring and density fill
-gds: route
+gds: eco
 	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '\
-	  $(ORFS) do-finish do-gds && \
+	  $(ORFS) do-gds && \
 	  $(MAKE) --no-print-directory gds-finish IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/6_sealed.gds'
 
 # Logic cells of the netlist, buffers, ties, pads and SRAMs aside
@@ -71,10 +87,6 @@ cells: synth
 	@grep -oE "^ *sg13g2_[a-z0-9_]+ " $(RESULTS)/1_2_yosys.v | sort | uniq -c | \
 	  awk '$$2 !~ /^sg13g2_(buf|tie|IOPad)/ { logic += $$1 } $$2 ~ /^sg13g2_(buf|tie)/ { other += $$1 } \
 	    END { printf "logic cells %d, buffers and ties %d\n", logic, other }'
-
-# ECO round on the routed database, with edits from PTX_ECO_TCL
-eco: gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL))
 
 # Constraints and placement before routing
 early: place

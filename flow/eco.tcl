@@ -1,33 +1,105 @@
-# ECO round on the routed database: make eco [PTX_ECO_TCL=edits.tcl]
+# ECO round on the routed database: repair with extracted parasitics, then incremental routing
+#
+# Reads PTX_ECO_IN (the routed, filled database before any ECO) and the sign-off's extracted SPEF of it
+# from PTX_ECO_SPEF, repairs slew, capacitance, setup and hold with those parasitics, reroutes only the
+# nets whose pins changed and writes 6_1_fill.odb and .sdc, which the flow's final report and GDS steps
+# then take. PTX_ECO_TCL may name further edits, sourced before the repairs.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set ::clock_tree_built 1
-source $::env(PTX_SDC)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(PTX_ECO_IN)
 
-# Parasitics of the last sign-off run where they exist, else from global routing
-set spef_dir $::env(PTX_ROOT)/build/signoff/ptx_top/parasitics
-if {[file isdirectory $spef_dir]} {
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef_dir/[$corner name].spef
+set ::clock_tree_built 1
+read_sdc $::env(PTX_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PTX_ROOT)/flow/fastroute.tcl
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Extracted parasitics, one SPEF per flow corner
+foreach {corner spef} [list slow slow_1p08V_125C fast fast_1p32V_m40C] {
+  read_spef -corner $corner $::env(PTX_ECO_SPEF)/$spef.spef
+}
+
+puts "Before the ECO"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
+
+# Connectivity before the edits, to find the nets whose pins change or move
+proc ptx_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
   }
+  return $pins
+}
+set pins_before [ptx_net_pins]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
 global_route -start_incremental
-if {![file isdirectory $spef_dir]} {
-  estimate_parasitics -global_routing
-}
 
-# Edits: repair_timing, insert_buffer or spare rewiring
 if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
   source $::env(PTX_ECO_TCL)
 }
 
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Old wires of every touched net go, so that the router connects their new pins
+set pins_after [ptx_net_pins]
+set touched 0
+dict for {name terms} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 940 "$touched nets rerouted by the ECO"
+
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_eco.sdc
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The flow's run target hides the exit status behind tee, so the caller looks for this file
+close [open $::env(RESULTS_DIR)/6_1_fill.odb.eco.ok w]

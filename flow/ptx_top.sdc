@@ -140,6 +140,15 @@ if {$mode ne "shift"} {
   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $motion
 }
 
+# With the slow and fast corners loaded in one session, the flow gives mo_clk a latency that mixes them.
+# The motion port then reads about 5 ns worse in setup than in sign-off, which loads one corner at a
+# time, and over 3 ns short of hold at the fast corner. After the tree the flow's repairs therefore
+# leave the port to sign-off, rather than insert delay into the outputs.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Motion port, flow only
+  set_false_path -from [get_clocks core_clk] -to $motion
+}
+
 # spi_miso's output enable follows spi_cs_n through the pads. The master takes spi_miso only in the
 # data phase, at least sixteen spi_sclk periods after spi_cs_n falls, so the enable gets two periods.
 if {$mode ne "shift"} {
