@@ -19,34 +19,61 @@ FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
 
-# Fill passes per layer, in um: (width, height, gap), largest first, each into what the one before
+# Fill passes per layer, in um: (width, height, gap), largest first, each into what the ones before
 # left. A shape sits inside its fill box with half the gap all round, so neighbours stand one gap
 # apart, and it stands at least clearance + gap / 2 from drawn shapes of its own layer.
-METAL_PASSES = [(3.6, 3.6, 1.4), (1.2, 1.2, 0.6)]
+METAL1_PASSES = [(3.6, 3.6, 1.4), (1.2, 1.2, 0.6)]
+TOPMETAL_PASSES = [(5.0, 10.0, 3.2)]
+
+# After the squares, Metal2 to Metal5 go down to the kit's limits: 1.0 um wide (MxFil.a1) and 0.42 um
+# from other fill and from drawn metal (MxFil.b, MxFil.c). A 1.2 um square kept 0.9 um from the wires
+# rarely fits in the routed core. The bars run along the layer's routing direction, and their widths
+# fit a gap of n free tracks, (n + 1) x pitch - 0.2 - 2 x 0.42 um, for n = 6, 5 and 4. On the 0.42 um
+# pitch four free tracks leave 1.06 um, just enough for the 1.0 um bar.
+FINE_GAP = 0.42
+FINE_CLEARANCE = FINE_GAP / 2
+SQUARES = (3.6, 3.6, 1.4)
+BARS_048 = [(2.3, 5.0), (1.8, 5.0), (1.35, 5.0), (1.0, 5.0), (1.0, 2.5), (1.0, 1.0)]
+BARS_042 = [(1.9, 5.0), (1.45, 5.0), (1.0, 5.0), (1.0, 2.5), (1.0, 1.0)]
+
+
+def bar_passes(bars, vertical):
+    if vertical:
+        return [SQUARES] + [(width, length, FINE_GAP) for width, length in bars]
+    return [SQUARES] + [(length, width, FINE_GAP) for width, length in bars]
+
+
 LAYERS = [
     # name, layer, passes, clearance
-    ("Metal1", 8, METAL_PASSES, 0.6),
-    ("Metal2", 10, METAL_PASSES, 0.6),
-    ("Metal3", 30, METAL_PASSES, 0.6),
-    ("Metal4", 50, METAL_PASSES, 0.6),
-    ("Metal5", 67, METAL_PASSES, 0.6),
+    ("Metal1", 8, METAL1_PASSES, 0.6),
+    ("Metal2", 10, bar_passes(BARS_048, True), FINE_CLEARANCE),
+    ("Metal3", 30, bar_passes(BARS_042, False), FINE_CLEARANCE),
+    ("Metal4", 50, bar_passes(BARS_048, True), FINE_CLEARANCE),
+    ("Metal5", 67, bar_passes(BARS_042, False), FINE_CLEARANCE),
     # Gaps of 3.2 um: the kit's own filler leaves 3.05, because TopMetal fill at exactly the 3.0 um
     # minimum gave stray TMxFil markers.
-    ("TopMetal1", 126, [(5.0, 10.0, 3.2)], 1.6),
-    ("TopMetal2", 134, [(5.0, 10.0, 3.2)], 1.6),
+    ("TopMetal1", 126, TOPMETAL_PASSES, 1.6),
+    ("TopMetal2", 134, TOPMETAL_PASSES, 1.6),
 ]
+
+# Metal2 to Metal5 also fill over the I/O cells, whose Metal2 is nearly empty and which take a
+# quarter of the die. Their own shapes count as drawn there.
+PAD_FILL_LAYERS = (10, 30, 50, 67)
 
 ACTIV = 1
 GATPOLY = 5
 
-# Activ and GatPoly fill share one 7.6 x 4.4 um tile: a 3.4 um Activ square and a 2.0 x 3.6 um
+# Activ and GatPoly fill share one 8.6 x 4.4 um tile: a 3.4 um Activ square and a 3.0 x 3.6 um
 # GatPoly bar beside it. Poly never crosses Activ fill, and the two stand 1.1 um apart. The bar is
-# wide because the cells give far less GatPoly than its 15% minimum.
-FEOL_PITCH = (7.6, 4.4)
+# wide because the cells give far less GatPoly than its 15% minimum. Where no tile fits, a GatPoly
+# bar alone goes in, 0.6 um inside its box so that it keeps 1.1 um from a tile's Activ above or below.
+FEOL_PITCH = (8.6, 4.4)
 FEOL_SHAPES = [
     (ACTIV, (0.55, 0.5, 3.95, 3.9)),
-    (GATPOLY, (5.05, 0.4, 7.05, 4.0)),
+    (GATPOLY, (5.05, 0.4, 8.05, 4.0)),
 ]
+GATPOLY_PITCH = (4.1, 4.8)
+GATPOLY_SHAPES = [(GATPOLY, (0.55, 0.6, 3.55, 4.2))]
 FEOL_CLEARANCE = 1.5
 
 KEEPOUT_MARGIN = 1.0
@@ -55,6 +82,7 @@ TILE = 400.0
 
 MACRO_CELLS = re.compile(r"^RM_IHPSG13_")
 PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
+BONDPAD_CELLS = re.compile(r"^bondpad_")
 
 
 def um(layout, value):
@@ -133,7 +161,7 @@ def layer_shapes(layout, top, layer, box, skip):
 def fill_cells(layout, name, passes):
     cells = []
     for width, height, gap, shapes in passes:
-        cell = layout.create_cell(f"ptx_fill_{name}_{int(width * 1000)}x{int(height * 1000)}")
+        cell = layout.create_cell(f"ptx_fill_{name}_{round(width * 1000)}x{round(height * 1000)}")
         for layer, box in shapes:
             cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(db.DBox(*box))
         cells.append((cell.cell_index(), um(layout, width + gap), um(layout, height + gap)))
@@ -155,6 +183,10 @@ def tiles(die, pitch_x, pitch_y, tile):
 
 def fill(layout, top, die, allowed, cells, tile, layer=None, clearance=0.0, skip=()):
     _, pitch_x, pitch_y = cells[0]
+
+    # Slivers narrower than the smallest fill box can never take fill, but they cost fill_region
+    # most of its time, so every pass first drops them.
+    half = min(min(step_x, step_y) for _, step_x, step_y in cells) // 2
     for box in tiles(die, pitch_x, pitch_y, um(layout, tile)):
         region = allowed & db.Region(box)
         if region.is_empty():
@@ -164,13 +196,22 @@ def fill(layout, top, die, allowed, cells, tile, layer=None, clearance=0.0, skip
             drawn = layer_shapes(layout, top, layer, box.enlarged(reach, reach), skip)
             region -= drawn.sized(um(layout, clearance))
 
+        # The first pass stays on the die grid. Later passes let fill_region align the pattern to
+        # each free polygon, which is what drops a bar into the gap between two wires.
+        origin = die.p1
         for index, step_x, step_y in cells:
+            region = region.sized(-half).sized(half) & region
             if region.is_empty():
                 break
-            rest = db.Region()
+            parts = db.Region()
+            unfilled = db.Region()
             top.fill_region(region, index, db.Box(0, 0, step_x, step_y), db.Vector(step_x, 0),
-                            db.Vector(0, step_y), die.p1, rest, db.Vector(), None)
-            region = rest
+                            db.Vector(0, step_y), origin, parts, db.Vector(), unfilled)
+
+            # fill_region returns the polygons that took no fill at all apart from the leftovers of
+            # the others. Both go on to the next pass.
+            region = parts + unfilled
+            origin = None
 
 
 def count_fill(top, cells):
@@ -218,8 +259,11 @@ def main():
         allowed = inside.sized(-um(layout, SEAL_CLEARANCE)) - (macros + pads).sized(um(layout, KEEPOUT_MARGIN))
         print(f"keep-out: {macros.count()} macros, {outlines.count()} cell areas")
 
-        # Metal fill. Macro and pad contents are skipped, since fill stays out of them anyway. Standard
-        # cells are too for Metal1, where no fill square fits between their shapes.
+        # Metal fill. Macro and pad contents are skipped where fill stays out of them anyway, which
+        # leaves pad contents in for Metal2 to Metal5. Standard cells are skipped for Metal1, where no
+        # fill square fits between their shapes.
+        bondpads = instance_boxes(top, BONDPAD_CELLS)
+        pad_allowed = inside.sized(-um(layout, SEAL_CLEARANCE)) - (macros + bondpads).sized(um(layout, KEEPOUT_MARGIN))
         skip = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*"]
         for name, layer, passes, clearance in LAYERS:
             layer_allowed = allowed
@@ -227,6 +271,9 @@ def main():
             if layer == 8:
                 layer_allowed = allowed - outlines.sized(um(layout, KEEPOUT_MARGIN))
                 layer_skip = skip + ["sg13g2_*"]
+            elif layer in PAD_FILL_LAYERS:
+                layer_allowed = pad_allowed
+                layer_skip = ["RM_IHPSG13_*", "bondpad_*"]
             layer_cells = fill_cells(layout, name, [
                 (width, height, gap, [(layer, (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
                 for width, height, gap in passes])
@@ -237,9 +284,16 @@ def main():
         feol_allowed = allowed - outlines.sized(um(layout, FEOL_CLEARANCE))
         for layer in (ACTIV, GATPOLY):
             feol_allowed -= layer_shapes(layout, top, layer, die, ["*"]).sized(um(layout, FEOL_CLEARANCE))
-        feol_cells = fill_cells(layout, "ActivGatPoly", [(FEOL_PITCH[0], FEOL_PITCH[1], 0.0, FEOL_SHAPES)])
+        feol_cells = fill_cells(layout, "ActivGatPoly", [(FEOL_PITCH[0], FEOL_PITCH[1], 0.0, FEOL_SHAPES),
+                                                         (GATPOLY_PITCH[0], GATPOLY_PITCH[1], 0.0, GATPOLY_SHAPES)])
         fill(layout, top, die, feol_allowed, feol_cells, args.tile)
         print(f"Activ and GatPoly: {count_fill(top, feol_cells)} fill tiles, {time.time() - start:.0f} s")
+
+    # Fill cells that found no room would be written as extra top cells
+    unused = [cell.cell_index() for cell in layout.each_cell()
+              if cell.name.startswith("ptx_fill_") and cell.parent_cells() == 0]
+    for index in unused:
+        layout.delete_cell(index)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
