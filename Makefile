@@ -33,7 +33,7 @@ GDS_INPUTS = $(WORK)/eco.stamp scripts/gds_finish.py
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
 
-.PHONY: synth floorplan place cts route gds eco early signoff check-floorplan check-floorplan-bad images \
+.PHONY: synth floorplan place place-global cts route gds eco early signoff check-floorplan check-floorplan-bad images \
   cells clean-flow
 
 synth:
@@ -46,9 +46,17 @@ floorplan: synth
 
 # Setup and hold repair on the placed design, which the stock place stage leaves to the clock tree
 place: floorplan
+	@rm -f $(WORK)/place_global.stamp
 	@$(STAGE) $(WORK)/place.stamp $(PLACE_INPUTS) -- sh -c '\
 	  $(ORFS) do-place do-3_6_place_repair_timing && \
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb'
+
+# CI stops after detailed placement, ahead of the timing repair: the early sign-off and the floorplan
+# check judge constraints, macros, pads and chains, none of which the repair changes
+place-global: floorplan
+	@rm -f $(WORK)/place.stamp
+	@$(STAGE) $(WORK)/place_global.stamp $(PLACE_INPUTS) -- sh -c '\
+	  $(ORFS) do-place && cp $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.odb'
 
 # The tree, then hold repair in shift mode in a session of its own (flow/shift_hold.tcl)
 cts: place
@@ -89,7 +97,8 @@ cells: synth
 	    END { printf "logic cells %d, buffers and ties %d\n", logic, other }'
 
 # Constraints and placement before routing
-early: place
+PLACE_STAGE ?= place
+early: $(PLACE_STAGE)
 	signoff run signoff/ptx_top.toml --early $(RESULTS)/3_place.odb
 
 # Sign-off, then the project's own checks; every one runs, and any failure fails the target
@@ -104,12 +113,12 @@ signoff: gds
 	done; \
 	exit $$status
 
-check-floorplan: place
+check-floorplan: $(PLACE_STAGE)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/config.mk --odb $(RESULTS)/3_place.odb \
 	  --sdc flow/ptx_top.sdc
 
 # The check must reject the bad case's swapped pads and rotated banks, and for those reasons
-check-floorplan-bad: place
+check-floorplan-bad: $(PLACE_STAGE)
 	@mkdir -p $(WORK)
 	@if $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
 	    --settings tests/cases/floorplan_bad/config.mk \
@@ -144,6 +153,8 @@ cases:
 function:
 	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
-# Continuous integration: model, bench and mutants, the flow through placement, early sign-off and the
+# Continuous integration: model, bench and mutants, the flow through detailed placement, early sign-off and the
 # floorplan check with its bad case
-ci: model-test function place early check-floorplan check-floorplan-bad
+ci:
+	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad \
+	  PLACE_STAGE=place-global

@@ -94,7 +94,16 @@ dict for {name terms} $pins_after {
 utl::info FLW 940 "$touched nets rerouted by the ECO"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair on the new wires, as the flow's own routing step does
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

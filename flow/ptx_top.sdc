@@ -87,6 +87,8 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 } else {
   # Scan chain k enters on sa_data[k] and leaves on mo_data[k]
+  # sb_clk and spi_sclk to sa_clk, only through the scan inputs' second reference: no hold relation
+  set_false_path -hold -from [get_clocks {sb_clk spi_sclk}] -to [get_clocks sa_clk]
   set chain_clocks {core_clk core_clk core_clk core_clk core_clk sa_clk sb_clk spi_sclk}
   for {set k 0} {$k < 8} {incr k} {
     set outside [list -clock [lindex $chain_clocks $k]]
@@ -188,12 +190,38 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 if {$mode ne "shift"} {
   # sa_data[6] to the sb_clk chain
   set_max_delay $sample_period -ignore_clock_latency -from [get_ports {sa_data[6]}] -to [get_clocks sb_clk]
-  # sa_data[6]: no hold relation to sb_clk
-  set_false_path -hold -from [get_ports {sa_data[6]}] -to [get_clocks sb_clk]
   # sa_data[7] to the spi_sclk chain
   set_max_delay $spi_period -ignore_clock_latency -from [get_ports {sa_data[7]}] -to [get_clocks spi_sclk]
-  # sa_data[7]: no hold relation to spi_sclk
-  set_false_path -hold -from [get_ports {sa_data[7]}] -to [get_clocks spi_sclk]
+  if {$mode eq "func"} {
+    # sa_data[6]: no hold relation to sb_clk
+    set_false_path -hold -from [get_ports {sa_data[6]}] -to [get_clocks sb_clk]
+    # sa_data[7]: no hold relation to spi_sclk
+    set_false_path -hold -from [get_ports {sa_data[7]}] -to [get_clocks spi_sclk]
+  } else {
+    # sa_clk to sb_clk, only through sa_data[6] in the flow: no hold relation
+    set_false_path -hold -from [get_clocks sa_clk] -to [get_clocks sb_clk]
+    # sa_clk to spi_sclk, only through sa_data[7] in the flow: no hold relation
+    set_false_path -hold -from [get_clocks sa_clk] -to [get_clocks spi_sclk]
+  }
+}
+
+# In the flow, scan_en is free and the scan inputs reach the chain heads in every stage. Their setup
+# is bounded by the shift period, as in functional mode, and their hold is timed against the tester's
+# 0 ns at each chain's own clock, as in shift mode, so that every hold repair of the flow sees it.
+if {$mode eq "flow"} {
+  # Scan inputs into the chain heads, bounded by the shift period
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports {sa_data[*]}] -to [get_clocks {core_clk sb_clk spi_sclk}]
+  # sb_clk and spi_sclk to sa_clk, only through the scan inputs' second reference: no hold relation
+  set_false_path -hold -from [get_clocks {sb_clk spi_sclk}] -to [get_clocks sa_clk]
+  set chain_clocks {core_clk core_clk core_clk core_clk core_clk sa_clk sb_clk spi_sclk}
+  for {set k 0} {$k < 8} {incr k} {
+    set chain_clock [lindex $chain_clocks $k]
+    if {$chain_clock eq "sa_clk"} {
+      set_input_delay -clock sa_clk -min 0.0 [get_ports "sa_data\[$k\]"]
+    } else {
+      set_input_delay -clock $chain_clock -min 0.0 -add_delay [get_ports "sa_data\[$k\]"]
+    }
+  }
 }
 
 # rst_n gets a zero input delay only to complete its constraints
