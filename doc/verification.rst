@@ -51,29 +51,31 @@ the port then goes on with the next frame of its file, so no frame of the file i
 Runs
 ----
 
-============  ===========================================================================================
-Run           What it shows
-============  ===========================================================================================
-minwindow     WINDOW written as 16 reads back 96 and every sample matches the model at N = 96
-offset320     port B 320 ns behind port A
-offset600     port B 600 ns behind port A
-ppm200        sb_clk 200 ppm slow over 16 windows, no slip
-reset_a       port A reset in frame 30 of a window, rejoining by the rule of the specification
-reset_b       port B 500 ns behind and reset, rejoining with the frame nearest port A's window
-fullscale     full-scale pilot tone at cov_shift 15
-overrun       windows closing faster than the engine; then each port's FIFO overflowed (IRQ_STATUS bit 4)
-spi           register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns after the
-              last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
-resets        each reset alone in traffic, minimum lengths alone and together, a reset edge swept over a
-              FIFO write and an SPI toggle, first accesses after each reset, a stopped link on each port
-workload      the sustained workload at the shortest window; prints ``FIGURE snapshot_cycles``
-pause         each port in turn pauses three times for 96 bytes, which puts two of its frame starts 192 core
-              cycles apart (between half the quiet limit and the limit). Every sample matches the stream
-              without pauses, and no frame is dropped. Run by hand (``+test=pause``), since the
-              sign-off's design check allows twelve runs
-review        the second review's cases at N = 100: zeros before the tone, a quadrature cardiac signal,
-              a static carrier with opposite respiratory motion, and weak signals
-============  ===========================================================================================
+============  =========  ======================================================================================
+Run           cov_shift  What it shows
+============  =========  ======================================================================================
+minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96
+offset320     6          port B 320 ns behind port A
+offset600     7          port B 600 ns behind port A
+ppm200        5          sb_clk 200 ppm slow over 16 windows, no slip
+reset_a       9          port A reset in frame 30 of a window, rejoining by the rule of the specification
+reset_b       12         port B 500 ns behind and reset, rejoining with the frame nearest port A's window
+fullscale     15         full-scale pilot tone
+overrun       0          windows closing faster than the engine, then each port's FIFO overflowed
+                         (IRQ_STATUS bit 4)
+spi           10         register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns
+                         after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
+resets        2          each reset alone in traffic, minimum lengths alone and together, a reset edge swept
+                         over a FIFO write and an SPI toggle, first accesses after each reset, a stopped link
+                         on each port
+workload      11         the sustained workload at the shortest window, prints ``FIGURE snapshot_cycles``
+pause         3          each port in turn pauses three times for 96 bytes, which puts two of its frame starts
+                         192 core cycles apart (between half the quiet limit and the limit). Every sample
+                         matches the stream without pauses, and no frame is dropped. Run by hand
+                         (``+test=pause``), since the sign-off's design check allows twelve runs
+review        5          the second review's cases at N = 100: zeros before the tone, a quadrature cardiac
+                         signal, a static carrier with opposite respiratory motion, and weak signals
+============  =========  ======================================================================================
 
 Every run checks the motion port's phase (data and valid change only while mo_clk is high and at
 least 3 ns after its rising edge), which backs the SDC's multicycle path. The crossbar's assertions

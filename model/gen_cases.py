@@ -116,7 +116,7 @@ def gate_word(low, high):
     return (high & 0xFFFF) << 16 | (low & 0xFFFF)
 
 
-def base_run(name, samples, window=SHORTEST_WINDOW, check=1, seed=1):
+def base_run(name, samples, cov_shift, window=SHORTEST_WINDOW, check=1, seed=1):
     return {
         "name": name,
         "seed": seed,
@@ -126,7 +126,7 @@ def base_run(name, samples, window=SHORTEST_WINDOW, check=1, seed=1):
         "scenario": {"period_a_ps": 10000, "period_b_ps": 10000, "offset_b_ps": 0, "check": check,
                      "workload": 0},
         "stimulus": {},
-        "shifts": shifts_word(),
+        "shifts": shifts_word(cov_shift=cov_shift),
         "polarity": 3,
         "trigger": trigger_word(300, 2),
         "gate": gate_word(-3000, 3000),
@@ -142,23 +142,25 @@ def unit_gains(seed):
 def runs():
     table = []
 
-    for offset in (320, 600):
-        run = base_run(f"offset{offset}", 8, seed=offset)
+    # The runs use different cov_shift values, 0 and 15 included, because the dither's width and the
+    # carry of its low bits into the shifted step change with every shift.
+    for offset, cov_shift in ((320, 6), (600, 7)):
+        run = base_run(f"offset{offset}", 8, cov_shift, seed=offset)
         run["comment"] = f"port B {offset} ns behind port A"
         run["scenario"]["offset_b_ps"] = offset * 1000
         table.append(run)
 
-    run = base_run("ppm200", 16, seed=200)
+    run = base_run("ppm200", 16, 5, seed=200)
     run["comment"] = "sb_clk 200 ppm slow, no slip within the run"
     run["scenario"]["period_b_ps"] = 10002
     table.append(run)
 
-    run = base_run("reset_a", 6, seed=30)
+    run = base_run("reset_a", 6, 9, seed=30)
     run["comment"] = "port A reset in frame 30 of the second window, rejoins with port B's next window"
     run["scenario"].update(reset_a_on=SHORTEST_WINDOW + 30, reset_a_off=SHORTEST_WINDOW + 33)
     table.append(run)
 
-    run = base_run("reset_b", 6, seed=31)
+    run = base_run("reset_b", 6, 12, seed=31)
     run["comment"] = ("port B 500 ns behind port A and reset in frame 30 of the second window. It rejoins "
                       "with the frame that starts 140 ns before port A's next window, one frame earlier "
                       "than its place before the reset")
@@ -166,18 +168,18 @@ def runs():
                            reset_b_off=SHORTEST_WINDOW + 33)
     table.append(run)
 
-    run = base_run("fullscale", 8, seed=15)
+    run = base_run("fullscale", 8, 15, seed=15)
     run["comment"] = "full-scale pilot tone, cov_shift 15"
     run["stimulus"] = {"amplitude": 32767 / 1.25, "gains": unit_gains(15), "noise": 0.0}
     run["shifts"] = shifts_word(cov_shift=15, hist_gain=0)
     table.append(run)
 
-    run = base_run("minwindow", 8, seed=16)
+    run = base_run("minwindow", 8, 4, seed=16)
     run["comment"] = f"WINDOW written as 16, clamped to {SHORTEST_WINDOW}"
     run["window_write"] = 16
     table.append(run)
 
-    run = base_run("overrun", 5, seed=78)
+    run = base_run("overrun", 5, 0, seed=78)
     window_cycles = SHORTEST_WINDOW * 64 * 7200 // model.CORE_PERIOD_PS
     busy = model.engine_busy_cycles(model.LANES)
     run["comment"] = ("port A alone at 7.2 ns, outside the port specification, so that a window closes "
@@ -190,22 +192,22 @@ def runs():
     run["windows"] = 10
     table.append(run)
 
-    run = base_run("spi", 4, seed=4)
+    run = base_run("spi", 4, 10, seed=4)
     run["comment"] = "short stream for the SPI checks of the testbench"
     table.append(run)
 
-    run = base_run("resets", 8, check=0, seed=5)
+    run = base_run("resets", 8, 2, check=0, seed=5)
     run["comment"] = "clean stream, the testbench applies its own resets (samples counts the run without them)"
     table.append(run)
 
-    run = base_run("workload", 10, seed=12)
+    run = base_run("workload", 10, 11, seed=12)
     run["comment"] = "sustained workload at the shortest window"
     run["scenario"]["workload"] = 1
     table.append(run)
 
     # A pause moves the paused port 960 ns back against the other. The ports start 480 ns apart and
     # take turns, so the offset swings between +480 and -480 ns and no frame is dropped.
-    run = base_run("pause", 8, seed=190)
+    run = base_run("pause", 8, 3, seed=190)
     run["comment"] = ("port B 480 ns behind port A. Port A pauses for 96 bytes after frames 150, 390 and "
                       "630, port B after frames 238, 478 and 718, so each port's frame starts are 192 core "
                       "cycles apart at a pause and the ports keep their alignment. The expected samples "
@@ -214,7 +216,7 @@ def runs():
                            pause_bytes=96)
     table.append(run)
 
-    run = base_run("review", 10, window=100, seed=100)
+    run = base_run("review", 10, 5, window=100, seed=100)
     run["comment"] = ("N = 100, coefficient set 1, silent start, coil 0 disconnected, cardiac j*m(t) "
                       "on every coil, respiratory +m on coils 0-15 and -m on 16-31")
     run["coef_set"] = 1
