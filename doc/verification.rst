@@ -85,31 +85,44 @@ normalizer's read-latency assertion are live in every run.
 Surviving mutants
 -----------------
 
-``signoff run --only coverage,mutants`` on commit 586ff23 (the pipelined RTL) passed coverage and
-caught enough mutants to pass, with eight survivors. No test of the bench decides these seven:
+The sign-off's mutant check (``signoff run --only mutants``) on the RTL of commit 7d993da and the bench
+of commit c5fdede caught 26 of 30 mutants in the full draw and 16 of 20 in the control draw, against
+the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). No
+test of the bench decides the eight survivors:
 
-* The normalizer takes ``status_in`` at the respiratory start (survivor 2). Latching it later gives
-  the same bytes, because the sequencer holds it from that start to the sample.
-* A clock gate's test enable stuck at 0 (11) shows only with ``scan_en`` high, which the documents
+* The normalizer's ``start_band`` inverted in the load of ``status_q`` (3) makes the register load
+  in every cycle with ``band`` high except the respiratory start, up to the next cardiac start. The
+  sequencer holds ``status_in`` from the respiratory start to the sample, because its context bits
+  are taken at the snapshot start and the saturation bits are final once the respiratory w is
+  written. The sample carries the same status, so the mutant is equivalent.
+* A clock gate's test enable stuck at 0 (12) shows only with ``scan_en`` high, which the documents
   define for shift mode alone, where the chains that the flow inserts are tested.
-* SLIPS saturates at 65,535 frames (14), which needs about 42 ms of simulated time.
-* The first stage of a reset synchronizer without its reset (15) delays the assertion of a port reset
-  by one core edge. The documents give no cycle-level timing for the assertion, and nothing of it
-  reaches the pins.
-* A term in the accumulators' stop logic (90) is redundant with the counter's state, and a select in
-  the sequencer's mean pass (101) has inputs that do not change in that state.
-* The sequencer's ``bc_covb_en`` without its reset (111) is written in every cycle from the schedule
-  before any lane reads it, so no reset state of it can be seen.
+* SLIPS saturates at 65,535 frames (14). This can be seen at the pins, but it needs about 42 ms of
+  simulated time. The bench simulates about 0.5 ms a second, well short of that within the sign-off's
+  40 s bench limit.
+* The output stage of port A's accumulator reset synchronizer without its reset (15) asserts that
+  reset at the next core edge instead of at once. A CONTROL write that sets a port or engine reset
+  then acts one core cycle later, still within the five core cycles that :doc:`interface` allows a
+  write, and nothing of that cycle reaches the pins.
+* The term ``aligned[p] || joining[p]`` in the accumulators' stop logic (90) is redundant. The quiet
+  counter is cleared in every cycle in which the port is neither aligned nor joining.
 * Bit 7 of port B's quiet counter inverted at the flop output (92) is equivalent. The inverted value
   is fed back through the increment, so the counter reads 128 above its count in every other cycle
   and exactly its count in the cycles between. The stop value 255 is odd and falls in a cycle where
-  both agree, so the link still stops after 256 core cycles. The 256 pairs of true and mutant value
-  that can be reached from a clear all give the same result for the compare. The ``pause`` run,
-  whose frame starts are 192 core cycles apart at each pause, passes on the mutant. On a copy of the
-  RTL in which port B stops at 128 cycles instead, six of its eight samples differ and two frames
-  are dropped. These results come from bench builds outside the sign-off on commit 6387f49's RTL.
-  The run is not yet among the sign-off's twelve, whose design check refuses a thirteenth, so it
-  should be folded into one of them.
+  both agree, and the count never passes 255, since the port then either stops or starts a frame.
+  All 256 pairs of true and mutant value that can be reached from a clear give the same compare.
+* The select of the sequencer's ``P_INIT`` branch inverted in the logic of ``rf_fill_last`` (101)
+  drops the clear of ``rf_fill_last`` when a register-file load leaves ``P_IDLE``. The flag is
+  already low there, since the last response of every load clears it and a load ends in no other way.
+* ``port_state == P_MEAN_OUT`` stuck at 1 (103) loads the mean pass's ``mean_out_i`` in every cycle,
+  but its inputs do not change between ``P_MEAN_OUT`` and the write that uses the value.
+
+We checked the invariants behind 3, 90 and 101 with monitors bound into a scratch build of the bench
+on the same RTL: ``status_in`` constant from the respiratory start to the sample, the quiet counter
+at zero outside aligned and joining, and ``rf_fill_last`` low in ``P_IDLE``. All three held in the
+twelve runs and in ``pause``. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
+port A's accumulator reset for the CONTROL writes in ``reset_a``, ``spi`` and ``resets``. One more
+core edge brings that to at most 41.3 ns, under the 41.7 ns of five core cycles.
 
 Own checks and their bad cases
 ------------------------------
