@@ -54,9 +54,6 @@ if {$mode eq "func"} {
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
-# The 10 pF board load is the motion port's and the triggers'. MISO drives the one SPI master input,
-# and its tri-state pad's tables end at 10 pF including the pad's own pin, so it is given 5 pF.
-set_load 5.0 [get_ports spi_miso]
 
 # Every port budget counts from its clock's edge at the clock pin, since the board sees the pads. The
 # clocks are defined on their ports, so a plain -clock gives exactly that, before and after the tree.
