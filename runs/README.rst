@@ -17,11 +17,17 @@ P3     62dab17    placement with setup repair     -0.67       -125       fixed  
 C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --        --        --   599 hold buffers
 G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0         --        --   0 antenna violations
 R3     62dab17    routed, sealed GDS, sign-off    -1.25 (SO)  -137       -0.029     0         0 (DRT)   --   2.10 mm2, 132,290 cells
+V4     458d30b    detailed routing, stopped       -0.64       -74        fixed      --        --        --   old RTL, new flow settings
+P4     3c54a67    placement with setup repair     -0.31       -1.7       fixed      --        --        --   83,441 logic cells
+C4     3c54a67    tree, setup and hold repair     -0.22       -2.4       fixed      --        --        --   1,114 hold buffers
+G4     3c54a67    global routing with repair      -0.48 (GR)  -24.8      fixed      0         --        --   0 antenna violations
+E4     9c37d3d    routed, ECO round, sealed GDS   -0.42 (SO)  -1.72      +0.081     0         0 (DRT)   --   54.9% of the free core
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
-Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rs t`` (P2),
-``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's ow n, with the
-tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's mode with `` scan_en``
+Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
+``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's own, with the
+tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's mode with ``scan_en``
 and ``test_mode`` free. F1 repaired no setup on purpose. R3's slack is the sign-off's (SO), func mode
 at the slow corner for setup and the fast corner for hold, on extracted parasitics; its record is
-``route_3.rst``.
+``route_3.rst``. Run 4 (V4 to E4) is recorded in ``route_4.rst``. E4's slack is the sign-off's after
+the ECO round on the routed database.
