@@ -582,7 +582,7 @@ Runs up to and including P3 and its routing used a core 1,775 um high.
 
 After the freeze the RTL changed once, on the paths that the sign-off's setup report of the routed
 R3 database named (commit 7d993da). The outline stayed as frozen. The reworked RTL has 83,441 logic
-cells against 94,813, so the placed utilization fell below 52%, while the routed database of run E4
+cells against 94,813, so the placed utilization of run P4 is 49.5%, while the routed database of run E4
 reads 54.9% with its trees, repair buffers and antenna diodes.
 
 Power
