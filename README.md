@@ -53,7 +53,9 @@ table in `runs/README.rst`.
 | Electrical | Liberty and SDC limits | 81 slew and 38 capacitance misses at the slow corner (530 and 306 in R3); clock slew 206 ps on 2 pins at typical | E4 sign-off (`t4`) |
 | Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after the ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E4 |
 | Placement, grid, antenna, corners, parasitics | sign-off | passed | E4 sign-off |
-| Utilization | 52% of the free core | 54.9% on the routed database (band 50 to 54%, own check fails, pending) | E4, `make utilization` |
+| Utilization | 52% of the free core | 49.5% after placement; 54.9% on the routed database (band 50 to 54%, own check fails, pending) | P4, E4, `make utilization` |
+| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
+| Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
 | Fill | kit's density rules | on R3's routed GDS the kit's density deck gives Metal2 42.5% of the die (minimum 35%) and no window under 25%; E4 in the sign-off's DRC | R3 with the fill of commit 676ba6f |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E4 sign-off `bench` |
@@ -82,8 +84,6 @@ Open, with the reason:
 * Two clock pins have 206 ps of slew at typical (limit 150), and mo_clk's pin misses its shift-mode
   budget by 0.27 ns.
 * Utilization on the routed database is 54.9%, over the 54% band.
-* The bank request stage behind the crossbar's bank select was -0.86 ns in R3; `make bank-latency`
-  has not yet been run on E4.
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row);
   `make signal-layers` stands in.
 * The lane placement guide is off: with it, the placer's region overflow stayed at 2.82.
