@@ -54,6 +54,7 @@ table in `runs/README.rst`.
 | Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after the ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E4 |
 | Placement, grid, antenna, corners, parasitics | sign-off | passed | E4 sign-off |
 | Utilization | 52% of the free core | 49.5% after placement; 54.9% on the routed database (band 50 to 54%, own check fails, pending) | P4, E4, `make utilization` |
+| LVS | sign-off | passed, 26 of 26 items, on the sealed GDS | E4 sign-off |
 | Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
 | Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
