@@ -54,19 +54,51 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Tied SRAM inputs: the tie cell moves to its pin, and the net's antenna diodes go, because the tie
+# cell's output already gives the net a diffusion. Placement had left some ties a millimetre from
+# their pin, which broke the pin's slew limit.
+source $::env(PTX_ROOT)/flow/setup.tcl
+set moved_ties [dict create]
+set removed_diodes 0
+foreach sram [ptx_insts_like RM_IHPSG13_*] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+    set tie ""
+    set diodes {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[$term isOutputSignal] && [string match "sg13g2_tie*" $master]} { set tie $inst }
+      if {$master eq "sg13g2_antennanp"} { lappend diodes $inst }
+    }
+    if {$tie eq ""} continue
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr removed_diodes
+    }
+    lassign [$iterm getAvgXY] found x y
+    $tie setLocation $x $y
+    dict set moved_ties [$tie getName] 1
+  }
+}
+utl::info FLW 941 "[dict size $moved_ties] tie cells moved to their SRAM pins, $removed_diodes diodes removed"
+
 if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
   source $::env(PTX_ECO_TCL)
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Sign-off read the lanes' worst path 0.17 ns worse than this session's two-corner view did (run E4)
+set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_ECO_SETUP_MARGIN) : 0.2}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] && ![dict exists $moved_ties $name]
       && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

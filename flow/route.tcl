@@ -29,6 +29,18 @@ foreach sram [ptx_insts_like RM_IHPSG13_*] {
     if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} continue
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
+      # A tied input needs no diode, since the tie cell's output is a diffusion. Its tie cell goes
+      # to the pin, where the legaliser below puts it beside the halo.
+      set tie ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match "sg13g2_tie*" [[[$term getInst] getMaster] getName]]} {
+          set tie [$term getInst]
+        }
+      }
+      if {$tie ne ""} {
+        $tie setLocation $x $y
+        continue
+      }
       ptx_add_diode $net $x $y
     } else {
       foreach load [$net getITerms] {
