@@ -38,8 +38,10 @@ Layout figures come from run 4: the flow inputs of commit 3c54a67 up to detailed
 round with `flow/eco.tcl` and `flow/ptx_top.sdc` of commit 9c37d3d (`runs/route_4.rst`). Sign-off
 figures come from `signoff run` on that database (the full run in `build/signoff/ptx_top` and the
 timing group in `build/signoff/t4`). Later commits change documents, records and the pending list,
-apart from the board load of spi_miso, which went back to the locked 10 pF (commit 0f829b5); the
-sign-off already reads that value.
+apart from the board load of spi_miso, which went back to the locked 10 pF (commit 0f829b5; the
+sign-off already reads that value), and commit 6c29070, which changes `flow/eco.tcl` and
+`flow/route.tcl` for the next run: tie cells of SRAM inputs go to their pins without antenna diodes,
+and the ECO's setup margin is 0.2 ns. Its trial on the E4 database is run E5 in `runs/route_4.rst`.
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
