@@ -96,3 +96,14 @@ What is left
   ECO's repair left.
 * ``spi_miso``'s pad sees the locked 10 pF plus its own 0.25 pF, beyond its tables.
 * The next ECO round needs a larger setup margin, and the flow needs diodes only on driven nets.
+
+ECO trial E5
+------------
+
+``flow/eco.tcl`` of commit 6c29070 was run once more on the E4 database with E4's sign-off SPEF, on
+6 threads, in ``build/e5``. It moved 2,022 tie cells to their SRAM pins and removed 2,011 antenna
+diodes from tied inputs, after which the repair found 29 slew and 140 capacitance misses (106 and
+212 in E4's round) and inserted 31 buffers. With a setup margin of 0.2 ns it took the worst setup
+from -0.417 ns, the sign-off's figure, to +0.028 ns over that margin, and found no hold miss. The
+router rerouted 2,456 nets to no violation, and antenna rounds followed. E5 had no sign-off run
+before the end of this record.
