@@ -60,7 +60,7 @@ table in `runs/README.rst`.
 | Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
 | Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
-| Fill | kit's density rules | on R3's routed GDS the kit's density deck gives Metal2 42.5% of the die (minimum 35%) and no window under 25%; E4 in the sign-off's DRC | R3 with the fill of commit 676ba6f |
+| Fill and DRC | kit's density rules, no DRC marker | density rules pass on the sealed E4 GDS with no marker (Metal2 was 23.9% of the die in R3). The main rules' partial report at landing has 21,780 Metal3 to Metal5 fill shapes off the manufacturing grid, 698 recommended pad exit-length markers (Pad.fR) and 5 TM1Fil.c markers; one main-rule deck was still running | E4 sign-off (`build/signoff/ptx_top/drc`) |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E4 sign-off `bench` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,689 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 7d993da |
 | Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E4 sign-off |
@@ -84,6 +84,9 @@ Open, with the reason:
   although the tie cell's output already protects the net. The capacitance misses are spi_miso's pad
   (the locked 10 pF plus the pad's own 0.25 pF, beyond its tables) and crossbar fanout buffers that the
   ECO left.
+* DRC of the sealed E4 GDS: the new fill's later passes align to each free polygon, which puts
+  21,780 Metal3 to Metal5 fill shapes off the 5 nm grid (`scripts/gds_finish.py` must snap them), and
+  the pad exit-length rules (Pad.fR) and TM1Fil.c give markers not yet diagnosed.
 * Two clock pins have 206 ps of slew at typical (limit 150), and mo_clk's pin misses its shift-mode
   budget by 0.27 ns.
 * Utilization on the routed database is 54.9%, over the 54% band.
