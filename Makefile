@@ -74,21 +74,31 @@ route: cts
 # ECO round on the routed database (flow/eco.tcl): the sign-off extracts it, the repairs work on those
 # parasitics, and the flow's final report then takes the result
 ECO_SPEF = build/signoff/$(notdir $(WORK))_eco/parasitics
+ECO_RECIPE = cp $(RESULTS)/6_final_route.odb $(RESULTS)/6_final.odb && \
+  signoff run signoff/ptx_top.toml --only parasitics -D work=$(notdir $(WORK)) \
+    --out build/signoff/$(notdir $(WORK))_eco -j $(NUM_CORES) && \
+  rm -f $(RESULTS)/6_1_fill.odb.eco.ok && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco PTX_ECO_IN=6_final_route.odb \
+    PTX_ECO_SPEF=$(CURDIR)/$(ECO_SPEF) PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) && \
+  test -f $(RESULTS)/6_1_fill.odb.eco.ok && $(ORFS) do-6_report
+GDS_RECIPE = $(ORFS) do-gds && \
+  $(MAKE) --no-print-directory gds-finish IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/6_sealed.gds
 eco: route
-	@$(STAGE) $(WORK)/eco.stamp $(ECO_INPUTS) -- sh -c '\
-	  cp $(RESULTS)/6_final_route.odb $(RESULTS)/6_final.odb && \
-	  signoff run signoff/ptx_top.toml --only parasitics -D work=$(notdir $(WORK)) \
-	    --out build/signoff/$(notdir $(WORK))_eco -j $(NUM_CORES) && \
-	  rm -f $(RESULTS)/6_1_fill.odb.eco.ok && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco PTX_ECO_IN=6_final_route.odb \
-	    PTX_ECO_SPEF=$(CURDIR)/$(ECO_SPEF) PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) && \
-	  test -f $(RESULTS)/6_1_fill.odb.eco.ok && $(ORFS) do-6_report'
+	@$(STAGE) $(WORK)/eco.stamp $(ECO_INPUTS) -- sh -c '$(ECO_RECIPE)'
 
 # The flow's GDS, then the kit's seal ring and density fill
 gds: eco
-	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '\
-	  $(ORFS) do-gds && \
-	  $(MAKE) --no-print-directory gds-finish IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/6_sealed.gds'
+	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '$(GDS_RECIPE)'
+
+# The ECO round and the GDS on a work folder's routed database (6_final_route.odb) as it stands,
+# whatever the stamps of the stages before: for a routed run whose earlier inputs have since changed
+.PHONY: eco-rerun gds-rerun
+eco-rerun:
+	rm -f $(WORK)/eco.stamp $(WORK)/gds.stamp
+	sh -c '$(ECO_RECIPE)'
+gds-rerun:
+	rm -f $(WORK)/gds.stamp
+	sh -c '$(GDS_RECIPE)'
 
 # Logic cells of the netlist, buffers, ties, pads and SRAMs aside
 cells: synth

@@ -84,6 +84,61 @@ foreach sram [ptx_insts_like RM_IHPSG13_*] {
 }
 utl::info FLW 941 "[dict size $moved_ties] tie cells moved to their SRAM pins, $removed_diodes diodes removed"
 
+# Registers on an upper net of the clock tree: the tree builder left two lane registers on a 1.3 mm
+# net between leaf buffers (R4: 206 ps of clock slew at typical, limit 150). A register more than
+# 200 um from such a net's driver moves to the output net of the nearest leaf buffer on that net.
+set block [ord::get_db_block]
+set moved_clock_pins 0
+foreach net [$block getNets] {
+  if {![string match "clknet_*" [$net getName]] || [string match "clknet_leaf_*" [$net getName]]} continue
+  set driver ""
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match "clkbuf_leaf_*" [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || [llength $leaves] == 0} continue
+  lassign [$driver getLocation] dx dy
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] rx ry
+    if {abs($rx - $dx) + abs($ry - $dy) <= [ord::microns_to_dbu 200]} continue
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($rx - $lx) + abs($ry - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    utl::info FLW 942 "[[$iterm getInst] getName]/CLK moved from [$net getName] to [$leaf_net getName]"
+    incr moved_clock_pins
+  }
+}
+utl::info FLW 943 "$moved_clock_pins register clock pins moved to leaf nets"
+
+# Forwarded motion clock (R4: -0.27 ns at the mo_clk port in shift mode): the divider's drive-1 flop
+# drove the pad's long input wire with 0.74 ns of slew, and the pad's delay grows with its input slew
+# (0.5 ns more at 10 pF than from a sharp edge). The flop takes drive 2, and a buf_8 beside it drives
+# the pad alone. The flow's SDC leaves the motion port untimed after the tree, so no repair does this.
+set mo_flop [$block findInst {u_motion_tx/mo_clk$_DFF_NN0_}]
+replace_cell [get_cells {u_motion_tx/mo_clk$_DFF_NN0_}] sg13g2_sdfrbpq_2
+lassign [$mo_flop getLocation] fx fy
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_mo_clk/c2p] \
+  -location [list [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy]] \
+  -buffer_name ptx_eco_mo_clk_pad -net_name ptx_eco_mo_clk_pad
+utl::info FLW 944 "mo_clk divider: [[$mo_flop getMaster] getName], buffer ptx_eco_mo_clk_pad to its pad"
+
 if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
   source $::env(PTX_ECO_TCL)
 }

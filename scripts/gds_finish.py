@@ -77,6 +77,20 @@ GATPOLY_SHAPES = [(GATPOLY, (0.55, 0.6, 3.55, 4.2))]
 FEOL_CLEARANCE = 1.5
 
 KEEPOUT_MARGIN = 1.0
+# TopMetal fill keeps the kit's 3.0 um (TMxFil.c) from the bond pads' own TopMetal, which the fill
+# reads only as a keep-out (E4: five TM1Fil.c markers at 2.6 um beside north bond pads)
+TOPMETAL_BONDPAD_CLEARANCE = 3.2
+# Every fill shape and free polygon stays on the kit's 5 nm manufacturing grid (E4: 21,780 Metal3 to
+# Metal5 fill shapes off grid, from free polygons cut by the corner cells' 45-degree metal)
+GRID = 0.005
+
+# Bond pad exit. The kit's I/O cells bring the pad net out on every metal as a 3 um stub (x 5 to 75 um
+# at the outer edge), with their rings 4 um further in. A bond pad abutting the stub makes its whole
+# Metal2 to TopMetal2 stack exit the pad by 3 um, under the kit's recommended 7 um (Pad.fR, 57 markers
+# a layer in E4). The bond pad moves BONDPAD_GAP outward, and a TopMetal2 bridge as wide as the pad
+# joins it to the stub: the pad then exits on TopMetal2 alone, by BONDPAD_GAP + 3 um.
+BONDPAD_GAP = 4.5
+TOPMETAL2 = (134, 0)
 SEAL_CLEARANCE = 5.0
 TILE = 400.0
 
@@ -158,6 +172,42 @@ def layer_shapes(layout, top, layer, box, skip):
     return region
 
 
+def move_bondpads(layout, top, die):
+    """Move each bond pad BONDPAD_GAP away from the I/O cell it abuts and bridge the gap on TopMetal2.
+
+    Returns the bridges, which the fill keeps out of like the bond pads."""
+    ios = [instance.bbox() for instance in top.each_inst()
+           if re.match(r"^sg13g2_IOPad", instance.cell.name)]
+    bridges = db.Region()
+    gap = um(layout, BONDPAD_GAP)
+    moved = 0
+    for instance in list(top.each_inst()):
+        if not BONDPAD_CELLS.match(instance.cell.name):
+            continue
+        pad = instance.bbox()
+        touching = [io for io in ios if io.touches(pad) and not io.overlaps(pad)]
+        if len(touching) != 1:
+            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} touches {len(touching)} I/O cells")
+        io = touching[0]
+        if io.bottom == pad.top:
+            shift, bridge = db.Vector(0, -gap), db.Box(pad.left, pad.top - gap, pad.right, pad.top)
+        elif io.top == pad.bottom:
+            shift, bridge = db.Vector(0, gap), db.Box(pad.left, pad.bottom, pad.right, pad.bottom + gap)
+        elif io.left == pad.right:
+            shift, bridge = db.Vector(-gap, 0), db.Box(pad.right - gap, pad.bottom, pad.right, pad.top)
+        elif io.right == pad.left:
+            shift, bridge = db.Vector(gap, 0), db.Box(pad.left, pad.bottom, pad.left + gap, pad.top)
+        else:
+            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} only meets its I/O cell at a corner")
+        instance.transform(db.Trans(shift))
+        if not instance.bbox().inside(die):
+            raise SystemExit(f"bond pad moved off the die: {instance.bbox().to_dtype(layout.dbu)}")
+        top.shapes(layout.layer(*TOPMETAL2)).insert(bridge)
+        bridges.insert(bridge)
+        moved += 1
+    return moved, bridges.merged()
+
+
 def fill_cells(layout, name, passes):
     cells = []
     for width, height, gap, shapes in passes:
@@ -199,8 +249,11 @@ def fill(layout, top, die, allowed, cells, tile, layer=None, clearance=0.0, skip
         # The first pass stays on the die grid. Later passes let fill_region align the pattern to
         # each free polygon, which is what drops a bar into the gap between two wires.
         origin = die.p1
+        grid = um(layout, GRID)
         for index, step_x, step_y in cells:
-            region = region.sized(-half).sized(half) & region
+            # Free polygons go onto the grid, 5 nm inside where they had to move, so that
+            # fill_region, which aligns each later pass to its polygon, keeps the fill on the grid
+            region = (region.sized(-half).sized(half) & region).sized(-grid).snapped(grid, grid)
             if region.is_empty():
                 break
             parts = db.Region()
@@ -252,6 +305,9 @@ def main():
         inside = add_sealring(layout, top, die, seal_file)
     print(f"seal ring placed, {time.time() - start:.0f} s")
 
+    moved, bridges = move_bondpads(layout, top, die)
+    print(f"{moved} bond pads moved {BONDPAD_GAP} um out, bridged on TopMetal2")
+
     if not args.no_fill:
         macros = instance_boxes(top, MACRO_CELLS)
         pads = instance_boxes(top, PAD_CELLS)
@@ -262,8 +318,13 @@ def main():
         # Metal fill. Macro and pad contents are skipped where fill stays out of them anyway, which
         # leaves pad contents in for Metal2 to Metal5. Standard cells are skipped for Metal1, where no
         # fill square fits between their shapes.
-        bondpads = instance_boxes(top, BONDPAD_CELLS)
-        pad_allowed = inside.sized(-um(layout, SEAL_CLEARANCE)) - (macros + bondpads).sized(um(layout, KEEPOUT_MARGIN))
+        # Metal2 to Metal5 fill over the I/O cells, but not over the corner cells, whose 45-degree
+        # metal leaves free polygons off any grid
+        bondpads = (instance_boxes(top, BONDPAD_CELLS) + bridges).merged()
+        corners = instance_boxes(top, re.compile(r"^sg13g2_Corner"))
+        pad_allowed = inside.sized(-um(layout, SEAL_CLEARANCE)) - \
+            (macros + bondpads + corners).sized(um(layout, KEEPOUT_MARGIN))
+        allowed -= bridges.sized(um(layout, KEEPOUT_MARGIN))
         skip = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad_*"]
         for name, layer, passes, clearance in LAYERS:
             layer_allowed = allowed
@@ -274,6 +335,8 @@ def main():
             elif layer in PAD_FILL_LAYERS:
                 layer_allowed = pad_allowed
                 layer_skip = ["RM_IHPSG13_*", "bondpad_*"]
+            else:
+                layer_allowed = allowed - bondpads.sized(um(layout, TOPMETAL_BONDPAD_CLEARANCE))
             layer_cells = fill_cells(layout, name, [
                 (width, height, gap, [(layer, (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
                 for width, height, gap in passes])
