@@ -20,17 +20,6 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Extracted parasitics, one SPEF per flow corner
-foreach {corner spef} [list slow slow_1p08V_125C fast fast_1p32V_m40C] {
-  read_spef -corner $corner $::env(PTX_ECO_SPEF)/$spef.spef
-}
-
-puts "Before the ECO"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
-
 # Connectivity before the edits, to find the nets whose pins change or move
 proc ptx_net_pins {} {
   set pins [dict create]
@@ -72,12 +61,21 @@ foreach sram [ptx_insts_like RM_IHPSG13_*] {
       if {[$term isOutputSignal] && [string match "sg13g2_tie*" $master]} { set tie $inst }
       if {$master eq "sg13g2_antennanp"} { lappend diodes $inst }
     }
-    if {$tie eq ""} continue
+    if {$tie eq "" || [dict exists $moved_ties [$tie getName]]} continue
+    # A tie cell already within 10 um of a pin that it drives stays (a second ECO round)
+    lassign [$tie getLocation] tx ty
+    set near 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [$term getAvgXY] found px py
+      if {$found && abs($tx - $px) + abs($ty - $py) <= [ord::microns_to_dbu 10]} { set near 1 }
+    }
+    if {$near} continue
+    lassign [$iterm getAvgXY] found x y
     foreach diode $diodes {
       odb::dbInst_destroy $diode
       incr removed_diodes
     }
-    lassign [$iterm getAvgXY] found x y
     $tie setLocation $x $y
     dict set moved_ties [$tie getName] 1
   }
@@ -88,6 +86,16 @@ utl::info FLW 941 "[dict size $moved_ties] tie cells moved to their SRAM pins, $
 # net between leaf buffers (R4: 206 ps of clock slew at typical, limit 150). A register more than
 # 200 um from such a net's driver moves to the output net of the nearest leaf buffer on that net.
 set block [ord::get_db_block]
+set ::ptx_clock_fanout 8
+proc ptx_clock_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq "" ||
+        [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    incr sinks
+  }
+  return $sinks
+}
 set moved_clock_pins 0
 foreach net [$block getNets] {
   if {![string match "clknet_*" [$net getName]] || [string match "clknet_leaf_*" [$net getName]]} continue
@@ -113,10 +121,15 @@ foreach net [$block getNets] {
     foreach leaf $leaves {
       lassign [$leaf getLocation] lx ly
       set distance [expr {abs($rx - $lx) + abs($ry - $ly)}]
+      if {[ptx_clock_sinks [[$leaf findITerm X] getNet]] >= $::ptx_clock_fanout} continue
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 945 "[[$iterm getInst] getName]/CLK stays on [$net getName]: every leaf there is full"
+      continue
     }
     set leaf_net [[$best findITerm X] getNet]
     $iterm disconnect
@@ -127,21 +140,134 @@ foreach net [$block getNets] {
 }
 utl::info FLW 943 "$moved_clock_pins register clock pins moved to leaf nets"
 
+# A leaf net over the kit's fanout limit of 8 (E6: two leaves at 9, after the moves above without
+# this limit) gives its farthest registers to the nearest leaf net of the same clock with room,
+# within 150 um of the register
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match "clknet_leaf_*" [$net getName]]} { lappend leaf_nets $net }
+}
+set rebalanced 0
+set ::ptx_clone_count 0
+foreach net $leaf_nets {
+  set sinks [ptx_clock_sinks $net]
+  if {$sinks <= $::ptx_clock_fanout} continue
+  regsub {^clknet_leaf_[0-9]+_} [$net getName] {} clock
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend registers $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] dx dy
+  set stranded {}
+  set by_distance {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] rx ry
+    lappend by_distance [list [expr {abs($rx - $dx) + abs($ry - $dy)}] $iterm]
+  }
+  foreach entry [lsort -decreasing -integer -index 0 $by_distance] {
+    if {$sinks <= $::ptx_clock_fanout} break
+    set iterm [lindex $entry 1]
+    lassign [[$iterm getInst] getLocation] rx ry
+    set best ""
+    foreach other $leaf_nets {
+      if {$other eq $net || ![string match "clknet_leaf_*_$clock" [$other getName]]} continue
+      if {[ptx_clock_sinks $other] >= $::ptx_clock_fanout} continue
+      foreach oterm [$other getITerms] {
+        if {![$oterm isOutputSignal]} continue
+        lassign [[$oterm getInst] getLocation] ox oy
+        set distance [expr {abs($rx - $ox) + abs($ry - $oy)}]
+        if {$distance <= [ord::microns_to_dbu 150] && ($best eq "" || $distance < $best_distance)} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend stranded $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr sinks -1
+    incr rebalanced
+    utl::info FLW 947 "[[$iterm getInst] getName]/CLK moved from [$net getName] to [$best getName]"
+  }
+  # No neighbour with room: a copy of the leaf buffer on the same parent net, at the registers' centre,
+  # takes the registers that are left over, farthest first
+  if {$sinks > $::ptx_clock_fanout && [llength $stranded]} {
+    set parent [[$driver findITerm A] getNet]
+    if {[ptx_clock_sinks $parent] >= $::ptx_clock_fanout} {
+      utl::warn FLW 946 "[$net getName] stays at $sinks sinks: its parent net is full"
+      continue
+    }
+    incr ::ptx_clone_count
+    set clone [odb::dbInst_create $block [$driver getMaster] "ptx_eco_clkleaf_$::ptx_clone_count"]
+    set clone_net [odb::dbNet_create $block "ptx_eco_clkleaf_net_$::ptx_clone_count"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm X] connect $clone_net
+    set take [expr {min([llength $stranded], max($sinks - $::ptx_clock_fanout, $sinks / 2))}]
+    set sx 0
+    set sy 0
+    foreach iterm [lrange $stranded 0 [expr {$take - 1}]] {
+      lassign [[$iterm getInst] getLocation] rx ry
+      incr sx $rx
+      incr sy $ry
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sinks -1
+    }
+    $clone setLocation [expr {$sx / $take}] [expr {$sy / $take}]
+    $clone setPlacementStatus PLACED
+    utl::info FLW 946 "[$net getName]: $take registers moved to a copy of its leaf buffer, [$clone getName]"
+    incr rebalanced $take
+  }
+}
+utl::info FLW 948 "$rebalanced register clock pins moved off leaf nets over the fanout limit"
+
 # Forwarded motion clock (R4: -0.27 ns at the mo_clk port in shift mode): the divider's drive-1 flop
 # drove the pad's long input wire with 0.74 ns of slew, and the pad's delay grows with its input slew
 # (0.5 ns more at 10 pF than from a sharp edge). The flop takes drive 2, and a buf_8 beside it drives
 # the pad alone. The flow's SDC leaves the motion port untimed after the tree, so no repair does this.
 set mo_flop [$block findInst {u_motion_tx/mo_clk$_DFF_NN0_}]
-replace_cell [get_cells {u_motion_tx/mo_clk$_DFF_NN0_}] sg13g2_sdfrbpq_2
-lassign [$mo_flop getLocation] fx fy
-insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_mo_clk/c2p] \
-  -location [list [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy]] \
-  -buffer_name ptx_eco_mo_clk_pad -net_name ptx_eco_mo_clk_pad
-utl::info FLW 944 "mo_clk divider: [[$mo_flop getMaster] getName], buffer ptx_eco_mo_clk_pad to its pad"
+if {[[$mo_flop getMaster] getName] ne "sg13g2_sdfrbpq_2"} {
+  replace_cell [get_cells {u_motion_tx/mo_clk$_DFF_NN0_}] sg13g2_sdfrbpq_2
+}
+set mo_pad_net [[[$block findInst u_pad_mo_clk] findITerm c2p] getNet]
+set mo_pad_driver ""
+foreach iterm [$mo_pad_net getITerms] {
+  if {[$iterm isOutputSignal]} { set mo_pad_driver [$iterm getInst] }
+}
+if {$mo_pad_driver eq $mo_flop} {
+  lassign [$mo_flop getLocation] fx fy
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_mo_clk/c2p] \
+    -location [list [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy]] \
+    -buffer_name ptx_eco_mo_clk_pad -net_name ptx_eco_mo_clk_pad
+}
+utl::info FLW 944 "mo_clk divider: [[$mo_flop getMaster] getName], its pad driven by a separate buffer"
 
 if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
   source $::env(PTX_ECO_TCL)
 }
+
+# Extracted parasitics, one SPEF per flow corner, read after the edits above (with a parasitics source
+# set, those edits leave invalid nets that stop the resizer with EST-0104). The placement estimate
+# comes first, so that the repairs have a parasitics source for the nets they create or change:
+# without it they saw those nets with no wire at all, and sign-off read the crossbar 0.8 ns slower
+# than this session (run E6). The SPEF then replaces the estimate on every net that it names.
+estimate_parasitics -placement
+foreach {corner spef} [list slow slow_1p08V_125C fast fast_1p32V_m40C] {
+  read_spef -corner $corner $::env(PTX_ECO_SPEF)/$spef.spef
+}
+
+puts "After the edits, before the repairs"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 # Sign-off read the lanes' worst path 0.17 ns worse than this session's two-corner view did (run E4)
@@ -194,6 +320,44 @@ while {[check_antennas] && $rounds < 3} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Bond pads stand 4.5 um off their I/O cells. The kit's I/O cells bring the pad net out on every metal
+# as a 3 um stub with their rings 4 um further in, so a bond pad abutting the stub exits on every metal
+# by 3 um, under the kit's recommended 7 um (Pad.fR, 57 markers a layer in E4). scripts/gds_finish.py
+# bridges the gap on TopMetal2 alone, which then exits by 7.5 um.
+set bondpad_gap [ord::microns_to_dbu 4.5]
+set moved_bondpads 0
+foreach pad [$block getInsts] {
+  if {![string match "bondpad_*" [[$pad getMaster] getName]]} continue
+  set p [$pad getBBox]
+  set io ""
+  foreach inst [$block getInsts] {
+    if {![string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
+    set q [$inst getBBox]
+    if {[$q xMax] < [$p xMin] || [$q xMin] > [$p xMax] || [$q yMax] < [$p yMin] || [$q yMin] > [$p yMax]} continue
+    set io $q
+    break
+  }
+  if {$io eq ""} continue
+  lassign [$pad getLocation] x y
+  if {[$io yMin] == [$p yMax]} {
+    set y [expr {$y - $bondpad_gap}]
+  } elseif {[$io yMax] == [$p yMin]} {
+    set y [expr {$y + $bondpad_gap}]
+  } elseif {[$io xMin] == [$p xMax]} {
+    set x [expr {$x - $bondpad_gap}]
+  } elseif {[$io xMax] == [$p xMin]} {
+    set x [expr {$x + $bondpad_gap}]
+  } else {
+    continue
+  }
+  set status [$pad getPlacementStatus]
+  $pad setPlacementStatus PLACED
+  $pad setLocation $x $y
+  $pad setPlacementStatus $status
+  incr moved_bondpads
+}
+utl::info FLW 949 "$moved_bondpads bond pads moved 4.5 um off their I/O cells"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

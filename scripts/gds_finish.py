@@ -87,8 +87,8 @@ GRID = 0.005
 # Bond pad exit. The kit's I/O cells bring the pad net out on every metal as a 3 um stub (x 5 to 75 um
 # at the outer edge), with their rings 4 um further in. A bond pad abutting the stub makes its whole
 # Metal2 to TopMetal2 stack exit the pad by 3 um, under the kit's recommended 7 um (Pad.fR, 57 markers
-# a layer in E4). The bond pad moves BONDPAD_GAP outward, and a TopMetal2 bridge as wide as the pad
-# joins it to the stub: the pad then exits on TopMetal2 alone, by BONDPAD_GAP + 3 um.
+# a layer in E4). flow/eco.tcl moves each bond pad BONDPAD_GAP outward, and a TopMetal2 bridge as wide
+# as the pad joins it to the stub here: the pad then exits on TopMetal2 alone, by BONDPAD_GAP + 3 um.
 BONDPAD_GAP = 4.5
 TOPMETAL2 = (134, 0)
 SEAL_CLEARANCE = 5.0
@@ -172,40 +172,41 @@ def layer_shapes(layout, top, layer, box, skip):
     return region
 
 
-def move_bondpads(layout, top, die):
-    """Move each bond pad BONDPAD_GAP away from the I/O cell it abuts and bridge the gap on TopMetal2.
+def bridge_bondpads(layout, top, die):
+    """Join each bond pad to the I/O cell that it stands BONDPAD_GAP from by a TopMetal2 bridge.
 
-    Returns the bridges, which the fill keeps out of like the bond pads."""
+    flow/eco.tcl moves the bond pads in the database, so the GDS only gains the bridges. Returns
+    their number and the bridges, which the fill keeps out of like the bond pads."""
     ios = [instance.bbox() for instance in top.each_inst()
            if re.match(r"^sg13g2_IOPad", instance.cell.name)]
     bridges = db.Region()
     gap = um(layout, BONDPAD_GAP)
-    moved = 0
-    for instance in list(top.each_inst()):
+    count = 0
+    for instance in top.each_inst():
         if not BONDPAD_CELLS.match(instance.cell.name):
             continue
         pad = instance.bbox()
-        touching = [io for io in ios if io.touches(pad) and not io.overlaps(pad)]
-        if len(touching) != 1:
-            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} touches {len(touching)} I/O cells")
-        io = touching[0]
-        if io.bottom == pad.top:
-            shift, bridge = db.Vector(0, -gap), db.Box(pad.left, pad.top - gap, pad.right, pad.top)
-        elif io.top == pad.bottom:
-            shift, bridge = db.Vector(0, gap), db.Box(pad.left, pad.bottom, pad.right, pad.bottom + gap)
-        elif io.left == pad.right:
-            shift, bridge = db.Vector(-gap, 0), db.Box(pad.right - gap, pad.bottom, pad.right, pad.top)
-        elif io.right == pad.left:
-            shift, bridge = db.Vector(gap, 0), db.Box(pad.left, pad.bottom, pad.left + gap, pad.top)
-        else:
-            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} only meets its I/O cell at a corner")
-        instance.transform(db.Trans(shift))
-        if not instance.bbox().inside(die):
-            raise SystemExit(f"bond pad moved off the die: {instance.bbox().to_dtype(layout.dbu)}")
+        if any(io.touches(pad) for io in ios):
+            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} abuts its I/O cell; "
+                             "flow/eco.tcl moves bond pads off them")
+        bridge = None
+        for io in ios:
+            if io.bottom == pad.top + gap and io.left < pad.right and io.right > pad.left:
+                bridge = db.Box(pad.left, pad.top, pad.right, io.bottom)
+            elif io.top == pad.bottom - gap and io.left < pad.right and io.right > pad.left:
+                bridge = db.Box(pad.left, io.top, pad.right, pad.bottom)
+            elif io.left == pad.right + gap and io.bottom < pad.top and io.top > pad.bottom:
+                bridge = db.Box(pad.right, pad.bottom, io.left, pad.top)
+            elif io.right == pad.left - gap and io.bottom < pad.top and io.top > pad.bottom:
+                bridge = db.Box(io.right, pad.bottom, pad.left, pad.top)
+            if bridge is not None:
+                break
+        if bridge is None:
+            raise SystemExit(f"bond pad at {pad.to_dtype(layout.dbu)} stands {BONDPAD_GAP} um from no I/O cell")
         top.shapes(layout.layer(*TOPMETAL2)).insert(bridge)
         bridges.insert(bridge)
-        moved += 1
-    return moved, bridges.merged()
+        count += 1
+    return count, bridges.merged()
 
 
 def fill_cells(layout, name, passes):
@@ -305,8 +306,8 @@ def main():
         inside = add_sealring(layout, top, die, seal_file)
     print(f"seal ring placed, {time.time() - start:.0f} s")
 
-    moved, bridges = move_bondpads(layout, top, die)
-    print(f"{moved} bond pads moved {BONDPAD_GAP} um out, bridged on TopMetal2")
+    bridged, bridges = bridge_bondpads(layout, top, die)
+    print(f"{bridged} bond pads bridged to their I/O cells on TopMetal2")
 
     if not args.no_fill:
         macros = instance_boxes(top, MACRO_CELLS)
