@@ -24,6 +24,7 @@ G4     3c54a67    global routing with repair      -0.48 (GR)  -24.8      fixed  
 E4     9c37d3d    routed, ECO round, sealed GDS   -0.42 (SO)  -1.72      +0.081     0         0 (DRT)   --   54.9% of the free core
 E6     cf42838    ECO round on R4, sealed GDS     -0.60 (SO)  -4.08      met        --        0 (DRT)   no   54.7% of the free core
 E7     fb710ae    second ECO round, sealed GDS    -0.06 (SO)  -0.058     met        --        0 (DRT)   --   54.7% of the free core
+E8     fb710ae    third ECO round, sealed GDS     0.007 (SO)  0          met        --        0 (DRT)   --   54.7% of the free core
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -32,6 +33,6 @@ tree propagated after C3 and global-routing parasitics (GR) in G3, in the flow's
 and ``test_mode`` free. F1 repaired no setup on purpose. R3's slack is the sign-off's (SO), func mode
 at the slow corner for setup and the fast corner for hold, on extracted parasitics; its record is
 ``route_3.rst``. Run 4 (V4 to E4) is recorded in ``route_4.rst``. E4's slack is the sign-off's after
-the ECO round on the routed database. The ECO rounds E6 and E7 on R4's routed database, and the
+the ECO round on the routed database. The ECO rounds E6, E7 and E8 on R4's routed database, and the
 stopped fresh run R5, are recorded in ``eco_6.rst``; E6's LVS failed on bond pads moved in its GDS
 alone.

@@ -19,28 +19,29 @@ in orange.
 ![Routed chip](runs/img/ptx_top_route.png)
 
 The routed chip of run E7 as the flow streams it, before seal ring and fill (drawn by
-`scripts/gds_picture.py`).
+`scripts/gds_picture.py`); E8 differs from it in 101 rerouted nets.
 
 ## Status
 
 Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 83,441 logic cells) has been
 synthesized, placed, given its clock trees, routed without overflow or router violation, repaired on
 the sign-off's own extraction in ECO rounds, and streamed with the kit's seal ring and fill. The
-latest sign-off is of run E7, two ECO rounds (E6, E7) on the routed database of run 4: setup misses by
-0.058 ns on one of 26,669 endpoints at the slow corner, hold passes in both modes at every corner, and
-the clocks (slew, skew, latency) pass. Open there: 4 slew and 16 capacitance misses at the slow corner
-on nets that the ECO's repairs made, spi_miso's pad at 10.25 pF (the locked 10 pF board load plus the
-pad's own pin, beyond every tri-state pad's tables; the requirements give that load to the motion port
-and triggers only, so this is a `lock:` row), the sign-off's `top_layer` item (`tool:` row; `make
-signal-layers` stands in) and the routed utilization of 54.7% against a band of 50 to 54%. Each miss
-is a row in `signoff/pending`. LVS and DRC of E7's sealed GDS are in the run recorded in
-`runs/eco_6.rst`; on E6's GDS, which has the same fill and bond pads, the main, density and well rule
-decks of the sign-off's DRC found no marker.
+latest sign-off is of run E8, three ECO rounds (E6, E7, E8) on the routed database of run 4: setup
+is met at every corner (+0.007 ns at the slow corner; -0.42 ns in E4), hold in both modes at every
+corner, and the clocks (slew, skew, latency). Open there: 4 slew and 15 capacitance misses at the slow
+corner on nets that the ECO's repairs made, spi_miso's pad at 10.25 pF (the locked 10 pF board load
+plus the pad's own pin, beyond every tri-state pad's tables; the requirements give that load to the
+motion port and triggers only, so this is a `lock:` row), the sign-off's `top_layer` item (`tool:`
+row; `make signal-layers` stands in), and the routed utilization of 54.7% against a band of 50 to
+54%. Each miss is a row in `signoff/pending`. E8's sign-off run leaves DRC out, since its decks take
+over two hours and did not fit in memory beside other runs; on E6's sealed GDS, which has the same
+fill and bond pads, every DRC deck that ended (main rules, density, wells, front end and five of six
+extra decks) found no marker.
 
 Layout figures come from run 4 up to detailed routing (flow inputs of commit 3c54a67,
-`runs/route_4.rst`), then from the ECO rounds E6 (`flow/eco.tcl` of commit cf42838) and E7 (commit
-fb710ae) and the GDS finish of commit fb710ae (`runs/eco_6.rst`). Sign-off figures come from
-`signoff run` on E7 (`build/signoff/e7`) and, where named, on E6 (`build/signoff/e6`).
+`runs/route_4.rst`), then from the ECO rounds E6 (`flow/eco.tcl` of commit cf42838), E7 and E8
+(commit fb710ae) and the GDS finish of commit fb710ae (`runs/eco_6.rst`). Sign-off figures come from
+`signoff run` on E8 (`build/signoff/e8`) and, where named, on E7 and E6.
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
@@ -49,45 +50,43 @@ table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -0.058 ns at the slow corner (1 of 26,669 endpoints; -0.42 ns on 12 in E4), met at typical and fast; hold met in both modes at every corner; the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.48 at global routing | E7 sign-off; P4, C4, G4 |
-| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E7 sign-off |
-| Electrical | Liberty and SDC limits | 4 slew and 17 capacitance misses at the slow corner (81 and 38 in E4, 530 and 306 in R3), one of them spi_miso's pad (`lock:` row); fanout met; clock slew met (206 ps on 2 pins at typical in E4) | E7 sign-off |
-| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E6, E7 |
-| Placement, grid, antenna, corners, parasitics, macros, power | sign-off | passed | E7 sign-off |
-| Utilization | 52% of the free core | 49.5% after placement; 54.7% on the routed database (band 50 to 54%, own check fails, pending) | P4, E7, `make utilization` |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup met, +0.007 ns at the slow corner (-0.058 ns in E7, -0.42 ns in E4), met at typical and fast; hold met in both modes at every corner; the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.48 at global routing | E8 sign-off; P4, C4, G4 |
+| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E8 sign-off |
+| Electrical | Liberty and SDC limits | 4 slew and 16 capacitance misses at the slow corner (81 and 38 in E4, 530 and 306 in R3), one of them spi_miso's pad (`lock:` row); fanout met; clock slew met (206 ps on 2 pins at typical in E4) | E8 sign-off |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E6 to E8 |
+| Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E8 sign-off |
+| Utilization | 52% of the free core | 49.5% after placement; 54.7% on the routed database (band 50 to 54%, own check fails, pending) | P4, E8, `make utilization` |
 | LVS | sign-off | E7: in its sign-off run (see `runs/eco_6.rst`). E6 failed the cell comparison because its bond pads had moved in the GDS only; E4 passed 26 of 26 | E7, E6, E4 sign-off |
 | Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
 | Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
-| Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E7): main rules, density and well decks without a marker (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the largest extra deck was still running at the time of writing | E6 sign-off (`build/signoff/e6/drc`) |
-| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E7 sign-off `bench` |
+| Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E8): main rules, density, wells, front end and five of six extra decks without a marker (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the largest extra deck had not ended; E8's own sign-off left DRC out | E6 sign-off (`build/signoff/e6/drc`) |
+| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E8 sign-off `bench` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,689 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 7d993da |
-| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E7 sign-off |
-| Equivalence, structure, crossings, coverage, gate simulation | sign-off | passed | E7 sign-off |
+| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E8 sign-off |
+| Equivalence, structure, crossings, coverage | sign-off | passed | E8 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20; survivors explained in `doc/verification.rst` | RTL 7d993da, bench c5fdede |
 | Early sign-off | SDC and exceptions | lock, sdc, constrained, exceptions passed | CI run of commit 0f829b5 |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | CI run of commit 0f829b5 |
-| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length; bad case rejected | E7, `make scan-shift` |
-| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | E7 netlist, `make xcheck` |
+| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length; bad case rejected | E8, `make scan-shift` |
+| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | E8 netlist, `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | passed in 1,295 s (the CI run of the last landing), 1,251 s at four threads in a clean clone of commit 0f829b5 | commit 15d97ce, 0f829b5 |
 
 ## Open items
 
 Open, with the reason:
 
-* Setup at the slow corner misses by 0.058 ns on one crossbar endpoint (`u_xbar/tag_index[0][66]` to
-  `rsp_data[45]`) in E7. The ECO's view had it at +0.110 ns: the nets that its repairs make get a
-  placement estimate, and the router lays some of them longer. A third round (E8) was run on E7.
-* 4 slew and 16 capacitance misses at the slow corner remain on nets that the ECO's repairs made, for
-  the same reason.
+* 4 slew and 15 capacitance misses at the slow corner remain on nets that the ECO's repairs made: the
+  repairs see a placement estimate for those nets, and the router lays some of them longer. A further
+  round's repair, on the extracted parasitics, left the 4 slew misses (E8).
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
-* DRC and LVS of E7's sealed GDS: see `runs/eco_6.rst` for how far its sign-off run had come. On E6's
-  GDS the main, density and well decks gave no marker.
+* DRC of E8's sealed GDS was not run; on E6's GDS every deck that ended gave no marker, and the
+  largest extra deck had not ended. LVS: see `runs/eco_6.rst` for E8's result.
 * Utilization on the routed database is 54.7%, over the 54% band.
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
-  on E6 and E7 with the same result); `make signal-layers` stands in.
+  on E6 and E8 with the same result); `make signal-layers` stands in.
 * The lane placement guide is off: with it, the placer's region overflow stayed at 2.82.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
   `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
@@ -98,7 +97,7 @@ Open, with the reason:
   array of packed structures. The `pause` run is not among the sign-off's twelve runs.
 * The package fit of the 38 south pads on a 64-lead QFN is an open item for the customer.
 
-Closed in the ECO rounds E6 and E7: hold, the clock slew of two lane registers (moved off an upper
+Closed in the ECO rounds E6 to E8: setup, hold, the clock slew of two lane registers (moved off an upper
 tree net onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with a buffer to
 the pad), the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond
 pads' exit length and the TopMetal fill spacing.
