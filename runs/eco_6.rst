@@ -87,8 +87,9 @@ spi_miso's pad alone at typical and fast; hold, fanout and the motion port met. 
 killed by the kernel's out-of-memory killer (12 GB resident) while its LVS and DRC decks ran beside
 E6's DRC and E8's ECO, so routing, ir, mutants, rtl, LVS and DRC of E7 were not reported.
 
-E6's DRC (the main rules, density, wells and the extra decks in ``build/signoff/e6/drc``) had found
-no marker in the decks that had ended by then; its largest extra deck was still running.
+E6's DRC (``build/signoff/e6/drc``, 12,484 s) ended with no marker in any rule deck: main rules,
+front end, wells, density and the six extra decks. It failed only its cell comparison, on the bond
+pads that E6 had moved in the GDS alone.
 
 E8
 --

@@ -26,17 +26,18 @@ The routed chip of run E7 as the flow streams it, before seal ring and fill (dra
 Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 83,441 logic cells) has been
 synthesized, placed, given its clock trees, routed without overflow or router violation, repaired on
 the sign-off's own extraction in ECO rounds, and streamed with the kit's seal ring and fill. The
-latest sign-off is of run E8, three ECO rounds (E6, E7, E8) on the routed database of run 4: setup
-is met at every corner (+0.007 ns at the slow corner; -0.42 ns in E4), hold in both modes at every
+latest sign-off is of run E8, three ECO rounds (E6, E7, E8) on the routed database of run 4: setup is
+met at every corner (+0.007 ns at the slow corner; -0.42 ns in E4), hold in both modes at every
 corner, and the clocks (slew, skew, latency). Open there: 4 slew and 15 capacitance misses at the slow
 corner on nets that the ECO's repairs made, spi_miso's pad at 10.25 pF (the locked 10 pF board load
 plus the pad's own pin, beyond every tri-state pad's tables; the requirements give that load to the
 motion port and triggers only, so this is a `lock:` row), the sign-off's `top_layer` item (`tool:`
-row; `make signal-layers` stands in), and the routed utilization of 54.7% against a band of 50 to
-54%. Each miss is a row in `signoff/pending`. E8's sign-off run leaves DRC out, since its decks take
-over two hours and did not fit in memory beside other runs; on E6's sealed GDS, which has the same
-fill and bond pads, every DRC deck that ended (main rules, density, wells, front end and five of six
-extra decks) found no marker.
+row; `make signal-layers` stands in), and the routed utilization of 54.7% against a band of 50 to 54%.
+Each miss is a row in `signoff/pending`. E8's sign-off run leaves DRC out, since its decks take three
+and a half hours and did not fit in memory beside other runs. On E6's sealed GDS, which has the same
+fill and bond pads, every rule deck of the sign-off's DRC ended without a marker (12,484 s); that DRC
+failed only its cell comparison, on E6's bond pads, which E6 had moved in the GDS alone and which E7
+and E8 move in the database.
 
 Layout figures come from run 4 up to detailed routing (flow inputs of commit 3c54a67,
 `runs/route_4.rst`), then from the ECO rounds E6 (`flow/eco.tcl` of commit cf42838), E7 and E8
@@ -56,11 +57,11 @@ table in `runs/README.rst`.
 | Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E6 to E8 |
 | Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E8 sign-off |
 | Utilization | 52% of the free core | 49.5% after placement; 54.7% on the routed database (band 50 to 54%, own check fails, pending) | P4, E8, `make utilization` |
-| LVS | sign-off | E7: in its sign-off run (see `runs/eco_6.rst`). E6 failed the cell comparison because its bond pads had moved in the GDS only; E4 passed 26 of 26 | E7, E6, E4 sign-off |
+| LVS | sign-off | E8: still running at the time of writing (see `runs/eco_6.rst`). E6 failed the cell comparison because its bond pads had moved in the GDS only; E4 passed 26 of 26 | E8, E6, E4 sign-off |
 | Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
 | Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
-| Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E8): main rules, density, wells, front end and five of six extra decks without a marker (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the largest extra deck had not ended; E8's own sign-off left DRC out | E6 sign-off (`build/signoff/e6/drc`) |
+| Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E8): every rule deck without a marker, density included (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the cell comparison failed on E6's bond pads (moved in the GDS alone, fixed in E7); E8's own sign-off left DRC out | E6 sign-off (`build/signoff/e6/drc`) |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E8 sign-off `bench` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,689 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 7d993da |
 | Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E8 sign-off |
@@ -82,8 +83,10 @@ Open, with the reason:
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
-* DRC of E8's sealed GDS was not run; on E6's GDS every deck that ended gave no marker, and the
-  largest extra deck had not ended. LVS: see `runs/eco_6.rst` for E8's result.
+* DRC of E8's sealed GDS was not run; on E6's GDS every rule deck ended without a marker. LVS of E8:
+  see `runs/eco_6.rst`.
+* `runs/signoff.csv` still holds R3's figures, so the sign-off's `record` check fails; a complete
+  run with `--record` on the final database rewrites it.
 * Utilization on the routed database is 54.7%, over the 54% band.
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
   on E6 and E8 with the same result); `make signal-layers` stands in.
