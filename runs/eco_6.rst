@@ -103,9 +103,9 @@ cannot end before this record and E7's run showed that they do not fit in memory
 E8's sign-off (``build/signoff/e8``): setup met at every corner, +0.007 ns at the slow corner (worst
 endpoint ``gen_lane[1].u_lane/comb[55]``), hold met in both modes at every corner, and lock, design,
 size, bench, structure, placement, antenna, grid, crossings, coverage, parasitics, corners, equiv,
-constrained, clocks, sdc, exceptions, gatesim, power, mutants and ir passed. Open: 4 slew misses at
-the slow corner (``wire28005/A`` 3.79 ns and ``u_sequencer/_08212_/Y`` 3.77 ns, at most 2.51: the
-round's repair, now on the extracted parasitics, left them), 16 capacitance misses there (15 ECO
-buffers such as ``fanout28034/X`` at 316 fF, and spi_miso's pad), spi_miso's pad at typical and fast,
-and ``top_layer`` (the ``tool:`` row). The own checks on E8: scan-shift, xcheck, outline and
-signal-layers pass; utilization fails at 54.7%.
+constrained, clocks, sdc, exceptions, gatesim, power, mutants, ir, macros and rtl passed. Open: 4
+slew misses at the slow corner (``wire28005/A`` 3.79 ns and ``u_sequencer/_08212_/Y`` 3.77 ns, at
+most 2.51: the round's repair, now on the extracted parasitics, left them), 16 capacitance misses
+there (15 ECO buffers such as ``fanout28034/X`` at 316 fF, and spi_miso's pad), spi_miso's pad at
+typical and fast, and ``top_layer`` (the ``tool:`` row). The own checks on E8: scan-shift, xcheck,
+outline and signal-layers pass; utilization fails at 54.7%.
