@@ -57,9 +57,9 @@ table in `runs/README.rst`.
 | Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E6 to E8 |
 | Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E8 sign-off |
 | Utilization | 52% of the free core | 49.5% after placement; 54.7% on the routed database (band 50 to 54%, own check fails, pending) | P4, E8, `make utilization` |
-| LVS | sign-off | E8: still running at the time of writing (see `runs/eco_6.rst`). E6 failed the cell comparison because its bond pads had moved in the GDS only; E4 passed 26 of 26 | E8, E6, E4 sign-off |
-| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (bank request stage +0.12 ns and more; -0.86 ns in R3); hand-off note `runs/bank_latency.rst` | E4, `make bank-latency` |
-| Current density | technology LEF's DC limits | passed, worst TopVia2 at 0.18 of its limit | E4, `make current-density` |
+| LVS | sign-off | passed, 26 of 26 items, on E8's sealed GDS (E6 failed the cell comparison on its GDS-only bond pad move) | E8 sign-off |
+| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on E8) | E8, `make bank-latency` |
+| Current density | technology LEF's DC limits | passed, every strap and via within its limit | E8, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
 | Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E8): every rule deck without a marker, density included (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the cell comparison failed on E6's bond pads (moved in the GDS alone, fixed in E7); E8's own sign-off left DRC out | E6 sign-off (`build/signoff/e6/drc`) |
 | Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E8 sign-off `bench` |
@@ -83,8 +83,8 @@ Open, with the reason:
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
-* DRC of E8's sealed GDS was not run; on E6's GDS every rule deck ended without a marker. LVS of E8:
-  see `runs/eco_6.rst`.
+* DRC of E8's sealed GDS was not run; on E6's GDS every rule deck ended without a marker. LVS of E8
+  passed.
 * `runs/signoff.csv` still holds R3's figures, so the sign-off's `record` check fails; a complete
   run with `--record` on the final database rewrites it.
 * Utilization on the routed database is 54.7%, over the 54% band.
