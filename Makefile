@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pd
 PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
 CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
-ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL)
+ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL) scripts/eco_rounds.sh
 GDS_INPUTS = $(WORK)/eco.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
@@ -52,7 +52,9 @@ place: floorplan
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb'
 
 # CI stops after detailed placement, ahead of the timing repair: the early sign-off and the floorplan
-# check judge constraints, macros, pads and chains, none of which the repair changes
+# check judge constraints, macros, pads and chains, none of which the repair changes. Global placement
+# alone is not enough: it leaves cells in the SRAM halos (1,304 in a trial), which only the detailed
+# placer clears, and the floorplan check holds the halos clear.
 place-global: floorplan
 	@rm -f $(WORK)/place.stamp
 	@$(STAGE) $(WORK)/place_global.stamp $(PLACE_INPUTS) -- sh -c '\
@@ -71,16 +73,11 @@ route: cts
 	@$(STAGE) $(WORK)/route.stamp $(ROUTE_INPUTS) -- sh -c '\
 	  $(ORFS) do-route do-finish && cp $(RESULTS)/6_final.odb $(RESULTS)/6_final_route.odb'
 
-# ECO round on the routed database (flow/eco.tcl): the sign-off extracts it, the repairs work on those
-# parasitics, and the flow's final report then takes the result
-ECO_SPEF = build/signoff/$(notdir $(WORK))_eco/parasitics
-ECO_RECIPE = cp $(RESULTS)/6_final_route.odb $(RESULTS)/6_final.odb && \
-  signoff run signoff/ptx_top.toml --only parasitics -D work=$(notdir $(WORK)) \
-    --out build/signoff/$(notdir $(WORK))_eco -j $(NUM_CORES) && \
-  rm -f $(RESULTS)/6_1_fill.odb.eco.ok && \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco PTX_ECO_IN=6_final_route.odb \
-    PTX_ECO_SPEF=$(CURDIR)/$(ECO_SPEF) PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) && \
-  test -f $(RESULTS)/6_1_fill.odb.eco.ok && $(ORFS) do-6_report
+# ECO rounds on the routed database (scripts/eco_rounds.sh, flow/eco.tcl): in each, the sign-off
+# extracts the database as it stands, the repairs work on those parasitics and the touched nets are
+# routed again; ECO_ROUNDS (default 2, in the script) sets their number.
+ECO_RECIPE = PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) scripts/eco_rounds.sh $(WORK) $(RESULTS) $(NUM_CORES) \
+  $(ORFS)
 GDS_RECIPE = $(ORFS) do-gds && \
   $(MAKE) --no-print-directory gds-finish IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/6_sealed.gds
 eco: route

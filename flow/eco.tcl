@@ -82,6 +82,74 @@ foreach sram [ptx_insts_like RM_IHPSG13_*] {
 }
 utl::info FLW 941 "[dict size $moved_ties] tie cells moved to their SRAM pins, $removed_diodes diodes removed"
 
+# Shared tie cells. The only scan flop of the kit has a reset pin, so every flop without a reset has
+# its RESET_B tied high, and the flow's tie repair gives each tied pin a tie cell of its own: 8,424
+# of run 9's 10,472 tie cells drive one RESET_B each, 0.076 mm2 in all, two points of utilization
+# (54.6% routed, band 50 to 54%). Tied standard-cell pins within one 50 um square now share a tie
+# cell, up to the kit's fanout limit of 8: the tie nearest the group's centre stays where it is and
+# the others go with their nets. SRAM inputs keep their own ties at their pins (see above).
+set block [ord::get_db_block]
+set ::ptx_tie_fanout 8
+set tie_bucket [ord::microns_to_dbu 50]
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "sg13g2_tiehi" && $master ne "sg13g2_tielo"} continue
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || $net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[[[$load getInst] getMaster] isBlock]} continue
+  lassign [[$load getInst] getLocation] lx ly
+  dict lappend tie_groups "$master/[expr {$lx / $tie_bucket}]/[expr {$ly / $tie_bucket}]" \
+    [list $inst $net $load]
+}
+set shared_ties 0
+set removed_ties 0
+dict for {key members} $tie_groups {
+  for {set i 0} {$i < [llength $members]} {incr i $::ptx_tie_fanout} {
+    set chunk [lrange $members $i [expr {$i + $::ptx_tie_fanout - 1}]]
+    if {[llength $chunk] < 2} continue
+    set cx 0
+    set cy 0
+    foreach member $chunk {
+      lassign [[lindex $member 0] getLocation] tx ty
+      incr cx $tx
+      incr cy $ty
+    }
+    set cx [expr {$cx / [llength $chunk]}]
+    set cy [expr {$cy / [llength $chunk]}]
+    set keeper ""
+    foreach member $chunk {
+      lassign [[lindex $member 0] getLocation] tx ty
+      set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+      if {$keeper eq "" || $distance < $keeper_distance} {
+        set keeper $member
+        set keeper_distance $distance
+      }
+    }
+    set keeper_net [lindex $keeper 1]
+    foreach member $chunk {
+      if {$member eq $keeper} continue
+      lassign $member inst net load
+      $load disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      $load connect $keeper_net
+      incr removed_ties
+    }
+    incr shared_ties
+  }
+}
+utl::info FLW 955 "$removed_ties tie cells removed: their pins share $shared_ties tie cells, at most $::ptx_tie_fanout pins each"
+
 # Registers on an upper net of the clock tree: the tree builder left two lane registers on a 1.3 mm
 # net between leaf buffers (R4: 206 ps of clock slew at typical, limit 150). A register more than
 # 200 um from such a net's driver moves to the output net of the nearest leaf buffer on that net.
@@ -258,6 +326,20 @@ if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
 # comes first, so that the repairs have a parasitics source for the nets they create or change:
 # without it they saw those nets with no wire at all, and sign-off read the crossbar 0.8 ns slower
 # than this session (run E6). The SPEF then replaces the estimate on every net that it names.
+#
+# Nets that the repairs create or change are routed later, and the router lays some of them longer than
+# the placement estimate: 15 buffers that E8's repair made at most 240 fF (the 300 fF limit less the
+# 20% margin) came out at up to 316 fF once routed, 1.32 times that. The estimate's wire resistance
+# and capacitance are therefore scaled by PTX_ECO_WIRE_FACTOR (1.35). Only estimated nets see it: the
+# SPEF replaces the estimate on every net that it names and that the repairs leave as it is.
+set wire_factor [expr {[info exists ::env(PTX_ECO_WIRE_FACTOR)] ? $::env(PTX_ECO_WIRE_FACTOR) : 1.35}]
+foreach scene [sta::scenes] {
+  set wire_r [expr {[est::wire_signal_resistance $scene] * $wire_factor}]
+  set wire_c [expr {[est::wire_signal_capacitance $scene] * $wire_factor}]
+  est::set_h_wire_signal_rc_cmd $scene $wire_r $wire_c
+  est::set_v_wire_signal_rc_cmd $scene $wire_r $wire_c
+}
+utl::info FLW 950 "signal wire estimate scaled by $wire_factor for the nets that the repairs make"
 estimate_parasitics -placement
 foreach {corner spef} [list slow slow_1p08V_125C fast fast_1p32V_m40C] {
   read_spef -corner $corner $::env(PTX_ECO_SPEF)/$spef.spef
@@ -270,6 +352,69 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Pins still over their slew or capacitance limit after repair_design. It buffers a net by its Steiner
+# estimate, and on a routed net much longer than that estimate it found nothing to do: in E7 and E8
+# u_engine/u_sequencer/_08212_/Y kept 3.77 ns of slew (limit 2.51) on extracted parasitics. The driver
+# of each such net takes a bigger size of its own kind if it is a buffer or inverter under drive 8,
+# and otherwise a buf_8 beside it that drives all the net's loads. Clock nets, pads and tie cells stay.
+proc ptx_residual_electrical {tag} {
+  set report $::env(REPORTS_DIR)/6_eco_residual_$tag.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set nets [dict create]
+  set unread 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      incr unread
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  close $fh
+  if {$unread} { utl::error FLW 953 "$unread violator lines of $report not understood" }
+  set resized 0
+  set buffered 0
+  set skipped 0
+  dict for {net_name net} $nets {
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver $pin } else { lappend loads $pin }
+    }
+    set dbnet [sta::sta_to_db_net $net]
+    if {$driver eq "" || ![llength $loads] || [$dbnet getSigType] eq "CLOCK"} {
+      incr skipped
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_IOPad*" $master] || [string match "sg13g2_tie*" $master]} {
+      incr skipped
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 8} {
+      set bigger sg13g2_${kind}_[expr {$size < 4 ? 4 : 8}]
+      replace_cell [get_cells -of_objects $driver] $bigger
+      utl::info FLW 951 "[get_full_name $driver] on $net_name: $master to $bigger"
+      incr resized
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ptx_eco_drive_$tag -net_name ptx_eco_drive_net_$tag
+      utl::info FLW 952 "[get_full_name $driver] on $net_name ($master, [llength $loads] loads): a buf_8 beside it"
+      incr buffered
+    }
+  }
+  utl::info FLW 954 "residual slew and capacitance misses: $resized drivers resized, $buffered buffered, $skipped nets left (clock, pad, tie or no driver)"
+}
+ptx_residual_electrical r[expr {[info exists ::env(PTX_ECO_ROUND)] ? $::env(PTX_ECO_ROUND) : 0}]
 # Sign-off read the lanes' worst path 0.17 ns worse than this session's two-corner view did (run E4)
 set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_ECO_SETUP_MARGIN) : 0.2}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
