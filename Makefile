@@ -75,7 +75,7 @@ route: cts
 
 # ECO rounds on the routed database (scripts/eco_rounds.sh, flow/eco.tcl): in each, the sign-off
 # extracts the database as it stands, the repairs work on those parasitics and the touched nets are
-# routed again; ECO_ROUNDS (default 2, in the script) sets their number.
+# routed again; ECO_ROUNDS (default 3, in the script) sets their number.
 ECO_RECIPE = PTX_ECO_TCL=$(abspath $(PTX_ECO_TCL)) scripts/eco_rounds.sh $(WORK) $(RESULTS) $(NUM_CORES) \
   $(ORFS)
 GDS_RECIPE = $(ORFS) do-gds && \
@@ -113,8 +113,10 @@ SIGNOFF_OUTPUTS = PHYS_IR=build/signoff/ptx_top/ir \
   PHYS_SPEF_SLOW=build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef \
   PHYS_SPEF_FAST=build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: gds
-	@status=0; signoff run signoff/ptx_top.toml -j $(NUM_CORES) || status=1; \
+	@status=0; signoff run signoff/ptx_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_OUTPUTS) || { echo "own check failed: $$check"; status=1; }; \
 	done; \

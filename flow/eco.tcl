@@ -150,6 +150,78 @@ dict for {key members} $tie_groups {
 }
 utl::info FLW 955 "$removed_ties tie cells removed: their pins share $shared_ties tie cells, at most $::ptx_tie_fanout pins each"
 
+# Chains of repair buffers. The resizer's setup repair strings rebuffer cells one behind the other,
+# each driving only the next: run 9's second round left 10 chains of 3 to 27 buffers (125 in all),
+# and the sign-off's worst setup path (-0.17 ns) ran through two of them, 12 and 6 buf_1 in a row
+# with 1.3 ns between them. Each chain goes, and its loads return to the net that fed it; the
+# repairs below then buffer those nets again where they need it.
+proc ptx_is_rebuffer {inst} {
+  return [expr {[string match "*rebuffer*" [$inst getName]] &&
+                [string match "sg13g2_buf_*" [[$inst getMaster] getName]]}]
+}
+proc ptx_out_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc ptx_chain_next {inst} {
+  set net [ptx_out_net $inst]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return "" }
+  set next [[lindex $loads 0] getInst]
+  if {[ptx_is_rebuffer $next]} { return $next }
+  return ""
+}
+set rebuffers {}
+set has_prev [dict create]
+foreach inst [$block getInsts] {
+  if {![ptx_is_rebuffer $inst]} continue
+  lappend rebuffers $inst
+  set next [ptx_chain_next $inst]
+  if {$next ne ""} { dict set has_prev [$next getName] 1 }
+}
+set removed_chains 0
+set removed_chain_buffers 0
+foreach head $rebuffers {
+  if {[dict exists $has_prev [$head getName]]} continue
+  set chain [list $head]
+  set cur $head
+  while {[set next [ptx_chain_next $cur]] ne ""} {
+    lappend chain $next
+    set cur $next
+  }
+  if {[llength $chain] < 3} continue
+  set source [[$head findITerm A] getNet]
+  set tail_net [ptx_out_net [lindex $chain end]]
+  if {$source eq "NULL" || $tail_net eq "NULL" || [llength [$tail_net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$tail_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set nets {}
+  foreach inst $chain {
+    lappend nets [ptx_out_net $inst]
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  foreach iterm $loads {
+    $iterm connect $source
+  }
+  incr removed_chains
+  incr removed_chain_buffers [llength $chain]
+}
+utl::info FLW 956 "$removed_chains chains of three or more repair buffers removed, $removed_chain_buffers buffers"
+
 # Registers on an upper net of the clock tree: the tree builder left two lane registers on a 1.3 mm
 # net between leaf buffers (R4: 206 ps of clock slew at typical, limit 150). A register more than
 # 200 um from such a net's driver moves to the output net of the nearest leaf buffer on that net.
@@ -417,7 +489,11 @@ proc ptx_residual_electrical {tag} {
 ptx_residual_electrical r[expr {[info exists ::env(PTX_ECO_ROUND)] ? $::env(PTX_ECO_ROUND) : 0}]
 # Sign-off read the lanes' worst path 0.17 ns worse than this session's two-corner view did (run E4)
 set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_ECO_SETUP_MARGIN) : 0.2}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# The last round repairs setup by sizing, pin swaps and cloning alone: buffers that it inserts are
+# routed after its view, and no later round reads them extracted (run 9: the second round's chains)
+set setup_args {}
+if {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)} { lappend setup_args -skip_buffering }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move

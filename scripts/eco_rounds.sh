@@ -1,12 +1,13 @@
 #!/bin/sh
 # ECO rounds on a routed work folder (flow/eco.tcl), then the flow's final report.
-# Usage: eco_rounds.sh WORK RESULTS NUM_CORES ORFS-COMMAND...  (ECO_ROUNDS in the environment, default 2)
+# Usage: eco_rounds.sh WORK RESULTS NUM_CORES ORFS-COMMAND...  (ECO_ROUNDS in the environment, default 3)
 # Each round: the sign-off extracts the database as it stands (6_final.odb), flow/eco.tcl repairs on
 # those parasitics and routes the touched nets again, and its result becomes 6_final.odb for the next
 # round. A round's own repairs are routed after its view, so only the next round reads them extracted.
-# E6 to E8 took three rounds on R4's routed database, after edits that the first round now makes.
+# E6 to E8 took three rounds on R4's routed database; run 9 missed setup on one endpoint after two.
+# The last round repairs setup without new buffers (PTX_ECO_LAST).
 set -e
-rounds=${ECO_ROUNDS:-2}
+rounds=${ECO_ROUNDS:-3}
 work=$1
 results=$2
 cores=$3
@@ -21,7 +22,8 @@ while [ "$round" -le "$rounds" ]; do
   signoff run signoff/ptx_top.toml --only parasitics -D work="$name" --out "build/signoff/${name}_eco" -j "$cores"
   rm -f "$results/6_1_fill.odb.eco.ok"
   "$@" run RUN_SCRIPT="$(pwd)/flow/eco.tcl" RUN_LOG_NAME_STEM="6_eco_$round" PTX_ECO_IN=6_eco_in.odb \
-    PTX_ECO_ROUND="$round" PTX_ECO_SPEF="$spef" PTX_ECO_TCL="$PTX_ECO_TCL"
+    PTX_ECO_ROUND="$round" PTX_ECO_LAST=$([ "$round" -eq "$rounds" ] && echo 1 || echo 0) \
+    PTX_ECO_SPEF="$spef" PTX_ECO_TCL="$PTX_ECO_TCL"
   # The flow's run target hides the exit status, so the round looks for the file that eco.tcl writes last
   test -f "$results/6_1_fill.odb.eco.ok"
   cp "$results/6_1_fill.odb" "$results/6_final.odb"

@@ -1,0 +1,126 @@
+Run 9: the whole flow from a fresh checkout (P9, C9, G9, R9, E9)
+================================================================
+
+Run 9 rebuilt the chip with ``make`` from an empty build folder, on 8 threads: the RTL and flow
+inputs of commit 61a005a up to detailed routing, then the ECO stage and the GDS finish of this
+record's commit. Until now every layout figure came from run 4's routed database (flow inputs of
+commit 3c54a67) and three ECO rounds started by hand (E6 to E8); ``make`` had not run the later flow
+in one go.
+
+What changed in the ECO stage
+-----------------------------
+
+* ``scripts/eco_rounds.sh`` runs ``ECO_ROUNDS`` rounds (default 2): each extracts the database as it
+  stands with the sign-off's ``parasitics`` check, repairs on that SPEF with ``flow/eco.tcl`` and
+  routes the touched nets again. E6 to E8 needed three rounds by hand; the first two of them fixed
+  what ``flow/eco.tcl`` now does in its first round (ties, clock leaves, the mo_clk driver, the
+  placement estimate under the SPEF).
+* Nets that the repairs make or change are estimated with 1.35 times the platform's wire resistance
+  and capacitance (``PTX_ECO_WIRE_FACTOR``). In E8, 15 buffers that the repair had held to at most
+  240 fF (the 300 fF limit less the 20% margin) came out at up to 316 fF once routed, 1.32 times
+  that. Nets that keep their extracted parasitics are not affected.
+* After ``repair_design``, every net with a pin still over its slew or capacitance limit in the
+  round's view gets a stronger driver: a buffer or inverter under drive 8 takes drive 4 or 8, and any
+  other driver gets a ``buf_8`` beside it that drives all the net's loads. ``repair_design`` buffers by
+  the net's Steiner estimate, and on a routed net much longer than that it did nothing: in E7 and E8
+  ``u_engine/u_sequencer/_08212_/Y`` kept 3.77 ns of slew against 2.51 on extracted parasitics.
+  Clock nets, pads and tie cells are left as they are.
+* Tied pins of standard cells within one 50 um square share a tie cell, up to the fanout limit of 8;
+  the tie nearest the group's centre stays in place and the others go. The kit's only scan flop has a
+  reset pin, so every flop without a reset has RESET_B tied high, and the flow's tie repair gives
+  each tied pin its own tie cell: R9's routed database held 10,472 tie cells (0.076 mm2, two points
+  of utilization), 8,424 of them on one RESET_B each, and read 54.6% against the band of 50 to 54%.
+  On R9's routed database the step removes 6,931 tie cells and leaves 1,347 shared ones (a trial of
+  the step alone; with 25 um squares it removed 5,592). SRAM inputs keep their own tie cells at their
+  pins.
+
+Lane placement guide (trial G9)
+-------------------------------
+
+The guide (``PTX_LANE_GUIDE = 1``) was tried again on run 9's netlist, up to global placement, on 4
+threads. ``flow/floorplan.tcl`` made the band 1,230 x 900 um (x 1,234.7 to 2,465.2 um, y 842.1 to
+1,742.2 um) for 49,008 lane and crossbar cells of 0.687 mm2. The placer then read::
+
+    [INFO GPL-0014] Region name: ptx_lanes.
+    [INFO GPL-0015] Region area:                1107633.799 um^2
+    [INFO GPL-0017] Fixed instances area:       2039182.387 um^2
+    [INFO GPL-0018] Movable instances area:     770564.211 um^2
+    [INFO GPL-0019] Utilization:                   -82.719 %
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    Automatically adjusting to uniform density -0.8200.
+    [ERROR GPL-0307] RePlAce divergence detected: ...
+
+An OpenROAD script on the placer's failed database found no fixed instance and no blockage inside the
+band (0 um2 of the design's 3.53 mm2 of fixed instances), so the 2.04 mm2 of fixed area that the
+placer charges to the region, more than the region's own area, does not lie in it. The region's
+density then comes out negative, and the region's overflow stays at 2.18 until the placer gives up
+(2.82 in run P1, which is the same fault). An exclusive region (a fence) gave the same figures and the
+same error. The guide stays off; the lanes and crossbar are placed by wire length and routability
+alone.
+
+Flow figures
+------------
+
+The whole flow up to the final report took 4,253 s (71 minutes) on 8 threads: synthesis 176 s,
+placement with its repair 440 s, the tree 97 s, global routing 515 s and detailed routing 2,745 s.
+
+=====  ==============================  ==========  =========  ===========  =======================
+Stage  Step                            WNS (ns)    TNS (ns)   Hold bufs    Note
+=====  ==============================  ==========  =========  ===========  =======================
+P9     placement with repair           -0.31       -1.7       315          -2.32 before repair
+C9     tree, setup and hold repair     -0.22       -2.4       1,086 + 26   26 in shift mode
+G9     global routing with repair      -0.42 (GR)  -19.5      47           0 overflow
+R9     detailed routing                --          --         --           0 violations, 0 antenna
+=====  ==============================  ==========  =========  ===========  =======================
+
+P9 equals P4 to the picosecond, as the RTL and the placement inputs are the same. The tree and the
+steps after it differ from run 4 by the flow-mode scan constraints of commit 9c37d3d and the ties
+placed at the SRAM pins (commit 6c29070).
+
+ECO rounds E9a and E9b (commit ad1937f)
+---------------------------------------
+
+``make gds`` ran two ECO rounds on R9's routed database. Each round's view starts from the
+sign-off's extraction of its input:
+
+======================================  ======================  ======================
+Item                                    E9a (on R9)             E9b (on E9a)
+======================================  ======================  ======================
+setup before the repairs                -0.712 ns, TNS -4.20    -0.530 ns, TNS -1.23
+hold before the repairs                 +0.069 ns               +0.073 ns
+repair_design: slew, fanout, cap        93, 47, 181             19, 2, 19
+  buffers inserted, cells resized       355 in 298 nets, 26     32 in 37 nets, 7
+residual drivers after repair_design    none                    1 (a buf_8 after
+                                                                ``u_xbar/_08936_``)
+tie cells removed (shared)              6,931 (1,347 kept)      none left to share
+setup repair: buffers, resizes          139, 79                 33, 50
+its view after, against its margin      -0.197 ns, 7 endpoints  -0.157 ns, 9 endpoints
+hold buffers                            2                       1
+nets rerouted, antenna nets repaired    2,903, 21               236, 3
+======================================  ======================  ======================
+
+The setup figures after repair are measured against the 0.2 ns margin. Each round routed to no
+violation and no antenna violation.
+
+The sign-off's timing, electrical and clock checks on E9b (``build/signoff/quick``):
+
+* setup -0.170 ns at the slow corner in func mode, on one of 26,669 endpoints
+  (``gen_lane[2].u_lane/comb_pair`` to ``comb[42]``); hold +0.074 ns;
+* electrical: no slew miss and no capacitance miss but ``u_pad_spi_miso/pad`` at 10.25 pF, the
+  locked board load (E8: 4 slew and 15 capacitance misses on the ECO's nets);
+* clocks: passed, 28 of 28 items.
+
+The one setup miss ran through two chains of repair buffers that E9b's repair had made, 12 and 6
+``buf_1`` in a row with one load each, 1.3 ns of the path::
+
+     1    7.0926    0.0657    0.2069    6.7309 ^ u_engine/gen_lane[2].u_lane/rebuffer28618/X (sg13g2_buf_1)
+     1    5.4660    0.0500    0.1260    6.8569 ^ u_engine/gen_lane[2].u_lane/rebuffer28617/X (sg13g2_buf_1)
+     ...
+     1    5.4820    0.0493    0.1086   10.2395 ^ u_engine/gen_lane[2].u_lane/rebuffer28626/X (sg13g2_buf_1)
+     1    4.0119    0.0412    0.1098   10.3493 ^ u_engine/gen_lane[2].u_lane/rebuffer28625/X (sg13g2_buf_1)
+     1    4.3640    0.0430    0.1069   10.4562 ^ u_engine/gen_lane[2].u_lane/rebuffer28624/X (sg13g2_buf_1)
+
+E9b held 10 such chains of 3 to 27 buffers, 125 buffers in all, one of them (27) from the
+global-routing repair. ``flow/eco.tcl`` now removes every chain of three or more before its repairs
+(a trial on E9b removed all 10), and the last round repairs setup without inserting buffers
+(``-skip_buffering``), since nothing after it reads its new nets extracted. ``ECO_ROUNDS`` is now 3.

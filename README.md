@@ -141,9 +141,9 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make cases` | writes the bench cases from the model |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
-| `make gds` | clock tree with shift-mode hold repair, routing, the ECO round on the sign-off's extraction (`make eco`), the flow's GDS, then the seal ring and fill (`6_sealed.gds`) |
-| `make eco-rerun WORK=build/x`, `make gds-rerun WORK=build/x` | the ECO round, or the GDS and its finish, on a work folder's routed database as it stands, whatever the stamps of the stages before |
-| `make signoff` | everything above, `signoff run signoff/ptx_top.toml`, then the own checks below |
+| `make gds` | clock tree with shift-mode hold repair, routing, two ECO rounds, each on the sign-off's extraction of the database as it stands (`make eco`, `scripts/eco_rounds.sh`, `ECO_ROUNDS`), the flow's GDS, then the seal ring and fill (`6_sealed.gds`) |
+| `make eco-rerun WORK=build/x`, `make gds-rerun WORK=build/x` | the ECO rounds, or the GDS and its finish, on a work folder's routed database as it stands, whatever the stamps of the stages before |
+| `make signoff` | everything above, `signoff run signoff/ptx_top.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then the own checks below |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck` | scan shift through all eight chains; no unknown output after reset |
