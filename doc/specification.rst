@@ -583,7 +583,11 @@ Runs up to and including P3 and its routing used a core 1,775 um high.
 After the freeze the RTL changed once, on the paths that the sign-off's setup report of the routed
 R3 database named (commit 7d993da). The outline stayed as frozen. The reworked RTL has 83,441 logic
 cells against 94,813, so the placed utilization of run P4 is 49.5%, while the routed database of run E4
-reads 54.9% with its trees, repair buffers and antenna diodes.
+reads 54.9% with its trees, repair buffers and antenna diodes. Of that growth, two points were tie
+cells: the kit's only scan flop has a reset pin, so each flop without a reset has RESET_B tied high,
+and the flow's tie repair gave every tied pin a tie cell of its own (10,472 in run R9). The ECO stage
+now lets tied pins within a 50 um square share one tie cell, at most eight pins each, and the routed
+database of run E9c reads 53.5%.
 
 Power
 -----

@@ -25,6 +25,12 @@ E4     9c37d3d    routed, ECO round, sealed GDS   -0.42 (SO)  -1.72      +0.081 
 E6     cf42838    ECO round on R4, sealed GDS     -0.60 (SO)  -4.08      met        --        0 (DRT)   no   54.7% of the free core
 E7     fb710ae    second ECO round, sealed GDS    -0.06 (SO)  -0.058     met        --        0 (DRT)   --   54.7% of the free core
 E8     fb710ae    third ECO round, sealed GDS     0.007 (SO)  0          met        --        0 (DRT)   --   54.7% of the free core
+P9     61a005a    placement with setup repair     -0.31       -1.7       fixed      --        --        --   83,441 logic cells
+C9     61a005a    tree, setup and hold repair     -0.22       -2.4       fixed      --        --        --   1,112 hold buffers
+G9     61a005a    global routing with repair      -0.42 (GR)  -19.5      fixed      0         --        --   0 antenna violations
+R9     61a005a    detailed routing                -0.71 (SO)  -4.20      +0.069     0         0 (DRT)   --   54.6% of the free core
+E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)  -0.17      +0.074     --        0 (DRT)   --   slew and cap met
+E9c    242b35e    third ECO round, sealed GDS     -0.062 (SO) -0.062     +0.074     --        0 (DRT)   --   53.5% of the free core
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -35,4 +41,6 @@ at the slow corner for setup and the fast corner for hold, on extracted parasiti
 ``route_3.rst``. Run 4 (V4 to E4) is recorded in ``route_4.rst``. E4's slack is the sign-off's after
 the ECO round on the routed database. The ECO rounds E6, E7 and E8 on R4's routed database, and the
 stopped fresh run R5, are recorded in ``eco_6.rst``; E6's LVS failed on bond pads moved in its GDS
-alone.
+alone. Run 9 (P9 to E9c), the whole flow from an empty build folder with ``make``, its ECO rounds and
+the lane guide trial are recorded in ``route_9.rst``; R9's slack is the sign-off's view at the start
+of the first ECO round.

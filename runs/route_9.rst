@@ -124,3 +124,49 @@ E9b held 10 such chains of 3 to 27 buffers, 125 buffers in all, one of them (27)
 global-routing repair. ``flow/eco.tcl`` now removes every chain of three or more before its repairs
 (a trial on E9b removed all 10), and the last round repairs setup without inserting buffers
 (``-skip_buffering``), since nothing after it reads its new nets extracted. ``ECO_ROUNDS`` is now 3.
+
+Third round E9c (commit 242b35e)
+--------------------------------
+
+The third round ran by hand on E9b's database (``make eco-rerun WORK=build/e9c ECO_ROUNDS=1``, so
+it was the last round and repaired setup without buffers), then ``make gds-rerun``. It removed the
+10 chains (125 buffers), after which its view, on the sign-off's extraction of E9b, read +0.176 ns
+before any repair; repair_design fixed 5 capacitance misses with one buffer, the setup repair swapped
+two pins (+0.202 ns in its view), hold took one buffer, and 297 nets were routed again, to no
+violation and no antenna violation. The round took 24 minutes with its GDS.
+
+The full sign-off of E9c (``build/signoff/e9c``, ``-j 8 --record``, alone on the machine but for
+the trials below):
+
+* setup -0.062 ns at the slow corner in func mode on one of 26,669 endpoints
+  (``gen_lane[1].u_lane/comb_pair`` to ``comb[55]``, the lane's longest product path, the same
+  endpoint as E8's worst at +0.007 ns); every other mode and corner met; hold met;
+* electrical: no slew and no capacitance miss but spi_miso's pad at 10.25 pF (``lock:`` row);
+* clocks, corners, parasitics, placement, antenna, grid, macros, crossings, structure, equiv, rtl,
+  gatesim, power, ir, coverage, mutants, bench, size, design, lock, sdc, constrained, exceptions:
+  passed; LVS passed, 26 of 26 items.
+
+E9c's own view had that endpoint above the 0.2 ns margin, so a net that the round changed near the
+path came out slower once routed than its placement estimate. The view of the next round, on E9c's
+extraction, read -0.062 ns to the picosecond.
+
+Fourth-round trials on E9c (E9d, not kept)
+------------------------------------------
+
+* With the last round's rules as committed (no new buffers, wire estimate at 1.35 times), the setup
+  repair took its own view from -0.062 ns to -0.519 ns and ended at -0.420 ns: every pin swap and
+  resize hands a net from the SPEF to the scaled estimate, so the repair chased its own pessimism.
+  The trial was stopped before routing.
+* With the estimate at 1.0 for the last round, the resizer stopped in its first move::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_engine/gen_lane\[1\].u_lane/_18746_/Y' and net 'u_engine/gen_lane\[1\].u_lane/_11353_' at
+      grid (2329200, 1674000): found route to 1 pins, expected 3
+
+  The net lies on the failing path; the incremental global routing that the round opens had a route
+  to one of its three pins. That change was not kept.
+
+E9c is the final database of this record. What is left for the flow: a last round whose repair keeps
+the SPEF on the nets it swaps or resizes, or a way round RSZ-0074 (for example, global routing of the
+nets that the edits touched before the repairs), and a ``make gds`` from R9's routed database with the
+three rounds as now committed, which has not been run in one go.

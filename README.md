@@ -18,31 +18,26 @@ in orange.
 
 ![Routed chip](runs/img/ptx_top_route.png)
 
-The routed chip of run E7 as the flow streams it, before seal ring and fill (drawn by
-`scripts/gds_picture.py`); E8 differs from it in 101 rerouted nets.
+The routed chip of run E9c as the flow streams it, before seal ring and fill (drawn by
+`scripts/gds_picture.py`).
 
 ## Status
 
-Not signed off. The full-size chip (three lanes, ten SRAMs, 57 pads, 83,441 logic cells) has been
-synthesized, placed, given its clock trees, routed without overflow or router violation, repaired on
-the sign-off's own extraction in ECO rounds, and streamed with the kit's seal ring and fill. The
-latest sign-off is of run E8, three ECO rounds (E6, E7, E8) on the routed database of run 4: setup is
-met at every corner (+0.007 ns at the slow corner; -0.42 ns in E4), hold in both modes at every
-corner, and the clocks (slew, skew, latency). Open there: 4 slew and 15 capacitance misses at the slow
-corner on nets that the ECO's repairs made, spi_miso's pad at 10.25 pF (the locked 10 pF board load
-plus the pad's own pin, beyond every tri-state pad's tables; the requirements give that load to the
-motion port and triggers only, so this is a `lock:` row), the sign-off's `top_layer` item (`tool:`
-row; `make signal-layers` stands in), and the routed utilization of 54.7% against a band of 50 to 54%.
-Each miss is a row in `signoff/pending`. E8's sign-off run leaves DRC out, since its decks take three
-and a half hours and did not fit in memory beside other runs. On E6's sealed GDS, which has the same
-fill and bond pads, every rule deck of the sign-off's DRC ended without a marker (12,484 s); that DRC
-failed only its cell comparison, on E6's bond pads, which E6 had moved in the GDS alone and which E7
-and E8 move in the database.
+Not signed off. The latest sign-off is of run E9c (`build/signoff/e9c`, commit 242b35e's ECO stage):
+the whole flow rebuilt by `make` from an empty build folder (run 9, RTL and flow inputs of commit
+61a005a up to detailed routing, 71 minutes on 8 threads), two ECO rounds by `make gds` (E9a, E9b,
+commit ad1937f) and a third round by hand (E9c). Its one timing miss is setup at the slow corner in
+func mode, -0.062 ns on one of 26,669 endpoints (a lane's longest product path); hold is met in both
+modes at every corner, the clocks pass, and no slew or capacitance limit is broken but spi_miso's pad
+at 10.25 pF (the locked 10 pF board load plus the pad's own pin, beyond every tri-state pad's tables;
+the requirements give that load to the motion port and triggers only, so this is a `lock:` row).
+LVS passed (26 of 26), DRC: when this was written, nine of the sign-off's ten rule decks (front, back, wells, density, extra1 to extra5) had ended without a marker and the deck extra0 was still running. Open beside those: the sign-off's `top_layer`
+item (`tool:` row; `make signal-layers` stands in) and the locked snapshot goal (`lock:` row). Each
+miss is a row in `signoff/pending`. The own checks pass on E9c: scan shift, four-state reset,
+utilization (53.5%, band 50 to 54%), outline, bank latency, current density and signal layers.
 
-Layout figures come from run 4 up to detailed routing (flow inputs of commit 3c54a67,
-`runs/route_4.rst`), then from the ECO rounds E6 (`flow/eco.tcl` of commit cf42838), E7 and E8
-(commit fb710ae) and the GDS finish of commit fb710ae (`runs/eco_6.rst`). Sign-off figures come from
-`signoff run` on E8 (`build/signoff/e8`) and, where named, on E7 and E6.
+Figures below come from run 9 (`runs/route_9.rst`) and the sign-off of E9c unless a row names an
+earlier run (`runs/route_4.rst`, `runs/eco_6.rst`).
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
@@ -51,46 +46,48 @@ table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup met, +0.007 ns at the slow corner (-0.058 ns in E7, -0.42 ns in E4), met at typical and fast; hold met in both modes at every corner; the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.48 at global routing | E8 sign-off; P4, C4, G4 |
-| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E8 sign-off |
-| Electrical | Liberty and SDC limits | 4 slew and 16 capacitance misses at the slow corner (81 and 38 in E4, 530 and 306 in R3), one of them spi_miso's pad (`lock:` row); fanout met; clock slew met (206 ps on 2 pins at typical in E4) | E8 sign-off |
-| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations, antenna clean, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G4, R4, E6 to E8 |
-| Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E8 sign-off |
-| Utilization | 52% of the free core | 49.5% after placement; 54.7% on the routed database (band 50 to 54%, own check fails, pending) | P4, E8, `make utilization` |
-| LVS | sign-off | passed, 26 of 26 items, on E8's sealed GDS (E6 failed the cell comparison on its GDS-only bond pad move) | E8 sign-off |
-| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on E8) | E8, `make bank-latency` |
-| Current density | technology LEF's DC limits | passed, every strap and via within its limit | E8, `make current-density` |
-| Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E4 |
-| Fill and DRC | kit's density rules, no DRC marker | E6 (same fill and bond pads as E8): every rule deck without a marker, density included (E4 had 21,780 fill shapes off grid, 698 Pad.fR and 5 TM1Fil.c markers); the cell comparison failed on E6's bond pads (moved in the GDS alone, fixed in E7); E8's own sign-off left DRC out | E6 sign-off (`build/signoff/e6/drc`) |
-| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E8 sign-off `bench` |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -0.062 ns at the slow corner in func mode on 1 of 26,669 endpoints (-0.17 in E9b, +0.007 in E8, -0.42 in E4), met in shift mode and at typical and fast; hold met in both modes at every corner (+0.074 ns); the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.42 at global routing | E9c sign-off; P9, C9, G9 |
+| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E9c sign-off |
+| Electrical | Liberty and SDC limits | no slew miss; no capacitance miss but spi_miso's pad (`lock:` row); E8 had 4 slew and 16 capacitance misses, E4 81 and 38; fanout and clock slew met | E9c sign-off |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations and no antenna violation, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G9, R9, E9a to E9c |
+| Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E9c sign-off |
+| Utilization | 52% of the free core | 49.5% after placement; 53.5% on the routed database (54.6% in R9 before the ECO shared the tie cells of 6,931 tied pins; band 50 to 54%) | P9, E9c, `make utilization` |
+| LVS | sign-off | passed, 26 of 26 items | E9c sign-off |
+| Fill and DRC | kit's density rules, no DRC marker | nine of ten rule decks without a marker, density included; extra0 still running when this was written (E6: every deck without a marker) | E9c sign-off |
+| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on E9c) | E9c, `make bank-latency` |
+| Current density | technology LEF's DC limits | passed, every strap and via within its limit | E9c, `make current-density` |
+| Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E9c |
+| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E9c sign-off `bench` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,689 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 7d993da |
-| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E8 sign-off |
-| Equivalence, structure, crossings, coverage | sign-off | passed | E8 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20; survivors explained in `doc/verification.rst` | RTL 7d993da, bench c5fdede |
-| Early sign-off | SDC and exceptions | lock, sdc, constrained, exceptions passed | CI run of commit 0f829b5 |
-| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | CI run of commit 0f829b5 |
-| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length; bad case rejected | E8, `make scan-shift` |
-| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | E8 netlist, `make xcheck` |
-| CI | `.ci/run` with an empty HOME, about 20 minutes | passed in 1,295 s (the CI run of the last landing), 1,251 s at four threads in a clean clone of commit 0f829b5 | commit 15d97ce, 0f829b5 |
+| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E9c sign-off |
+| Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed | E9c sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | E9c sign-off |
+| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 61a005a |
+| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | clean clone of commit 61a005a |
+| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | E9c, `make scan-shift` |
+| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist, `make xcheck` |
+| CI | `.ci/run` with an empty HOME, about 20 minutes | 754 s in a clean clone of commit 61a005a with an empty HOME, beside a layout run; the CI run of the last landing took 1,447 s | clean clone, 61a005a |
 
 ## Open items
 
 Open, with the reason:
 
-* 4 slew and 15 capacitance misses at the slow corner remain on nets that the ECO's repairs made: the
-  repairs see a placement estimate for those nets, and the router lays some of them longer. A further
-  round's repair, on the extracted parasitics, left the 4 slew misses (E8).
+* Setup misses by 0.062 ns on one endpoint of E9c. The third ECO round's view had it above its 0.2 ns
+  margin, so a net that the round changed came out slower once routed than its estimate. Two trials of
+  a fourth round failed: with the 1.35 wire factor the repair made its own view worse, and with the
+  platform's estimate the resizer stopped with RSZ-0074 on a net of the failing path
+  (`runs/route_9.rst`).
+* `make gds` at the current commit runs three ECO rounds with chain removal from the first; E9c was
+  made by two rounds of commit ad1937f and one of commit 242b35e, so `make` from an empty folder has
+  not yet reproduced E9c in one go.
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
-* DRC of E8's sealed GDS was not run; on E6's GDS every rule deck ended without a marker. LVS of E8
-  passed.
-* `runs/signoff.csv` still holds R3's figures, so the sign-off's `record` check fails; a complete
-  run with `--record` on the final database rewrites it.
-* Utilization on the routed database is 54.7%, over the 54% band.
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
-  on E6 and E8 with the same result); `make signal-layers` stands in.
-* The lane placement guide is off: with it, the placer's region overflow stayed at 2.82.
+  on E6, E8 and E9c with the same result); `make signal-layers` stands in.
+* The lane placement guide is off: the placer charges 2.04 mm2 of fixed instances to the 1.11 mm2
+  guide region, in which no fixed instance lies, takes its density as negative and diverges (GPL-0302,
+  GPL-0307; trial G9 in `runs/route_9.rst`), a fault of the tool.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
   `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
 * The locked snapshot goal of 4,900 cycles assumes four lanes and a 64-sample window, and the sizing
@@ -100,16 +97,22 @@ Open, with the reason:
   array of packed structures. The `pause` run is not among the sign-off's twelve runs.
 * The package fit of the 38 south pads on a 64-lead QFN is an open item for the customer.
 
-Closed in the ECO rounds E6 to E8: setup, hold, the clock slew of two lane registers (moved off an upper
-tree net onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with a buffer to
-the pad), the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond
-pads' exit length and the TopMetal fill spacing.
+Closed in run 9: every slew and capacitance miss of the ECO's own nets (a stronger driver for any net
+still over its limit after repair_design, and repaired nets estimated at 1.35 times the platform's
+wire RC), utilization (tie cells shared), the repair-buffer chains of the setup repair, the sign-off
+record (`runs/signoff.csv` written by E9c's run), and the whole flow rebuilt by `make` from an empty
+build folder up to the routed database.
+
+Closed in the ECO rounds E6 to E8: the clock slew of two lane registers (moved off an upper tree net
+onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with a buffer to the pad),
+the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond pads' exit
+length and the TopMetal fill spacing.
 
 Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C9), the
 bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
 freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
 reset, utilization, outline, bank latency, current density, signal layers), each seen to reject a bad
-case, and the flow from RTL to a sealed, filled GDS with an ECO round on the routed database.
+case, and the flow from RTL to a sealed, filled GDS with ECO rounds on the routed database.
 
 ## Layout of the repository
 
