@@ -30,7 +30,7 @@ C9     61a005a    tree, setup and hold repair     -0.22       -2.4       fixed  
 G9     61a005a    global routing with repair      -0.42 (GR)  -19.5      fixed      0         --        --   0 antenna violations
 R9     61a005a    detailed routing                -0.71 (SO)  -4.20      +0.069     0         0 (DRT)   --   54.6% of the free core
 E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)  -0.17      +0.074     --        0 (DRT)   --   slew and cap met
-E9c    242b35e    third ECO round, sealed GDS     -0.062 (SO) -0.062     +0.074     --        0 (DRT)   --   53.5% of the free core
+E9c    242b35e    third ECO round, sealed GDS     -0.062 (SO) -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),

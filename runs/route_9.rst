@@ -144,7 +144,13 @@ the trials below):
 * electrical: no slew and no capacitance miss but spi_miso's pad at 10.25 pF (``lock:`` row);
 * clocks, corners, parasitics, placement, antenna, grid, macros, crossings, structure, equiv, rtl,
   gatesim, power, ir, coverage, mutants, bench, size, design, lock, sdc, constrained, exceptions:
-  passed; LVS passed, 26 of 26 items.
+  passed; LVS passed, 26 of 26 items; DRC passed, every rule deck without a marker (7,072 s);
+* the run wrote its 15 figures to ``runs/signoff.csv`` (``--record``), among them a hold slack of
+  +0.080 ns, 1.969 mm2 of cells and 139 mW.
+
+The run's verdict line was ``SIGNOFF FAIL ... failed: slack, electrical; open: routing, goals``: at
+its start ``signoff/pending`` still held E8's slew rows, under which nothing failed, and no row for the
+setup miss. The rows now follow E9c. The whole run took 7,081 s, DRC most of it.
 
 E9c's own view had that endpoint above the 0.2 ns margin, so a net that the round changed near the
 path came out slower once routed than its placement estimate. The view of the next round, on E9c's

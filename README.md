@@ -31,7 +31,7 @@ func mode, -0.062 ns on one of 26,669 endpoints (a lane's longest product path);
 modes at every corner, the clocks pass, and no slew or capacitance limit is broken but spi_miso's pad
 at 10.25 pF (the locked 10 pF board load plus the pad's own pin, beyond every tri-state pad's tables;
 the requirements give that load to the motion port and triggers only, so this is a `lock:` row).
-LVS passed (26 of 26), DRC: when this was written, nine of the sign-off's ten rule decks (front, back, wells, density, extra1 to extra5) had ended without a marker and the deck extra0 was still running. Open beside those: the sign-off's `top_layer`
+LVS passed (26 of 26), DRC passed (every rule deck, density and the extra rules included, without a marker; 7,072 s). The run's own verdict was SIGNOFF FAIL, because at its start `signoff/pending` still held E8's slew rows, under which nothing failed any more, and no row for the setup miss; both rows have since been brought up to date. Open beside those: the sign-off's `top_layer`
 item (`tool:` row; `make signal-layers` stands in) and the locked snapshot goal (`lock:` row). Each
 miss is a row in `signoff/pending`. The own checks pass on E9c: scan shift, four-state reset,
 utilization (53.5%, band 50 to 54%), outline, bank latency, current density and signal layers.
@@ -46,14 +46,14 @@ table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -0.062 ns at the slow corner in func mode on 1 of 26,669 endpoints (-0.17 in E9b, +0.007 in E8, -0.42 in E4), met in shift mode and at typical and fast; hold met in both modes at every corner (+0.074 ns); the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.42 at global routing | E9c sign-off; P9, C9, G9 |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -0.062 ns at the slow corner in func mode on 1 of 26,669 endpoints (-0.17 in E9b, +0.007 in E8, -0.42 in E4), met in shift mode and at typical and fast; hold met in both modes at every corner (+0.080 ns); the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.42 at global routing | E9c sign-off; P9, C9, G9 |
 | Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E9c sign-off |
 | Electrical | Liberty and SDC limits | no slew miss; no capacitance miss but spi_miso's pad (`lock:` row); E8 had 4 slew and 16 capacitance misses, E4 81 and 38; fanout and clock slew met | E9c sign-off |
 | Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations and no antenna violation, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G9, R9, E9a to E9c |
 | Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E9c sign-off |
 | Utilization | 52% of the free core | 49.5% after placement; 53.5% on the routed database (54.6% in R9 before the ECO shared the tie cells of 6,931 tied pins; band 50 to 54%) | P9, E9c, `make utilization` |
 | LVS | sign-off | passed, 26 of 26 items | E9c sign-off |
-| Fill and DRC | kit's density rules, no DRC marker | nine of ten rule decks without a marker, density included; extra0 still running when this was written (E6: every deck without a marker) | E9c sign-off |
+| Fill and DRC | kit's density rules, no DRC marker | passed: every rule deck without a marker, density and the extra rules included (7,072 s) | E9c sign-off |
 | Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on E9c) | E9c, `make bank-latency` |
 | Current density | technology LEF's DC limits | passed, every strap and via within its limit | E9c, `make current-density` |
 | Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E9c |
@@ -100,7 +100,7 @@ Open, with the reason:
 Closed in run 9: every slew and capacitance miss of the ECO's own nets (a stronger driver for any net
 still over its limit after repair_design, and repaired nets estimated at 1.35 times the platform's
 wire RC), utilization (tie cells shared), the repair-buffer chains of the setup repair, the sign-off
-record (`runs/signoff.csv` written by E9c's run), and the whole flow rebuilt by `make` from an empty
+record (`runs/signoff.csv` written by E9c's run), DRC of the final GDS, and the whole flow rebuilt by `make` from an empty
 build folder up to the routed database.
 
 Closed in the ECO rounds E6 to E8: the clock slew of two lane registers (moved off an upper tree net
