@@ -31,7 +31,7 @@ func mode, -0.062 ns on one of 26,669 endpoints (a lane's longest product path);
 modes at every corner, the clocks pass, and no slew or capacitance limit is broken but spi_miso's pad
 at 10.25 pF (the locked 10 pF board load plus the pad's own pin, beyond every tri-state pad's tables;
 the requirements give that load to the motion port and triggers only, so this is a `lock:` row).
-LVS passed (26 of 26), DRC passed (every rule deck, density and the extra rules included, without a marker; 7,072 s). The run's own verdict was SIGNOFF FAIL, because at its start `signoff/pending` still held E8's slew rows, under which nothing failed any more, and no row for the setup miss; both rows have since been brought up to date. Open beside those: the sign-off's `top_layer`
+LVS passed (26 of 26), DRC passed (every rule deck, density and the extra rules included, without a marker; 7,072 s). The run's own verdict was SIGNOFF FAIL, because at its start `signoff/pending` still held E8's slew rows, under which nothing failed any more, and no row for the setup miss. With the rows brought up to date, a run of the slack, electrical and goals checks on E9c (`build/signoff/e9c_pending`) reads each of them OPEN, every miss under its row. Open beside those: the sign-off's `top_layer`
 item (`tool:` row; `make signal-layers` stands in) and the locked snapshot goal (`lock:` row). Each
 miss is a row in `signoff/pending`. The own checks pass on E9c: scan shift, four-state reset,
 utilization (53.5%, band 50 to 54%), outline, bank latency, current density and signal layers.
