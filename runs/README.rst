@@ -30,7 +30,8 @@ C9     61a005a    tree, setup and hold repair     -0.22       -2.4       fixed  
 G9     61a005a    global routing with repair      -0.42 (GR)  -19.5      fixed      0         --        --   0 antenna violations
 R9     61a005a    detailed routing                -0.71 (SO)  -4.20      +0.069     0         0 (DRT)   --   54.6% of the free core
 E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)  -0.17      +0.074     --        0 (DRT)   --   slew and cap met
-E9c    242b35e    third ECO round, sealed GDS     -0.062 (SO) -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
+E9c    242b35e    third ECO round, sealed GDS     -0.062(SO)  -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
+M9     2bd3279    ECO stage on R9, stopped        +0.126 (V)  --         --         --        --        --   second round, before routing
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -43,4 +44,4 @@ the ECO round on the routed database. The ECO rounds E6, E7 and E8 on R4's route
 stopped fresh run R5, are recorded in ``eco_6.rst``; E6's LVS failed on bond pads moved in its GDS
 alone. Run 9 (P9 to E9c), the whole flow from an empty build folder with ``make``, its ECO rounds and
 the lane guide trial are recorded in ``route_9.rst``; R9's slack is the sign-off's view at the start
-of the first ECO round.
+of the first ECO round, and M9's (V) is that of its second round's own view after its repair.

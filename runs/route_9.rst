@@ -176,3 +176,20 @@ E9c is the final database of this record. What is left for the flow: a last roun
 the SPEF on the nets it swaps or resizes, or a way round RSZ-0074 (for example, global routing of the
 nets that the edits touched before the repairs), and a ``make gds`` from R9's routed database with the
 three rounds as now committed, which has not been run in one go.
+
+The committed ECO stage from R9 (run M9, stopped)
+-------------------------------------------------
+
+``make gds`` at commit 2bd3279 started the three committed rounds from R9's routed database in
+``build/ptx_top`` (8 threads), beside E9c's sign-off. Its first round removed 3 chains (36 buffers,
+the 27-buffer chain of the global-routing repair among them) before its repairs; from -0.712 ns
+(TNS -4.10) its view ended at -0.511 ns, against -0.197 ns for E9a, which had kept the chains. The
+second round read -0.866 ns (TNS -1.45) on the sign-off's extraction of the first, removed 5 chains
+(71 buffers) and ended at +0.126 ns in its view, rerouting 112 nets. The run was stopped in the
+second round's routing, before the third round, to land this record: the committed three-round
+stage has not produced a database in one go.
+
+The first round's result suggests that removing the chains ahead of the first repair costs the
+repair more than it gains there; removing them only from the second round on, or repairing the
+chain's net in the same step, is the next thing to try, judged on each round's view against the next
+round's extraction.

@@ -79,7 +79,9 @@ Open, with the reason:
   (`runs/route_9.rst`).
 * `make gds` at the current commit runs three ECO rounds with chain removal from the first; E9c was
   made by two rounds of commit ad1937f and one of commit 242b35e, so `make` from an empty folder has
-  not yet reproduced E9c in one go.
+  not yet reproduced E9c in one go. A run of the committed stage (M9) was stopped in its second round:
+  removing the chains ahead of the first repair left that round's view at -0.511 ns, against -0.197 ns
+  in E9a (`runs/route_9.rst`).
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
