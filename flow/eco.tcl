@@ -154,7 +154,9 @@ utl::info FLW 955 "$removed_ties tie cells removed: their pins share $shared_tie
 # each driving only the next: run 9's second round left 10 chains of 3 to 27 buffers (125 in all),
 # and the sign-off's worst setup path (-0.17 ns) ran through two of them, 12 and 6 buf_1 in a row
 # with 1.3 ns between them. Each chain goes, and its loads return to the net that fed it; the
-# repairs below then buffer those nets again where they need it.
+# repairs below then buffer those nets again where they need it. Only the last round removes them:
+# removed in the first round of run M9, the round's own repair ended 0.31 ns worse in its view than
+# E9a's without the step (-0.511 against -0.197 ns), while the last round of E9c gained from it.
 proc ptx_is_rebuffer {inst} {
   return [expr {[string match "*rebuffer*" [$inst getName]] &&
                 [string match "sg13g2_buf_*" [[$inst getMaster] getName]]}]
@@ -177,10 +179,11 @@ proc ptx_chain_next {inst} {
   if {[ptx_is_rebuffer $next]} { return $next }
   return ""
 }
+set ptx_remove_chains [expr {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)}]
 set rebuffers {}
 set has_prev [dict create]
 foreach inst [$block getInsts] {
-  if {![ptx_is_rebuffer $inst]} continue
+  if {!$ptx_remove_chains || ![ptx_is_rebuffer $inst]} continue
   lappend rebuffers $inst
   set next [ptx_chain_next $inst]
   if {$next ne ""} { dict set has_prev [$next getName] 1 }
