@@ -28,12 +28,13 @@ PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
 CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL) scripts/eco_rounds.sh
-GDS_INPUTS = $(WORK)/eco.stamp scripts/gds_finish.py
+SIZE_INPUTS = $(WORK)/eco.stamp $(FLOW_COMMON) flow/eco_size.tcl flow/sizing.tcl scripts/eco_size.sh
+GDS_INPUTS = $(WORK)/size.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
 
-.PHONY: synth floorplan place place-global cts route gds eco early signoff check-floorplan check-floorplan-bad images \
+.PHONY: synth floorplan place place-global cts route gds eco size early signoff check-floorplan check-floorplan-bad images \
   cells clean-flow
 
 synth:
@@ -83,16 +84,25 @@ GDS_RECIPE = $(ORFS) do-gds && \
 eco: route
 	@$(STAGE) $(WORK)/eco.stamp $(ECO_INPUTS) -- sh -c '$(ECO_RECIPE)'
 
+# A sizing round on the sign-off's extraction of the ECO's result (scripts/eco_size.sh,
+# flow/eco_size.tcl): cells on the paths under the setup margin change size, nothing else
+SIZE_RECIPE = scripts/eco_size.sh $(WORK) $(RESULTS) $(NUM_CORES) $(ORFS)
+size: eco
+	@$(STAGE) $(WORK)/size.stamp $(SIZE_INPUTS) -- sh -c '$(SIZE_RECIPE)'
+
 # The flow's GDS, then the kit's seal ring and density fill
-gds: eco
+gds: size
 	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '$(GDS_RECIPE)'
 
 # The ECO round and the GDS on a work folder's routed database (6_final_route.odb) as it stands,
 # whatever the stamps of the stages before: for a routed run whose earlier inputs have since changed
-.PHONY: eco-rerun gds-rerun
+.PHONY: eco-rerun size-rerun gds-rerun
 eco-rerun:
-	rm -f $(WORK)/eco.stamp $(WORK)/gds.stamp
+	rm -f $(WORK)/eco.stamp $(WORK)/size.stamp $(WORK)/gds.stamp
 	sh -c '$(ECO_RECIPE)'
+size-rerun:
+	rm -f $(WORK)/size.stamp $(WORK)/gds.stamp
+	sh -c '$(SIZE_RECIPE)'
 gds-rerun:
 	rm -f $(WORK)/gds.stamp
 	sh -c '$(GDS_RECIPE)'
