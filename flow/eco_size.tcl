@@ -7,9 +7,10 @@
 # the wire capacitance of u_engine/gen_lane[1].u_lane/_11353_ stays 15.2 fF after replace_cell), so
 # no estimate is read at all: every slack that it judges rests on the SPEF and the cells' Liberty.
 #
-# flow/sizing.tcl chooses the sizes (on E9c's sign-off SPEF, three cells took the one endpoint under
-# +0.05 ns from -0.062 to +0.051 ns). Then only the resized cells are legalised, their nets are routed
-# again, and the result is written as 6_1_fill.odb.
+# flow/sizing.tcl chooses the sizes. Then only the resized cells are legalised, their nets are routed
+# again, and the result is written as 6_1_fill.odb. Run E9e, on E9c with a margin of 0.05 ns and no
+# bound on net length: three cells took the one endpoint under the margin from -0.062 to +0.051 ns
+# in this view, and sign-off read +0.0015 ns once their nets were routed again.
 #
 # Inputs: PTX_SIZE_IN (database), PTX_SIZE_SPEF (folder of the sign-off's SPEFs of that database).
 
@@ -57,7 +58,14 @@ remove_fillers
 global_route -start_incremental
 
 source $::env(PTX_ROOT)/flow/sizing.tcl
-ptx_size_paths
+if {[ptx_size_paths] == 0} {
+  # Nothing resized: the database goes on as it came
+  utl::info FLW 965 "sizing: no cell resized, the database is passed on unchanged"
+  file copy -force $::env(RESULTS_DIR)/$::env(PTX_SIZE_IN) $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  close [open $::env(RESULTS_DIR)/6_1_fill.odb.size.ok w]
+  exit
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

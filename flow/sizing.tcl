@@ -2,12 +2,13 @@
 # the sign-off's SPEF and no estimate). Only names and numbers are kept between timing updates: a path
 # object that the timer returned goes stale at its next update (a crash in Path::vertex, E9e's second try).
 #
-# For each endpoint whose setup slack lies under PTX_SIZE_MARGIN (ns, default 0.05), worst first, each
+# For each endpoint whose setup slack lies under PTX_SIZE_MARGIN (ns, default 0.08), worst first, each
 # cell on its worst path may take another size of its own kind, and each other load of a net on that
 # path a smaller one. Of the moves tried, the one that most raises the sum of the endpoints' shortfalls
 # under the margin is kept, as long as hold stays at or above the lower of its slack before and
 # PTX_SIZE_HOLD_FLOOR (ns, default 0.03) and no slew or capacitance limit breaks anew. An endpoint
-# with no such move left is given up. At most PTX_SIZE_MOVES (default 200) cells change.
+# with no such move left is given up. At most PTX_SIZE_MOVES (default 200) cells change. Cells on
+# long nets keep their size (see ptx_size_short_nets).
 
 proc ptx_size_env {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -53,6 +54,37 @@ proc ptx_size_master {inst_name} {
   set master [[$inst getMaster] getName]
   if {[ptx_size_of $master] eq ""} { return "" }
   return $master
+}
+# A resized cell's nets are routed again, and a long net can come back longer: in E9e the
+# 440 um net into u_engine/gen_lane[1].u_lane/fanout23311 (buf_8 to buf_16) went from 75 to 110 fF,
+# and the path gained 64 ps of the 113 ps that the sizing's view had given it. A cell with a net
+# whose pins span more than PTX_SIZE_MAX_NET_UM (half perimeter, default 300 um) keeps its size.
+proc ptx_size_short_nets {inst_name} {
+  if {[dict exists $::ptx_size_short $inst_name]} { return [dict get $::ptx_size_short $inst_name] }
+  set inst [sta::sta_to_db_inst [sta::find_instance $inst_name]]
+  set short 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {!$found} { lassign [[$term getInst] getLocation] x y }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {[ord::dbu_to_microns $span] > $::ptx_size_max_net} { set short 0 }
+  }
+  dict set ::ptx_size_short $inst_name $short
+  return $short
 }
 proc ptx_size_replace {inst_name master} {
   replace_cell [sta::find_instance $inst_name] $master
@@ -108,7 +140,7 @@ proc ptx_size_moves {end_name} {
     if {[sta::pin_direction $pin] ne "output"} continue
     set inst_name [get_full_name [get_cells -of_objects $pin]]
     set master [ptx_size_master $inst_name]
-    if {$master ne "" && ![dict exists $seen $inst_name]} {
+    if {$master ne "" && ![dict exists $seen $inst_name] && [ptx_size_short_nets $inst_name]} {
       dict set seen $inst_name 1
       lassign [ptx_size_of $master] kind size
       dict for {other other_master} [dict get $::ptx_size_kinds $kind] {
@@ -125,7 +157,7 @@ proc ptx_size_moves {end_name} {
       if {[dict exists $seen "load:$load_inst"]} continue
       dict set seen "load:$load_inst" 1
       set load_master [ptx_size_master $load_inst]
-      if {$load_master eq ""} continue
+      if {$load_master eq "" || ![ptx_size_short_nets $load_inst]} continue
       lassign [ptx_size_of $load_master] kind size
       dict for {other other_master} [dict get $::ptx_size_kinds $kind] {
         if {$other < $size} { lappend moves [list $load_inst $other_master] }
@@ -136,9 +168,11 @@ proc ptx_size_moves {end_name} {
 }
 
 proc ptx_size_paths {} {
-  set ::ptx_size_margin [ptx_size_env PTX_SIZE_MARGIN 0.05]
+  set ::ptx_size_margin [ptx_size_env PTX_SIZE_MARGIN 0.08]
   set hold_floor_limit [ptx_size_env PTX_SIZE_HOLD_FLOOR 0.03]
   set max_moves [ptx_size_env PTX_SIZE_MOVES 200]
+  set ::ptx_size_max_net [ptx_size_env PTX_SIZE_MAX_NET_UM 300]
+  set ::ptx_size_short [dict create]
   set ::ptx_size_kinds [ptx_size_kinds]
 
   set limits0 [ptx_size_limits]
