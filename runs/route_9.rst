@@ -193,3 +193,53 @@ The first round's result suggests that removing the chains ahead of the first re
 repair more than it gains there; removing them only from the second round on, or repairing the
 chain's net in the same step, is the next thing to try, judged on each round's view against the next
 round's extraction.
+
+The committed ECO stage repeats E9a to E9c (run M10)
+----------------------------------------------------
+
+Chains of repair buffers are now removed in the last round only (commit 5bbee99), so that the first
+two rounds are those of commit ad1937f. ``make eco`` at that commit, on 8 threads, from a copy of
+R9's work folder whose stage stamps matched the committed inputs, ran the three rounds in 4,937 s.
+Each round's figures equal E9a, E9b and E9c (views -0.197, -0.157 and +0.202 ns after repair; 2,903,
+236 and 297 nets rerouted), and M10's ``6_final.odb`` is the same file as E9c's, byte for byte (MD5
+d6d0c229daaf9e132a4299c30de81643). ``make`` from an empty build folder therefore gives E9c.
+
+Sizing stage on the sign-off's extraction (E9e)
+-----------------------------------------------
+
+A resized cell keeps the extracted wires of its nets: in a session that reads E9c's sign-off SPEF and
+no estimate, ``replace_cell`` on ``rebuffer27703`` left the wire capacitance of net ``_11353_`` at
+15.2 fF, and the worst setup path reads -0.0623 ns there as in the sign-off. ``flow/sizing.tcl``
+therefore repairs setup by sizes alone in such a session: for each endpoint under a margin, each cell
+of its worst path may take another size of its kind and each other load of a path net a smaller one,
+and the move that most raises the sum of the shortfalls under the margin is kept if hold and the
+slew and capacitance limits hold. ``flow/eco_size.tcl`` runs it in the flow's two-corner session on
+the sign-off's SPEFs, legalises only the resized cells and routes their nets again; ``make size``
+runs it after the ECO rounds (``scripts/eco_size.sh``).
+
+The first try of the stage crashed in OpenSTA (segmentation fault in ``sta::CheckFanouts::check``,
+called by ``sta::max_fanout_violation_count``); fanout is no longer counted, as a size does not change
+it. The second crashed in ``sta::Path::vertex``: a path object kept across a timing update goes stale,
+so the script now keeps only names and numbers.
+
+Run E9e (margin 0.05 ns, no bound on net length, 4 threads) on E9c::
+
+    [INFO FLW-0960] sizing: 1 endpoints under +0.05 ns, shortfall -0.1123 ns, setup -0.0623 ns, hold 0.0803 ns, ...
+    [INFO FLW-0961] ... _19682_ sg13g2_a21oi_2 to sg13g2_a21oi_1, shortfall -0.1123 to -0.0692 ns
+    [INFO FLW-0961] ... _18513_ sg13g2_inv_8 to sg13g2_inv_16, shortfall -0.0692 to -0.0319 ns
+    [INFO FLW-0961] ... fanout23311 sg13g2_buf_8 to sg13g2_buf_16, shortfall -0.0319 to 0.0000 ns
+    [INFO FLW-0963] sizing: 3 cells resized; 0 endpoints under +0.05 ns, ... setup 0.0508 ns, hold 0.0803 ns
+
+Eight nets were routed again, to no violation. The sign-off's slack, electrical and clock checks on E9e
+(``build/signoff/e9e_quick``) read setup +0.0015 ns at the slow corner in func mode, hold +0.081 ns,
+clocks passed, and only spi_miso's ``lock:`` capacitance rows open: the setup miss was gone, but the
+routed nets had given back 0.05 ns of the 0.113 ns that the view had gained. The path shows where:
+``fanout23311`` moved two rows (7.56 um) to fit at drive 16, and the 440 um net that feeds it from
+``rebuffer26435`` came back from the router at 110 fF against 75 fF before. Downsizing the other load
+``_19682_`` gave what the view said (net ``_11353_`` 25.6 fF, 0.401 ns through ``_18746_``
+against 0.437).
+
+The stage now leaves cells on nets longer than 300 um (half perimeter of the pins) at their size,
+aims at 0.08 ns and runs two rounds, the second on a fresh extraction of the first
+(commit c5213e8). On E9e's own extraction such a round would have taken its view from +0.0015 to
++0.049 ns with five more cells.
