@@ -208,3 +208,20 @@ Findings of the design work
      - The check runs on the synthesized netlist with the kit's cell models, which is more
        pessimistic about unknowns than the RTL.
      - ``make xcheck``, ``make xcheck-bad``
+   * - C10
+     - An ECO round judges every net that its own repairs create or change on a placement estimate,
+       so its last view and the sign-off differ: run E9c's last round read +0.202 ns after its repair
+       and the sign-off -0.062 ns on one lane endpoint.
+     - medium
+     - A sizing stage after the ECO rounds (``make size``, ``flow/sizing.tcl``) changes cell sizes
+       only, on the sign-off's own SPEF with no estimate, leaves cells on nets over 300 um at their
+       size and runs twice, each time on a fresh extraction.
+     - sign-off ``slack`` of run M10 (+0.020 ns), runs E9e and E9f (``runs/route_9.rst``)
+   * - C11
+     - The lanes' ``comb_pair`` register selects the operand of every product column through a
+       buffer tree, 0.93 ns from its output to the mux select in run E9c, ahead of a 6 ns carry
+       chain; the lane's longest path keeps 0.020 ns of setup slack at the slow corner (M10).
+     - low
+     - None in this RTL, which is frozen. A copy of the register per column group would take the
+       buffer tree off the path at the next RTL change.
+     - sign-off ``slack`` (worst path, func mode, slow corner)

@@ -587,7 +587,7 @@ reads 54.9% with its trees, repair buffers and antenna diodes. Of that growth, t
 cells: the kit's only scan flop has a reset pin, so each flop without a reset has RESET_B tied high,
 and the flow's tie repair gave every tied pin a tie cell of its own (10,472 in run R9). The ECO stage
 now lets tied pins within a 50 um square share one tie cell, at most eight pins each, and the routed
-database of run E9c reads 53.5%.
+database of run E9c reads 53.5%, as does the final database M10 (its sizing stage changes six cell sizes only).
 
 Power
 -----

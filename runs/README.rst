@@ -32,6 +32,9 @@ R9     61a005a    detailed routing                -0.71 (SO)  -4.20      +0.069 
 E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)  -0.17      +0.074     --        0 (DRT)   --   slew and cap met
 E9c    242b35e    third ECO round, sealed GDS     -0.062(SO)  -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
 M9     2bd3279    ECO stage on R9, stopped        +0.126 (V)  --         --         --        --        --   second round, before routing
+E9e    93d650a    sizing round on E9c             +0.0015(SO) 0          +0.081     --        0 (DRT)   --   3 cells resized
+E9f    c5213e8    two sizing rounds on E9c        +0.020 (SO) 0          +0.081     --        0 (DRT)   --   6 cells resized
+M10    8c26995    make signoff from R9's stage    +0.020 (SO) 0          +0.081     --        0 (DRT)   yes  53.5% of the free core
 =====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -44,4 +47,7 @@ the ECO round on the routed database. The ECO rounds E6, E7 and E8 on R4's route
 stopped fresh run R5, are recorded in ``eco_6.rst``; E6's LVS failed on bond pads moved in its GDS
 alone. Run 9 (P9 to E9c), the whole flow from an empty build folder with ``make``, its ECO rounds and
 the lane guide trial are recorded in ``route_9.rst``; R9's slack is the sign-off's view at the start
-of the first ECO round, and M9's (V) is that of its second round's own view after its repair.
+of the first ECO round, and M9's (V) is that of its second round's own view after its repair. E9e and E9f are trials of the sizing
+stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
+R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
+byte, and its full sign-off is the run of record (``signoff_excerpt.rst``).

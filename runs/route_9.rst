@@ -241,5 +241,47 @@ against 0.437).
 
 The stage now leaves cells on nets longer than 300 um (half perimeter of the pins) at their size,
 aims at 0.08 ns and runs two rounds, the second on a fresh extraction of the first
-(commit c5213e8). On E9e's own extraction such a round would have taken its view from +0.0015 to
-+0.049 ns with five more cells.
+(commit c5213e8). A trial of those settings in a single-corner session like the sign-off's (slow
+corner, func mode) on E9e's extraction took its view from +0.0015 to +0.049 ns with five more cells.
+
+Two sizing rounds (E9f) and ``make signoff`` at the committed stages (M10)
+--------------------------------------------------------------------------
+
+E9f ran the two rounds of commit c5213e8 on E9c (4 threads, 3,196 s with the final report)::
+
+    round 1: 1 endpoints under +0.08 ns, setup -0.0623 ns; 4 cells resized
+             (_19682_ a21oi_2 to a21oi_1, rebuffer27765 buf_2 to buf_4, fanout16172 buf_8 to buf_16,
+             rebuffer26087 buf_2 to buf_1); view +0.0173 ns; 10 nets routed again
+    round 2: on the first round's extraction, setup +0.0059 ns; 2 cells resized
+             (_18680_ nor2_2 to nor2_1, _18956_ a21o_2 to a21o_1); view +0.0149 ns; 7 nets routed again
+
+Both rounds routed to no violation. The first round's routed nets gave back 11 ps of its view's 80 ps;
+the second's gave 5 ps more than its view. The sign-off's slack, electrical and clock checks on E9f
+(``build/signoff/e9f_quick``): setup +0.020 ns at the slow corner in func mode (the same endpoint,
+``gen_lane[1].u_lane/comb[55]``), +0.416 ns in shift mode, hold +0.081 ns, clocks passed, and only
+spi_miso's ``lock:`` capacitance rows open.
+
+M10 continued ``make`` in the same work folder at commit c5213e8 (8 threads): the sizing stage and the
+GDS took 2,406 s, and its ``6_final.odb`` is E9f's, byte for byte (MD5
+f6f629c7c4f36803df4698ded6e5e311), so 4 and 8 threads gave the same database here. Its quick
+sign-off (``--only parasitics,slack,electrical,clocks``) read the figures of E9f. ``make signoff
+SIGNOFF_ARGS=--record`` at commit 8c26995 then found every stage's inputs unchanged, ran the full
+sign-off and the own checks; its results are below and in ``signoff_excerpt.rst``.
+
+Its verdict::
+
+    SIGNOFF OPEN ptx_top (not signed off): 26 passed; open: routing, electrical, goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+* slack: 39 of 39 items passed; setup +0.020 ns at the slow corner in func mode, +0.416 ns in shift
+  mode, hold +0.081 ns (fast corner);
+* electrical: no slew or capacitance miss but spi_miso's pad (10.25 pF, six ``lock:`` rows);
+* routing: 5 of 6 items, ``top_layer`` on the same 41 pad nets (``tool:`` row); goals: the locked
+  snapshot goal (``lock:`` row);
+* LVS 26 of 26 items (2,238 s), DRC every deck without a marker (6,422 s), drop 0.13%;
+* own checks after it (``make signoff``): scan shift, four-state reset, utilization 53.5%, outline,
+  bank latency, current density and signal layers passed. The whole target took 6,840 s.
+
+The run wrote its figures to ``runs/signoff.csv``; the excerpt of its reports is
+``signoff_excerpt.rst``, written by ``scripts/signoff_excerpt.py``.
+

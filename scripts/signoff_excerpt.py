@@ -104,11 +104,12 @@ def main():
         for item in check.get("items", []):
             if name == "lvs" and item["name"].startswith("macro/") and item.get("status") == "pass":
                 continue
-            text = re.sub(r"/\S*/build/", "build/", item.get("text", ""))
+            text = re.sub(r"/\S*/signoff/", "build/signoff/", item.get("text", ""))
             lines.append(f"  - {item['name']}: {item.get('status')}, {text}")
-    macro_lvs = [i for i in checks["lvs"].get("items", []) if i["name"].startswith("macro/")]
-    lines.append(f"  - macro edges: {sum(i.get('status') == 'pass' for i in macro_lvs)} of"
-                 f" {len(macro_lvs)} passed")
+        if name == "lvs":
+            macro_lvs = [i for i in check.get("items", []) if i["name"].startswith("macro/")]
+            lines.append(f"  - macro edges: {sum(i.get('status') == 'pass' for i in macro_lvs)} of"
+                         f" {len(macro_lvs)} passed")
     lines.append("")
 
     lines += ["Figures", "-------", ""]

@@ -18,26 +18,33 @@ in orange.
 
 ![Routed chip](runs/img/ptx_top_route.png)
 
-The routed chip of run E9c as the flow streams it, before seal ring and fill (drawn by
+The routed chip of run M10 as the flow streams it, before seal ring and fill (drawn by
 `scripts/gds_picture.py`).
 
 ## Status
 
-Not signed off. The latest sign-off is of run E9c (`build/signoff/e9c`, commit 242b35e's ECO stage):
-the whole flow rebuilt by `make` from an empty build folder (run 9, RTL and flow inputs of commit
-61a005a up to detailed routing, 71 minutes on 8 threads), two ECO rounds by `make gds` (E9a, E9b,
-commit ad1937f) and a third round by hand (E9c). Its one timing miss is setup at the slow corner in
-func mode, -0.062 ns on one of 26,669 endpoints (a lane's longest product path); hold is met in both
-modes at every corner, the clocks pass, and no slew or capacitance limit is broken but spi_miso's pad
-at 10.25 pF (the locked 10 pF board load plus the pad's own pin, beyond every tri-state pad's tables;
-the requirements give that load to the motion port and triggers only, so this is a `lock:` row).
-LVS passed (26 of 26), DRC passed (every rule deck, density and the extra rules included, without a marker; 7,072 s). The run's own verdict was SIGNOFF FAIL, because at its start `signoff/pending` still held E8's slew rows, under which nothing failed any more, and no row for the setup miss. With the rows brought up to date, a run of the slack, electrical and goals checks on E9c (`build/signoff/e9c_pending`) reads each of them OPEN, every miss under its row. Open beside those: the sign-off's `top_layer`
-item (`tool:` row; `make signal-layers` stands in) and the locked snapshot goal (`lock:` row). Each
-miss is a row in `signoff/pending`. The own checks pass on E9c: scan shift, four-state reset,
-utilization (53.5%, band 50 to 54%), outline, bank latency, current density and signal layers.
+Not signed off: the full sign-off of run M10 (`make signoff SIGNOFF_ARGS=--record` at commit
+8c26995) reads SIGNOFF OPEN: 26 checks passed, 5 had nothing to judge, and 3 are open, each miss
+under its row in `signoff/pending`: electrical (spi_miso's capacitance, `lock:`), goals (the
+snapshot goal, `lock:`) and routing (the `top_layer` item, `tool:`). Each `lock:` row is a locked
+limit that misstates the requirements; no row is a miss of the design against the requirements.
 
-Figures below come from run 9 (`runs/route_9.rst`) and the sign-off of E9c unless a row names an
-earlier run (`runs/route_4.rst`, `runs/eco_6.rst`).
+M10 is `make` at the committed stages: run 9 built the chip from an empty build folder up to detailed
+routing (RTL and flow inputs of commit 61a005a, unchanged since; 71 minutes on 8 threads), and `make`
+then ran the three ECO rounds (their database is E9c's, byte for byte), the two rounds of the sizing
+stage and the GDS, finding every earlier stage's inputs unchanged. Setup is met at every corner in
+both modes (+0.020 ns at the slow corner in func mode, on a lane's longest product path), hold too
+(+0.081 ns), the clocks pass, and no slew or capacitance limit is broken but spi_miso's pad at
+10.25 pF (the locked 10 pF board load plus the pad's own pin, beyond every tri-state pad's tables of
+the kit; the requirements give that load to the motion port and triggers only). LVS passed (26 of 26)
+and DRC passed (every rule deck, density and the extra rules included, without a marker; 6,422 s).
+The whole run took 6,840 s with the own checks, which all pass on M10: scan shift, four-state reset,
+utilization (53.5%, band 50 to 54%), outline, bank latency, current density and signal layers. The
+run wrote its figures to `runs/signoff.csv` (`--record`); `runs/signoff_excerpt.rst` holds its checks,
+the worst path of each mode and corner, and its DRC, LVS and drop summaries.
+
+Figures below come from run M10 (`runs/route_9.rst`, `runs/signoff_excerpt.rst`) unless a row names
+another run (`runs/route_4.rst`, `runs/eco_6.rst`).
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
@@ -46,50 +53,45 @@ table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup -0.062 ns at the slow corner in func mode on 1 of 26,669 endpoints (-0.17 in E9b, +0.007 in E8, -0.42 in E4), met in shift mode and at typical and fast; hold met in both modes at every corner (+0.080 ns); the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.42 at global routing | E9c sign-off; P9, C9, G9 |
-| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | E9c sign-off |
-| Electrical | Liberty and SDC limits | no slew miss; no capacitance miss but spi_miso's pad (`lock:` row); E8 had 4 slew and 16 capacitance misses, E4 81 and 38; fanout and clock slew met | E9c sign-off |
-| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations and no antenna violation, also after each ECO round; `make signal-layers`: no signal wire above Metal5 | G9, R9, E9a to E9c |
-| Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | E9c sign-off |
-| Utilization | 52% of the free core | 49.5% after placement; 53.5% on the routed database (54.6% in R9 before the ECO shared the tie cells of 6,931 tied pins; band 50 to 54%) | P9, E9c, `make utilization` |
-| LVS | sign-off | passed, 26 of 26 items | E9c sign-off |
-| Fill and DRC | kit's density rules, no DRC marker | passed: every rule deck without a marker, density and the extra rules included (7,072 s) | E9c sign-off |
-| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on E9c) | E9c, `make bank-latency` |
-| Current density | technology LEF's DC limits | passed, every strap and via within its limit | E9c, `make current-density` |
-| Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, E9c |
-| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | E9c sign-off `bench` |
+| Core clock | 120 MHz (8.333 ns) at every corner, scan, gates, OCV and uncertainty in | sign-off: setup met at every corner in both modes, +0.020 ns at the slow corner in func mode (-0.062 in E9c before the sizing stage, -0.17 in E9b, -0.42 in E4), +0.416 ns in shift mode; hold met in both modes at every corner (+0.081 ns); the motion port met in both modes. Flow: -0.31 ns after placement (goal -0.42), -0.22 after the tree, -0.42 at global routing | M10 sign-off; P9, C9, G9 |
+| Constraints | port budgets, bounds on crossings, exceptions | sdc, constrained and exceptions passed | M10 sign-off |
+| Electrical | Liberty and SDC limits | no slew miss; no capacitance miss but spi_miso's pad (`lock:` row); E8 had 4 slew and 16 capacitance misses, E4 81 and 38; fanout and clock slew met | M10 sign-off |
+| Routing | no overflow, no router violation, signals on Metal2 to Metal5 | global routing 0 overflow; detailed routing 0 violations and no antenna violation, also after each ECO and sizing round; `make signal-layers`: no signal wire above Metal5 (108,461 routed nets) | G9, R9, E9a to E9c, M10 |
+| Placement, grid, antenna, corners, parasitics, macros, clocks | sign-off | passed | M10 sign-off |
+| Utilization | 52% of the free core | 49.5% after placement; 53.5% on the routed database (54.6% in R9 before the ECO shared the tie cells of 6,931 tied pins; band 50 to 54%) | P9, M10, `make utilization` |
+| LVS | sign-off | passed, 26 of 26 items (289,305 instances, 109,554 nets, 45 ports compared) | M10 sign-off |
+| Fill and DRC | kit's density rules, no DRC marker | passed: every rule deck without a marker, density and the extra rules included (6,422 s) | M10 sign-off |
+| Bank access | 5 edges for every bank | 5 on every bank, no negative slack at the slow and fast corners (-0.86 ns in R3); hand-off note `runs/bank_latency.rst` (generated on M10) | M10, `make bank-latency` |
+| Current density | technology LEF's DC limits | passed, every strap and via within its limit (worst: Metal1 rails at 0.15 of theirs); static drop 0.13% (1.54 mV, limit 3%) | M10, `make current-density`, sign-off `ir` |
+| Core and die at freeze | core height from 52% of the placed cells | core 2,990 x 1,798 um (5,376,020 um2), die 3,700 x 2,508 um (9,279,600 um2); `make outline` passes | P3, M10 |
+| Bench | every run passes on the RTL | 12 of 12 runs, bit-exact against the model, each at its own cov_shift; a 13th run (`pause`) passes by hand | M10 sign-off `bench` |
 | Snapshot latency at the shortest window | 4,900 cycles (locked, four lanes) | 5,689 cycles at three lanes, against a 96-sample window of 7,373 cycles (open, `lock:` row) | bench `test=workload`, 7d993da |
-| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | E9c sign-off |
-| Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed | E9c sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | E9c sign-off |
+| Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | M10 sign-off |
+| Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed; power 139 mW on the workload at the typical corner, glitch power left out (estimate) | M10 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
 | Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 61a005a |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | clean clone of commit 61a005a |
-| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | E9c, `make scan-shift` |
-| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist, `make xcheck` |
+| Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
+| No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | 754 s in a clean clone of commit 61a005a with an empty HOME, beside a layout run; the CI run of the last landing took 1,447 s | clean clone, 61a005a |
 
 ## Open items
 
 Open, with the reason:
 
-* Setup misses by 0.062 ns on one endpoint of E9c. The third ECO round's view had it above its 0.2 ns
-  margin, so a net that the round changed came out slower once routed than its estimate. Two trials of
-  a fourth round failed: with the 1.35 wire factor the repair made its own view worse, and with the
-  platform's estimate the resizer stopped with RSZ-0074 on a net of the failing path
-  (`runs/route_9.rst`).
-* `make gds` at the current commit runs three ECO rounds with chain removal from the first; E9c was
-  made by two rounds of commit ad1937f and one of commit 242b35e, so `make` from an empty folder has
-  not yet reproduced E9c in one go. A run of the committed stage (M9) was stopped in its second round:
-  removing the chains ahead of the first repair left that round's view at -0.511 ns, against -0.197 ns
-  in E9a (`runs/route_9.rst`).
 * spi_miso's pad sees the locked 10 pF board load plus its own 0.25 pF, beyond the 10 pF where every
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
-  on E6, E8 and E9c with the same result); `make signal-layers` stands in.
+  on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, with the same 41 nets); `make signal-layers`
+  stands in.
 * The lane placement guide is off: the placer charges 2.04 mm2 of fixed instances to the 1.11 mm2
   guide region, in which no fixed instance lies, takes its density as negative and diverges (GPL-0302,
-  GPL-0307; trial G9 in `runs/route_9.rst`), a fault of the tool.
+  GPL-0307; trial G9 in `runs/route_9.rst`), a fault of the tool. The installed OpenROAD is
+  version 26Q2; the placer change that counts only the fixed cells overlapping a region (OpenROAD
+  pull request "Gpl: add support for non-rectangular regions") was merged in July 2026.
+* The lanes' longest path keeps only 0.020 ns of setup slack: the `comb_pair` select reaches every
+  product column through a 0.9 ns buffer tree (design review C11); the frozen RTL keeps it.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
   `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
 * The locked snapshot goal of 4,900 cycles assumes four lanes and a 64-sample window, and the sizing
@@ -99,10 +101,15 @@ Open, with the reason:
   array of packed structures. The `pause` run is not among the sign-off's twelve runs.
 * The package fit of the 38 south pads on a 64-lead QFN is an open item for the customer.
 
+Closed in M10: the last setup miss (-0.062 ns in E9c), by a sizing stage on the sign-off's own
+extraction (`make size`, two rounds, six cells resized; design review C10), and `make` reproducing
+the database of record: the committed ECO stage now gives E9c byte for byte, and the sizing stage
+E9f.
+
 Closed in run 9: every slew and capacitance miss of the ECO's own nets (a stronger driver for any net
 still over its limit after repair_design, and repaired nets estimated at 1.35 times the platform's
 wire RC), utilization (tie cells shared), the repair-buffer chains of the setup repair, the sign-off
-record (`runs/signoff.csv` written by E9c's run), DRC of the final GDS, and the whole flow rebuilt by `make` from an empty
+record (`runs/signoff.csv`, now written by M10's run), DRC of the final GDS, and the whole flow rebuilt by `make` from an empty
 build folder up to the routed database.
 
 Closed in the ECO rounds E6 to E8: the clock slew of two lane registers (moved off an upper tree net
@@ -110,7 +117,7 @@ onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with
 the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond pads' exit
 length and the TopMetal fill spacing.
 
-Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C9), the
+Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C11), the
 bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
 freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
 reset, utilization, outline, bank latency, current density, signal layers), each seen to reject a bad
@@ -146,8 +153,8 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make cases` | writes the bench cases from the model |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
-| `make gds` | clock tree with shift-mode hold repair, routing, two ECO rounds, each on the sign-off's extraction of the database as it stands (`make eco`, `scripts/eco_rounds.sh`, `ECO_ROUNDS`), the flow's GDS, then the seal ring and fill (`6_sealed.gds`) |
-| `make eco-rerun WORK=build/x`, `make gds-rerun WORK=build/x` | the ECO rounds, or the GDS and its finish, on a work folder's routed database as it stands, whatever the stamps of the stages before |
+| `make gds` | clock tree with shift-mode hold repair, routing, three ECO rounds, each on the sign-off's extraction of the database as it stands (`make eco`, `scripts/eco_rounds.sh`, `ECO_ROUNDS`), two sizing rounds, each on a fresh extraction (`make size`, `scripts/eco_size.sh`, `SIZE_ROUNDS`), the flow's GDS, then the seal ring and fill (`6_sealed.gds`) |
+| `make eco-rerun WORK=build/x`, `make size-rerun WORK=build/x`, `make gds-rerun WORK=build/x` | the ECO rounds, the sizing rounds, or the GDS and its finish, on a work folder's database as it stands, whatever the stamps of the stages before |
 | `make signoff` | everything above, `signoff run signoff/ptx_top.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then the own checks below |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
