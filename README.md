@@ -73,7 +73,7 @@ table in `runs/README.rst`.
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | clean clone of commit 61a005a |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
-| CI | `.ci/run` with an empty HOME, about 20 minutes | 754 s in a clean clone of commit 61a005a with an empty HOME, beside a layout run; the CI run of the last landing took 1,447 s | clean clone, 61a005a |
+| CI | `.ci/run` with an empty HOME, about 20 minutes | 751 s in a clean clone of commit b4bc56c with an empty HOME, on an otherwise idle machine; the CI run of the last landing took 782 s | clean clone, b4bc56c |
 
 ## Open items
 
