@@ -24,7 +24,8 @@ SYNTH_INPUTS = $(RTL) "flow/config.mk@\# Floorplan"
 FLOW_COMMON = flow/config.mk flow/ptx_top.sdc flow/setup.tcl
 FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl
+PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl flow/keepout.tcl \
+  flow/pre_global_place.tcl flow/post_global_place.tcl
 CTS_INPUTS = $(WORK)/place.stamp $(FLOW_COMMON) flow/clock.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL) scripts/eco_rounds.sh
@@ -34,7 +35,7 @@ GDS_INPUTS = $(WORK)/size.stamp scripts/gds_finish.py
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
 
-.PHONY: synth floorplan place place-global cts route gds eco size early signoff check-floorplan check-floorplan-bad images \
+.PHONY: synth floorplan place place-global cts route gds eco size early signoff check-floorplan check-floorplan-bad check-guide-bad images \
   cells clean-flow
 
 synth:
@@ -150,6 +151,20 @@ check-floorplan-bad: $(PLACE_STAGE)
 	  { echo "check_floorplan failed the bad case for another reason"; cat $(WORK)/floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejected tests/cases/floorplan_bad for its pad order and bank orientation"
 
+# The guide items on a database placed without the guide, with settings that claim it
+check-guide-bad: $(PLACE_STAGE)
+	@mkdir -p $(WORK)
+	@if $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
+	    --settings tests/cases/guide_bad/config.mk \
+	    --odb $(RESULTS)/3_place.odb --sdc flow/ptx_top.sdc > $(WORK)/guide_bad.log 2>&1; then \
+	  echo "check_floorplan passed a placement without the guide"; exit 1; \
+	fi
+	@grep -q "^FAIL  layout: lane guide recorded" $(WORK)/guide_bad.log || \
+	  { echo "check_floorplan failed the guide case for another reason"; cat $(WORK)/guide_bad.log; exit 1; }
+	@grep -q "^FAIL  layout: guided cells" $(WORK)/guide_bad.log || \
+	  { echo "check_floorplan failed the guide case for another reason"; cat $(WORK)/guide_bad.log; exit 1; }
+	@echo "check_floorplan rejected tests/cases/guide_bad: no guide in the database, guided cells outside"
+
 images: place
 	$(PYTHON) scripts/placement_images.py --odb $(RESULTS)/3_place.odb --out runs/img
 
@@ -175,5 +190,5 @@ function:
 # Continuous integration: model, bench and mutants, the flow through detailed placement, early sign-off and the
 # floorplan check with its bad case
 ci:
-	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad \
+	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad check-guide-bad \
 	  PLACE_STAGE=place-global

@@ -54,8 +54,12 @@ Architecture review
    * - A6
      - Four hardened lanes do not fit the center and wall off Metal1 to Metal4.
      - high
-     - Soft lanes, kept near the crossbar by placement guides.
-     - The placement run with its density and congestion pictures, and global route with no overflow
+     - Soft lanes. A placement guide for them is in the flow (``PTX_LANE_GUIDE``), but off: in run
+       11 it cost 0.12 ns of placed slack and 0.21 ns after global routing, and without it the
+       placer keeps the crossbar and one lane in the central band and the other two lanes north of
+       the bank columns (finding C12).
+     - The placement run with its density and congestion pictures, global route with no overflow,
+       and runs G11 and G11b (``runs/guide_11.rst``)
    * - A7
      - Each bank channel would carry every lane's request bus (432 wires in 416 tracks).
      - high
@@ -225,3 +229,14 @@ Findings of the design work
      - None in this RTL, which is frozen. A copy of the register per column group would take the
        buffer tree off the path at the next RTL change.
      - sign-off ``slack`` (worst path, func mode, slow corner)
+   * - C12
+     - The global placer charges every placement blockage of the core (2.04 mm2: SRAM halos and
+       bank channels) to a guide region wherever the blockage lies, so the 1.1 mm2 lane region's
+       free area came out negative and the placer diverged (GPL-0302, GPL-0307).
+     - medium
+     - While global placement runs with a guide, the blockages are held as locked instances of
+       empty masters read from a LEF file (fixed instances are charged only to their own group), and
+       the region is released after global placement (``flow/keepout.tcl``). With the guide off the
+       hooks change nothing (run M11p: M10's placement byte for byte).
+     - runs G11, G11b and M11p (``runs/guide_11.rst``); ``make check-floorplan`` and
+       ``make check-guide-bad``

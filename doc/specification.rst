@@ -525,7 +525,7 @@ Floorplan
    +-------------------+--------------------------------------+-------------------+
    | bank 3  (R0)      |  SPI, registers, coefficient SRAM    |  bank 7  (R0)     |
    |   channel B       |  normalizer, sequencer               |   channel B       |
-   | bank 2  (MX)      |  lanes (soft, guided)                |  bank 6  (MX)     |
+   | bank 2  (MX)      |  lanes (soft)                        |  bank 6  (MX)     |
    | bank 1  (R0)      |  crossbar                            |  bank 5  (R0)     |
    |   channel A       |  mixer, FIFO read sides              |   channel A       |
    | bank 0  (MX)      |  accumulator SRAM (MX)               |  bank 4  (MX)     |
@@ -545,7 +545,8 @@ bank buses never cross a bank.
 A column is 40 um of strip, four banks of 191.34 um, two channels of 150 um, two 20 um halos and
 one 40 um gap between the pairs, about 1,185 um, which is the floor for the core height. The
 center between the columns is 2,970 - 2 x 784.48 - 4 x 20 = 1,321 um wide and holds the logic at
-about 60% density, with the lanes kept near the crossbar by placement guides. The accumulator SRAM
+about 60% density. A placement guide can hold the lanes in a central band during global placement
+(``PTX_LANE_GUIDE``); it is off, because it cost setup slack in run 11 (``runs/guide_11.rst``). The accumulator SRAM
 faces north towards the mixer and away from port B's pads, and the coefficient SRAM sits north of the
 lanes that it feeds. Port A's pads lie under the west column and the motion port's under the east
 column, so a 40 um strip under each column holds the capture and launch registers with their local

@@ -89,7 +89,15 @@ export PTX_BANK_UPPER = R0
 export PTX_ACCUM_ORIENT = MX
 export PTX_COEF_ORIENT = R0
 export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
+# Lane guide: a region in the middle band for the cells named by PTX_LANE_GUIDE_CELLS during global
+# placement only (flow/floorplan.tcl, flow/keepout.tcl). The band is sized so that they fill
+# PTX_LANE_GUIDE_DENSITY of it. With the crossbar in the band as well (trial G11) the placed slack
+# fell to -0.73 ns, as every other cell was kept out of the core's centre; with the lanes alone
+# (G11b) to -0.43 ns, where the same flow without the guide gives -0.31 (P9). So the guide stays off
+# until a routed and signed-off run with it shows what it gives (runs/guide_11.rst).
 export PTX_LANE_GUIDE ?= 0
+export PTX_LANE_GUIDE_DENSITY ?= 0.55
+export PTX_LANE_GUIDE_CELLS ?= ^u_engine/gen_lane[^/]*u_lane/
 
 # Power grid
 export PDN_TCL = $(PTX_FLOW)/pdn.tcl
@@ -103,7 +111,8 @@ export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PTX_FLOW)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PTX_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PTX_FLOW)/post_global_place.tcl
 
 # Scan: chain k enters on sa_data[k] and leaves on mo_data[k]
 export PTX_SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk sa_clk sb_clk spi_sclk

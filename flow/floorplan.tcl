@@ -205,14 +205,16 @@ foreach x $column_x {
 }
 
 # Lanes and crossbar are kept in the middle band between the columns, the accumulator and the
-# coefficient SRAM. The band is sized for the guided cells at the placement density. With 64,000 guided
-# cells the placer's region overflow stayed at 2.82 from the first iteration, so PTX_LANE_GUIDE turns
-# the guide off until that is understood.
+# coefficient SRAM: a guide region that holds the lane and crossbar cells. The band is sized so that
+# these cells fill PTX_LANE_GUIDE_DENSITY of it, below the placement density, since the placer grows
+# cells by their pin count (by 12% for the lanes) before it spreads them. The placer can only run with
+# the region once the blockages are held as instances, and the region goes after global placement
+# (flow/keepout.tcl).
 set guided {}
 if {$::env(PTX_LANE_GUIDE)} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[regexp {^u_engine/(gen_lane[^/]*u_lane|u_xbar)/} [$inst getName]]} { lappend guided $inst }
+    if {[regexp $::env(PTX_LANE_GUIDE_CELLS) [$inst getName]]} { lappend guided $inst }
   }
   if {![llength $guided]} { utl::warn FLW 905 "no lane or crossbar cells found, placement guide skipped" }
 } else {
@@ -228,7 +230,7 @@ if {[llength $guided]} {
   set band_x1 [expr {$core_x1 - $bank_width - $halo - $channel / 2.0}]
   set band_low [expr {$bank_y0 + $accum_height + 2 * $halo}]
   set band_high [expr {$coef_y - 2 * $halo}]
-  set band_height [expr {$guided_area / $::env(PLACE_DENSITY) / ($band_x1 - $band_x0)}]
+  set band_height [expr {$guided_area / $::env(PTX_LANE_GUIDE_DENSITY) / ($band_x1 - $band_x0)}]
   set band_height [expr {min($band_high - $band_low, max($band_height, 0.5 * ($band_high - $band_low)))}]
   set band_y0 [expr {($band_low + $band_high - $band_height) / 2.0}]
   set region [odb::dbRegion_create $block ptx_lanes]

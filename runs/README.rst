@@ -5,37 +5,40 @@ Each run that decided something has a record beside this table. Slack is setup s
 corner in func mode with ideal clocks, as the flow reports it after the stage named. Area is the
 standard-cell area.
 
-=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
-Run    Commit     Stage reached                   WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC       LVS  Area
-=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
-L1     351d222    per-unit synthesis, LANES 3-6   --          --         --         --        --        --   71,907 to 105,658 cells
-P1     05e185a    placement, one setup pass       -1.04       -226       not run    not run   not run   --   1.72 mm2, 114,974 cells
-S1     a65b24c+   synthesis settings compared     --          --         --         --        --        --   92,402 to 114,974 cells
-P2     f163b4b    placement with setup repair     -4.47       -3,612     1 viol.    not run   not run   --   1.74 mm2, 91,858 cells
-F1     ad6a4bb    detailed routing, stopped       -9.44 (GR)  -18,892    fixed      85        0 (DRT)   --   362 antenna violations
-P3     62dab17    placement with setup repair     -0.67       -125       fixed      --        --        --   1.91 mm2, 123,451 cells
-C3     62dab17    tree, setup and hold repair     -0.77       -48        fixed      --        --        --   599 hold buffers
-G3     62dab17    global routing with repair      -0.87 (GR)  -192       fixed      0         --        --   0 antenna violations
-R3     62dab17    routed, sealed GDS, sign-off    -1.25 (SO)  -137       -0.029     0         0 (DRT)   --   2.10 mm2, 132,290 cells
-V4     458d30b    detailed routing, stopped       -0.64       -74        fixed      --        --        --   old RTL, new flow settings
-P4     3c54a67    placement with setup repair     -0.31       -1.7       fixed      --        --        --   83,441 logic cells
-C4     3c54a67    tree, setup and hold repair     -0.22       -2.4       fixed      --        --        --   1,114 hold buffers
-G4     3c54a67    global routing with repair      -0.48 (GR)  -24.8      fixed      0         --        --   0 antenna violations
-E4     9c37d3d    routed, ECO round, sealed GDS   -0.42 (SO)  -1.72      +0.081     0         0 (DRT)   --   54.9% of the free core
-E6     cf42838    ECO round on R4, sealed GDS     -0.60 (SO)  -4.08      met        --        0 (DRT)   no   54.7% of the free core
-E7     fb710ae    second ECO round, sealed GDS    -0.06 (SO)  -0.058     met        --        0 (DRT)   --   54.7% of the free core
-E8     fb710ae    third ECO round, sealed GDS     0.007 (SO)  0          met        --        0 (DRT)   --   54.7% of the free core
-P9     61a005a    placement with setup repair     -0.31       -1.7       fixed      --        --        --   83,441 logic cells
-C9     61a005a    tree, setup and hold repair     -0.22       -2.4       fixed      --        --        --   1,112 hold buffers
-G9     61a005a    global routing with repair      -0.42 (GR)  -19.5      fixed      0         --        --   0 antenna violations
-R9     61a005a    detailed routing                -0.71 (SO)  -4.20      +0.069     0         0 (DRT)   --   54.6% of the free core
-E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)  -0.17      +0.074     --        0 (DRT)   --   slew and cap met
-E9c    242b35e    third ECO round, sealed GDS     -0.062(SO)  -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
-M9     2bd3279    ECO stage on R9, stopped        +0.126 (V)  --         --         --        --        --   second round, before routing
-E9e    93d650a    sizing round on E9c             +0.0015(SO) 0          +0.081     --        0 (DRT)   --   3 cells resized
-E9f    c5213e8    two sizing rounds on E9c        +0.020 (SO) 0          +0.081     --        0 (DRT)   --   6 cells resized
-M10    8c26995    make signoff from R9's stage    +0.020 (SO) 0          +0.081     --        0 (DRT)   yes  53.5% of the free core
-=====  =========  ==============================  ==========  =========  =========  ========  ========  ===  ============================
+=====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
+Run    Commit     Stage reached                   WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC       LVS  Area
+=====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
+L1     351d222    per-unit synthesis, LANES 3-6   --           --         --         --        --        --   71,907 to 105,658 cells
+P1     05e185a    placement, one setup pass       -1.04        -226       not run    not run   not run   --   1.72 mm2, 114,974 cells
+S1     a65b24c+   synthesis settings compared     --           --         --         --        --        --   92,402 to 114,974 cells
+P2     f163b4b    placement with setup repair     -4.47        -3,612     1 viol.    not run   not run   --   1.74 mm2, 91,858 cells
+F1     ad6a4bb    detailed routing, stopped       -9.44 (GR)   -18,892    fixed      85        0 (DRT)   --   362 antenna violations
+P3     62dab17    placement with setup repair     -0.67        -125       fixed      --        --        --   1.91 mm2, 123,451 cells
+C3     62dab17    tree, setup and hold repair     -0.77        -48        fixed      --        --        --   599 hold buffers
+G3     62dab17    global routing with repair      -0.87 (GR)   -192       fixed      0         --        --   0 antenna violations
+R3     62dab17    routed, sealed GDS, sign-off    -1.25 (SO)   -137       -0.029     0         0 (DRT)   --   2.10 mm2, 132,290 cells
+V4     458d30b    detailed routing, stopped       -0.64        -74        fixed      --        --        --   old RTL, new flow settings
+P4     3c54a67    placement with setup repair     -0.31        -1.7       fixed      --        --        --   83,441 logic cells
+C4     3c54a67    tree, setup and hold repair     -0.22        -2.4       fixed      --        --        --   1,114 hold buffers
+G4     3c54a67    global routing with repair      -0.48 (GR)   -24.8      fixed      0         --        --   0 antenna violations
+E4     9c37d3d    routed, ECO round, sealed GDS   -0.42 (SO)   -1.72      +0.081     0         0 (DRT)   --   54.9% of the free core
+E6     cf42838    ECO round on R4, sealed GDS     -0.60 (SO)   -4.08      met        --        0 (DRT)   no   54.7% of the free core
+E7     fb710ae    second ECO round, sealed GDS    -0.06 (SO)   -0.058     met        --        0 (DRT)   --   54.7% of the free core
+E8     fb710ae    third ECO round, sealed GDS     0.007 (SO)   0          met        --        0 (DRT)   --   54.7% of the free core
+P9     61a005a    placement with setup repair     -0.31        -1.7       fixed      --        --        --   83,441 logic cells
+C9     61a005a    tree, setup and hold repair     -0.22        -2.4       fixed      --        --        --   1,112 hold buffers
+G9     61a005a    global routing with repair      -0.42 (GR)   -19.5      fixed      0         --        --   0 antenna violations
+R9     61a005a    detailed routing                -0.71 (SO)   -4.20      +0.069     0         0 (DRT)   --   54.6% of the free core
+E9b    ad1937f    two ECO rounds on R9, GDS       -0.17 (SO)   -0.17      +0.074     --        0 (DRT)   --   slew and cap met
+E9c    242b35e    third ECO round, sealed GDS     -0.062(SO)   -0.062     +0.080     --        0 (DRT)   --   53.5% of the free core
+M9     2bd3279    ECO stage on R9, stopped        +0.126 (V)   --         --         --        --        --   second round, before routing
+E9e    93d650a    sizing round on E9c             +0.0015(SO)  0          +0.081     --        0 (DRT)   --   3 cells resized
+E9f    c5213e8    two sizing rounds on E9c        +0.020 (SO)  0          +0.081     --        0 (DRT)   --   6 cells resized
+M10    8c26995    make signoff from R9's stage    +0.020 (SO)  0          +0.081     --        0 (DRT)   yes  53.5% of the free core
+G11    --         placement, lanes and crossbar   -0.73        -13.7      fixed      --        --        --   lane guide trial
+G11b   --         global routing, lanes guided    -0.63 (GR)   -26.7      fixed      0         --        --   -0.43 placed, TNS -1.1
+M11p   --         placement, guide off            -0.31        -1.7       fixed      --        --        --   M10's placement byte for byte
+=====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
 ``first_pass.rst`` (F1), ``placement_3.rst`` (P3, C3, G3). From P3 on, slack is the flow's own, with the
@@ -50,4 +53,5 @@ the lane guide trial are recorded in ``route_9.rst``; R9's slack is the sign-off
 of the first ECO round, and M9's (V) is that of its second round's own view after its repair. E9e and E9f are trials of the sizing
 stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
 R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
-byte, and its full sign-off is the run of record (``signoff_excerpt.rst``).
+byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b and M11p
+(flow inputs of the commit that adds ``runs/guide_11.rst``) are recorded there.

@@ -14,6 +14,8 @@ MIN_CHANNEL = 150.0
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TRIAL = (42.0, 62.0)
 UTILIZATION_FREEZE = (50.0, 54.0)
+# Guided cells whose centres lie in the guide's band after detailed placement
+GUIDE_SHARE = 0.90
 
 
 def bus(name, bits):
@@ -57,6 +59,9 @@ class Check:
         if not ok:
             self.failures += 1
 
+    def skip(self, what, reason):
+        print(f"skip  {what}  ({reason})")
+
 
 def read_settings(paths):
     """Exported variables of make-style files; later files override earlier ones."""
@@ -70,9 +75,9 @@ def read_settings(paths):
     return settings
 
 
-def dump_facts(odb):
+def dump_facts(odb, guide_cells):
     facts = tempfile.NamedTemporaryFile(suffix=".json", delete=False).name
-    env = dict(os.environ, PTX_ODB=odb, PTX_FACTS=facts, PTX_HALO=str(HALO))
+    env = dict(os.environ, PTX_ODB=odb, PTX_FACTS=facts, PTX_HALO=str(HALO), PTX_GUIDE_CELLS=guide_cells)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan_facts.tcl")
     run = subprocess.run(["openroad", "-no_splash", "-exit", script], env=env, capture_output=True, text=True,
                          timeout=1800)
@@ -189,6 +194,30 @@ def check_macros(check, facts):
                    f"{coef[0]['orient']} at y {box[1]:.0f}, nine in ten lane cells below y {lane_top}")
 
 
+def check_guide(check, facts, settings):
+    if settings.get("PTX_LANE_GUIDE") != "1":
+        check.skip("layout: lane guide", f"not checked: PTX_LANE_GUIDE = {settings.get('PTX_LANE_GUIDE')}, "
+                   "the flow places without the guide")
+        return
+    guide = facts["guide"]
+    check.item(len(guide) == 4, "layout: lane guide recorded in the database",
+               "" if len(guide) == 4 else "no ptx_lane_guide property: placed without the guide")
+    if len(guide) == 4:
+        core = facts["core"]
+        middle = (core[0] + core[2]) / 2
+        banks = [macro["box"] for macro in facts["macros"] if macro["master"] == BANK]
+        west = max((box[2] for box in banks if box[2] < middle), default=core[0])
+        east = min((box[0] for box in banks if box[0] > middle), default=core[2])
+        check.item(west < guide[0] < guide[2] < east,
+                   "layout: lane guide between the bank columns",
+                   f"band x {guide[0]:.0f} to {guide[2]:.0f}, columns end at {west:.0f} and {east:.0f}")
+    share = facts["guided_in"] / facts["guided"] if facts["guided"] else 0.0
+    check.item(facts["guided"] > 0 and share >= GUIDE_SHARE,
+               f"layout: guided cells ({settings.get('PTX_LANE_GUIDE_CELLS')}) in the guide's band "
+               f"(at least {100 * GUIDE_SHARE:.0f}%)",
+               f"{facts['guided_in']} of {facts['guided']} ({100 * share:.1f}%)")
+
+
 def check_utilization(check, facts, freeze):
     core = facts["core"]
     keep_outs = []
@@ -249,7 +278,8 @@ def main():
     args = parser.parse_args()
 
     check = Check()
-    check_settings(check, read_settings(args.settings))
+    settings = read_settings(args.settings)
+    check_settings(check, settings)
     if args.sdc:
         text = open(args.sdc).read()
         match = re.search(r"set chain_clocks \{([^}]*)\}", text)
@@ -257,10 +287,11 @@ def main():
     if not os.path.exists(args.odb):
         check.item(False, f"database {args.odb} exists")
     else:
-        facts = dump_facts(args.odb)
+        facts = dump_facts(args.odb, settings.get("PTX_LANE_GUIDE_CELLS", ""))
         check_pads(check, facts)
         check_macros(check, facts)
         check_utilization(check, facts, args.freeze)
+        check_guide(check, facts, settings)
         check_grid(check, facts)
         if not args.no_scan:
             check_scan(check, facts)

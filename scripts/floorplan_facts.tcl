@@ -66,6 +66,27 @@ foreach cell $cells {
   if {[regexp {^u_engine/gen_lane[^/]*u_lane/} $name]} { lappend lane_y [um [expr {([$box yMin] + [$box yMax]) / 2}]] }
 }
 
+# The lane guide's band, recorded by the flow when it releases the guide after global placement,
+# and the guided cells (PTX_GUIDE_CELLS, with the buffers made in their hierarchy) whose centres lie in it
+set guide_prop [odb::dbStringProperty_find $block ptx_lane_guide]
+set guide_box {}
+set guided 0
+set guided_in 0
+if {$guide_prop ne "NULL"} {
+  set guide_box [lmap value [$guide_prop getValue] { expr {double($value)} }]
+}
+foreach cell $cells {
+  lassign $cell name master box
+  if {$::env(PTX_GUIDE_CELLS) eq "" || ![regexp $::env(PTX_GUIDE_CELLS) $name]} continue
+  incr guided
+  if {[llength $guide_box] == 4} {
+    lassign $guide_box gx0 gy0 gx1 gy1
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$cx >= $gx0 && $cx <= $gx1 && $cy >= $gy0 && $cy <= $gy1} { incr guided_in }
+  }
+}
+
 # Clock root of a clock pin, through buffers, inverters and clock gates, up to a pad
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -102,10 +123,11 @@ proc is_buffer {master} {
   return [regexp {^sg13g2_(buf|dlygate|dlygate4sd\d)_} $master]
 }
 
-# The next flop of a chain: an SCD pin on the net, or behind repair buffers on it
+# The next flop of a chain: an SCD pin on the net, or behind up to 40 repair buffers on it (a
+# guided placement left more than six buffers on some long links)
 proc next_scan_pin {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -182,6 +204,7 @@ puts $out "  \"pads\": \[[join $pads {, }]\],"
 puts $out "  \"macros\": \[[join $macros {, }]\],"
 puts $out "  \"halo_intruders\": \[[join $intruders {, }]\],"
 puts $out "  \"lane_y\": \[[join $lane_y {, }]\],"
+puts $out "  \"guide\": \[[join $guide_box {, }]\], \"guided\": $guided, \"guided_in\": $guided_in,"
 puts $out "  \"flops\": {[join $flop_json {, }]},"
 puts $out "  \"chains\": \[[join $chains {, }]\],"
 puts $out "  \"scan_out\": \[[join $scan_out {, }]\],"

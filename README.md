@@ -43,8 +43,13 @@ utilization (53.5%, band 50 to 54%), outline, bank latency, current density and 
 run wrote its figures to `runs/signoff.csv` (`--record`); `runs/signoff_excerpt.rst` holds its checks,
 the worst path of each mode and corner, and its DRC, LVS and drop summaries.
 
+Run 11 added the lane guide to the flow, off by default (`runs/guide_11.rst`). Its settings and hooks
+changed `flow/config.mk`, an input of every stage from the floorplan on, so `make` redoes them. With
+the guide off, floorplan and placement gave M10's databases byte for byte (run M11p); the stages after
+placement were not run again with the new `flow/config.mk`.
+
 Figures below come from run M10 (`runs/route_9.rst`, `runs/signoff_excerpt.rst`) unless a row names
-another run (`runs/route_4.rst`, `runs/eco_6.rst`).
+another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/guide_11.rst`).
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
@@ -71,6 +76,7 @@ table in `runs/README.rst`.
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
 | Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 61a005a |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad case rejected | clean clone of commit 61a005a |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off: it cost 0.12 ns placed and 0.21 ns at global routing with the lanes alone (G11b), 0.42 ns placed with the crossbar (G11); without it the crossbar and one lane lie in the central band, the other two lanes north of the bank columns; `make check-floorplan` holds a guided placement to the band (99.8% in G11b), bad case rejected (`make check-guide-bad`) | G11, G11b, M11p |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | 751 s in a clean clone of commit b4bc56c with an empty HOME, on an otherwise idle machine; the CI run of the last landing took 782 s | clean clone, b4bc56c |
@@ -85,11 +91,13 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
   on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, with the same 41 nets); `make signal-layers`
   stands in.
-* The lane placement guide is off: the placer charges 2.04 mm2 of fixed instances to the 1.11 mm2
-  guide region, in which no fixed instance lies, takes its density as negative and diverges (GPL-0302,
-  GPL-0307; trial G9 in `runs/route_9.rst`), a fault of the tool. The installed OpenROAD is
-  version 26Q2; the placer change that counts only the fixed cells overlapping a region (OpenROAD
-  pull request "Gpl: add support for non-rectangular regions") was merged in July 2026.
+* The lane placement guide is in the flow but off (`PTX_LANE_GUIDE = 0`). The placer of OpenROAD
+  26Q2 charged every placement blockage of the core to the guide region and diverged (trial G9); the
+  flow now holds the blockages as locked instances while global placement runs with a guide and
+  releases the region after it (`flow/keepout.tcl`, design review C12). Placed with the guide, the
+  chip lost setup slack: -0.73 ns with the lanes and crossbar in the band (G11), -0.43 ns placed and
+  -0.63 ns after global routing with the lanes alone (G11b), against -0.31 and -0.42 without it
+  (`runs/guide_11.rst`). With the guide off the flow gives M10's placement byte for byte (M11p).
 * The lanes' longest path keeps only 0.020 ns of setup slack: the `comb_pair` select reaches every
   product column through a 0.9 ns buffer tree (design review C11); the frozen RTL keeps it.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
@@ -149,7 +157,7 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages and runs `make -j2 ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement (no timing repair), `signoff run --early` on the placed database, and the floorplan check with its bad case |
+| `make ci` | model tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement (no timing repair), `signoff run --early` on the placed database, and the floorplan check with its bad cases (`check-floorplan-bad`, `check-guide-bad`) |
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make cases` | writes the bench cases from the model |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
@@ -157,7 +165,8 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | `make eco-rerun WORK=build/x`, `make size-rerun WORK=build/x`, `make gds-rerun WORK=build/x` | the ECO rounds, the sizing rounds, or the GDS and its finish, on a work folder's database as it stands, whatever the stamps of the stages before |
 | `make signoff` | everything above, `signoff run signoff/ptx_top.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then the own checks below |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets, and a guided placement to the guide's band |
+| `make place PTX_LANE_GUIDE=1` | placement with the lane guide (run G11b's settings) |
 | `make scan-shift`, `make xcheck` | scan shift through all eight chains; no unknown output after reset |
 | `make utilization`, `make outline` | utilization as the specification defines it; die and core outline |
 | `make bank-latency` | stages and slacks of every bank's access, written to `runs/bank_latency.rst` |
