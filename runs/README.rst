@@ -35,9 +35,9 @@ M9     2bd3279    ECO stage on R9, stopped        +0.126 (V)   --         --    
 E9e    93d650a    sizing round on E9c             +0.0015(SO)  0          +0.081     --        0 (DRT)   --   3 cells resized
 E9f    c5213e8    two sizing rounds on E9c        +0.020 (SO)  0          +0.081     --        0 (DRT)   --   6 cells resized
 M10    8c26995    make signoff from R9's stage    +0.020 (SO)  0          +0.081     --        0 (DRT)   yes  53.5% of the free core
-G11    --         placement, lanes and crossbar   -0.73        -13.7      fixed      --        --        --   lane guide trial
-G11b   --         global routing, lanes guided    -0.63 (GR)   -26.7      fixed      0         --        --   -0.43 placed, TNS -1.1
-M11p   --         placement, guide off            -0.31        -1.7       fixed      --        --        --   M10's placement byte for byte
+G11    dd42945    placement, lanes and crossbar   -0.73        -13.7      fixed      --        --        --   lane guide trial
+G11b   dd42945    global routing, lanes guided    -0.63 (GR)   -26.7      fixed      0         --        --   -0.43 placed, TNS -1.1
+M11p   dd42945    placement, guide off            -0.31        -1.7       fixed      --        --        --   M10's placement byte for byte
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -54,4 +54,4 @@ of the first ECO round, and M9's (V) is that of its second round's own view afte
 stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
 R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
 byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b and M11p
-(flow inputs of the commit that adds ``runs/guide_11.rst``) are recorded there.
+(flow inputs of commit dd42945) are recorded in ``guide_11.rst``.
