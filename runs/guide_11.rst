@@ -1,5 +1,5 @@
-Run 11: the lane placement guide (G11, G11b, M11p)
-==================================================
+Run 11: the lane placement guide (G11, G11b, R11b, M11p)
+========================================================
 
 The lane guide had been off since run P1: with a guide region the global placer charged 2.04 mm2
 of fixed area to the 1.11 mm2 region, took its free area as negative and diverged (trial G9 in
@@ -111,3 +111,26 @@ The guide now works in the tool, and neither form of it improves the chip: with 
 0.42 ns of placed slack, with the lanes alone 0.12 ns placed and 0.21 ns after global routing.
 ``PTX_LANE_GUIDE`` stays 0; M10 remains the design of record. Run G11b was carried on past global
 routing in ``build/g11b``; what it reached is in the section below.
+
+G11b routed (R11b) and its first ECO round
+------------------------------------------
+
+``make gds`` with the guide on (flow inputs of commit dd42945 with ``PTX_LANE_GUIDE = 1``, 8 threads)
+carried G11b on: the tree, global routing (above) and detailed routing with 0 violations and 8.34 m of
+wire (run 9: 7.45 m, so 12% more). The sign-off's extraction at the start of the first ECO
+round then read:
+
+=========================  ===============  ===============
+Start of ECO round 1       R11b (guided)    R9 (M10's)
+=========================  ===============  ===============
+Worst setup slack          -1.878 ns        -0.712 ns
+Setup TNS                  -117.6 ns        -4.20 ns
+Failing endpoints          575              --
+Worst hold slack           +0.021 ns        +0.069 ns
+=========================  ===============  ===============
+
+The round's repair reached +0.020 ns in its own view (E9a: -0.197), a view that judges the nets it
+changes on a placement estimate (design review C10). OpenROAD then stopped with a segmentation fault
+in ``grt::GlobalRouter::updateDirtyRoutes`` (incremental global routing, after 3,702 nets were
+rerouted), and the run was left there: on the routed database the guided chip starts 1.17 ns behind
+run 9, far more than any ECO round has closed on this design.
