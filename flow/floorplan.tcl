@@ -204,6 +204,29 @@ foreach x $column_x {
   }
 }
 
+# Bank guide (trial): each channel holds the bank-side registers of its two banks during global
+# placement, next to the SRAM pins that face it (a region per channel; flow/keepout.tcl releases it)
+if {[info exists ::env(PTX_BANK_GUIDE)] && $::env(PTX_BANK_GUIDE)} {
+  foreach x $column_x column {0 4} {
+    foreach y [list $bank_y0 $bank_y2] pair {0 2} {
+      set lower [expr {$column + $pair}]
+      set upper [expr {$lower + 1}]
+      set members {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp "^u_engine/u_bank_($lower|$upper)/" [$inst getName]]} { lappend members $inst }
+      }
+      set name ptx_banks_${lower}_${upper}
+      set region [odb::dbRegion_create $block $name]
+      odb::dbBox_create $region [ptx_um $x] [ptx_um [expr {$y + $bank_height + $halo}]] \
+        [ptx_um [expr {$x + $bank_width}]] [ptx_um [expr {$y + $bank_height + $channel - $halo}]]
+      set group [odb::dbGroup_create $region $name]
+      foreach inst $members { $group addInst $inst }
+      utl::info FLW 908 "bank guide: [llength $members] cells of banks $lower and $upper in their channel"
+    }
+  }
+}
+
 # Lanes and crossbar are kept in the middle band between the columns, the accumulator and the
 # coefficient SRAM: a guide region that holds the lane and crossbar cells. The band is sized so that
 # these cells fill PTX_LANE_GUIDE_DENSITY of it, below the placement density, since the placer grows

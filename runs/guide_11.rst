@@ -1,5 +1,5 @@
-Run 11: the lane placement guide (G11, G11b, R11b, M11p)
-========================================================
+Run 11: the lane placement guide (G11, G11b, R11b, G12, G12b, M11p)
+===================================================================
 
 The lane guide had been off since run P1: with a guide region the global placer charged 2.04 mm2
 of fixed area to the 1.11 mm2 region, took its free area as negative and diverged (trial G9 in
@@ -134,3 +134,31 @@ changes on a placement estimate (design review C10). OpenROAD then stopped with 
 in ``grt::GlobalRouter::updateDirtyRoutes`` (incremental global routing, after 3,702 nets were
 rerouted), and the run was left there: on the routed database the guided chip starts 1.17 ns behind
 run 9, far more than any ECO round has closed on this design.
+
+Bank registers in the channels (G12, G12b)
+------------------------------------------
+
+In M10's placement and in G11 and G11b the worst placed paths end on bank read registers that the
+placer pulled towards the crossbar, as far as 1.2 mm from their SRAM, because the channels in front of
+the SRAM pins are blockages for it. ``PTX_BANK_GUIDE = 1`` (environment only, in
+``flow/floorplan.tcl``) adds a region per channel holding the 286 cells of its two banks' units
+(``u_engine/u_bank_k``), released after global placement like the lane guide. Both trials ran on 4
+threads from the floorplan on, with the flow inputs of commit dd42945 and this block.
+
+======  ==========================  ===========  =========  ==========  ===========
+Run     Guides                      HPWL (gpl)   Before     Placed      Placed TNS
+======  ==========================  ===========  =========  ==========  ===========
+G12     lanes and bank channels     8.50 m       -3.875     -0.363      -6.4 (28)
+G12b    bank channels alone         --           --         --          --
+======  ==========================  ===========  =========  ==========  ===========
+
+* G12: the worst placed path moved from the banks to the normalizer
+  (``u_normalizer/sign_sum_q[32]``, -0.363 ns against G11b's -0.432), but the wire length grew by
+  41% over G11b's and the TNS by a factor of six; no gain over placement without guides (-0.308,
+  TNS -1.7).
+* G12b: global placement diverged (GPL-0323) and went back to its snapshot at an overflow of 0.25;
+  the run was stopped in detailed placement.
+
+The bank guide stays an unused trial option (off unless ``PTX_BANK_GUIDE`` is set). The commit that
+adds it changes ``flow/floorplan.tcl`` by that block alone, which does nothing when the variable is
+unset; M11p's byte-for-byte result was taken before it and not repeated.
