@@ -38,8 +38,8 @@ M10    8c26995    make signoff from R9's stage    +0.020 (SO)  0          +0.081
 G11    dd42945    placement, lanes and crossbar   -0.73        -13.7      fixed      --        --        --   lane guide trial
 G11b   dd42945    global routing, lanes guided    -0.63 (GR)   -26.7      fixed      0         --        --   -0.43 placed, TNS -1.1
 R11b   dd42945    routed G11b, ECO crashed        -1.88 (SO)   -117.6     +0.021     0         0 (DRT)   --   guide on; grt segfault in ECO
-G12    --         placement, lanes and channels   -0.36        -6.4       fixed      --        --        --   bank guide trial, 4 threads
-G12b   --         placement, channels, stopped    --           --         --         --        --        --   gpl diverged (GPL-0323)
+G12    593bc82    placement, lanes and channels   -0.36        -6.4       fixed      --        --        --   bank guide trial, 4 threads
+G12b   593bc82    placement, channels, stopped    --           --         --         --        --        --   gpl diverged (GPL-0323)
 M11p   dd42945    placement, guide off            -0.31        -1.7       fixed      --        --        --   M10's placement byte for byte
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
@@ -57,4 +57,4 @@ of the first ECO round, and M9's (V) is that of its second round's own view afte
 stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
 R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
 byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b, R11b, G12, G12b and M11p
-(flow inputs of commit dd42945) are recorded in ``guide_11.rst``.
+(flow inputs of commit dd42945; G12 and G12b with the bank guide block of commit 593bc82) are recorded in ``guide_11.rst``.

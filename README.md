@@ -76,7 +76,7 @@ table in `runs/README.rst`.
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
 | Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit e8743a3 |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit e8743a3 |
-| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off: it cost 0.12 ns placed and 0.21 ns at global routing with the lanes alone (G11b), 0.42 ns placed with the crossbar (G11); routed, G11b starts 1.17 ns behind run 9 (R11b); without it the crossbar and one lane lie in the central band, the other two lanes north of the bank columns; `make check-floorplan` holds a guided placement to the band (99.8% in G11b), bad case rejected (`make check-guide-bad`) | G11, G11b, R11b, M11p |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off: it cost 0.12 ns placed and 0.21 ns at global routing with the lanes alone (G11b), 0.42 ns placed with the crossbar (G11); routed, G11b starts 1.17 ns behind run 9 (R11b); without it the crossbar and one lane lie in the central band, the other two lanes north of the bank columns; `make check-floorplan` holds a guided placement to the band (99.8% in G11b), bad case rejected (`make check-guide-bad`) | G11, G11b, R11b, G12, M11p |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | 692 s in a clean clone of commit e8743a3 with an empty HOME, beside an 8-thread layout run; the CI run of the last landing took 725 s | clean clone, e8743a3 |
@@ -100,6 +100,9 @@ Open, with the reason:
   routed, G11b read -1.88 ns in the sign-off's extraction against run 9's -0.71 (R11b, whose first
   ECO round then stopped on a segmentation fault in OpenROAD's incremental global routing)
   (`runs/guide_11.rst`). With the guide off the flow gives M10's placement byte for byte (M11p).
+  A trial option that also keeps each bank pair's registers in its channel (`PTX_BANK_GUIDE`, G12)
+  moved the worst placed path off the banks (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the
+  lane guide it diverged in global placement (G12b).
 * The lanes' longest path keeps only 0.020 ns of setup slack: the `comb_pair` select reaches every
   product column through a 0.9 ns buffer tree (design review C11); the frozen RTL keeps it.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
