@@ -74,12 +74,12 @@ table in `runs/README.rst`.
 | Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | M10 sign-off |
 | Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed; power 139 mW on the workload at the typical corner, glitch power left out (estimate) | M10 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
-| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit e8743a3 |
-| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit e8743a3 |
+| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit bac3db1 |
+| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit bac3db1 |
 | Lane guide | lanes and crossbar kept central by placement guides | in the flow, off: it cost 0.12 ns placed and 0.21 ns at global routing with the lanes alone (G11b), 0.42 ns placed with the crossbar (G11); routed, G11b starts 1.17 ns behind run 9 (R11b); without it the crossbar and one lane lie in the central band, the other two lanes north of the bank columns; `make check-floorplan` holds a guided placement to the band (99.8% in G11b), bad case rejected (`make check-guide-bad`) | G11, G11b, R11b, G12, M11p |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
-| CI | `.ci/run` with an empty HOME, about 20 minutes | 692 s in a clean clone of commit e8743a3 with an empty HOME, beside an 8-thread layout run; the CI run of the last landing took 725 s | clean clone, e8743a3 |
+| CI | `.ci/run` with an empty HOME, about 20 minutes | 756 s in a clean clone of commit bac3db1 with an empty HOME on an otherwise idle machine (692 s for e8743a3 beside a layout run); the CI run of the last landing took 725 s | clean clone, bac3db1 |
 
 ## Open items
 
