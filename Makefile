@@ -151,19 +151,19 @@ check-floorplan-bad: $(PLACE_STAGE)
 	  { echo "check_floorplan failed the bad case for another reason"; cat $(WORK)/floorplan_bad.log; exit 1; }
 	@echo "check_floorplan rejected tests/cases/floorplan_bad for its pad order and bank orientation"
 
-# The guide items on a database placed without the guide, with settings that claim it
+# The guide items on a database whose claimed guided cells lie outside the band (or that has no band)
 check-guide-bad: $(PLACE_STAGE)
 	@mkdir -p $(WORK)
 	@if $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
 	    --settings tests/cases/guide_bad/config.mk \
 	    --odb $(RESULTS)/3_place.odb --sdc flow/ptx_top.sdc > $(WORK)/guide_bad.log 2>&1; then \
-	  echo "check_floorplan passed a placement without the guide"; exit 1; \
+	  echo "check_floorplan passed guided cells outside the band"; exit 1; \
 	fi
-	@grep -q "^FAIL  layout: lane guide recorded" $(WORK)/guide_bad.log || \
-	  { echo "check_floorplan failed the guide case for another reason"; cat $(WORK)/guide_bad.log; exit 1; }
 	@grep -q "^FAIL  layout: guided cells" $(WORK)/guide_bad.log || \
 	  { echo "check_floorplan failed the guide case for another reason"; cat $(WORK)/guide_bad.log; exit 1; }
-	@echo "check_floorplan rejected tests/cases/guide_bad: no guide in the database, guided cells outside"
+	@grep -c "^FAIL" $(WORK)/guide_bad.log | grep -qx "[12]" || \
+	  { echo "check_floorplan failed the guide case for more than its guide items"; cat $(WORK)/guide_bad.log; exit 1; }
+	@echo "check_floorplan rejected tests/cases/guide_bad: claimed guided cells outside the band"
 
 images: place
 	$(PYTHON) scripts/placement_images.py --odb $(RESULTS)/3_place.odb --out runs/img

@@ -89,15 +89,26 @@ export PTX_BANK_UPPER = R0
 export PTX_ACCUM_ORIENT = MX
 export PTX_COEF_ORIENT = R0
 export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
-# Lane guide: a region in the middle band for the cells named by PTX_LANE_GUIDE_CELLS during global
-# placement only (flow/floorplan.tcl, flow/keepout.tcl). The band is sized so that they fill
-# PTX_LANE_GUIDE_DENSITY of it. With the crossbar in the band as well (trial G11) the placed slack
-# fell to -0.73 ns, as every other cell was kept out of the core's centre; with the lanes alone
-# (G11b) to -0.43 ns, where the same flow without the guide gives -0.31 (P9). So the guide stays off
-# until a routed and signed-off run with it shows what it gives (runs/guide_11.rst).
+# Lane guide: a region between the bank columns for the cells named by PTX_LANE_GUIDE_CELLS during
+# global placement only (flow/floorplan.tcl, flow/keepout.tcl). The band is sized so that they fill
+# PTX_LANE_GUIDE_DENSITY of it, and PTX_LANE_GUIDE_ALIGN puts it against the coefficient SRAM's halo
+# (north) or midway between the accumulator and the coefficient SRAM (center). Global placement with
+# the band stops at an overflow of PTX_LANE_GUIDE_OVERFLOW (empty: the flow's 0.1, run to the end);
+# the detailed placer legalises from there. Trials (runs/guide_11.rst, runs/guide_13.rst): centred
+# and run to the end, the band cost 0.12 ns of placed slack with the lanes alone (G11b) and 0.42 ns
+# with the crossbar (G11); north at 0.50, stopped at 0.3 (G13n): -0.355 ns placed and -0.415 after
+# global routing, against -0.308 and -0.420 without the guide.
 export PTX_LANE_GUIDE ?= 0
-export PTX_LANE_GUIDE_DENSITY ?= 0.55
+export PTX_LANE_GUIDE_DENSITY ?= 0.50
+export PTX_LANE_GUIDE_ALIGN ?= north
+export PTX_LANE_GUIDE_OVERFLOW ?= 0.3
 export PTX_LANE_GUIDE_CELLS ?= ^u_engine/gen_lane[^/]*u_lane/
+# The overflow applies to both of the flow's global placements (the first only places the pins)
+ifeq ($(PTX_LANE_GUIDE),1)
+ifneq ($(strip $(PTX_LANE_GUIDE_OVERFLOW)),)
+export GLOBAL_PLACEMENT_ARGS = -overflow $(strip $(PTX_LANE_GUIDE_OVERFLOW))
+endif
+endif
 
 # Power grid
 export PDN_TCL = $(PTX_FLOW)/pdn.tcl

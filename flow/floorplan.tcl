@@ -227,8 +227,8 @@ if {[info exists ::env(PTX_BANK_GUIDE)] && $::env(PTX_BANK_GUIDE)} {
   }
 }
 
-# Lanes and crossbar are kept in the middle band between the columns, the accumulator and the
-# coefficient SRAM: a guide region that holds the lane and crossbar cells. The band is sized so that
+# Lanes are kept in a band between the columns, the accumulator and the coefficient SRAM: a guide
+# region that holds the cells named by PTX_LANE_GUIDE_CELLS. The band is sized so that
 # these cells fill PTX_LANE_GUIDE_DENSITY of it, below the placement density, since the placer grows
 # cells by their pin count (by 12% for the lanes) before it spreads them. The placer can only run with
 # the region once the blockages are held as instances, and the region goes after global placement
@@ -255,7 +255,13 @@ if {[llength $guided]} {
   set band_high [expr {$coef_y - 2 * $halo}]
   set band_height [expr {$guided_area / $::env(PTX_LANE_GUIDE_DENSITY) / ($band_x1 - $band_x0)}]
   set band_height [expr {min($band_high - $band_low, max($band_height, 0.5 * ($band_high - $band_low)))}]
-  set band_y0 [expr {($band_low + $band_high - $band_height) / 2.0}]
+  # North: against the coefficient SRAM's halo, which feeds the lanes and near which the placer puts
+  # two of the three lanes without the guide; center: midway between the two SRAMs
+  switch -- $::env(PTX_LANE_GUIDE_ALIGN) {
+    north { set band_y0 [expr {$band_high - $band_height}] }
+    center { set band_y0 [expr {($band_low + $band_high - $band_height) / 2.0}] }
+    default { utl::error FLW 909 "PTX_LANE_GUIDE_ALIGN is $::env(PTX_LANE_GUIDE_ALIGN), not north or center" }
+  }
   set region [odb::dbRegion_create $block ptx_lanes]
   odb::dbBox_create $region [ptx_um $band_x0] [ptx_um $band_y0] \
     [ptx_um $band_x1] [ptx_um [expr {$band_y0 + $band_height}]]
