@@ -41,6 +41,11 @@ R11b   dd42945    routed G11b, ECO crashed        -1.88 (SO)   -117.6     +0.021
 G12    593bc82    placement, lanes and channels   -0.36        -6.4       fixed      --        --        --   bank guide trial, 4 threads
 G12b   593bc82    placement, channels, stopped    --           --         --         --        --        --   gpl diverged (GPL-0323)
 M11p   dd42945    placement, guide off            -0.31        -1.7       fixed      --        --        --   M10's placement byte for byte
+G13a   612dc89    placement, centred band 0.50    -0.59        -27.8      fixed      --        --        --   guide trial, 4 threads
+G13r   612dc89    global routing, stopped         -0.38        -6.2       fixed      --        --        --   centred, stop 0.3; GR overflow
+G13r5  612dc89    placement, centred, stop 0.5    -0.28        -27.9      fixed      --        --        --   guide trial, 4 threads
+G13n   612dc89    global routing, north band      -0.42 (GR)   -18.7      fixed      0         --        --   -0.36 placed, TNS -5.2
+G13s   612dc89    placement, G13n then unguided   -0.27        -0.5       fixed      --        --        --   lane 0 left the band (67%)
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -57,4 +62,6 @@ of the first ECO round, and M9's (V) is that of its second round's own view afte
 stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
 R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
 byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b, R11b, G12, G12b and M11p
-(flow inputs of commit dd42945; G12 and G12b with the bank guide block of commit 593bc82) are recorded in ``guide_11.rst``.
+(flow inputs of commit dd42945; G12 and G12b with the bank guide block of commit 593bc82) are recorded in ``guide_11.rst``. Run 13's
+guide trials G13a to G13s (flow of commit 612dc89 with trial settings, 4 threads) are recorded in
+``guide_13.rst``.

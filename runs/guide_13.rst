@@ -1,0 +1,105 @@
+Run 13: a lane guide that costs no slack (G13a to G13s, G13)
+============================================================
+
+Run 11 (``guide_11.rst``) made the lane guide work in the placer, but every form of it cost setup
+slack: the centred band held the lanes at 61.7% (the placer's figure, with its allowance for pins),
+the same as the target density of 0.62, while the rest of the core stood at 52.3%. Run 13 looked at
+where the placer puts the lanes without the guide, moved the band there, and let the detailed placer
+finish what a guided global placement leaves. All trials: RTL and synthesis of run 9 (M10's netlist),
+floorplan and placement with the flow of commit 612dc89 and the trial settings below, 4 threads.
+
+Baseline at 4 threads
+---------------------
+
+``make place`` without the guide at 4 threads (G13base) gave M10's ``3_place.odb`` byte for byte (P9
+ran at 8 threads): global and detailed placement repeat across these thread counts, so the trials
+compare with P9 directly.
+
+Where the placer puts the lanes
+-------------------------------
+
+Cell centres of the placed design (``3_place.odb``), share of each unit's cells in the central
+column between the bank columns (x 1,160 to 2,540 um) and in G13n's band (x 1,235 to 2,465, y 1,021
+to 1,994 um); measured with a short OpenROAD script over the instances, not committed:
+
+================  =================  =================  =================
+Unit              G13base (P9)       G13n               G13s
+================  =================  =================  =================
+lane 0            25.0% / 25.0%      100.0% / 99.7%     56.2% / 52.7%
+lane 1            76.0% / 65.4%      100.0% / 100.0%    100.0% / 82.1%
+lane 2            100.0% / 100.0%    100.0% / 99.6%     89.9% / 88.1%
+crossbar          100.0% / 76.0%     98.5% / 19.5%      99.9% / 54.5%
+================  =================  =================  =================
+
+Without the guide, lane 0 sits north of the west bank column (x 469 to 1,364 um for nine in ten of
+its cells), lane 1 north of the east column and lane 2 in the centre, all three north of y 1,325 um,
+between the bank columns' tops and the coefficient SRAM that feeds them. Run 11's band was centred
+between the accumulator and the coefficient SRAM, south of where the lanes go, so it pulled them
+away from the coefficient SRAM, the sequencer's register file and the normalizer, and held them at
+the target density.
+
+Trials
+------
+
+All bands are 1,230 um wide (between the bank columns less half a channel on each side) and sized for
+the lanes' 0.598 mm2 of cells at ``PTX_LANE_GUIDE_DENSITY``. "Stop" is the overflow at which the
+guided global placement ends (``global_placement -overflow``, for both of the flow's global
+placements); the flow's own is 0.1. Slack is the flow's at the slow corner after the placement
+repair (before it in brackets); HPWL is the detailed placer's legalised figure.
+
+========  ==========================  ====  =================  ============  ========  =======
+Run       Band                        Stop  Placed WNS (ns)    TNS (ns)      HPWL (m)  In band
+========  ==========================  ====  =================  ============  ========  =======
+P9        none                        0.1   -0.308 (-2.320)    -1.7 (22)     6.87      --
+G11b      centred, 0.55, 1230x884     0.1   -0.432 (-2.839)    -1.1 (26)     7.30      99.8%
+G13a      centred, 0.50, 1230x973     0.1   -0.590 (-5.448)    -27.8 (271)   10.70     94.3%
+G13r      centred, 0.50               0.3   -0.383 (-8.369)    -6.2 (85)     9.40      99.9%
+G13r5     centred, 0.50               0.5   -0.279 (-6.027)    -27.9 (236)   9.11      98.9%
+G13n      north, 0.50, y 1021-1994    0.3   -0.355 (-1.919)    -5.2 (28)     7.25      99.7%
+G13s      as G13n, then unguided      0.3   -0.268 (-1.987)    -0.5 (10)     6.39      67.1%
+========  ==========================  ====  =================  ============  ========  =======
+
+The count in brackets after TNS is the number of failing endpoints.
+
+* G13a: a larger centred band at the same utilization as the rest of the core (0.50) made things
+  worse than G11b's: it fenced more of the centre against every other cell during global placement
+  (worst path a bank read register, 271 failing endpoints).
+* G13r, G13r5: stopping the guided placement early gave the detailed placer less packed lanes; the
+  centred band still cost 37% (G13r) and 33% (G13r5) more wire than P9. G13r's global routing needed
+  more than 16 of its 30 extra iterations to remove overflow (run 9: 7) and was stopped there.
+* G13n: the band against the coefficient SRAM's halo, where two of the lanes lie without the guide,
+  cost 5.5% more wire than P9 and kept every lane in the central column; the detailed placer moved
+  cells by 5.6 um on average (P9: 3.7 um).
+* G13s: G13n's guided places, then the region released and the placer's Nesterov stage run again
+  without it from those places (``global_placement -skip_initial_place``, trial hook): the best
+  placed slack and the least wire of all, but lane 0 drifted back over the west column (56% in the
+  central column), so the guide did not hold.
+
+A first form of the release hook called ``global_placement -incremental``; the placer found every
+cell placed and skipped it (``GPL-0156``), so G13r, G13r5 and G13n are exactly a guided global
+placement stopped at their overflow, and that is how the flow now describes them.
+
+Global routing (``5_1_grt`` after the tree, 4 threads):
+
+========  =================  ===========  ========  ==============
+Run       WNS (ns)           TNS (ns)     Overflow  Wire (m)
+========  =================  ===========  ========  ==============
+G9 (M10)  -0.420             -19.5 (52)   0         9.63
+G11b      -0.628             -26.7 (59)   0         10.62
+G13n      -0.415             -18.7 (66)   0         10.53
+========  =================  ===========  ========  ==============
+
+G13n's worst path after global routing lies in a lane (``gen_lane[0]`` partial product), as in G9.
+
+Settings of the flow
+--------------------
+
+G13n's form is now the flow's lane guide: ``PTX_LANE_GUIDE_ALIGN = north``,
+``PTX_LANE_GUIDE_DENSITY = 0.50``, ``PTX_LANE_GUIDE_OVERFLOW = 0.3`` (``flow/config.mk``, commit
+28cbb46), with ``PTX_LANE_GUIDE`` still 0 on the main line until a full run with it signs off. With
+the guide off the settings change nothing (no region, no overflow argument).
+
+The guide check's bad case (``tests/cases/guide_bad/config.mk``) now claims that the guide holds port
+A's receiver, whose cells the placement puts at the south edge: the check must fail its guided-cells
+item whether the flow places with the guide or without it (on G13n: 0 of 937 cells in the band; on
+P9 also no band recorded).
