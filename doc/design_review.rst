@@ -54,12 +54,15 @@ Architecture review
    * - A6
      - Four hardened lanes do not fit the center and wall off Metal1 to Metal4.
      - high
-     - Soft lanes. A placement guide for them is in the flow (``PTX_LANE_GUIDE``), but off: in run
-       11 it cost 0.12 ns of placed slack and 0.21 ns after global routing, and without it the
-       placer keeps the crossbar and one lane in the central band and the other two lanes north of
-       the bank columns (finding C12).
+     - Soft lanes. A placement guide for them is in the flow (``PTX_LANE_GUIDE``), off until a full
+       run with it signs off. Without it the placer keeps the crossbar and one lane between the bank
+       columns and puts the other two lanes north of the columns. A band centred between the SRAMs
+       cost 0.12 to 0.42 ns of placed slack (runs 11 and 13); the band against the coefficient SRAM,
+       with the guided global placement stopped at an overflow of 0.3 (G13n), keeps every lane
+       between the columns at -0.355 ns placed and -0.415 ns after global routing, against -0.308
+       and -0.420 without it (finding C12).
      - The placement run with its density and congestion pictures, global route with no overflow,
-       and runs G11 and G11b (``runs/guide_11.rst``)
+       runs G11, G11b (``runs/guide_11.rst``) and G13a to G13s (``runs/guide_13.rst``)
    * - A7
      - Each bank channel would carry every lane's request bus (432 wires in 416 tracks).
      - high
@@ -238,5 +241,5 @@ Findings of the design work
        empty masters read from a LEF file (fixed instances are charged only to their own group), and
        the region is released after global placement (``flow/keepout.tcl``). With the guide off the
        hooks change nothing (run M11p: M10's placement byte for byte).
-     - runs G11, G11b and M11p (``runs/guide_11.rst``); ``make check-floorplan`` and
-       ``make check-guide-bad``
+     - runs G11, G11b and M11p (``runs/guide_11.rst``), G13a to G13s (``runs/guide_13.rst``);
+       ``make check-floorplan`` and ``make check-guide-bad``

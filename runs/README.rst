@@ -46,6 +46,7 @@ G13r   612dc89    global routing, stopped         -0.38        -6.2       fixed 
 G13r5  612dc89    placement, centred, stop 0.5    -0.28        -27.9      fixed      --        --        --   guide trial, 4 threads
 G13n   612dc89    global routing, north band      -0.42 (GR)   -18.7      fixed      0         --        --   -0.36 placed, TNS -5.2
 G13s   612dc89    placement, G13n then unguided   -0.27        -0.5       fixed      --        --        --   lane 0 left the band (67%)
+R13    612dc89    ECO round 2, stopped            --           --         --         0         0 (DRT)   --   M10 byte for byte to route
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -64,4 +65,7 @@ R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing ro
 byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b, R11b, G12, G12b and M11p
 (flow inputs of commit dd42945; G12 and G12b with the bank guide block of commit 593bc82) are recorded in ``guide_11.rst``. Run 13's
 guide trials G13a to G13s (flow of commit 612dc89 with trial settings, 4 threads) are recorded in
-``guide_13.rst``.
+``guide_13.rst``. R13 is ``make signoff`` from an empty build folder at commit 612dc89 (guide off, 8
+threads): its floorplan, placement, tree and detailed-routing databases equal M10's byte for byte
+(the global-routing database differs in its bytes, not in its log), and its first ECO round's log
+equals M10's line for line; it was stopped in the second ECO round to free the machine.

@@ -43,10 +43,15 @@ utilization (53.5%, band 50 to 54%), outline, bank latency, current density and 
 run wrote its figures to `runs/signoff.csv` (`--record`); `runs/signoff_excerpt.rst` holds its checks,
 the worst path of each mode and corner, and its DRC, LVS and drop summaries.
 
-Run 11 added the lane guide to the flow, off by default (`runs/guide_11.rst`). Its settings and hooks
-changed `flow/config.mk`, an input of every stage from the floorplan on, so `make` redoes them. With
-the guide off, floorplan and placement gave M10's databases byte for byte (run M11p); the stages after
-placement were not run again with the new `flow/config.mk`.
+Run 11 added the lane guide to the flow, off by default (`runs/guide_11.rst`), and run 13 gave it the
+form that the flow now has when it is on (`runs/guide_13.rst`). Their settings changed
+`flow/config.mk`, an input of every stage from the floorplan on, so `make` redoes them. With the guide
+off, floorplan and placement gave M10's databases byte for byte (run M11p, commit dd42945), and run
+R13, `make signoff` from an empty build folder at commit 612dc89, gave M10's floorplan, placement,
+tree and detailed-routing databases byte for byte (the global-routing database differed in its bytes,
+not in its log) and the first ECO round's log line for line; R13 was stopped in its second
+ECO round to give the machine to the guided run G13. The guide settings of commit 28cbb46 take effect
+only with the guide on; no run was made at that commit with the guide off.
 
 Figures below come from run M10 (`runs/route_9.rst`, `runs/signoff_excerpt.rst`) unless a row names
 another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/guide_11.rst`).
@@ -74,12 +79,12 @@ table in `runs/README.rst`.
 | Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | M10 sign-off |
 | Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed; power 139 mW on the workload at the typical corner, glitch power left out (estimate) | M10 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
-| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit bac3db1 |
-| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit bac3db1 |
-| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off: it cost 0.12 ns placed and 0.21 ns at global routing with the lanes alone (G11b), 0.42 ns placed with the crossbar (G11); routed, G11b starts 1.17 ns behind run 9 (R11b); without it the crossbar and one lane lie in the central band, the other two lanes north of the bank columns; `make check-floorplan` holds a guided placement to the band (99.8% in G11b), bad case rejected (`make check-guide-bad`) | G11, G11b, R11b, G12, M11p |
+| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 1a7a0cf |
+| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit 1a7a0cf |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); the full run with it on (G13) is not part of these figures; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G11, G11b, G13a |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
-| CI | `.ci/run` with an empty HOME, about 20 minutes | 756 s in a clean clone of commit bac3db1 with an empty HOME on an otherwise idle machine (692 s for e8743a3 beside a layout run); the CI run of the last landing took 725 s | clean clone, bac3db1 |
+| CI | `.ci/run` with an empty HOME, about 20 minutes | 907 s in a clean clone of commit 1a7a0cf with an empty HOME, beside an 8-thread layout run (756 s for bac3db1 on an otherwise idle machine); guide bad case rejected | clean clone, 1a7a0cf |
 
 ## Open items
 
@@ -91,15 +96,18 @@ Open, with the reason:
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
   on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, with the same 41 nets); `make signal-layers`
   stands in.
-* The lane placement guide is in the flow but off (`PTX_LANE_GUIDE = 0`). The placer of OpenROAD
-  26Q2 charged every placement blockage of the core to the guide region and diverged (trial G9); the
-  flow now holds the blockages as locked instances while global placement runs with a guide and
-  releases the region after it (`flow/keepout.tcl`, design review C12). Placed with the guide, the
-  chip lost setup slack: -0.73 ns with the lanes and crossbar in the band (G11), -0.43 ns placed and
-  -0.63 ns after global routing with the lanes alone (G11b), against -0.31 and -0.42 without it;
-  routed, G11b read -1.88 ns in the sign-off's extraction against run 9's -0.71 (R11b, whose first
-  ECO round then stopped on a segmentation fault in OpenROAD's incremental global routing)
-  (`runs/guide_11.rst`). With the guide off the flow gives M10's placement byte for byte (M11p).
+* The lane placement guide is in the flow but off (`PTX_LANE_GUIDE = 0`) until a full run with it
+  signs off. The placer of OpenROAD 26Q2 charged every placement blockage of the core to the guide
+  region and diverged (trial G9); the flow holds the blockages as locked instances while global
+  placement runs with a guide and releases the region after it (`flow/keepout.tcl`, design review
+  C12). A band centred between the SRAMs cost setup slack in every form (-0.43 to -0.73 ns placed,
+  G11, G11b, G13a; G11b routed read -1.88 ns in the sign-off's extraction against run 9's -0.71).
+  Run 13 put the band where the placer takes the lanes, against the coefficient SRAM, and stopped the
+  guided global placement at an overflow of 0.3 for the detailed placer to finish (G13n): -0.355 ns
+  placed, -0.415 ns and no overflow after global routing, against -0.308 and -0.420 without the guide,
+  with 5.5% more wire after placement (`runs/guide_13.rst`). These are the flow's guide settings now
+  (commit 28cbb46). The chip has not been routed or signed off with them: run G13 (`make signoff`
+  from an empty build folder with the guide on) had not finished when this was written.
   A trial option that also keeps each bank pair's registers in its channel (`PTX_BANK_GUIDE`, G12)
   moved the worst placed path off the banks (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the
   lane guide it diverged in global placement (G12b).
