@@ -91,6 +91,14 @@ G13n      -0.415             -18.7 (66)   0         10.53
 
 G13n's worst path after global routing lies in a lane (``gen_lane[0]`` partial product), as in G9.
 
+Pictures of G13n's placement, drawn by ``scripts/placement_images.py`` from its ``3_place.odb``
+(lanes and crossbar in orange): ``img/ptx_top_place_g13n.png`` and ``img/ptx_top_congestion_g13n.png``.
+The script's wire-demand estimate (RUDY, demand over supply in 13,500 bins) reads a median of 0.17, a
+99th percentile of 0.65 and a worst bin of 0.91 with no bin above 1 for G13n, against 0.17, 0.74 and
+1.31 with 34 bins above 1 for P9's placement (G13base).
+
+.. image:: img/ptx_top_place_g13n.png
+
 Settings of the flow
 --------------------
 
