@@ -243,3 +243,14 @@ Findings of the design work
        hooks change nothing (run M11p: M10's placement byte for byte).
      - runs G11, G11b and M11p (``runs/guide_11.rst``), G13a to G13s (``runs/guide_13.rst``);
        ``make check-floorplan`` and ``make check-guide-bad``
+   * - C13
+     - With the lane guide on, the first ECO round on the routed chip stops inside OpenROAD's
+       incremental global routing under the setup repair: a segmentation fault in
+       ``grt::GlobalRouter::updateDirtyRoutes`` (R11b) and ``GRT-0703`` "No segment was found in the
+       routing that connects to the pin position" after 1,602 repair iterations (G13). Run 9's
+       rounds, on the unguided chip, never did. The routed databases hold the same libraries and
+       blockages and no region or group.
+     - medium
+     - None yet: a fault of the tool, open. The guide stays off (``PTX_LANE_GUIDE = 0``), so the
+       signed-off flow does not meet it.
+     - runs R11b (``runs/guide_11.rst``) and G13 (``runs/guide_13.rst``)

@@ -111,3 +111,36 @@ The guide check's bad case (``tests/cases/guide_bad/config.mk``) now claims that
 A's receiver, whose cells the placement puts at the south edge: the check must fail its guided-cells
 item whether the flow places with the guide or without it (on G13n: 0 of 937 cells in the band; on
 P9 also no band recorded).
+
+Full run with the guide (G13)
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at 8 threads, with the flow of commit
+28cbb46 and ``PTX_LANE_GUIDE = 1`` (the only change): floorplan and placement gave G13n's databases
+byte for byte (``3_3_place_gp.odb``, ``3_place.odb``), and so did the tree (``4_cts.odb``); global
+routing read as G13n's (-0.415 ns, 10.53 m, no overflow). Detailed routing ended with 0 violations
+and 8.18 m of wire (run 9: 7.45 m, so 9.8% more; R11b: 8.34 m).
+
+The sign-off's extraction at the start of the first ECO round:
+
+=========================  ===============  ===============  ===============
+Start of ECO round 1       G13              R11b (G11b)      R9 (M10's)
+=========================  ===============  ===============  ===============
+Worst setup slack          -0.911 ns        -1.878 ns        -0.712 ns
+Setup TNS                  -37.3 ns         -117.6 ns        -4.20 ns
+Worst hold slack           +0.059 ns        +0.021 ns        +0.069 ns
+=========================  ===============  ===============  ===============
+
+The round's design repair ran as in run 9 (324 buffers, 45 cells resized). Its setup repair worked on
+1,846 endpoints below the round's 0.2 ns margin and had reached -0.170 ns in its own view after 1,602
+iterations when OpenROAD stopped with ``[ERROR GRT-0703] No segment was found in the routing that
+connects to the pin position``, raised by the incremental global routing that runs under the repair
+(``flow/eco.tcl``, ``repair_timing -setup``). The make target failed there, so G13 has no ECO result,
+no GDS and no sign-off. R11b's first ECO round stopped in the same place, on a segmentation fault in
+``grt::GlobalRouter::updateDirtyRoutes``; run 9's rounds never did. The routed databases of G13 and run
+9 hold the same libraries, no region or group, and the same 14 blockages (checked with a short
+OpenROAD script), so nothing that the guide's hooks leave behind was found to explain it.
+
+What G13 shows: the guided chip routes cleanly and starts its ECO 0.20 ns behind run 9 (R11b: 1.17 ns),
+with nine times the TNS; whether the ECO and sizing stages close it is not known, because the router
+fault stopped the first round. ``PTX_LANE_GUIDE`` stays 0 on the main line.

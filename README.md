@@ -54,7 +54,7 @@ ECO round to give the machine to the guided run G13. The guide settings of commi
 only with the guide on; no run was made at that commit with the guide off.
 
 Figures below come from run M10 (`runs/route_9.rst`, `runs/signoff_excerpt.rst`) unless a row names
-another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/guide_11.rst`).
+another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/guide_11.rst`, `runs/guide_13.rst`).
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
@@ -81,7 +81,7 @@ table in `runs/README.rst`.
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
 | Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 1a7a0cf |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit 1a7a0cf |
-| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); the full run with it on (G13) is not part of these figures; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G11, G11b, G13a |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); with it on, the routed chip (G13) read -0.911 ns in the sign-off's extraction (run 9: -0.712) and its first ECO round stopped on an OpenROAD routing error (GRT-0703), so it has no sign-off; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G13, G11, G11b, G13a |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | 907 s in a clean clone of commit 1a7a0cf with an empty HOME, beside an 8-thread layout run (756 s for bac3db1 on an otherwise idle machine); guide bad case rejected | clean clone, 1a7a0cf |
@@ -106,8 +106,12 @@ Open, with the reason:
   guided global placement at an overflow of 0.3 for the detailed placer to finish (G13n): -0.355 ns
   placed, -0.415 ns and no overflow after global routing, against -0.308 and -0.420 without the guide,
   with 5.5% more wire after placement (`runs/guide_13.rst`). These are the flow's guide settings now
-  (commit 28cbb46). The chip has not been routed or signed off with them: run G13 (`make signoff`
-  from an empty build folder with the guide on) had not finished when this was written.
+  (commit 28cbb46). With them on, run G13 (`make signoff` from an empty build folder) routed the
+  chip with no violation and 9.8% more wire than run 9; the sign-off's extraction then read -0.911 ns
+  and TNS -37.3 ns (run 9: -0.712, -4.20), and the first ECO round stopped inside its setup repair on
+  an error of OpenROAD's incremental global routing (GRT-0703, "No segment was found in the routing
+  that connects to the pin position"), as G11b's had on a segmentation fault there (design review
+  C13). So the guided chip has no ECO result and no sign-off, and the guide stays off.
   A trial option that also keeps each bank pair's registers in its channel (`PTX_BANK_GUIDE`, G12)
   moved the worst placed path off the banks (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the
   lane guide it diverged in global placement (G12b).
@@ -138,7 +142,7 @@ onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with
 the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond pads' exit
 length and the TopMetal fill spacing.
 
-Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C11), the
+Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C12; C13, a fault of the router, is open), the
 bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
 freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
 reset, utilization, outline, bank latency, current density, signal layers), each seen to reject a bad
