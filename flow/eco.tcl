@@ -496,6 +496,11 @@ set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_E
 # routed after its view, and no later round reads them extracted (run 9: the second round's chains)
 set setup_args {}
 if {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)} { lappend setup_args -skip_buffering }
+# With the lane guide on, the setup repair keeps every buffer: on the guided chip (run G13) it removed
+# two, and OpenROAD's incremental global routing then failed to join the two nets' routes at the
+# removed buffer (GRT-0703, design review C13; R11b stopped in the same code on a segmentation fault).
+# Run 9's rounds, without the guide, removed none, and with the guide off this changes nothing.
+if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} { lappend setup_args -skip_buffer_removal }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
