@@ -251,6 +251,8 @@ Findings of the design work
        rounds, on the unguided chip, never did. The routed databases hold the same libraries and
        blockages and no region or group.
      - medium
-     - None yet: a fault of the tool, open. The guide stays off (``PTX_LANE_GUIDE = 0``), so the
-       signed-off flow does not meet it.
+     - A fault of the tool, open. GRT-0703 is raised where the router joins two nets' routes at a
+       buffer that the setup repair removed; with the guide on, the ECO's setup repair keeps every
+       buffer (``-skip_buffer_removal``), and G13's first round then ran to its end. The guide stays
+       off (``PTX_LANE_GUIDE = 0``), so the signed-off flow does not meet it.
      - runs R11b (``runs/guide_11.rst``) and G13 (``runs/guide_13.rst``)

@@ -47,7 +47,7 @@ G13r5  612dc89    placement, centred, stop 0.5    -0.28        -27.9      fixed 
 G13n   612dc89    global routing, north band      -0.42 (GR)   -18.7      fixed      0         --        --   -0.36 placed, TNS -5.2
 G13s   612dc89    placement, G13n then unguided   -0.27        -0.5       fixed      --        --        --   lane 0 left the band (67%)
 R13    612dc89    ECO round 2, stopped            --           --         --         0         0 (DRT)   --   M10 byte for byte to route
-G13    28cbb46    routed, ECO round 1 stopped     -0.91 (SO)   -37.3      +0.059     0         0 (DRT)   --   guide on; GRT-0703 in the ECO
+G13    28cbb46    routed, ECO round 1 stopped     -0.91 (SO)   -37.3      +0.059     0         0 (DRT)   --   guide on; ECO rerun: -1.33 after round 1, stopped
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),

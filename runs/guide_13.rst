@@ -142,5 +142,21 @@ no GDS and no sign-off. R11b's first ECO round stopped in the same place, on a s
 OpenROAD script), so nothing that the guide's hooks leave behind was found to explain it.
 
 What G13 shows: the guided chip routes cleanly and starts its ECO 0.20 ns behind run 9 (R11b: 1.17 ns),
-with nine times the TNS; whether the ECO and sizing stages close it is not known, because the router
-fault stopped the first round. ``PTX_LANE_GUIDE`` stays 0 on the main line.
+with nine times the TNS.
+
+The setup repair of that round had removed two buffers, and GRT-0703 is raised where the router joins
+the routes of the two nets at a removed buffer's pin. Run 9's three rounds removed none. So with the
+guide on, the ECO's setup repair now keeps every buffer (``-skip_buffer_removal`` in ``flow/eco.tcl``,
+commit 7751ae2; with the guide off the repair's arguments are as before). G13's ``make signoff`` was
+started again with it from the routed database (every stage up to routing unchanged): the first round
+ran past the point of the fault and ended its setup repair at -0.611 ns in its own view, with 72
+endpoints failing (run 9's first round: -0.197 ns and 7; run 9's second round then read -0.530 ns in
+the sign-off's extraction). At the start of the second round the sign-off's extraction of G13 read
+-1.330 ns and TNS -17.1 ns on the slow corner (run 9: -0.530 and -1.23); the worst slack had grown by
+0.42 ns over the round while the TNS halved, and the second round's repair, in its own view, began at
+-1.972 ns on 139 endpoints (worst ``u_bank_3/sram_wdata[9]``; run 9: -0.339 on 15). The run was stopped
+there, as it was not converging: G13 has no sizing stage, GDS or sign-off.
+
+Verdict: G13n's guide is level with the flow without it up to global routing, but the guided chip comes
+out of detailed routing 0.20 ns behind (TNS nine times) and the ECO rounds do not bring it back.
+``PTX_LANE_GUIDE`` stays 0 and M10 remains the design of record.

@@ -81,7 +81,7 @@ table in `runs/README.rst`.
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
 | Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 1a7a0cf |
 | Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit 1a7a0cf |
-| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); with it on, the routed chip (G13) read -0.911 ns in the sign-off's extraction (run 9: -0.712) and its first ECO round stopped on an OpenROAD routing error (GRT-0703), so it has no sign-off; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G13, G11, G11b, G13a |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); with it on, the routed chip (G13) read -0.911 ns in the sign-off's extraction (run 9: -0.712), and -1.330 ns after the first ECO round (run 9: -0.530), so it was stopped without a sign-off; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G13, G11, G11b, G13a |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
 | CI | `.ci/run` with an empty HOME, about 20 minutes | 907 s in a clean clone of commit 1a7a0cf with an empty HOME, beside an 8-thread layout run (756 s for bac3db1 on an otherwise idle machine); guide bad case rejected | clean clone, 1a7a0cf |
@@ -111,7 +111,11 @@ Open, with the reason:
   and TNS -37.3 ns (run 9: -0.712, -4.20), and the first ECO round stopped inside its setup repair on
   an error of OpenROAD's incremental global routing (GRT-0703, "No segment was found in the routing
   that connects to the pin position"), as G11b's had on a segmentation fault there (design review
-  C13). So the guided chip has no ECO result and no sign-off, and the guide stays off.
+  C13), at a buffer that the repair had removed. With the guide on, the ECO's setup repair now keeps
+  every buffer (commit 7751ae2); G13's ECO, restarted with it, passed that point, but after its
+  first round the sign-off's extraction read -1.330 ns (TNS -17.1; run 9 at that point: -0.530),
+  and the run was stopped as not converging. So the guided chip has no sign-off, and the guide stays
+  off.
   A trial option that also keeps each bank pair's registers in its channel (`PTX_BANK_GUIDE`, G12)
   moved the worst placed path off the banks (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the
   lane guide it diverged in global placement (G12b).
