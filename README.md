@@ -94,7 +94,7 @@ Open, with the reason:
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
-  on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, with the same 41 nets); `make signal-layers`
+  on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, and once more on M10 with `--only routing` at commit b3a5864 (393 s), with the same 41 nets); `make signal-layers`
   stands in.
 * The lane placement guide is in the flow but off (`PTX_LANE_GUIDE = 0`) until a full run with it
   signs off. The placer of OpenROAD 26Q2 charged every placement blockage of the core to the guide
