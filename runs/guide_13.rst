@@ -160,3 +160,56 @@ there, as it was not converging: G13 has no sizing stage, GDS or sign-off.
 Verdict: G13n's guide is level with the flow without it up to global routing, but the guided chip comes
 out of detailed routing 0.20 ns behind (TNS nine times) and the ECO rounds do not bring it back.
 ``PTX_LANE_GUIDE`` stays 0 and M10 remains the design of record.
+
+Why the guided chip's ECO did not converge (analysis of G13's databases)
+-------------------------------------------------------------------------
+
+Read on G13's database after its first ECO round (``6_eco_in.odb`` of the second round) and the
+sign-off's extraction of it, with short OpenROAD scripts (not committed), 4 threads:
+
+* The first round's design repair (``repair_design``) is what turned -0.911 ns into the -1.572 ns on
+  1,846 endpoints that its setup repair then began from (run 9's: -0.369 ns on 63). Replayed on the
+  second round's input, it took the worst path from -0.534 to -1.972 ns: on ``gen_lane[0]``'s
+  ``req_select[3]`` it put a ``buf_1`` in front of eight crossbar loads (0.210 pF, 1.32 ns of slew) and
+  another in front of eight more (0.150 pF).
+* The repairs' new nets were routed around the full centre between the bank columns. Of the 444 nets
+  over 200 um that the first round's repair buffers drive, 115 came out more than twice their
+  bounding box and 63 more than three times, up to 7.3 times (a ``buf_8``'s 346 um net routed in
+  2,537 um, west to x = 1,404 um and back east); after run 9's first two rounds, 20 of 252 and 11.
+  Their routed wire was 461 mm against 262 mm of bounding box (run 9: 172 and 128). The sign-off
+  read such nets at up to 6 times the placement estimate that the repairs had used (0.083 pF
+  estimated, 0.510 extracted; the median over all of them was 0.99).
+* The global routes that the ECO's incremental routing holds see the detours: 0.331 pF for that net
+  (0.444 with the wire RC scaled by 1.35). Setting the global-routing layer adjustments to 0 in place
+  of the ECO's did not change those routes (the same guides, byte for byte). On a 1% sample of nets
+  (1,100), the extraction's wire capacitance was 1.11 times the global routes' (1.25 on the 206 nets
+  over 20 fF), and 1.63 times on the 115 detoured nets.
+* The extraction's worst path after the round (-1.330 ns, ``gen_lane[1]`` ``comb_sub`` to
+  ``comb[8]``) runs through 37 rebuffer cells in a row that the round's setup repair had made;
+  chains are removed in the last round only.
+* The congestion picture of the flow's final report shows the centre's north-east, where the guide
+  packs the lanes, far more crowded than run 9's, and the west and east areas north of the bank
+  columns, where the lanes go without the guide, left nearly empty.
+
+So on the guided chip the ECO's view missed what the router did with its buffers: it judged new nets
+by a placement estimate that cannot see a full centre.
+
+The global routing already showed where: from the flow's ``route.guide`` after global routing
+(``scripts/route_usage.py``, with ``--region`` and ``--columns 900 1700``), the share of 7.2 um routing cells whose wire segments fill more than
+80% of the layer's tracks:
+
+=====================================  ===============  ===============
+Cells over 80% (tracks of the layer)   G13 (guided)     run 9 (M10's)
+=====================================  ===============  ===============
+Central column, Metal3 (horizontal)    15.1%            11.2%
+Central column, Metal4 (vertical)      2.7%             0.9%
+x 2,385 to 2,455, y 900 to 1,700, M4   18%              3%
+x 2,315 to 2,385, y 900 to 1,700, M3   33%              22%
+East edge strip, Metal4, mean use      0.69             0.47
+=====================================  ===============  ===============
+
+(The central column is x 1,160 to 2,540 um over the whole core height; the east edge strip is x 2,400
+to 2,540, y 900 to 1,600 um; coordinates in um.) The east half of the guided band, next to the east bank column, is
+where the vertical tracks fill up, and where the first round's new nets could not pass. Global
+routing had no overflow in either run, so that figure alone did not show it; these shares are the
+measure to judge a next guide form by at global routing.
