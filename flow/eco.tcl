@@ -432,6 +432,11 @@ if {$ptx_guided} {
     }
   }
   utl::info FLW 957 "layer wire RC scaled by $wire_factor; the repairs' nets are estimated from their global routes"
+  # After the edits above, the estimate stops with EST-0005 ("Run global_route before estimating
+  # parasitics for global routing") although the incremental routing is open: closing it routes the
+  # edited nets, and it is opened again for the repairs
+  global_route -end_incremental
+  global_route -start_incremental
   estimate_parasitics -global_routing
 } else {
   foreach scene [sta::scenes] {
