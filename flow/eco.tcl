@@ -41,6 +41,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 remove_fillers
+# With the lane guide on, the repairs estimate their nets from global routes (below). Routes that the
+# incremental routing takes from the detailed wires miss pins (EST-0026), and the design repair then
+# stopped with RSZ-0074 ("found route to 1 pins, expected 2", G13e's second start), so the round first
+# routes every net globally, with the flow's capacities, and holds that routing open.
+if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} {
+  global_route -congestion_iterations 30
+}
 global_route -start_incremental
 
 # Tied SRAM inputs: the tie cell moves to its pin, and the net's antenna diodes go, because the tie
@@ -432,9 +439,9 @@ if {$ptx_guided} {
     }
   }
   utl::info FLW 957 "layer wire RC scaled by $wire_factor; the repairs' nets are estimated from their global routes"
-  # After the edits above, the estimate stops with EST-0005 ("Run global_route before estimating
-  # parasitics for global routing") although the incremental routing is open: closing it routes the
-  # edited nets, and it is opened again for the repairs
+  # After the edits above, the estimate stopped with EST-0005 ("Run global_route before estimating
+  # parasitics for global routing") although the incremental routing was open (G13e's first start):
+  # closing it routes the edited nets, and it is opened again for the repairs
   global_route -end_incremental
   global_route -start_incremental
   estimate_parasitics -global_routing
