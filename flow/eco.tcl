@@ -41,13 +41,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 remove_fillers
-# With the lane guide on, the repairs estimate their nets from global routes (below). Routes that the
-# incremental routing takes from the detailed wires miss pins (EST-0026), and the design repair then
-# stopped with RSZ-0074 ("found route to 1 pins, expected 2", G13e's second start), so the round first
-# routes every net globally, with the flow's capacities, and holds that routing open.
-if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} {
-  global_route -congestion_iterations 30
-}
 global_route -start_incremental
 
 # Tied SRAM inputs: the tie cell moves to its pin, and the net's antenna diodes go, because the tie
@@ -186,11 +179,7 @@ proc ptx_chain_next {inst} {
   if {[ptx_is_rebuffer $next]} { return $next }
   return ""
 }
-# With the lane guide on, every round removes them: on the guided chip (run G13) the first round left
-# 37 rebuffer cells in a row on a lane's comb path, and the extraction after that round read its worst
-# path (-1.330 ns) through them.
-set ptx_guided [expr {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)}]
-set ptx_remove_chains [expr {([info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)) || $ptx_guided}]
+set ptx_remove_chains [expr {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)}]
 set rebuffers {}
 set has_prev [dict create]
 foreach inst [$block getInsts] {
@@ -418,43 +407,15 @@ if {[info exists ::env(PTX_ECO_TCL)] && $::env(PTX_ECO_TCL) ne ""} {
 # 20% margin) came out at up to 316 fF once routed, 1.32 times that. The estimate's wire resistance
 # and capacitance are therefore scaled by PTX_ECO_WIRE_FACTOR (1.35). Only estimated nets see it: the
 # SPEF replaces the estimate on every net that it names and that the repairs leave as it is.
-#
-# With the lane guide on, the repairs' nets are estimated from their global routes instead, with the
-# layers' wire resistance and capacitance scaled by the same factor. On the guided chip (run G13) the
-# centre between the bank columns is full once routed, and the first round's new nets were routed
-# around it: 115 of the 444 nets over 200 um that its repair buffers drive came out more than twice
-# their bounding box, up to 7 times (run 9 after two rounds: 20 of 252), and the sign-off read the
-# worst at up to 6 times the placement estimate (a buf_8's 346 um net: 0.083 pF estimated, 0.510
-# extracted). The incremental global routing that the ECO holds open gives the repairs those detours
-# (0.331 pF on that net from its global route, before the scaling). On G13's database after that round,
-# the sign-off's wire capacitance was 1.25 times the global routes' on a 1% sample of nets over 20 fF
-# (206 nets) and 1.63 times on the 115 detoured nets, so the factor of 1.35 stands for both estimates.
 set wire_factor [expr {[info exists ::env(PTX_ECO_WIRE_FACTOR)] ? $::env(PTX_ECO_WIRE_FACTOR) : 1.35}]
-if {$ptx_guided} {
-  foreach scene [sta::scenes] {
-    foreach name {Metal2 Metal3 Metal4 Metal5} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      est::set_layer_rc_cmd $layer $scene [expr {[est::layer_resistance $layer $scene] * $wire_factor}] \
-        [expr {[est::layer_capacitance $layer $scene] * $wire_factor}]
-    }
-  }
-  utl::info FLW 957 "layer wire RC scaled by $wire_factor; the repairs' nets are estimated from their global routes"
-  # After the edits above, the estimate stopped with EST-0005 ("Run global_route before estimating
-  # parasitics for global routing") although the incremental routing was open (G13e's first start):
-  # closing it routes the edited nets, and it is opened again for the repairs
-  global_route -end_incremental
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-} else {
-  foreach scene [sta::scenes] {
-    set wire_r [expr {[est::wire_signal_resistance $scene] * $wire_factor}]
-    set wire_c [expr {[est::wire_signal_capacitance $scene] * $wire_factor}]
-    est::set_h_wire_signal_rc_cmd $scene $wire_r $wire_c
-    est::set_v_wire_signal_rc_cmd $scene $wire_r $wire_c
-  }
-  utl::info FLW 950 "signal wire estimate scaled by $wire_factor for the nets that the repairs make"
-  estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  set wire_r [expr {[est::wire_signal_resistance $scene] * $wire_factor}]
+  set wire_c [expr {[est::wire_signal_capacitance $scene] * $wire_factor}]
+  est::set_h_wire_signal_rc_cmd $scene $wire_r $wire_c
+  est::set_v_wire_signal_rc_cmd $scene $wire_r $wire_c
 }
+utl::info FLW 950 "signal wire estimate scaled by $wire_factor for the nets that the repairs make"
+estimate_parasitics -placement
 foreach {corner spef} [list slow slow_1p08V_125C fast fast_1p32V_m40C] {
   read_spef -corner $corner $::env(PTX_ECO_SPEF)/$spef.spef
 }
@@ -539,7 +500,7 @@ if {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)} { lappend setup_a
 # two, and OpenROAD's incremental global routing then failed to join the two nets' routes at the
 # removed buffer (GRT-0703, design review C13; R11b stopped in the same code on a segmentation fault).
 # Run 9's rounds, without the guide, removed none, and with the guide off this changes nothing.
-if {$ptx_guided} { lappend setup_args -skip_buffer_removal }
+if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} { lappend setup_args -skip_buffer_removal }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
