@@ -256,3 +256,16 @@ Findings of the design work
        buffer (``-skip_buffer_removal``), and G13's first round then ran to its end. The guide stays
        off (``PTX_LANE_GUIDE = 0``), so the signed-off flow does not meet it.
      - runs R11b (``runs/guide_11.rst``) and G13 (``runs/guide_13.rst``)
+   * - C14
+     - With the lane guide on, the centre between the bank columns is full once routed: the ECO's new
+       nets detour around it (115 of 444 over twice their bounding box, up to 7 times; run 9: 20 of
+       252), the sign-off reads them at up to 6 times the placement estimate that the repairs used,
+       and the rounds do not converge (G13: -1.330 ns after the first round). Global routing showed
+       the east half of the band over 80% of its Metal4 tracks in 18% of the cells (run 9: 3%),
+       with no overflow.
+     - medium
+     - Open; the guide stays off. A global-route estimate for the repairs stopped the design repair
+       on OpenROAD's RSZ-0074 (G13e, taken out again). Setup repair by sizing alone in every round
+       was tried (G13f, ``runs/guide_14.rst``). A next guide form is to be judged at global routing
+       by ``scripts/route_usage.py``, besides slack and overflow.
+     - runs G13, G13e, G13f, G14a (``runs/guide_13.rst``, ``runs/guide_14.rst``)

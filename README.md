@@ -94,8 +94,9 @@ Open, with the reason:
   tri-state pad's tables of the kit end. The requirements give the 10 pF load to the motion port and
   triggers only; the locks hold every output to it (`lock:` row).
 * The sign-off's `top_layer` item fails on the kit's pad pins on TopMetal2 (`tool:` row, tried again
-  on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, and once more on M10 with `--only routing` at commit b3a5864 (393 s), with the same 41 nets); `make signal-layers`
-  stands in.
+  on E6, E8, E9c and, with signoff 1.6d, on E9c and M10, and on M10 with `--only routing` at commits
+  b3a5864 (393 s) and 1a55840 (394 s), each time with the same 41 nets); `make signal-layers` stands
+  in.
 * The lane placement guide is in the flow but off (`PTX_LANE_GUIDE = 0`) until a full run with it
   signs off. The placer of OpenROAD 26Q2 charged every placement blockage of the core to the guide
   region and diverged (trial G9); the flow holds the blockages as locked instances while global
@@ -146,7 +147,7 @@ onto leaf buffers), mo_clk's shift-mode budget (its divider flop at drive 2 with
 the slew of tied SRAM inputs (ties at their pins, without diodes), the fill's grid, the bond pads' exit
 length and the TopMetal fill spacing.
 
-Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C12; C13, a fault of the router, is open), the
+Closed: the specification and interface, the design review table (A1 to A10, B1 to B6, C1 to C12; C13, a fault of the router, and C14, the guided chip's routing in the centre, are open), the
 bit-exact model with the access-plan check for LANES 3 to 6, the full RTL with its pipelining, RTL
 freeze, the testbench, the size check, coverage and mutants, the own checks (scan shift, four-state
 reset, utilization, outline, bank latency, current density, signal layers), each seen to reject a bad
