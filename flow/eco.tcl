@@ -495,7 +495,12 @@ set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_E
 # The last round repairs setup by sizing, pin swaps and cloning alone: buffers that it inserts are
 # routed after its view, and no later round reads them extracted (run 9: the second round's chains)
 set setup_args {}
-if {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)} { lappend setup_args -skip_buffering }
+# With the lane guide on, every round repairs setup that way: on the guided chip (run G13) the first
+# round's new nets were routed around the full centre, up to 7 times their bounding box, and read by the
+# sign-off at up to 6 times the estimate that the repair had used (runs/guide_13.rst); resized cells keep
+# their nets and routes.
+if {([info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)) ||
+    ([info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE))} { lappend setup_args -skip_buffering }
 # With the lane guide on, the setup repair keeps every buffer: on the guided chip (run G13) it removed
 # two, and OpenROAD's incremental global routing then failed to join the two nets' routes at the
 # removed buffer (GRT-0703, design review C13; R11b stopped in the same code on a segmentation fault).
