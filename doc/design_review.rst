@@ -265,7 +265,9 @@ Findings of the design work
        with no overflow.
      - medium
      - Open; the guide stays off. A global-route estimate for the repairs stopped the design repair
-       on OpenROAD's RSZ-0074 (G13e, taken out again). Setup repair by sizing alone in every round
-       was tried (G13f, ``runs/guide_14.rst``). A next guide form is to be judged at global routing
-       by ``scripts/route_usage.py``, besides slack and overflow.
+       on OpenROAD's RSZ-0074 (G13e, taken out again). With the guide on, the ECO's setup repair now
+       sizes and swaps pins in every round without new buffers (``flow/eco.tcl``): the rounds then
+       converged (G13f: -0.205 ns after two rounds), but the chip ended at -0.123 ns after the sizing
+       stage, on the normalizer's divider. A next guide form is to be judged at global routing by
+       ``scripts/route_usage.py``, besides slack and overflow.
      - runs G13, G13e, G13f, G14a (``runs/guide_13.rst``, ``runs/guide_14.rst``)

@@ -48,6 +48,9 @@ G13n   612dc89    global routing, north band      -0.42 (GR)   -18.7      fixed 
 G13s   612dc89    placement, G13n then unguided   -0.27        -0.5       fixed      --        --        --   lane 0 left the band (67%)
 R13    612dc89    ECO round 2, stopped            --           --         --         0         0 (DRT)   --   M10 byte for byte to route
 G13    28cbb46    routed, ECO round 1 stopped     -0.91 (SO)   -37.3      +0.059     0         0 (DRT)   --   guide on; ECO rerun: -1.33 after round 1, stopped
+G13e   56e79d7+   ECO on G13, stopped             --           --         --         --        --        --   RSZ-0074 in design repair
+G14a   bcce1ae+   placement, north band 0.40      -0.49        -31.0      fixed      --        --        --   43% more wire than G13n
+G13f   a895d34+   ECO rounds, sizing, stopped     -0.197(SO)   -1.06      +0.083     --        0 (DRT)   --   -0.123 after sizing (V)
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -71,4 +74,10 @@ threads): its floorplan, placement, tree and detailed-routing databases equal M1
 (the global-routing database differs in its bytes, not in its log), and its first ECO round's log
 equals M10's line for line; it was stopped in the second ECO round to free the machine. G13 is
 ``make signoff`` from an empty build folder with the guide on (commit 28cbb46 with
-``PTX_LANE_GUIDE = 1``), recorded in ``guide_13.rst``.
+``PTX_LANE_GUIDE = 1``), recorded in ``guide_13.rst``. Run 14 (``guide_14.rst``) worked on G13's routed
+database with the guide on: G13e (the ECO of commits 883189c to 56e79d7, taken out again by 8fefb7f)
+stopped before its first repair; G13f (the ECO of commit a895d34, run as commit 2d0f8c8 of the guide's
+trial line, whose flow inputs differ from it only in ``PTX_LANE_GUIDE = 1``) ran its three ECO rounds and was
+stopped in the sizing stage; its slack is the sign-off's after the third round, TNS after the second,
+and the sizing stage's own view (V) after its second round. G14a is a placement trial (4 threads,
+``PTX_LANE_GUIDE_DENSITY = 0.40`` in the environment), stopped in the tree stage.

@@ -51,7 +51,9 @@ R13, `make signoff` from an empty build folder at commit 612dc89, gave M10's flo
 tree and detailed-routing databases byte for byte (the global-routing database differed in its bytes,
 not in its log) and the first ECO round's log line for line; R13 was stopped in its second
 ECO round to give the machine to the guided run G13. The guide settings of commit 28cbb46 take effect
-only with the guide on; no run was made at that commit with the guide off.
+only with the guide on; no run was made at that commit with the guide off. Likewise the ECO's two
+guide-only changes (commits 7751ae2 and a895d34, `flow/eco.tcl`) leave the repair's arguments as they
+were with the guide off, and the ECO stage was not run with the guide off after them.
 
 Figures below come from run M10 (`runs/route_9.rst`, `runs/signoff_excerpt.rst`) unless a row names
 another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/guide_11.rst`, `runs/guide_13.rst`).
@@ -79,12 +81,12 @@ table in `runs/README.rst`.
 | Size | about 32,000 cells (estimate); size check 96,000 | 83,441 logic cells; size check passed | M10 sign-off |
 | Equivalence, structure, crossings, coverage, gate-level simulation, power, drop | sign-off | passed; power 139 mW on the workload at the typical corner, glitch power left out (estimate) | M10 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | passed; survivors explained in `doc/verification.rst` | M10 sign-off |
-| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 1a7a0cf |
-| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit 1a7a0cf |
-| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); with it on, the routed chip (G13) read -0.911 ns in the sign-off's extraction (run 9: -0.712), and -1.330 ns after the first ECO round (run 9: -0.530), so it was stopped without a sign-off; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G13, G11, G11b, G13a |
+| Early sign-off | SDC and exceptions | sdc, constrained, exceptions passed | clean clone of commit 382ff44 |
+| Floorplan and scan targets | pads, macros, halos, channels, chains, layers | passed; bad cases rejected | clean clone of commit 382ff44 |
+| Lane guide | lanes and crossbar kept central by placement guides | in the flow, off on this line: a band against the coefficient SRAM's halo, global placement with it stopped at an overflow of 0.3 (G13n), keeps every lane and 98.5% of the crossbar between the bank columns at -0.355 ns placed and -0.415 ns after global routing (no guide: -0.308, -0.420); with it on, the routed chip (G13) read -0.911 ns in the sign-off's extraction (run 9: -0.712), and -1.330 ns after the first ECO round (run 9: -0.530); with the guided ECO's setup repair sizing only, its rounds converged to -0.205 ns after two (G13f) but the chip ended at -0.123 ns after the sizing stage, so no guided chip has a sign-off; earlier forms cost 0.12 to 0.42 ns placed (G11, G11b, G13a, G14a); `make check-floorplan` holds a guided placement to its band (99.7% in G13n), bad case rejected (`make check-guide-bad`) | G13n, G13, G13f, G11, G11b, G13a, G14a |
 | Scan shift | every chain shifts | 8 chains, 12,981 flops, every bit at its `mo_data` pin after the chain's length | M10, `make scan-shift` |
 | No unknown output after reset | four-state simulation | every output known from the first core cycle after reset; bad case rejected | run 9 netlist (M10's), `make xcheck` |
-| CI | `.ci/run` with an empty HOME, about 20 minutes | 907 s in a clean clone of commit 1a7a0cf with an empty HOME, beside an 8-thread layout run (756 s for bac3db1 on an otherwise idle machine); guide bad case rejected | clean clone, 1a7a0cf |
+| CI | `.ci/run` with an empty HOME, about 20 minutes | 793 s in a clean clone of commit 382ff44 with an empty HOME, beside an 8-thread layout run (907 s for 1a7a0cf; 756 s for bac3db1 on an otherwise idle machine); floorplan and guide bad cases rejected | clean clone, 382ff44 |
 
 ## Open items
 
@@ -115,8 +117,17 @@ Open, with the reason:
   C13), at a buffer that the repair had removed. With the guide on, the ECO's setup repair now keeps
   every buffer (commit 7751ae2); G13's ECO, restarted with it, passed that point, but after its
   first round the sign-off's extraction read -1.330 ns (TNS -17.1; run 9 at that point: -0.530),
-  and the run was stopped as not converging. So the guided chip has no sign-off, and the guide stays
-  off.
+  and the run was stopped as not converging. Run 14 (`runs/guide_14.rst`, design review C14) found
+  why: the guided chip's centre is full once routed, and the first round's new repair buffers drove
+  nets that the router laid around it, up to 7 times their bounding box, which the repairs had
+  judged by a placement estimate; `scripts/route_usage.py` shows it already at global routing (the
+  band's east half over 80% of its Metal4 tracks in 18% of the routing cells, run 9: 3%). An estimate
+  from global routes stopped on OpenROAD's RSZ-0074 (G13e). With the guide on, the ECO's setup repair
+  now sizes and swaps pins in every round without new buffers (commit a895d34; nothing changes with
+  the guide off): G13's rounds then converged (G13f: -0.205 ns and TNS -1.06 after two), but the
+  chip ended at -0.123 ns after the sizing stage, on the normalizer's divider, and was stopped
+  without a GDS or sign-off. A band at density 0.40 failed at placement (G14a: -0.493 ns, 43% more
+  wire). So the guided chip has no sign-off, and the guide stays off.
   A trial option that also keeps each bank pair's registers in its channel (`PTX_BANK_GUIDE`, G12)
   moved the worst placed path off the banks (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the
   lane guide it diverged in global placement (G12b).
