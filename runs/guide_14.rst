@@ -30,8 +30,8 @@ repair-buffer chains in every round.
   stopped on the same net with the same error.
 
 So no round ran. The change was taken out again (commit 8fefb7f); ``flow/eco.tcl`` is as at commit
-7751ae2. OpenROAD's issue tracker has the same error after global routing on other designs
-("RSZ-0074 after CUGR global routing", OpenROAD-flow-scripts issue 4309, where guides missed pins).
+7751ae2. OpenROAD-flow-scripts' public bug tracker reports the same error after global routing on
+other designs (report 4309, "RSZ-0074 after CUGR global routing", where guides missed pins).
 
 G14a: a band at 0.40 instead of 0.50
 ------------------------------------
