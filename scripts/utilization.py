@@ -34,7 +34,7 @@ def main():
     if not os.path.exists(args.odb):
         print(f"utilization: FAIL, no database {args.odb}")
         return 1
-    facts = dump_facts(args.odb)
+    facts = dump_facts(args.odb, "")
     for key in ("die", "core", "macros", "cell_area", "cells"):
         if key not in facts:
             print(f"utilization: FAIL, the database facts lack {key}")
