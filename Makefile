@@ -31,7 +31,7 @@ ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL) scripts/eco_rounds.sh
 SIZE_INPUTS = $(WORK)/eco.stamp $(FLOW_COMMON) flow/eco_size.tcl flow/sizing.tcl scripts/eco_size.sh
 MOVE_INPUTS = $(WORK)/size.stamp $(FLOW_COMMON) flow/eco_move.tcl flow/moving.tcl flow/sizing.tcl scripts/eco_move.sh
-GDS_INPUTS = $(WORK)/size.stamp scripts/gds_finish.py
+GDS_INPUTS = $(WORK)/move.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
@@ -92,17 +92,18 @@ SIZE_RECIPE = scripts/eco_size.sh $(WORK) $(RESULTS) $(NUM_CORES) $(ORFS)
 size: eco
 	@$(STAGE) $(WORK)/size.stamp $(SIZE_INPUTS) -- sh -c '$(SIZE_RECIPE)'
 
-# Trial stage, not in the chain to the GDS: move rounds on the sign-off's extraction of the sizing
-# stage's result (scripts/eco_move.sh, flow/eco_move.tcl). Only if that extraction shows a setup miss,
-# cells on the paths under the setup margin move nearer the cells that they drive and are driven by.
-# Its view drifts from the extraction as it goes (runs/guide_15.rst, run G13g), so the flow does not
-# take its result.
+# Move rounds on the sign-off's extraction of the sizing stage's result (scripts/eco_move.sh,
+# flow/eco_move.tcl): in each of MOVE_ROUNDS (default 2), only if that extraction shows a setup miss,
+# at most PTX_MOVE_CELLS (default 20) cells on the paths under the setup margin move nearer the cells
+# that they drive and are driven by, and their nets are routed again. With setup met the database
+# passes on unchanged (M10's would). Its view drifts from the extraction as it goes (runs G13g, G13j),
+# so each round ends with the sign-off's extraction of its routed result (runs/guide_16.rst).
 MOVE_RECIPE = scripts/eco_move.sh $(WORK) $(RESULTS) $(NUM_CORES) $(ORFS)
 move: size
 	@$(STAGE) $(WORK)/move.stamp $(MOVE_INPUTS) -- sh -c '$(MOVE_RECIPE)'
 
 # The flow's GDS, then the kit's seal ring and density fill
-gds: size
+gds: move
 	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '$(GDS_RECIPE)'
 
 # The ECO round and the GDS on a work folder's routed database (6_final_route.odb) as it stands,

@@ -97,8 +97,10 @@ export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
 # the detailed placer legalises from there. Trials (runs/guide_11.rst, runs/guide_13.rst): centred
 # and run to the end, the band cost 0.12 ns of placed slack with the lanes alone (G11b) and 0.42 ns
 # with the crossbar (G11); north at 0.50, stopped at 0.3 (G13n): -0.355 ns placed and -0.415 after
-# global routing, against -0.308 and -0.420 without the guide.
-export PTX_LANE_GUIDE ?= 0
+# global routing, against -0.308 and -0.420 without the guide. On: the guided chip closed setup only
+# with the ECO's sizing-only repair, the sizing stage and two move rounds after it (run G13j,
+# runs/guide_16.rst). PTX_LANE_GUIDE=0 gives the unguided flow of run M10.
+export PTX_LANE_GUIDE ?= 1
 export PTX_LANE_GUIDE_DENSITY ?= 0.50
 export PTX_LANE_GUIDE_ALIGN ?= north
 export PTX_LANE_GUIDE_OVERFLOW ?= 0.3

@@ -17,7 +17,7 @@
 # candidate that most raises the sum of the endpoints' shortfalls under the
 # margin is kept, if hold stays at or above the lower of its slack before and PTX_SIZE_HOLD_FLOOR
 # (default 0.03 ns) and no slew or capacitance limit breaks anew. An endpoint whose pass moves nothing
-# is given up. At most PTX_MOVE_CELLS (default 60) cells move. Flops, clock cells, pads, macros and
+# is given up. At most PTX_MOVE_CELLS (default 20) cells move. Flops, clock cells, pads, macros and
 # fixed cells stay where they are.
 #
 # Known weakness (run G13g, runs/guide_15.rst): a cell judged and left where it stands keeps its nets
@@ -25,7 +25,11 @@
 # the sign-off's as the stage goes on: on G13f the sum of the shortfalls under the margin went from
 # -0.90 ns (extraction) through -0.32 ns to -5.66 ns at the next endpoint's first baseline. Each
 # candidate is judged against its own baseline, but the endpoints chosen and the moves' sizes rest on
-# that view. It also takes about 8 s per candidate (every delay invalidated).
+# that view. It also takes about 8 s per candidate (every delay invalidated). In the second round on
+# the guided chip (G13j, runs/guide_16.rst) the first baseline read -5.49 ns where the extraction read
+# -0.135 ns, and the round went on to endpoints that only its view put under the margin; the
+# extraction of its routed result read +0.065 ns. The default of 20 cells (60 before G13h) bounds a
+# round's drift and time; a round's outcome is known only from the next extraction.
 
 proc ptx_move_env {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -218,7 +222,7 @@ proc ptx_move_path_cells {end_name} {
 proc ptx_move_paths {} {
   set ::ptx_size_margin [ptx_move_env PTX_MOVE_MARGIN 0.05]
   set hold_floor_limit [ptx_move_env PTX_SIZE_HOLD_FLOOR 0.03]
-  set max_cells [ptx_move_env PTX_MOVE_CELLS 60]
+  set max_cells [ptx_move_env PTX_MOVE_CELLS 20]
   set ::ptx_move_max_um [ptx_move_env PTX_MOVE_MAX_UM 60]
   set ::ptx_move_min_net_um [ptx_move_env PTX_MOVE_MIN_NET_UM 30]
   # Every placed cell is locked while cells move, so that legalising one cell moves no other
