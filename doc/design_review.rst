@@ -253,8 +253,9 @@ Findings of the design work
      - medium
      - A fault of the tool, open. GRT-0703 is raised where the router joins two nets' routes at a
        buffer that the setup repair removed; with the guide on, the ECO's setup repair keeps every
-       buffer (``-skip_buffer_removal``), and G13's first round then ran to its end. The guide stays
-       off (``PTX_LANE_GUIDE = 0``), so the signed-off flow does not meet it.
+       buffer (``-skip_buffer_removal``), and G13's first round then ran to its end; with the guide on
+       (now the flow's default) the rounds also add no buffer (C14), and no round of G13f or the
+       stages after it met the fault again. The fault itself stays in the tool.
      - runs R11b (``runs/guide_11.rst``) and G13 (``runs/guide_13.rst``)
    * - C14
      - With the lane guide on, the centre between the bank columns is full once routed: the ECO's new
@@ -264,17 +265,18 @@ Findings of the design work
        the east half of the band over 80% of its Metal4 tracks in 18% of the cells (run 9: 3%),
        with no overflow.
      - medium
-     - Open; the guide stays off. A global-route estimate for the repairs stopped the design repair
-       on OpenROAD's RSZ-0074 (G13e, taken out again). With the guide on, the ECO's setup repair now
+     - Closed by run G13j: the guide is on and the guided chip meets setup (+0.065 ns),
+       hold (+0.083 ns) and the rest of the sign-off as M10 did (SIGNOFF OPEN under the same rows).
+       Path there: a global-route estimate for the repairs stopped the design repair
+       on OpenROAD's RSZ-0074 (G13e, taken out again). With the guide on, the ECO's setup repair
        sizes and swaps pins in every round without new buffers (``flow/eco.tcl``): the rounds then
-       converged (G13f: -0.205 ns after two rounds), but the chip ended at -0.123 ns after the sizing
-       stage, on the normalizer's divider. Run 15 found the remaining misses (G13f2: -0.116 ns,
-       TNS -0.350 ns) in wires, not sizes: lane 0's accumulator path runs 0.46 ns slower than the same
-       path in M10 through nets of up to three times the capacitance, and the divider's cells lie up
-       to 590 um apart. A trial move stage (``make move``, not on the way to the GDS) lost its view
-       to the estimates of the nets that it judged when left to run (G13g, stopped); held to 20 cells
-       it took the sign-off's extraction to -0.006 ns (G13h), but left three cells flipped against
-       their rows, since fixed and guarded, not yet rerun. A next guide form
-       is to be judged at global routing by ``scripts/route_usage.py``, besides slack and overflow.
-     - runs G13, G13e, G13f, G14a, G13f2, G13g, G13h (``runs/guide_13.rst``, ``runs/guide_14.rst``,
-       ``runs/guide_15.rst``)
+       converged (G13f: -0.205 ns after two rounds), and the sizing stage's two rounds ended at
+       -0.116 ns (G13f2), on misses in wires, not sizes: lane 0's accumulator path runs 0.46 ns slower
+       than the same path in M10 through nets of up to three times the capacitance, and the divider's
+       cells lie up to 590 um apart. A move stage after the sizing stage (``make move``) moves cells
+       on the failing paths nearer their neighbours, at most 20 a round: its first round took the
+       sign-off's extraction to -0.014 ns (G13i), its second to +0.065 ns (G13j). The guided chip
+       keeps 10.7% more wire than M10 (G13i), and the move stage's own view drifts from the
+       extraction (G13g, G13j), so a round's outcome is known only from the next extraction.
+     - runs G13, G13e, G13f, G14a, G13f2, G13g, G13h, G13i, G13j (``runs/guide_13.rst``,
+       ``runs/guide_14.rst``, ``runs/guide_15.rst``, ``runs/guide_16.rst``)

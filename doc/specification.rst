@@ -545,8 +545,11 @@ bank buses never cross a bank.
 A column is 40 um of strip, four banks of 191.34 um, two channels of 150 um, two 20 um halos and
 one 40 um gap between the pairs, about 1,185 um, which is the floor for the core height. The
 center between the columns is 2,970 - 2 x 784.48 - 4 x 20 = 1,321 um wide and holds the logic at
-about 60% density. A placement guide can hold the lanes in a central band during global placement
-(``PTX_LANE_GUIDE``); it is off, because it cost setup slack in run 11 (``runs/guide_11.rst``). The accumulator SRAM
+about 60% density. A placement guide holds the lanes in a band between the bank columns during global placement
+(``PTX_LANE_GUIDE``, on): the band lies against the coefficient SRAM's halo at a density of 0.50, and
+global placement with it stops at an overflow of 0.3 for the detailed placer to finish (run G13n,
+``runs/guide_13.rst``). The guided chip needs more wire than the unguided one (10.7% in run G13i) and
+closes setup only with a move stage after the sizing stage (run G13j, ``runs/guide_16.rst``). The accumulator SRAM
 faces north towards the mixer and away from port B's pads, and the coefficient SRAM sits north of the
 lanes that it feeds. Port A's pads lie under the west column and the motion port's under the east
 column, so a 40 um strip under each column holds the capture and launch registers with their local
@@ -588,7 +591,8 @@ reads 54.9% with its trees, repair buffers and antenna diodes. Of that growth, t
 cells: the kit's only scan flop has a reset pin, so each flop without a reset has RESET_B tied high,
 and the flow's tie repair gave every tied pin a tie cell of its own (10,472 in run R9). The ECO stage
 now lets tied pins within a 50 um square share one tie cell, at most eight pins each, and the routed
-database of run E9c reads 53.5%, as does the final database M10 (its sizing stage changes six cell sizes only).
+database of run E9c reads 53.5%, as does the unguided final database M10 (its sizing stage changes six
+cell sizes only). The guided final database G13j reads 53.9% (``make utilization``).
 
 Power
 -----

@@ -54,6 +54,8 @@ G13f   a895d34+   ECO rounds, sizing, stopped     -0.197(SO)   -1.06      +0.083
 G13f2  2d0f8c8    second sizing round on G13f     -0.116(SO)   -0.350     +0.083     --        0 (DRT)   --   10 cells resized
 G13g   b4dcf46    move round 1 on G13f2, stopped  --           --         --         --        --        --   63 moves of 43 cells; view drifted
 G13h   b4dcf46    move round, 20 cells, on G13f2  -0.006(SO)   -0.006     +0.083     --        0 (DRT)   --   3 cells flipped (PSM-0069)
+G13i   db196f2    move round 1 on G13f2, signoff  -0.014(SO)   -0.014     +0.083     --        0 (DRT)   yes  SIGNOFF FAIL: slack, record
+G13j   db196f2    move round 2 on G13i, signoff   +0.065(SO)   0          +0.083     --        0 (DRT)   yes  53.9% of the free core
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -69,7 +71,7 @@ the lane guide trial are recorded in ``route_9.rst``; R9's slack is the sign-off
 of the first ECO round, and M9's (V) is that of its second round's own view after its repair. E9e and E9f are trials of the sizing
 stage on E9c (``build/e9e``, ``build/e9f``). M10 is ``make`` at the committed stages from a copy of
 R9's work folder: its three ECO rounds give E9c byte for byte, its two sizing rounds E9f byte for
-byte, and its full sign-off is the run of record (``signoff_excerpt.rst``). The lane guide's runs G11, G11b, R11b, G12, G12b and M11p
+byte, and its full sign-off was the run of record until G13j (``signoff_excerpt_m10.rst``). The lane guide's runs G11, G11b, R11b, G12, G12b and M11p
 (flow inputs of commit dd42945; G12 and G12b with the bank guide block of commit 593bc82) are recorded in ``guide_11.rst``. Run 13's
 guide trials G13a to G13s (flow of commit 612dc89 with trial settings, 4 threads) are recorded in
 ``guide_13.rst``. R13 is ``make signoff`` from an empty build folder at commit 612dc89 (guide off, 8
@@ -89,4 +91,8 @@ and the sizing stage's own view (V) after its second round. G14a is a placement 
 G13g the trial move stage (``make move``, commit b4dcf46 of the trial line) on G13f2, stopped by hand
 in its first round before any routing, with no database written; G13h the same stage at most 20
 cells (``PTX_MOVE_CELLS=20``, one round), routed, whose flow report stopped on three moved cells
-flipped against their rows (slack and TNS of the sign-off's extraction, ``--only parasitics,slack``).
+flipped against their rows (slack and TNS of the sign-off's extraction, ``--only parasitics,slack``). Run 16
+(``guide_16.rst``) ran the fixed move stage (commit db196f2 of the trial line, flow inputs of commit
+864ebda) on G13f2: G13i its first round, given its GDS and a full sign-off in a work folder of its
+own (4 and 6 threads), and G13j its second round on G13i's result, given its GDS and the full
+sign-off of record (``--record``, 10 threads); slack and TNS of their sign-offs.

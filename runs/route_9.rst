@@ -266,7 +266,7 @@ GDS took 2,406 s, and its ``6_final.odb`` is E9f's, byte for byte (MD5
 f6f629c7c4f36803df4698ded6e5e311), so 4 and 8 threads gave the same database here. Its quick
 sign-off (``--only parasitics,slack,electrical,clocks``) read the figures of E9f. ``make signoff
 SIGNOFF_ARGS=--record`` at commit 8c26995 then found every stage's inputs unchanged, ran the full
-sign-off and the own checks; its results are below and in ``signoff_excerpt.rst``.
+sign-off and the own checks; its results are below and in ``signoff_excerpt_m10.rst``.
 
 Its verdict::
 
@@ -283,5 +283,5 @@ Its verdict::
   bank latency, current density and signal layers passed. The whole target took 6,840 s.
 
 The run wrote its figures to ``runs/signoff.csv``; the excerpt of its reports is
-``signoff_excerpt.rst``, written by ``scripts/signoff_excerpt.py``.
+``signoff_excerpt_m10.rst``, written by ``scripts/signoff_excerpt.py``.
 

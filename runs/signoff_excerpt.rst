@@ -1,7 +1,7 @@
-Sign-off excerpt of run M10
-===========================
+Sign-off excerpt of run G13j
+============================
 
-Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run M10 (signoff 1.6d). Verdict: ``OPEN``.
+Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run G13j (signoff 1.6d). Verdict: ``OPEN``.
 
 Checks
 ------
@@ -48,31 +48,31 @@ record       n/a     0 of 0        --
 Worst path of each mode and corner
 ----------------------------------
 
-=====  ===============  =====  ==========  ==================================================  ===================================================
-Mode   Corner           Check  Slack (ns)  Startpoint                                          Endpoint                                           
-=====  ===============  =====  ==========  ==================================================  ===================================================
-func   fast_1p32V_m40C  setup  +3.0871     u_rst_core/held$_DFF_PN0_                           u_motion_tx/mo_clk$_DFF_NN0_                       
-func   fast_1p32V_m40C  hold   +0.0806     u_engine/gen_lane[0].u_lane/part_lh[0][24]$_DFF_P_  u_engine/gen_lane[0].u_lane/pair_low[0][27]$_DFF_P_
-func   slow_1p08V_125C  setup  +0.0204     u_engine/gen_lane[1].u_lane/comb_pair$_DFF_PN0_     u_engine/gen_lane[1].u_lane/comb[55]$_DFF_P_       
-func   slow_1p08V_125C  hold   +0.2875     u_rx_b/byte_count[5]$_DFFE_PN0P_                    u_rx_b/u_fifo/g_entry[7].entry_data[35]$_DFF_P_    
-func   typ_1p20V_25C    setup  +2.5404     u_rst_core/held$_DFF_PN0_                           u_motion_tx/mo_clk$_DFF_NN0_                       
-func   typ_1p20V_25C    hold   +0.1597     u_rx_b/byte_count[5]$_DFFE_PN0P_                    u_rx_b/u_fifo/g_entry[7].entry_data[35]$_DFF_P_    
-shift  fast_1p32V_m40C  setup  +5.7169     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                             
-shift  fast_1p32V_m40C  hold   +0.0806     u_engine/gen_lane[0].u_lane/part_lh[0][24]$_DFF_P_  u_engine/gen_lane[0].u_lane/pair_low[0][27]$_DFF_P_
-shift  slow_1p08V_125C  setup  +0.4161     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                             
-shift  slow_1p08V_125C  hold   +0.2875     u_rx_b/byte_count[5]$_DFFE_PN0P_                    u_rx_b/u_fifo/g_entry[7].entry_data[35]$_DFF_P_    
-shift  typ_1p20V_25C    setup  +3.9024     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                             
-shift  typ_1p20V_25C    hold   +0.1596     u_rx_b/byte_count[5]$_DFFE_PN0P_                    u_rx_b/u_fifo/g_entry[7].entry_data[35]$_DFF_P_    
-=====  ===============  =====  ==========  ==================================================  ===================================================
+=====  ===============  =====  ==========  =================================================  =================================================
+Mode   Corner           Check  Slack (ns)  Startpoint                                         Endpoint                                         
+=====  ===============  =====  ==========  =================================================  =================================================
+func   fast_1p32V_m40C  setup  +2.9985     u_rst_core/held$_DFF_PN0_                          u_motion_tx/mo_clk$_DFF_NN0_                     
+func   fast_1p32V_m40C  hold   +0.0831     u_engine/gen_lane[2].u_lane/row_reg[27]$_DFFE_PP_  u_engine/gen_lane[0].u_lane/cov_base[8]$_DFF_P_  
+func   slow_1p08V_125C  setup  +0.0653     u_engine/u_normalizer/n2_q[39]$_DFFE_PN0P_         u_engine/u_normalizer/remainder_q[8]$_DFFE_PN0P_ 
+func   slow_1p08V_125C  hold   +0.2652     u_engine/gen_lane[2].u_lane/cov_hold[0]$_DFF_P_    u_engine/gen_lane[0].u_lane/req_wdata[17]$_DFF_P_
+func   typ_1p20V_25C    setup  +2.5464     u_rst_core/held$_DFF_PN0_                          u_motion_tx/mo_clk$_DFF_NN0_                     
+func   typ_1p20V_25C    hold   +0.1565     u_engine/gen_lane[2].u_lane/cov_hold[0]$_DFF_P_    u_engine/gen_lane[0].u_lane/req_wdata[17]$_DFF_P_
+shift  fast_1p32V_m40C  setup  +5.6615     u_motion_tx/mo_clk$_DFF_NN0_                       mo_clk                                           
+shift  fast_1p32V_m40C  hold   +0.0831     u_engine/gen_lane[2].u_lane/row_reg[27]$_DFFE_PP_  u_engine/gen_lane[0].u_lane/cov_base[8]$_DFF_P_  
+shift  slow_1p08V_125C  setup  +0.2715     u_motion_tx/mo_clk$_DFF_NN0_                       mo_clk                                           
+shift  slow_1p08V_125C  hold   +0.2653     u_engine/gen_lane[2].u_lane/cov_hold[0]$_DFF_P_    u_engine/gen_lane[0].u_lane/req_wdata[17]$_DFF_P_
+shift  typ_1p20V_25C    setup  +3.8142     u_motion_tx/mo_clk$_DFF_NN0_                       mo_clk                                           
+shift  typ_1p20V_25C    hold   +0.1565     u_engine/gen_lane[2].u_lane/cov_hold[0]$_DFF_P_    u_engine/gen_lane[0].u_lane/req_wdata[17]$_DFF_P_
+=====  ===============  =====  ==========  =================================================  =================================================
 
 DRC, LVS and drop
 -----------------
 
-* drc: pass, 6422 s
+* drc: pass, 7813 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - deck: pass, ran 863 KLayout rules, density; markers in build/signoff/ptx_top/drc
-* lvs: pass, 2238 s
+* lvs: pass, 2984 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - gds/macros: pass, 0 macros differ from their own GDS files
@@ -81,11 +81,11 @@ DRC, LVS and drop
   - cell_pins: pass, 0 LEF pins have no label in their cell's layout
   - ports: pass, 0 port faults
   - devices: pass, 0 devices or device layers are drawn outside the netlist's cells
-  - top/ptx_top: pass, compared 289305 instances, 109554 nets and 45 ports
+  - top/ptx_top: pass, compared 279594 instances, 110396 nets and 45 ports
   - macro edges: 17 of 17 passed
-* ir: pass, 1114 s
-  - drop/VSS: pass, 0.12817 % (at most 3), 1.54 mV at clkbuf_leaf_805_clk_regs (2526.96, 907.589)
-  - drop/VDD: pass, 0.12575 % (at most 3), 1.51 mV at clkbuf_8_132_0_clk_regs (1895.28, 827.312)
+* ir: pass, 1359 s
+  - drop/VSS: pass, 0.16075 % (at most 3), 1.93 mV at wire28073 (2538.12, 1406.54)
+  - drop/VDD: pass, 0.14017 % (at most 3), 1.68 mV at clkbuf_8_185_0_clk_regs (2590.32, 1303.59)
 
 Figures
 -------
@@ -93,16 +93,16 @@ Figures
 =================  ===========
 Figure             Value      
 =================  ===========
-setup_slack_ns     0.020399   
-hold_slack_ns      0.080572   
-clock_skew_ns      1.72338    
-clock_slew_ps      117.605    
+setup_slack_ns     0.065298   
+hold_slack_ns      0.083097   
+clock_skew_ns      1.64785    
+clock_slew_ps      113.601    
 drc_violations     0          
-ir_drop_pct        0.128167   
-ir_drop_mv         1.538      
-power_mw           139.196    
-cell_area_um2      1.96927e+06
-placed_cells       110583     
-wire_length_um     7.60404e+06
+ir_drop_pct        0.16075    
+ir_drop_mv         1.929      
+power_mw           141.57     
+cell_area_um2      1.98698e+06
+placed_cells       111668     
+wire_length_um     8.41773e+06
 router_violations  0          
 =================  ===========
