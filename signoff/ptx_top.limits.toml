@@ -1,7 +1,8 @@
 # ptx_top, the Seriema-PTX chip: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Twice the planned size at three lanes (71,907 logic cells at the first synthesis, unit by unit)
+cells = 144000
 
 [limits]
 ir_drop_pct = 3.0
@@ -86,14 +87,15 @@ output_ns = [-1.0, 7.5]
 load_ff = 10000
 against = "pin"
 
-# SPI, mode 0, within the 25 ns half period
+# SPI, mode 0, within the 25 ns half period; the 10 pF board load is the motion port's and triggers'
+# alone, and spi_miso drives one host input on the board, taken as 8 pF
 [[timing.port]]
 name = "spi_*"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 8000
 against = "pin"
 
 # Other pins in functional mode: board driver and load only
@@ -105,6 +107,15 @@ load_ff = 10000
 
 # Scan shift at 25 MHz
 [[timing.port]]
+name = "spi_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 8000
+against = "pin"
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
@@ -113,7 +124,13 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
-# Sustained workload at the shortest window
+# Sustained workload at the shortest window: with three lanes it is 96 samples of 640 ns, 7,372 core
+# cycles, from a window's close to the last byte of its motion sample
 [[goal]]
 figure = "bench_snapshot_cycles"
-max = 4900
+max = 7372
+
+# Outline at RTL freeze: die 3,700 x 2,508 um from the core height at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9279600
