@@ -1,6 +1,8 @@
 # Seriema-PTX physical flow (OpenROAD-flow-scripts, ihp-sg13g2)
 
-NUM_CORES ?= 8
+# Every stage and the sign-off run on 12 threads, since runs repeat exactly only at a fixed count and
+# the whole chain has to fit 5 h 30 min on this 15-core machine
+NUM_CORES = 12
 PTX_SCRATCH ?= 0
 ifeq ($(PTX_SCRATCH),1)
 WORK = build/ptx_top_scratch
@@ -31,7 +33,7 @@ ROUTE_INPUTS = $(WORK)/cts.stamp $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(WORK)/route.stamp $(FLOW_COMMON) flow/eco.tcl $(PTX_ECO_TCL) scripts/eco_rounds.sh
 SIZE_INPUTS = $(WORK)/eco.stamp $(FLOW_COMMON) flow/eco_size.tcl flow/sizing.tcl scripts/eco_size.sh
 MOVE_INPUTS = $(WORK)/size.stamp $(FLOW_COMMON) flow/eco_move.tcl flow/moving.tcl flow/sizing.tcl scripts/eco_move.sh
-GDS_INPUTS = $(WORK)/move.stamp scripts/gds_finish.py
+GDS_INPUTS = $(WORK)/size.stamp scripts/gds_finish.py
 
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
@@ -95,15 +97,15 @@ size: eco
 # Move rounds on the sign-off's extraction of the sizing stage's result (scripts/eco_move.sh,
 # flow/eco_move.tcl): in each of MOVE_ROUNDS (default 2), only if that extraction shows a setup miss,
 # at most PTX_MOVE_CELLS (default 20) cells on the paths under the setup margin move nearer the cells
-# that they drive and are driven by, and their nets are routed again. With setup met the database
-# passes on unchanged (M10's would). Its view drifts from the extraction as it goes (runs G13g, G13j),
-# so each round ends with the sign-off's extraction of its routed result (runs/guide_16.rst).
+# that they drive and are driven by, and their nets are routed again. It is a trial target outside the
+# chain to the GDS: its own view drifts from the extraction as it goes (runs G13g, G13j,
+# runs/guide_16.rst), and the RTL now removes the paths that it had to mend.
 MOVE_RECIPE = scripts/eco_move.sh $(WORK) $(RESULTS) $(NUM_CORES) $(ORFS)
 move: size
 	@$(STAGE) $(WORK)/move.stamp $(MOVE_INPUTS) -- sh -c '$(MOVE_RECIPE)'
 
 # The flow's GDS, then the kit's seal ring and density fill
-gds: move
+gds: size
 	@$(STAGE) $(WORK)/gds.stamp $(GDS_INPUTS) -- sh -c '$(GDS_RECIPE)'
 
 # The ECO round and the GDS on a work folder's routed database (6_final_route.odb) as it stands,
@@ -141,10 +143,16 @@ OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: gds
-	@status=0; signoff run signoff/ptx_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	@status=0; start=$$(date +%s); \
+	signoff run signoff/ptx_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
+	  >> $(WORK)/stage_times.txt; \
+	start=$$(date +%s); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_OUTPUTS) || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	echo "own-checks $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
+	  >> $(WORK)/stage_times.txt; \
 	exit $$status
 
 check-floorplan: $(PLACE_STAGE)

@@ -506,6 +506,10 @@ North  IOVSS, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq_n, core_clk, rs
 West   VDD, VSS
 =====  ===========================================================================================
 
+Inputs use sg13g2_IOPadIn, the motion port, triggers and irq_n use sg13g2_IOPadOut16mA, and spi_miso
+uses sg13g2_IOPadTriOut16mA. The board loads the motion port, the triggers and irq_n with 10 pF each.
+spi_miso drives one host input and is loaded with 8 pF. Every input is driven as by an sg13g2_buf_4.
+
 The 38 south pads set the die's width. With 80 um pads, 180 um corners and 140 um for the bond pads
 and seal ring on each side, the die is 38 x 80 + 2 x 180 + 2 x 140 = 3,680 um wide, plus the I/O
 fillers that the kit's supply pads need between them. The core sits 35 um inside the pad cells, so it

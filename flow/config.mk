@@ -99,8 +99,10 @@ export MACRO_PLACE_HALO = $(PTX_MACRO_HALO) $(PTX_MACRO_HALO)
 # with the crossbar (G11); north at 0.50, stopped at 0.3 (G13n): -0.355 ns placed and -0.415 after
 # global routing, against -0.308 and -0.420 without the guide. On: the guided chip closed setup only
 # with the ECO's sizing-only repair, the sizing stage and two move rounds after it (run G13j,
-# runs/guide_16.rst). PTX_LANE_GUIDE=0 gives the unguided flow of run M10.
-export PTX_LANE_GUIDE ?= 1
+# runs/guide_16.rst), 10.7% more wire than M10 and about 8 hours from an empty build folder. Off, the
+# unguided flow of run M10 closed after its ECO and sizing stages, which the chain to the GDS keeps,
+# so the guide is off for the clean run (runs/clean_17.rst).
+export PTX_LANE_GUIDE ?= 0
 export PTX_LANE_GUIDE_DENSITY ?= 0.50
 export PTX_LANE_GUIDE_ALIGN ?= north
 export PTX_LANE_GUIDE_OVERFLOW ?= 0.3

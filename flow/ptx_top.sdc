@@ -54,6 +54,8 @@ if {$mode eq "func"} {
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# spi_miso drives one host input on the board; the 10 pF load belongs to the motion port and triggers
+set_load 8.0 [get_ports spi_miso]
 
 # Every port budget counts from its clock's edge at the clock pin, since the board sees the pads. The
 # clocks are defined on their ports, so a plain -clock gives exactly that, before and after the tree.

@@ -32,5 +32,11 @@ fi
 
 rm -f "$stamp"
 mkdir -p "$(dirname "$stamp")"
+start=$(date +%s)
 "$@"
 echo "$hash" > "$stamp"
+
+# Wall time of each stage that ran, for the run record
+end=$(date +%s)
+printf '%s %s %s %d\n' "$(basename "$stamp" .stamp)" "$(date -u -d "@$start" +%FT%TZ)" \
+  "$(date -u -d "@$end" +%FT%TZ)" $((end - start)) >> "$(dirname "$stamp")/stage_times.txt"

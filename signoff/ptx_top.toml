@@ -44,10 +44,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The board's 10 pF lies above the output pads' Liberty limit but inside their delay tables
+# The board loads lie above the output pads' Liberty limit but inside their delay tables
 [[timing.macro_pin]]
 name = ["u_pad_mo_*/pad", "u_pad_irq_n/pad", "u_pad_spi_miso/pad"]
-reason = "10 pF board load on the output pads, within the range of their delay tables"
+reason = "board loads on the output pads (10 pF on the motion port, triggers and irq_n, 8 pF on spi_miso), within the range of their delay tables"
 
 # Scan flops, chains and the scan-out muxes are added by flow/scan.tcl after synthesis
 [[inserted]]
