@@ -114,3 +114,40 @@ signal-layers-bad:
 	@grep -q "^signal_layers: FAIL, [0-9]* nets routed above Metal4" $(PHYS_WORK)/signal_layers_bad.log || \
 	  { echo "signal_layers failed the bad case for another reason"; cat $(PHYS_WORK)/signal_layers_bad.log; exit 1; }
 	@echo "signal_layers rejected Metal5 wires under a Metal4 limit"
+
+# Insertion delay and skew of every pad clock, one corner per session, the SRAM clock pins apart
+.PHONY: clock-tree clock-tree-bad
+PHYS_PLACE_ODB ?= build/ptx_top/results/ihp-sg13g2/ptx_top/base/3_place.odb
+CLOCK_TREE_SPEF_SLOW = $(or $(PHYS_SPEF_SLOW),build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef)
+CLOCK_TREE_SPEF_FAST = $(or $(PHYS_SPEF_FAST),build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef)
+CLOCK_TREE = PTX_THREADS=$(PHYS_THREADS) openroad -no_splash -exit -threads $(PHYS_THREADS) scripts/clock_tree.tcl
+
+clock-tree:
+	@mkdir -p $(PHYS_WORK)
+	@for run in slow=$(CLOCK_TREE_SPEF_SLOW) fast=$(CLOCK_TREE_SPEF_FAST); do \
+	  corner=$${run%%=*}; \
+	  PTX_ODB=$(PHYS_ODB) PTX_CORNER=$$corner PTX_SPEF=$${run#*=} $(CLOCK_TREE) \
+	    > $(PHYS_WORK)/clock_tree_$$corner.log 2>&1; status=$$?; \
+	  grep "^clock_tree" $(PHYS_WORK)/clock_tree_$$corner.log; \
+	  [ $$status = 0 ] || { echo "clock_tree stopped at the $$corner corner, log in $(PHYS_WORK)/clock_tree_$$corner.log"; exit 1; }; \
+	done
+
+# Constraints without core_clk, then the placed database, which has no tree yet
+clock-tree-bad:
+	@mkdir -p $(PHYS_WORK)
+	@if PTX_ODB=$(PHYS_ODB) PTX_CORNER=slow PTX_SPEF=$(CLOCK_TREE_SPEF_SLOW) \
+	    PTX_SDC=tests/cases/clock_tree_bad/no_core_clk.sdc $(CLOCK_TREE) \
+	    > $(PHYS_WORK)/clock_tree_bad_sdc.log 2>&1; then \
+	  echo "clock_tree passed constraints without core_clk"; exit 1; \
+	fi
+	@grep -q "^clock_tree: FAIL, the constraints define no clock core_clk" $(PHYS_WORK)/clock_tree_bad_sdc.log || \
+	  { echo "clock_tree failed the constraints case for another reason"; tail -5 $(PHYS_WORK)/clock_tree_bad_sdc.log; exit 1; }
+	@grep "^clock_tree: FAIL" $(PHYS_WORK)/clock_tree_bad_sdc.log
+	@if PTX_ODB=$(PHYS_PLACE_ODB) PTX_CORNER=slow PTX_SPEF=$(CLOCK_TREE_SPEF_SLOW) $(CLOCK_TREE) \
+	    > $(PHYS_WORK)/clock_tree_bad_place.log 2>&1; then \
+	  echo "clock_tree passed a database without a clock tree"; exit 1; \
+	fi
+	@grep -q "^clock_tree: FAIL, no clock tree: " $(PHYS_WORK)/clock_tree_bad_place.log || \
+	  { echo "clock_tree failed the placed database for another reason"; tail -5 $(PHYS_WORK)/clock_tree_bad_place.log; exit 1; }
+	@grep "^clock_tree: FAIL" $(PHYS_WORK)/clock_tree_bad_place.log
+	@echo "clock_tree rejected constraints without core_clk and a database without a tree"
