@@ -466,7 +466,10 @@ so on a balanced tree the read stage (SRAM to the lane read-data register) would
 nanosecond for wire and mux, whereas the address and write data have several nanoseconds to spare and
 gain hold margin from the early clock. At the fast corner the access takes 2.35 ns, more than the early
 clock takes away, so the read-data registers keep their hold margin. ``make bank-latency`` reports each
-bank's stages and slacks after routing (``runs/bank_latency.rst``).
+bank's stages and slacks after routing (``runs/bank_latency.rst``). In G13j the SRAM clock pins are
+1.74 to 1.90 ns from the pad at the slow corner and the core_clk registers 2.42 to 4.07 ns, 3.28 ns on
+average. ``make clock-tree`` reports these insertion delays for each clock and corner
+(``runs/clock_tree.rst``).
 
 The port registers sit at the core_clk trees' leaves like any others. The sample capture registers
 are the only sinks of sa_clk and sb_clk apart from the FIFO write sides, so their trees are short and

@@ -137,6 +137,7 @@ Check                       Bad case                                            
 ``make outline``            settings for a 1,000 um core                        rejected
 ``make bank-latency``       one more register behind bank 5                     rejected
 ``make current-density``    40 mA in a 2.2 um TopMetal1 strap                   rejected
+``make clock-tree``         no core_clk in the SDC, and the placed database     rejected
 ``make check-floorplan``    swapped south pads and rotated banks                rejected
 ==========================  ==================================================  =======================
 

@@ -204,6 +204,7 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | `make utilization`, `make outline` | utilization as the specification defines it; die and core outline |
 | `make bank-latency` | stages and slacks of every bank's access, written to `runs/bank_latency.rst` |
 | `make current-density` | DC current density of every strap and via from the sign-off's drop analysis |
+| `make clock-tree` | insertion delay and skew of every clock at the slow and fast corners, with the SRAM clock pins apart and the worst launch and capture skew on core_clk's register paths (`runs/clock_tree.rst`) |
 
 Each own check has a `-bad` target that passes only when the check rejects its bad case.
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs changes.
