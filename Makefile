@@ -139,7 +139,7 @@ early: $(PLACE_STAGE)
 SIGNOFF_OUTPUTS = PHYS_IR=build/signoff/ptx_top/ir \
   PHYS_SPEF_SLOW=build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef \
   PHYS_SPEF_FAST=build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef
-OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers
+OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers clock-tree
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: gds
