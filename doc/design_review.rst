@@ -229,9 +229,14 @@ Findings of the design work
        buffer tree, 0.93 ns from its output to the mux select in run E9c, ahead of a 6 ns carry
        chain; the lane's longest path keeps 0.020 ns of setup slack at the slow corner (M10).
      - low
-     - None in this RTL, which is frozen. A copy of the register per column group would take the
-       buffer tree off the path at the next RTL change.
-     - sign-off ``slack`` (worst path, func mode, slow corner)
+     - In G13j the same class kept 0.080 ns (``cova_low`` to ``cov_diff[32]``). Each lane now
+       registers its wide selects (``comb_pair``, ``comb_sub``, ``cova_low``, ``acc_early_pair``,
+       ``acc_early_load``, ``filt_pair``) once per group of eight or nine columns, 37 flops where
+       there were six, and a keep attribute holds the copies apart in synthesis. In the synthesized
+       netlist each copy drives 8 to 44 gate inputs of its own columns. No layout has been built
+       from this RTL yet.
+     - sign-off ``slack`` (worst path, func mode, slow corner); the bench runs, unchanged at 5,689
+       snapshot cycles
    * - C12
      - The global placer charges every placement blockage of the core (2.04 mm2: SRAM halos and
        bank channels) to a guide region wherever the blockage lies, so the 1.1 mm2 lane region's

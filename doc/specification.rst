@@ -594,6 +594,10 @@ now lets tied pins within a 50 um square share one tie cell, at most eight pins 
 database of run E9c reads 53.5%, as does the unguided final database M10 (its sizing stage changes six
 cell sizes only). The guided final database G13j reads 53.9% (``make utilization``).
 
+A second change after G13j registers each wide select of the lanes once per group of columns (design
+review C11). It adds 93 flops, and its synthesized netlist has 83,334 logic cells. No layout has been
+built from it yet.
+
 Power
 -----
 

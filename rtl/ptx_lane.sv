@@ -374,57 +374,97 @@ module ptx_lane #(
 
   // Accumulate, combine and result controls. The accumulate controls arrive a cycle earlier than
   // the others and pass two flops, the first of which selects the base of the next step.
-  logic acc_early_en;
-  logic acc_early_pair;
-  logic acc_early_load;
-  logic acc_early_bias;
-  logic acc_en;
-  logic acc_pair;
-  logic comb_pair;
-  logic comb_sub;
-  logic cova_low;
-  logic covb_en;
-  logic covb_low;
-  logic pow_en;
-  logic pow_low;
-  logic filt_en;
-  logic filt_pair;
+  localparam int WIDE_COPIES = 7;
+  localparam int WORD_COPIES = 4;
+  localparam int FILT_COPIES = 5;
+
+  logic                   acc_early_en;
+  logic [WIDE_COPIES-1:0] acc_early_pair;
+  logic [WIDE_COPIES-1:0] acc_early_load;
+  logic                   acc_early_bias;
+  logic                   acc_en;
+  logic                   acc_pair;
+  logic [WIDE_COPIES-1:0] comb_pair;
+  logic [WIDE_COPIES-1:0] comb_sub;
+  logic [WORD_COPIES-1:0] cova_low;
+  logic                   covb_en;
+  logic                   covb_low;
+  logic                   pow_en;
+  logic                   pow_low;
+  logic                   filt_en;
+  logic [FILT_COPIES-1:0] filt_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_early_en   <= 1'b0;
-      acc_early_pair <= 1'b0;
-      acc_early_load <= 1'b0;
       acc_early_bias <= 1'b0;
       acc_en    <= 1'b0;
       acc_pair  <= 1'b0;
-      comb_pair <= 1'b0;
-      comb_sub  <= 1'b0;
-      cova_low  <= 1'b0;
       covb_en   <= 1'b0;
       covb_low  <= 1'b0;
       pow_en    <= 1'b0;
       pow_low   <= 1'b0;
       filt_en   <= 1'b0;
-      filt_pair <= 1'b0;
     end else begin
       acc_early_en   <= bc_acc_en;
-      acc_early_pair <= bc_acc_pair;
-      acc_early_load <= bc_acc_load;
       acc_early_bias <= bc_acc_bias;
       acc_en    <= acc_early_en;
-      acc_pair  <= acc_early_pair;
-      comb_pair <= bc_comb_pair;
-      comb_sub  <= bc_comb_sub;
-      cova_low  <= bc_cova_low;
+      acc_pair  <= acc_early_pair[0];
       covb_en   <= bc_covb_en;
       covb_low  <= bc_covb_low;
       pow_en    <= bc_pow_en;
       pow_low   <= bc_pow_low;
       filt_en   <= bc_filt_en;
-      filt_pair <= bc_filt_pair;
     end
   end
+
+  // Each wide select is registered once per group of about eight columns, every copy from the
+  // same input on the same edge. As a single flop it reached all columns through a buffer tree,
+  // which the sign-off's setup report showed as a lane path class within 0.1 ns of the limit. The
+  // keep attribute stops synthesis from merging the copies back into one flop.
+  for (genvar g = 0; g < WIDE_COPIES; g++) begin : g_wide_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_early_pair[g] <= 1'b0;
+        acc_early_load[g] <= 1'b0;
+        comb_pair[g]      <= 1'b0;
+        comb_sub[g]       <= 1'b0;
+      end else begin
+        acc_early_pair[g] <= bc_acc_pair;
+        acc_early_load[g] <= bc_acc_load;
+        comb_pair[g]      <= bc_comb_pair;
+        comb_sub[g]       <= bc_comb_sub;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < WORD_COPIES; g++) begin : g_word_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cova_low[g] <= 1'b0;
+      end else begin
+        cova_low[g] <= bc_cova_low;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < FILT_COPIES; g++) begin : g_filt_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        filt_pair[g] <= 1'b0;
+      end else begin
+        filt_pair[g] <= bc_filt_pair;
+      end
+    end
+  end
+
+  // Copy that drives a column, with the copies spread evenly over the width
+  function automatic int copy_of(input int column, input int width, input int copies);
+    return column * copies / width;
+  endfunction
 
   // Shift settings change only at a snapshot start, long before the covariance and power phases
   // use them, so a local copy a cycle behind is safe and takes the broadcast wire off the shifters.
@@ -456,15 +496,17 @@ module ptx_lane #(
   // The base of each step is registered a cycle ahead. Successive steps always alternate the
   // pairs or load, so the pair taken here is never written on the same edge.
   always_comb begin
-    if (acc_early_load) begin
-      acc_base_next0 = acc_early_bias ? FILTER_BIAS : '0;
-      acc_base_next1 = acc_early_bias ? FILTER_BIAS : '0;
-    end else if (acc_early_pair) begin
-      acc_base_next0 = acc2;
-      acc_base_next1 = acc3;
-    end else begin
-      acc_base_next0 = acc0;
-      acc_base_next1 = acc1;
+    for (int c = 0; c < 56; c++) begin
+      if (acc_early_load[copy_of(c, 56, WIDE_COPIES)]) begin
+        acc_base_next0[c] = acc_early_bias && FILTER_BIAS[c];
+        acc_base_next1[c] = acc_early_bias && FILTER_BIAS[c];
+      end else if (acc_early_pair[copy_of(c, 56, WIDE_COPIES)]) begin
+        acc_base_next0[c] = acc2[c];
+        acc_base_next1[c] = acc3[c];
+      end else begin
+        acc_base_next0[c] = acc0[c];
+        acc_base_next1[c] = acc1[c];
+      end
     end
   end
 
@@ -491,13 +533,20 @@ module ptx_lane #(
   // entered through an extra low bit, because a separate add and subtract left a long chain.
   logic signed [55:0] comb_a;
   logic signed [55:0] comb_b;
+  logic signed [55:0] comb_b_flip;
   logic signed [55:0] comb_sum;
   logic               comb_low_unused;
   logic signed [55:0] comb;
 
-  assign comb_a = comb_pair ? acc2 : acc0;
-  assign comb_b = comb_pair ? acc3 : acc1;
-  assign {comb_sum, comb_low_unused} = {comb_a, comb_sub} + {comb_b ^ {56{comb_sub}}, comb_sub};
+  always_comb begin
+    for (int c = 0; c < 56; c++) begin
+      comb_a[c]      = comb_pair[copy_of(c, 56, WIDE_COPIES)] ? acc2[c] : acc0[c];
+      comb_b[c]      = comb_pair[copy_of(c, 56, WIDE_COPIES)] ? acc3[c] : acc1[c];
+      comb_b_flip[c] = comb_b[c] ^ comb_sub[copy_of(c, 56, WIDE_COPIES)];
+    end
+  end
+
+  assign {comb_sum, comb_low_unused} = {comb_a, comb_sub[0]} + {comb_b_flip, comb_sub[0]};
 
   always_ff @(posedge gclk) begin
     comb <= comb_sum;
@@ -542,7 +591,11 @@ module ptx_lane #(
   logic signed [31:0] cov_base;
   logic [15:0]        dith_sum;
 
-  assign cov_old = cova_low ? read_data[31:0] : read_data[63:32];
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      cov_old[c] = cova_low[copy_of(c, 32, WORD_COPIES)] ? read_data[c] : read_data[32 + c];
+    end
+  end
 
   // Because the dither is below 2^s, (d + dither) >>> s equals (d >>> s) plus the carry out of
   // the low s bits. We form that carry beside the shifter and feed it to the next adder as its
@@ -592,27 +645,29 @@ module ptx_lane #(
   end
 
   // Filter result y = sat16(acc >>> 15), with the rounding bias loaded along with the first product
-  logic signed [55:0] filt_a;
-  logic signed [55:0] filt_b;
+  logic signed [40:0] filt_a;
+  logic signed [40:0] filt_b;
   logic signed [15:0] filt_y_a;
   logic signed [15:0] filt_y_b;
 
-  assign filt_a = filt_pair ? acc2 : acc0;
-  assign filt_b = filt_pair ? acc3 : acc1;
+  always_comb begin
+    for (int c = 0; c < 41; c++) begin
+      filt_a[c] = filt_pair[copy_of(c, 41, FILT_COPIES)] ? acc2[15 + c] : acc0[15 + c];
+      filt_b[c] = filt_pair[copy_of(c, 41, FILT_COPIES)] ? acc3[15 + c] : acc1[15 + c];
+    end
+  end
 
-  function automatic logic signed [15:0] sat16_q15(input logic signed [55:0] value);
-    logic signed [40:0] shifted;
-    shifted = 41'(value >>> 15);
-    if (shifted > 41'(SAT16_MAX)) begin
+  function automatic logic signed [15:0] sat16(input logic signed [40:0] value);
+    if (value > 41'(SAT16_MAX)) begin
       return SAT16_MAX;
-    end else if (shifted < 41'(SAT16_MIN)) begin
+    end else if (value < 41'(SAT16_MIN)) begin
       return SAT16_MIN;
     end
-    return shifted[15:0];
+    return value[15:0];
   endfunction
 
-  assign filt_y_a = sat16_q15(filt_a);
-  assign filt_y_b = sat16_q15(filt_b);
+  assign filt_y_a = sat16(filt_a);
+  assign filt_y_b = sat16(filt_b);
 
   // Results
   always_ff @(posedge gclk) begin

@@ -72,8 +72,9 @@ another run (`runs/route_4.rst`, `runs/eco_6.rst`, `runs/route_9.rst`, `runs/gui
 
 RTL freeze was declared at commit 6387f49. The RTL was changed after it once (commit 7d993da), on the
 paths that the sign-off's setup report of R3 named: the sine table read, the crossbar's bank select,
-the lanes' and the normalizer's products and the CORDIC step. Run records are in `runs/`, and the run
-table in `runs/README.rst`.
+the lanes' and the normalizer's products and the CORDIC step. A second change, after G13j, registers
+each wide select of the lanes once per group of columns (design review C11). Run records are in
+`runs/`, and the run table in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -124,8 +125,10 @@ Open, with the reason:
   registers in its channel (`PTX_BANK_GUIDE`, G12) moved the worst placed path off the banks
   (-0.36 ns) at 41% more wire and TNS -6.4 ns; without the lane guide it diverged in global
   placement (G12b).
-* In M10 the lanes' longest path kept only 0.020 ns of setup slack: the `comb_pair` select reaches every
-  product column through a 0.9 ns buffer tree (design review C11); the frozen RTL keeps it.
+* In M10 the lanes' longest path kept only 0.020 ns of setup slack, and in G13j the path from the
+  `cova_low` select kept 0.080 ns, because a single select register reached every column through a
+  buffer tree (design review C11). The RTL now has a copy of each wide select per group of columns,
+  but no layout has been built from it, so the figures above are still G13j's.
 * Timing-driven global placement is off, because OpenSTA stops on an assertion in
   `RequiredCmp::requiredsSave` inside the resizer's rebuffering (a fault of the tool).
 * The locked snapshot goal of 4,900 cycles assumes four lanes and a 64-sample window, and the sizing
