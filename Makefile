@@ -179,6 +179,33 @@ check-guide-bad: $(PLACE_STAGE)
 	  { echo "check_floorplan failed the guide case for more than its guide items"; cat $(WORK)/guide_bad.log; exit 1; }
 	@echo "check_floorplan rejected tests/cases/guide_bad: claimed guided cells outside the band"
 
+# Layer and via RC for flow/setrc.tcl from a routed run and the sign-off's extraction of it. The
+# placement estimate at unit wire RC gives the fit its estimated length per net.
+RC_RESULTS ?= $(RESULTS)
+RC_SPEF ?= build/signoff/ptx_top/parasitics
+RC_RUN ?=
+RC_WORK = build/rc_fit
+.PHONY: rc-fit rc-fit-bad
+rc-fit:
+	@mkdir -p $(RC_WORK)
+	PTX_ODB=$(RC_RESULTS)/6_final.odb PTX_PARASITICS=placement PTX_RC=unit \
+	  PTX_EST_SPEF=$(RC_WORK)/unit_estimate.spef PTX_REPORT=$(RC_WORK)/unit_estimate.tsv \
+	  openroad -no_splash -exit scripts/rc_compare.tcl > $(RC_WORK)/unit_estimate.log
+	python3 scripts/rc_fit.py --def $(RC_RESULTS)/6_final.def --spef slow=$(RC_SPEF)/slow_1p08V_125C.spef \
+	  --spef fast=$(RC_SPEF)/fast_1p32V_m40C.spef --estimate $(RC_WORK)/unit_estimate.spef --run "$(RC_RUN)"
+
+# Two nets whose names the SPEF spells differently from the DEF
+rc-fit-bad:
+	@mkdir -p $(RC_WORK)
+	@if python3 scripts/rc_fit.py --def tests/cases/rc_fit_bad/routed.def \
+	    --spef slow=tests/cases/rc_fit_bad/extracted.spef --estimate tests/cases/rc_fit_bad/extracted.spef \
+	    > $(RC_WORK)/rc_fit_bad.log 2>&1; then \
+	  echo "rc_fit passed a SPEF whose nets are not in the DEF"; exit 1; \
+	fi
+	@grep -q "^rc_fit: FAIL, only 0 of 2 routed nets are in the SPEF" $(RC_WORK)/rc_fit_bad.log || \
+	  { echo "rc_fit failed the bad case for another reason"; cat $(RC_WORK)/rc_fit_bad.log; exit 1; }
+	@echo "rc_fit rejected tests/cases/rc_fit_bad for its unmatched net names"
+
 images: place
 	$(PYTHON) scripts/placement_images.py --odb $(RESULTS)/3_place.odb --out runs/img
 
