@@ -21,7 +21,7 @@ STAGE = scripts/stage.sh
 # Synthesis reads the RTL and the settings above the floorplan section. The SDC only sets the clock
 # period for ABC, which config.mk fixes, so a constraint change refreshes the SDC without resynthesis.
 SYNTH_INPUTS = $(RTL) "flow/config.mk@\# Floorplan"
-FLOW_COMMON = flow/config.mk flow/ptx_top.sdc flow/setup.tcl
+FLOW_COMMON = flow/config.mk flow/ptx_top.sdc flow/setup.tcl flow/setrc.tcl
 FLOORPLAN_INPUTS = $(WORK)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
   flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(WORK)/floorplan.stamp $(FLOW_COMMON) flow/scan.tcl flow/keepout.tcl \

@@ -29,6 +29,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Corners: repair at slow and fast, macros in both
 export CORNERS = slow fast
+# Layer and via RC fitted to the sign-off's extraction (scripts/rc_fit.py, runs/rc_calibration.rst)
+export LAYER_PARASITICS_FILE = $(PTX_FLOW)/setrc.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
