@@ -18,7 +18,7 @@ read_db $::env(RESULTS_DIR)/$::env(PTX_MOVE_IN)
 
 set ::clock_tree_built 1
 read_sdc $::env(PTX_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PTX_ROOT)/flow/fastroute.tcl
 set_global_routing_layer_adjustment Metal2 0.65

@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/$::env(PTX_HOLD_IN)
 set ::clock_tree_built 1
 set ::PTX_MODE shift
 read_sdc $::env(PTX_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 estimate_parasitics -placement

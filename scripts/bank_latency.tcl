@@ -61,7 +61,7 @@ if {$spef_slow ne "none" && $spef_fast ne "none"} {
 } elseif {$spef_slow ne "none" || $spef_fast ne "none"} {
   fail "give PTX_SPEF_SLOW and PTX_SPEF_FAST together"
 } else {
-  source [need_file $platform/setRC.tcl]
+  source [need_file $root/flow/setrc.tcl]
   estimate_parasitics -placement
   set parasitics "the placement estimate"
 }
