@@ -153,6 +153,10 @@ signoff: gds
 	done; \
 	echo "own-checks $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
 	  >> $(WORK)/stage_times.txt; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
+	echo "views $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
+	  >> $(WORK)/stage_times.txt; \
 	exit $$status
 
 check-floorplan: $(PLACE_STAGE)
