@@ -189,6 +189,7 @@ clean-flow:
 include flow/own_checks.mk
 include flow/phys_checks.mk
 include flow/gds.mk
+include flow/package.mk
 
 # Model, cases and the function checks of the sign-off
 .PHONY: model-test cases function ci

@@ -1,0 +1,514 @@
+#!/usr/bin/env python3
+"""Pad list of ptx_top on the 64-lead QFN, with its bond wires (openroad -python)."""
+
+import argparse
+import math
+import os
+import sys
+
+import odb
+
+# Package outline and lead frame, all assumed (um)
+BODY = 9000.0
+LEADS_PER_SIDE = 16
+PITCH = 500.0
+LEAD_LENGTH = 400.0
+LEAD_WIDTH = 250.0
+STITCH_INSET = 100.0
+PADDLE = 6000.0
+
+# Assembly limits, assumed, for 25 um gold wire
+WIRE = 25.0
+MAX_LENGTH = 5000.0
+MAX_ANGLE = 45.0
+DOWN_BOND_CLEARANCE = 300.0
+DOWN_BOND_NETS = ("VSS", "IOVSS")
+
+SIDES = "WSEN"
+SIDE_NAMES = {"W": "west", "S": "south", "E": "east", "N": "north"}
+NORMALS = {"W": (-1.0, 0.0), "S": (0.0, -1.0), "E": (1.0, 0.0), "N": (0.0, 1.0)}
+PAD_TYPES = ("PAD_INPUT", "PAD_OUTPUT", "PAD_INOUT", "PAD_POWER")
+
+
+class Pad:
+    def __init__(self, name, cell, side, net, die_point, center):
+        self.name = name
+        self.cell = cell
+        self.side = side
+        self.net = net
+        self.die_x, self.die_y = die_point
+        self.x = self.die_x - center[0]
+        self.y = self.die_y - center[1]
+        self.lead = None
+        self.down_bond = False
+        self.end = None
+
+
+def lead_points():
+    reach = BODY / 2 - LEAD_LENGTH + STITCH_INSET
+    points = {}
+    for side_index, side in enumerate(SIDES):
+        for k in range(LEADS_PER_SIDE):
+            along = (k - (LEADS_PER_SIDE - 1) / 2.0) * PITCH
+            number = side_index * LEADS_PER_SIDE + k + 1
+            points[number] = {
+                "W": (-reach, -along),
+                "S": (along, -reach),
+                "E": (reach, along),
+                "N": (-along, reach),
+            }[side]
+    return points
+
+
+def read_pads(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width = die.dx() / units
+    height = die.dy() / units
+    center = ((die.xMin() + die.xMax()) / 2.0 / units, (die.yMin() + die.yMax()) / 2.0 / units)
+    pads = []
+    problems = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() not in PAD_TYPES:
+            continue
+        box = inst.getBBox()
+        gaps = {
+            "W": box.xMin() - die.xMin(),
+            "E": die.xMax() - box.xMax(),
+            "S": box.yMin() - die.yMin(),
+            "N": die.yMax() - box.yMax(),
+        }
+        side = min(gaps, key=gaps.get)
+
+        # Bond pad over the pad cell, its opening on TopMetal2
+        bond = block.findInst("IO_BOND_" + inst.getName())
+        if bond is None:
+            problems.append(f"{inst.getName()} has no bond pad")
+            continue
+        transform = bond.getTransform()
+        xs, ys = [], []
+        net = None
+        for iterm in bond.getITerms():
+            if iterm.getNet() is not None:
+                net = iterm.getNet().getName()
+            for pin in iterm.getMTerm().getMPins():
+                for shape in pin.getGeometry():
+                    layer = shape.getTechLayer()
+                    if layer is None or layer.getName() != "TopMetal2":
+                        continue
+                    for x, y in ((shape.xMin(), shape.yMin()), (shape.xMax(), shape.yMax())):
+                        point = odb.Point(x, y)
+                        transform.apply(point)
+                        xs.append(point.x())
+                        ys.append(point.y())
+        if not xs:
+            problems.append(f"bond pad of {inst.getName()} has no TopMetal2 shape")
+            continue
+        if net is None:
+            problems.append(f"bond pad of {inst.getName()} is on no net")
+            continue
+        middle = ((min(xs) + max(xs)) / 2.0 / units, (min(ys) + max(ys)) / 2.0 / units)
+        pads.append(Pad(inst.getName(), master.getName(), side, net, middle, center))
+
+    # Counter-clockwise from the north end of the west side, as the leads are numbered
+    order = {
+        "W": lambda pad: (0, -pad.y),
+        "S": lambda pad: (1, pad.x),
+        "E": lambda pad: (2, pad.y),
+        "N": lambda pad: (3, -pad.x),
+    }
+    pads.sort(key=lambda pad: order[pad.side](pad))
+    return pads, width, height, problems
+
+
+def exit_side(pad, point, half_width, half_height):
+    dx = point[0] - pad.x
+    dy = point[1] - pad.y
+    crossings = []
+    if dx > 0:
+        crossings.append(((half_width - pad.x) / dx, "E"))
+    if dx < 0:
+        crossings.append(((-half_width - pad.x) / dx, "W"))
+    if dy > 0:
+        crossings.append(((half_height - pad.y) / dy, "N"))
+    if dy < 0:
+        crossings.append(((-half_height - pad.y) / dy, "S"))
+    return min(crossings)[1]
+
+
+def measure(pad, point):
+    dx = point[0] - pad.x
+    dy = point[1] - pad.y
+    length = math.hypot(dx, dy)
+    normal = NORMALS[pad.side]
+    cosine = (dx * normal[0] + dy * normal[1]) / length
+    return length, math.degrees(math.acos(max(-1.0, min(1.0, cosine))))
+
+
+def wire_cost(pad, point, half_width, half_height):
+    if exit_side(pad, point, half_width, half_height) != pad.side:
+        return None
+    length, angle = measure(pad, point)
+    beyond = angle > MAX_ANGLE or length > MAX_LENGTH
+    return (0, 0, int(beyond), 0, max(0.0, angle - MAX_ANGLE), length)
+
+
+def add(first, second):
+    return tuple(a + b for a, b in zip(first, second))
+
+
+def propose(pads, leads, half_width, half_height):
+    """Leads in the pads' own order, each wire leaving the die over its pad's own edge: fewest pads
+    without a lead, and those nearest the ends of their edge, then fewest wires beyond the limits,
+    then fewest down-bonds, then the least angle beyond the limit and the least wire."""
+    numbers = sorted(leads)
+    count = len(pads)
+    from_end = []
+    for index, pad in enumerate(pads):
+        row = [k for k, other in enumerate(pads) if other.side == pad.side]
+        from_end.append(min(index - row[0], row[-1] - index))
+    best = None
+    for start in range(len(numbers)):
+        ring = numbers[start:] + numbers[:start]
+
+        # cost[i][j]: the first i pads on the first j leads of the ring
+        cost = [[(0, 0, 0, 0, 0.0, 0.0)] * (len(ring) + 1)]
+        step = [[None] * (len(ring) + 1)]
+        for i in range(1, count + 1):
+            pad = pads[i - 1]
+            cost.append([None] * (len(ring) + 1))
+            step.append([None] * (len(ring) + 1))
+            for j in range(len(ring) + 1):
+                options = [(add(cost[i - 1][j], (1, from_end[i - 1], 0, 0, 0.0, 0.0)), "none")]
+                if pad.net in DOWN_BOND_NETS:
+                    options.append((add(cost[i - 1][j], (0, 0, 0, 1, 0.0, 0.0)), "down"))
+                if j:
+                    options.append((cost[i][j - 1], "skip"))
+                    wire = wire_cost(pad, leads[ring[j - 1]], half_width, half_height)
+                    if wire is not None:
+                        options.append((add(cost[i - 1][j - 1], wire), "lead"))
+                cost[i][j], step[i][j] = min(options, key=lambda option: option[0])
+        if best is not None and cost[count][len(ring)] >= best[0]:
+            continue
+
+        plan = {}
+        i, j = count, len(ring)
+        while i > 0:
+            choice = step[i][j]
+            if choice == "skip":
+                j -= 1
+                continue
+            if choice == "lead":
+                plan[pads[i - 1].name] = ring[j - 1]
+                j -= 1
+            else:
+                plan[pads[i - 1].name] = "paddle" if choice == "down" else None
+            i -= 1
+        best = (cost[count][len(ring)], plan)
+    return best[1]
+
+
+def read_leads(path):
+    plan = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise ValueError(f"{path}: expected a pad and a lead, got '{line.strip()}'")
+            plan[words[0]] = words[1] if words[1] == "paddle" else int(words[1])
+    return plan
+
+
+def crosses(a, b, c, d):
+    def turn(p, q, r):
+        value = (q[0] - p[0]) * (r[1] - p[1]) - (q[1] - p[1]) * (r[0] - p[0])
+        return (value > 1e-9) - (value < -1e-9)
+
+    def within(p, q, r):
+        return min(p[0], q[0]) - 1e-9 <= r[0] <= max(p[0], q[0]) + 1e-9 and \
+            min(p[1], q[1]) - 1e-9 <= r[1] <= max(p[1], q[1]) + 1e-9
+
+    t1, t2, t3, t4 = turn(a, b, c), turn(a, b, d), turn(c, d, a), turn(c, d, b)
+    if t1 * t2 < 0 and t3 * t4 < 0:
+        return True
+    return (t1 == 0 and within(a, b, c)) or (t2 == 0 and within(a, b, d)) or \
+        (t3 == 0 and within(c, d, a)) or (t4 == 0 and within(c, d, b))
+
+
+def land_down_bonds(pads, half_width, half_height):
+    edge = {"W": half_width, "E": half_width, "S": half_height, "N": half_height}
+    for index, pad in enumerate(pads):
+        if not pad.down_bond:
+            continue
+
+        # Along the mean of the nearest bonded wires on the same side, so as to stay between them
+        directions = []
+        for way in (-1, 1):
+            k = index + way
+            while 0 <= k < len(pads) and pads[k].side == pad.side:
+                neighbour = pads[k]
+                if neighbour.lead is not None:
+                    dx = neighbour.end[0] - neighbour.x
+                    dy = neighbour.end[1] - neighbour.y
+                    size = math.hypot(dx, dy)
+                    directions.append((dx / size, dy / size))
+                    break
+                k += way
+        normal = NORMALS[pad.side]
+        if directions:
+            dx = sum(d[0] for d in directions)
+            dy = sum(d[1] for d in directions)
+        else:
+            dx, dy = normal
+        size = math.hypot(dx, dy)
+        dx, dy = dx / size, dy / size
+        inside = edge[pad.side] - abs(pad.x * normal[0] + pad.y * normal[1])
+        reach = (inside + DOWN_BOND_CLEARANCE) / (dx * normal[0] + dy * normal[1])
+        pad.end = (pad.x + reach * dx, pad.y + reach * dy)
+
+
+def check(pads):
+    failures = []
+
+    # One wire per lead
+    users = {}
+    for pad in pads:
+        if pad.lead is not None:
+            users.setdefault(pad.lead, []).append(pad.name)
+    for lead, names in sorted(users.items()):
+        if len(names) > 1:
+            failures.append(f"lead: {lead} takes {len(names)} wires ({', '.join(names)})")
+
+    # Counter-clockwise order: one step back in the ring, where the lead numbers wrap
+    bonded = [pad for pad in pads if pad.lead is not None]
+    steps = []
+    for k, pad in enumerate(bonded):
+        following = bonded[(k + 1) % len(bonded)]
+        if following.lead < pad.lead:
+            steps.append((pad.lead - following.lead, pad, following))
+    if len(steps) > 1:
+        steps.sort(key=lambda item: -item[0])
+        for _, pad, following in steps[1:]:
+            failures.append(f"order: {following.name} on lead {following.lead} follows {pad.name} on lead {pad.lead}")
+
+    # Wires seen from above
+    bonded = [pad for pad in pads if pad.end is not None]
+    for k, first in enumerate(bonded):
+        for second in bonded[k + 1:]:
+            if crosses((first.x, first.y), first.end, (second.x, second.y), second.end):
+                failures.append(f"crossing: the wire of {first.name} ({describe(first)}) crosses the wire of "
+                                f"{second.name} ({describe(second)})")
+
+    # Down-bonds land on the paddle
+    for pad in pads:
+        if pad.down_bond and (abs(pad.end[0]) > PADDLE / 2 or abs(pad.end[1]) > PADDLE / 2):
+            failures.append(f"down-bond: {pad.name} lands off the paddle at ({pad.end[0]:.0f}, {pad.end[1]:.0f})")
+    return failures
+
+
+def describe(pad):
+    return "paddle" if pad.down_bond else f"lead {pad.lead}"
+
+
+def marks(pad, half_width, half_height):
+    if pad.end is None:
+        return ["no lead"]
+    notes = []
+    if pad.length > MAX_LENGTH:
+        notes.append("beyond length")
+    if pad.angle > MAX_ANGLE:
+        notes.append("beyond angle")
+    if not pad.down_bond:
+        side = exit_side(pad, pad.end, half_width, half_height)
+        if side != pad.side:
+            notes.append(f"over the {SIDE_NAMES[side]} edge")
+    return notes
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def write(path, run, odb_name, pads, leads, width, height, notes):
+    half_height = height / 2.0
+    bonded = [pad for pad in pads if pad.end is not None]
+    wired = [pad for pad in pads if pad.lead is not None]
+    down = [pad for pad in pads if pad.down_bond]
+    unbonded = [pad for pad in pads if pad.end is None]
+    beyond = [pad for pad in bonded if notes[pad.name]]
+    longest = max(bonded, key=lambda pad: pad.length)
+    steepest = max(bonded, key=lambda pad: pad.angle)
+    spare = sorted(set(leads) - {pad.lead for pad in wired})
+    south = [pad for pad in pads if pad.side == "S"]
+    south_needing = [pad for pad in south if not pad.down_bond]
+    south_leads = [number for number, point in leads.items() if point[1] < -half_height]
+    reach = BODY / 2 - LEAD_LENGTH + STITCH_INSET
+
+    out = [f".. Generated by scripts/pad_list.py (make pad-list) from run {run}'s {odb_name}; do not edit.", ""]
+    out += ["Pad list", "========", ""]
+    out.append(
+        f"The {len(pads)} pads of ``ptx_top`` (run {run}) are bonded to the 64-lead QFN of the previous "
+        "generation. Its drawing and the old pinout's lead numbers are not available, so the package "
+        "below is an assumption and the lead numbers are a proposal. The leads follow the pads in the "
+        "same counter-clockwise order, so no bond wires cross, and every wire leaves the die over its "
+        "own pad's edge. VSS and IOVSS pads are down-bonded to the exposed paddle where the leads run "
+        "short. Bond pad centres are the database's, in um from the die's lower left corner.")
+    out += ["", "Package", "-------", ""]
+    out.append(table(("Item", "Assumed"), [
+        ("Body", f"{BODY / 1000:.2f} x {BODY / 1000:.2f} mm, {4 * LEADS_PER_SIDE} leads, {LEADS_PER_SIDE} a side"),
+        ("Lead pitch", f"{PITCH / 1000:.2f} mm"),
+        ("Lead", f"{LEAD_WIDTH / 1000:.2f} mm wide, {LEAD_LENGTH / 1000:.2f} mm long, inner tip "
+                 f"{(BODY / 2 - LEAD_LENGTH) / 1000:.2f} mm from the centre"),
+        ("Stitch bond", f"on the lead's centre line, {reach / 1000:.2f} mm from the centre"),
+        ("Exposed paddle", f"{PADDLE / 1000:.2f} x {PADDLE / 1000:.2f} mm, tied to ground on the board"),
+        ("Die", f"{width / 1000:.3f} x {height / 1000:.3f} mm, centred on the paddle, its north edge "
+                f"towards leads {3 * LEADS_PER_SIDE + 1} to {4 * LEADS_PER_SIDE}"),
+        ("Lead 1", "north end of the west side, numbered counter-clockwise seen from the top"),
+        ("Wire", f"{WIRE:.0f} um gold"),
+        ("Wire length limit", f"{MAX_LENGTH / 1000:.1f} mm"),
+        ("Wire angle limit", f"{MAX_ANGLE:.0f}° from the normal of the pad's edge"),
+        ("Down-bond", f"lands {DOWN_BOND_CLEARANCE / 1000:.2f} mm outside the die edge, between its "
+                      "neighbours' wires"),
+    ]))
+    out.append("")
+    out.append(
+        "On the south row (80 um pitch, 70 um bond pads) a wire steeper than 52° passes over the "
+        "neighbouring bond pad, so we take 45° as the limit. The paddle joins VSS and IOVSS.")
+    out += ["", "Pads", "----", ""]
+    rows = []
+    for pad in pads:
+        if pad.end is None:
+            lead, length, angle = "none", "-", "-"
+        else:
+            lead = "paddle" if pad.down_bond else pad.lead
+            length, angle = f"{pad.length / 1000:.2f}", f"{pad.angle:.1f}"
+        rows.append((f"``{pad.name}``", pad.cell, SIDE_NAMES[pad.side], f"{pad.die_x:.1f}, {pad.die_y:.1f}",
+                     f"``{pad.net}``", lead, length, angle, ", ".join(notes[pad.name]) or "-"))
+    out.append(table(("Pad", "Cell", "Side", "Bond pad (um)", "Net", "Lead", "Wire (mm)", "Angle (°)",
+                      "Beyond the limits"), rows))
+    out += ["", "Leads", "-----", ""]
+    by_lead = {pad.lead: pad.net for pad in wired}
+    rows = []
+    for k in range(LEADS_PER_SIDE):
+        row = []
+        for side_index in range(len(SIDES)):
+            number = side_index * LEADS_PER_SIDE + k + 1
+            row += [number, f"``{by_lead[number]}``" if number in by_lead else "NC"]
+        rows.append(row)
+    out.append(table(("Lead", "West", "Lead", "South", "Lead", "East", "Lead", "North"), rows))
+    out.append("")
+    out.append(f"The exposed paddle takes the down-bonds of {', '.join(f'``{pad.name}``' for pad in down)}. "
+               f"The {len(spare)} NC leads are not connected.")
+    out += ["", "Results", "-------", ""]
+    out.append(table(("Figure", "Value"), [
+        ("Pads", f"{len(pads)}: {len(wired)} on leads, {len(down)} down-bonded, {len(unbonded)} without a lead"),
+        ("Longest wire", f"{longest.length / 1000:.2f} mm (``{longest.name}``)"),
+        ("Steepest wire", f"{steepest.angle:.1f}° (``{steepest.name}``)"),
+        ("Wires beyond the limits", f"{len(beyond)}"),
+        ("Crossing wires", "none"),
+    ]))
+    if unbonded or beyond:
+        out.append("")
+        out.append(
+            f"The pinout does not fit this package with a centred die. The south edge holds {len(south)} "
+            f"pads, and {len(south_needing)} of them need a lead once its grounds are down-bonded. A "
+            "south pad's wire can leave the die over its own edge only towards a lead beyond the line of "
+            f"that edge, and there are {len(south_leads)} such leads ({LEADS_PER_SIDE} on the south side "
+            f"and {len(south_leads) - LEADS_PER_SIDE} at the south ends of the west and east sides). "
+            f"Therefore {len(unbonded)} pads are left without a lead "
+            f"({', '.join(f'``{pad.net}``' for pad in unbonded)}), and {len(beyond)} wires run steeper "
+            f"than {MAX_ANGLE:.0f}°. The package fit and the old pinout's lead numbers are open with the "
+            "customer.")
+    out.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(out))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--leads", help="file of pad and lead (or paddle) pairs that replace the proposal's")
+    args = parser.parse_args()
+
+    if not os.path.isfile(args.odb):
+        print(f"pad_list: FAIL, no database {args.odb}")
+        return 1
+    try:
+        pads, width, height, problems = read_pads(args.odb)
+    except Exception as error:
+        print(f"pad_list: FAIL, cannot read {args.odb}: {error}")
+        return 1
+    for problem in problems:
+        print(f"FAIL  database: {problem}")
+    if problems or not pads:
+        print("pad_list: FAIL, the database's pads are incomplete")
+        return 1
+    half_width, half_height = width / 2.0, height / 2.0
+    if half_width > PADDLE / 2 or half_height > PADDLE / 2:
+        print(f"pad_list: FAIL, the die ({width:.0f} x {height:.0f} um) is larger than the paddle")
+        return 1
+    leads = lead_points()
+
+    plan = propose(pads, leads, half_width, half_height)
+    failures = []
+    if args.leads:
+        try:
+            given = read_leads(args.leads)
+        except (OSError, ValueError) as error:
+            print(f"pad_list: FAIL, {error}")
+            return 1
+        names = {pad.name for pad in pads}
+        for name, lead in given.items():
+            if name not in names:
+                failures.append(f"leads: no pad {name}")
+            elif lead != "paddle" and lead not in leads:
+                failures.append(f"leads: {name} on lead {lead}, which the package does not have")
+            else:
+                plan[name] = lead
+    for pad in pads:
+        if plan[pad.name] == "paddle":
+            if pad.net not in DOWN_BOND_NETS:
+                failures.append(f"down-bond: {pad.name} is on {pad.net}, not a ground")
+            pad.down_bond = True
+        elif plan[pad.name] is not None:
+            pad.lead = plan[pad.name]
+            pad.end = leads[pad.lead]
+    land_down_bonds(pads, half_width, half_height)
+    bonded = [pad for pad in pads if pad.end is not None]
+    for pad in bonded:
+        pad.length, pad.angle = measure(pad, pad.end)
+    failures += check(pads)
+
+    notes = {pad.name: marks(pad, half_width, half_height) for pad in pads}
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    if failures:
+        print(f"pad_list: FAIL, {len(failures)} problems; {args.out} not written")
+        return 1
+    write(args.out, args.run, args.odb.split("/")[-1], pads, leads, width, height, notes)
+    beyond = sum(bool(notes[pad.name]) for pad in bonded)
+    longest = max(pad.length for pad in bonded)
+    steepest = max(pad.angle for pad in bonded)
+    down = sum(pad.down_bond for pad in pads)
+    print(f"pad_list: PASS, leads in order and no wires crossing; {len(pads)} pads, {len(pads) - len(bonded)} "
+          f"without a lead, {down} down-bonds, {beyond} wires beyond the assumed limits, longest "
+          f"{longest / 1000:.2f} mm, steepest {steepest:.1f}°; wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
