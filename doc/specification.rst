@@ -514,7 +514,8 @@ is 3,680 - 2 x (140 + 180 + 35) = 2,970 um wide. The die is then the core height
 The pad list is mapped to the 64 QFN leads in the same counter-clockwise order, so no bond wires
 cross. A QFN side has 16 leads, so the south pads also take the lower leads of the west and east
 sides, and the VSS and IOVSS pads are proposed for down-bonds to the exposed paddle. The old pinout's
-lead numbers are not known, so the package fit is an open item for the customer.
+lead numbers are not known, so the package fit is an open item for the customer. On the package
+that :doc:`pad_list` assumes, with the die centred, 8 of the south pads find no lead.
 
 Floorplan
 ---------

@@ -4,11 +4,13 @@ PAD_ODB ?= build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.odb
 PAD_RUN ?= G13j
 PAD_WORK = build/own_package
 PAD_LIST = openroad -python -no_splash -exit scripts/pad_list.py --odb $(PAD_ODB) --run $(PAD_RUN)
+# PAD_LEADS names a file of pad and lead pairs (or "paddle") to check instead of the proposal
+PAD_LEADS ?=
 
 .PHONY: pad-list pad-list-bad
 
 pad-list:
-	$(PAD_LIST) --out doc/pad_list.rst
+	$(PAD_LIST) $(if $(PAD_LEADS),--leads $(PAD_LEADS)) --out doc/pad_list.rst
 
 # Two neighbouring pads of port B on each other's leads
 pad-list-bad:
