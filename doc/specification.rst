@@ -515,7 +515,8 @@ The pad list is mapped to the 64 QFN leads in the same counter-clockwise order, 
 cross. A QFN side has 16 leads, so the south pads also take the lower leads of the west and east
 sides, and the VSS and IOVSS pads are proposed for down-bonds to the exposed paddle. The old pinout's
 lead numbers are not known, so the package fit is an open item for the customer. On the package
-that :doc:`pad_list` assumes, with the die centred, 8 of the south pads find no lead.
+that :doc:`pad_list` assumes, 8 of the south pads find no lead with the die centred, and 2 with the
+die placed 1.546 mm north of the paddle's centre, at the cost of longer and steeper wires.
 
 Floorplan
 ---------

@@ -6,11 +6,14 @@ PAD_WORK = build/own_package
 PAD_LIST = openroad -python -no_splash -exit scripts/pad_list.py --odb $(PAD_ODB) --run $(PAD_RUN)
 # PAD_LEADS names a file of pad and lead pairs (or "paddle") to check instead of the proposal
 PAD_LEADS ?=
+# PAD_DIE_OFFSET places the die this many mm north of the paddle's centre instead of the searched position
+PAD_DIE_OFFSET ?=
 
 .PHONY: pad-list pad-list-bad
 
 pad-list:
-	$(PAD_LIST) $(if $(PAD_LEADS),--leads $(PAD_LEADS)) --out doc/pad_list.rst
+	$(PAD_LIST) $(if $(PAD_LEADS),--leads $(PAD_LEADS)) $(if $(PAD_DIE_OFFSET),--die-offset-y $(PAD_DIE_OFFSET)) \
+	  --out doc/pad_list.rst
 
 # Two neighbouring pads of port B on each other's leads
 pad-list-bad:

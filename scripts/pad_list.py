@@ -18,6 +18,11 @@ LEAD_WIDTH = 250.0
 STITCH_INSET = 100.0
 PADDLE = 6000.0
 
+# Die position on the paddle, north positive. The die edge stays this far inside the paddle's edge
+# for the die-attach fillet and the placement tolerance (assumed).
+DIE_MARGIN = 200.0
+OFFSET_STEP = 10.0
+
 # Assembly limits, assumed, for 25 um gold wire
 WIRE = 25.0
 MAX_LENGTH = 5000.0
@@ -29,6 +34,7 @@ SIDES = "WSEN"
 SIDE_NAMES = {"W": "west", "S": "south", "E": "east", "N": "north"}
 NORMALS = {"W": (-1.0, 0.0), "S": (0.0, -1.0), "E": (1.0, 0.0), "N": (0.0, 1.0)}
 PAD_TYPES = ("PAD_INPUT", "PAD_OUTPUT", "PAD_INOUT", "PAD_POWER")
+SUPPLY_CELLS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")
 
 
 class Pad:
@@ -45,19 +51,21 @@ class Pad:
         self.end = None
 
 
-def lead_points():
+def lead_points(offset):
+    """Stitch points in um from the die's centre, with the die offset north of the paddle's centre."""
     reach = BODY / 2 - LEAD_LENGTH + STITCH_INSET
     points = {}
     for side_index, side in enumerate(SIDES):
         for k in range(LEADS_PER_SIDE):
             along = (k - (LEADS_PER_SIDE - 1) / 2.0) * PITCH
             number = side_index * LEADS_PER_SIDE + k + 1
-            points[number] = {
+            x, y = {
                 "W": (-reach, -along),
                 "S": (along, -reach),
                 "E": (reach, along),
                 "N": (-along, reach),
             }[side]
+            points[number] = (x, y - offset)
     return points
 
 
@@ -155,23 +163,34 @@ def wire_cost(pad, point, half_width, half_height):
         return None
     length, angle = measure(pad, point)
     beyond = angle > MAX_ANGLE or length > MAX_LENGTH
-    return (0, 0, int(beyond), 0, max(0.0, angle - MAX_ANGLE), length)
+    return (0, int(beyond), 0, 0, max(0.0, angle - MAX_ANGLE), length)
 
 
 def add(first, second):
-    return tuple(a + b for a, b in zip(first, second))
+    return (first[0] + second[0], first[1] + second[1], first[2] + second[2], first[3] + second[3],
+            first[4] + second[4], first[5] + second[5])
 
 
-def propose(pads, leads, half_width, half_height):
+def paddle_room(pad, offset, half_width, half_height):
+    edge = {"W": half_width, "E": half_width, "S": half_height - offset, "N": half_height + offset}
+    return edge[pad.side] + DOWN_BOND_CLEARANCE <= PADDLE / 2
+
+
+def propose(pads, leads, offset, half_width, half_height):
     """Leads in the pads' own order, each wire leaving the die over its pad's own edge: fewest pads
-    without a lead, and those nearest the ends of their edge, then fewest wires beyond the limits,
-    then fewest down-bonds, then the least angle beyond the limit and the least wire."""
+    without a lead, then fewest wires beyond the limits, then pads without a lead nearest the ends of
+    their edge, then fewest down-bonds, then the least angle beyond the limit and the least wire."""
     numbers = sorted(leads)
     count = len(pads)
     from_end = []
     for index, pad in enumerate(pads):
         row = [k for k, other in enumerate(pads) if other.side == pad.side]
         from_end.append(min(index - row[0], row[-1] - index))
+    wires = [{number: wire_cost(pad, leads[number], half_width, half_height) for number in numbers}
+             for pad in pads]
+    down_bonds = [pad.net in DOWN_BOND_NETS and paddle_room(pad, offset, half_width, half_height) for pad in pads]
+    down_bond = (0, 0, 0, 1, 0.0, 0.0)
+
     best = None
     for start in range(len(numbers)):
         ring = numbers[start:] + numbers[:start]
@@ -180,19 +199,30 @@ def propose(pads, leads, half_width, half_height):
         cost = [[(0, 0, 0, 0, 0.0, 0.0)] * (len(ring) + 1)]
         step = [[None] * (len(ring) + 1)]
         for i in range(1, count + 1):
-            pad = pads[i - 1]
-            cost.append([None] * (len(ring) + 1))
-            step.append([None] * (len(ring) + 1))
-            for j in range(len(ring) + 1):
-                options = [(add(cost[i - 1][j], (1, from_end[i - 1], 0, 0, 0.0, 0.0)), "none")]
-                if pad.net in DOWN_BOND_NETS:
-                    options.append((add(cost[i - 1][j], (0, 0, 0, 1, 0.0, 0.0)), "down"))
-                if j:
-                    options.append((cost[i][j - 1], "skip"))
-                    wire = wire_cost(pad, leads[ring[j - 1]], half_width, half_height)
-                    if wire is not None:
-                        options.append((add(cost[i - 1][j - 1], wire), "lead"))
-                cost[i][j], step[i][j] = min(options, key=lambda option: option[0])
+            above = cost[i - 1]
+            no_lead = (1, 0, from_end[i - 1], 0, 0.0, 0.0)
+            row = [add(above[0], no_lead)]
+            choices = ["none"]
+            if down_bonds[i - 1] and add(above[0], down_bond) < row[0]:
+                row[0], choices[0] = add(above[0], down_bond), "down"
+            for j in range(1, len(ring) + 1):
+                value, choice = row[j - 1], "skip"
+                wire = wires[i - 1][ring[j - 1]]
+                if wire is not None:
+                    candidate = add(above[j - 1], wire)
+                    if candidate < value:
+                        value, choice = candidate, "lead"
+                candidate = add(above[j], no_lead)
+                if candidate < value:
+                    value, choice = candidate, "none"
+                if down_bonds[i - 1]:
+                    candidate = add(above[j], down_bond)
+                    if candidate < value:
+                        value, choice = candidate, "down"
+                row.append(value)
+                choices.append(choice)
+            cost.append(row)
+            step.append(choices)
         if best is not None and cost[count][len(ring)] >= best[0]:
             continue
 
@@ -210,7 +240,27 @@ def propose(pads, leads, half_width, half_height):
                 plan[pads[i - 1].name] = "paddle" if choice == "down" else None
             i -= 1
         best = (cost[count][len(ring)], plan)
-    return best[1]
+    return best
+
+
+def offset_limit(height):
+    return PADDLE / 2 - DIE_MARGIN - height / 2
+
+
+def place_die(pads, height, half_width, half_height):
+    """Proposes leads at every offset of the grid and at both ends of the range, and keeps the cheapest
+    proposal, the one nearest the centre on a tie."""
+    limit = offset_limit(height)
+    steps = int(math.floor(limit / OFFSET_STEP + 1e-9))
+    offsets = sorted({k * OFFSET_STEP for k in range(-steps, steps + 1)} | {-limit, limit})
+    best = None
+    costs = {}
+    for offset in offsets:
+        cost, plan = propose(pads, lead_points(offset), offset, half_width, half_height)
+        costs[offset] = cost
+        if best is None or (cost, abs(offset)) < best[0]:
+            best = ((cost, abs(offset)), offset, plan)
+    return best[1], best[2], costs
 
 
 def read_leads(path):
@@ -274,7 +324,7 @@ def land_down_bonds(pads, half_width, half_height):
         pad.end = (pad.x + reach * dx, pad.y + reach * dy)
 
 
-def check(pads):
+def check(pads, offset):
     failures = []
 
     # One wire per lead
@@ -308,8 +358,9 @@ def check(pads):
 
     # Down-bonds land on the paddle
     for pad in pads:
-        if pad.down_bond and (abs(pad.end[0]) > PADDLE / 2 or abs(pad.end[1]) > PADDLE / 2):
-            failures.append(f"down-bond: {pad.name} lands off the paddle at ({pad.end[0]:.0f}, {pad.end[1]:.0f})")
+        if pad.down_bond and (abs(pad.end[0]) > PADDLE / 2 or abs(pad.end[1] + offset) > PADDLE / 2):
+            failures.append(f"down-bond: {pad.name} lands off the paddle at ({pad.end[0]:.0f}, "
+                            f"{pad.end[1] + offset:.0f})")
     return failures
 
 
@@ -342,7 +393,28 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def write(path, run, source, pads, leads, width, height, notes):
+def position_text(offset):
+    if abs(offset) < 0.5:
+        return "centred on the paddle"
+    return f"{abs(offset) / 1000:.3f} mm {'north' if offset > 0 else 'south'} of the paddle's centre"
+
+
+def names(pads):
+    return ", ".join(f"``{pad.name}``" if pad.cell in SUPPLY_CELLS else f"``{pad.net}``" for pad in pads)
+
+
+def position_rows(costs, offset):
+    rows = []
+    fewest = None
+    for position in sorted(place for place in costs if place >= 0 or place == offset):
+        cost = costs[position]
+        if fewest is None or cost[0] < fewest or position == offset:
+            rows.append((f"{position / 1000:+.3f}", cost[0], cost[1]))
+            fewest = cost[0] if fewest is None else min(fewest, cost[0])
+    return rows
+
+
+def write(path, run, source, pads, leads, width, height, offset, costs, notes):
     half_height = height / 2.0
     bonded = [pad for pad in pads if pad.end is not None]
     wired = [pad for pad in pads if pad.lead is not None]
@@ -356,16 +428,18 @@ def write(path, run, source, pads, leads, width, height, notes):
     south_needing = [pad for pad in south if not pad.down_bond]
     south_leads = [number for number, point in leads.items() if point[1] < -half_height]
     reach = BODY / 2 - LEAD_LENGTH + STITCH_INSET
+    limit = offset_limit(height)
 
     out = [f".. Generated by scripts/pad_list.py (make pad-list) from {source}; do not edit.", ""]
     out += ["Pad list", "========", ""]
     out.append(
         f"The {len(pads)} pads of ``ptx_top`` (run {run}) are mapped to the 64-lead QFN of the previous "
         "generation. Its drawing and the old pinout's lead numbers are not available, so the package "
-        "below is an assumption and the lead numbers are a proposal. The leads follow the pads in the "
-        "same counter-clockwise order, so no bond wires cross, and every wire leaves the die over its "
-        "own pad's edge. VSS and IOVSS pads are down-bonded to the exposed paddle where the leads run "
-        "short. Bond pad centres are the database's, in um from the die's lower left corner.")
+        "below is an assumption, and the die position and the lead numbers are a proposal. The leads "
+        "follow the pads in the same counter-clockwise order, so no bond wires cross, and every wire "
+        "leaves the die over its own pad's edge. VSS and IOVSS pads are down-bonded to the exposed paddle "
+        "where the leads run short. Bond pad centres are the database's, in um from the die's lower left "
+        "corner.")
     out += ["", "Package", "-------", ""]
     out.append(table(("Item", "Assumed"), [
         ("Body", f"{BODY / 1000:.2f} x {BODY / 1000:.2f} mm, {4 * LEADS_PER_SIDE} leads, {LEADS_PER_SIDE} a side"),
@@ -374,8 +448,9 @@ def write(path, run, source, pads, leads, width, height, notes):
                  f"{(BODY / 2 - LEAD_LENGTH) / 1000:.2f} mm from the centre"),
         ("Stitch bond", f"on the lead's centre line, {reach / 1000:.2f} mm from the centre"),
         ("Exposed paddle", f"{PADDLE / 1000:.2f} x {PADDLE / 1000:.2f} mm, tied to ground on the board"),
-        ("Die", f"{width / 1000:.3f} x {height / 1000:.3f} mm, centred on the paddle, its north edge "
-                f"towards leads {3 * LEADS_PER_SIDE + 1} to {4 * LEADS_PER_SIDE}"),
+        ("Die", f"{width / 1000:.3f} x {height / 1000:.3f} mm, its north edge towards leads "
+                f"{3 * LEADS_PER_SIDE + 1} to {4 * LEADS_PER_SIDE}"),
+        ("Die margin", f"{DIE_MARGIN / 1000:.2f} mm of paddle beyond every die edge"),
         ("Lead 1", "north end of the west side, numbered counter-clockwise seen from the top"),
         ("Wire", f"{WIRE:.0f} um gold"),
         ("Wire length limit", f"{MAX_LENGTH / 1000:.1f} mm"),
@@ -387,6 +462,32 @@ def write(path, run, source, pads, leads, width, height, notes):
     out.append(
         "On the south row (80 um pitch, 70 um bond pads) a wire steeper than 52° passes over the "
         "neighbouring bond pad, so we take 45° as the limit. The paddle joins VSS and IOVSS.")
+
+    out += ["", "Die position", "------------", ""]
+    if costs is None:
+        out.append(f"The die is placed {position_text(offset)}, as given to the script (``--die-offset-y``).")
+    else:
+        room = (PADDLE - height) / 2
+        out.append(
+            f"The die need not be centred, because the paddle leaves {room / 1000:.3f} mm of room north and "
+            f"south of it, or {limit / 1000:.3f} mm after the margin. A south pad's wire can only reach a lead "
+            "beyond the line of the die's south edge, so a die placed north of the centre brings more west and "
+            "east leads within reach of the south pads, while its south corner wires get longer and steeper. "
+            f"The script proposes leads at every position from {-limit / 1000:.3f} to {limit / 1000:.3f} mm "
+            f"in {OFFSET_STEP / 1000:.2f} mm steps (north positive) and at both ends of that range. It takes "
+            "the position with the fewest pads without a lead, then the fewest wires beyond the limits, "
+            f"which is {position_text(offset)}. The table gives the centre and the positions north of it where "
+            "fewer pads are first left without a lead.")
+        if abs(abs(offset) - limit) < 0.5:
+            out[-1] += " The chosen position is the end of the range, so the assumed margin decides it."
+        out.append("")
+        out.append(table(("Die centre (mm)", "Pads without a lead", "Wires beyond the limits"),
+                         position_rows(costs, offset)))
+        southern = [cost[0] for place, cost in costs.items() if place < 0]
+        if southern:
+            out.append("")
+            out.append(f"Every position south of the centre leaves at least {min(southern)} pads without a lead.")
+
     out += ["", "Pads", "----", ""]
     rows = []
     for pad in pads:
@@ -414,6 +515,7 @@ def write(path, run, source, pads, leads, width, height, notes):
                f"The {len(spare)} NC leads are not connected.")
     out += ["", "Results", "-------", ""]
     out.append(table(("Figure", "Value"), [
+        ("Die centre", position_text(offset)),
         ("Pads", f"{len(pads)}: {len(wired)} on leads, {len(down)} down-bonded, {len(unbonded)} without a lead"),
         ("Longest wire", f"{longest.length / 1000:.2f} mm (``{longest.name}``)"),
         ("Steepest wire", f"{steepest.angle:.1f}° (``{steepest.name}``)"),
@@ -421,19 +523,67 @@ def write(path, run, source, pads, leads, width, height, notes):
         ("Crossing wires", "none"),
     ]))
     if unbonded or beyond:
+        where = "at any of these die positions" if costs is not None else "at this die position"
         out.append("")
         out.append(
-            f"The pinout does not fit this package with a centred die. The south edge holds {len(south)} "
-            f"pads, and {len(south_needing)} of them need a lead once its grounds are down-bonded. A "
-            "south pad's wire can leave the die over its own edge only towards a lead beyond the line of "
-            f"that edge, and there are {len(south_leads)} such leads ({LEADS_PER_SIDE} on the south side "
-            f"and {len(south_leads) - LEADS_PER_SIDE} at the south ends of the west and east sides). "
-            f"Therefore {len(unbonded)} pads are left without a lead "
-            f"({', '.join(f'``{pad.net}``' for pad in unbonded)}), and {len(beyond)} wires run steeper "
-            f"than {MAX_ANGLE:.0f}°. The package fit and the old pinout's lead numbers are open with the "
-            "customer.")
+            f"The pinout does not fit this package {where}. The south edge holds {len(south)} pads, and "
+            f"{len(south_needing)} of them need a lead once its grounds are down-bonded. With the die "
+            f"{position_text(offset)}, {len(south_leads)} leads lie beyond the line of its south edge "
+            f"({LEADS_PER_SIDE} on the south side and {len(south_leads) - LEADS_PER_SIDE} at the south ends of "
+            f"the west and east sides).")
+        out.append("")
+        if unbonded:
+            out.append(f"* {len(unbonded)} pads are left without a lead: {names(unbonded)}.")
+        for reason in ("beyond angle", "beyond length"):
+            marked = [pad for pad in beyond if reason in notes[pad.name]]
+            if marked:
+                limit_text = f"steeper than {MAX_ANGLE:.0f}°" if reason == "beyond angle" else \
+                    f"longer than {MAX_LENGTH / 1000:.1f} mm"
+                out.append(f"* {len(marked)} wires are {limit_text}: {names(marked)}.")
+        out.append("")
+
+        # More down-bonds and shared leads
+        edges = sorted({SIDE_NAMES[pad.side] for pad in down})
+        grounds = [pad for pad in pads if pad.net in DOWN_BOND_NETS and not pad.down_bond]
+        roomy = [pad for pad in grounds if paddle_room(pad, offset, width / 2.0, half_height)]
+        out.append(
+            f"The proposal may down-bond every VSS and IOVSS pad with room on the paddle and takes {len(down)} "
+            f"down-bonds, on the {' and '.join(edges)} edge.")
+        if roomy:
+            out[-1] += (
+                f" Down-bonding {', '.join(f'``{pad.name}``' for pad in roomy)} as well would leave neither "
+                "fewer pads without a lead nor fewer wires beyond the limits, because the leads it frees are "
+                "out of reach of the pads that need them.")
+        cramped = [pad for pad in grounds if pad not in roomy]
+        if cramped:
+            out[-1] += (
+                f" {', '.join(f'``{pad.name}``' for pad in cramped)} cannot be down-bonded at this position, "
+                f"because the paddle ends less than {DOWN_BOND_CLEARANCE / 1000:.2f} mm beyond the die edge.")
+        leaded = [pad for pad in pads if not pad.down_bond]
+        pairs = [(first, second) for first, second in zip(leaded, leaded[1:] + leaded[:1])
+                 if first.net == second.net]
+        out.append("")
+        if pairs:
+            out.append(
+                "Two pads of one supply can share a lead where the assembly allows two stitches on it. "
+                "Neighbouring pads on the same net are " +
+                ", ".join(f"``{first.name}`` and ``{second.name}``" for first, second in pairs) + ".")
+        else:
+            out.append(
+                "Two pads of one supply can share a lead where the assembly allows two stitches on it, but "
+                "only neighbours in the ring can do so without crossing wires, and no two neighbouring pads "
+                "that need a lead are on the same net.")
+        out.append("")
+        out.append(
+            "The package fit, the die position and the down-bonds are open with the customer, as are the "
+            "old pinout's lead numbers.")
     out.append("")
-    text = [block if "\n" in block else textwrap.fill(block, 100) for block in out]
+    text = []
+    for block in out:
+        indent = "  " if block.startswith("* ") else ""
+        if "\n" not in block:
+            block = textwrap.fill(block, 100, subsequent_indent=indent, break_on_hyphens=False)
+        text.append(block)
     with open(path, "w") as handle:
         handle.write("\n".join(text))
 
@@ -444,6 +594,8 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--leads", help="file of pad and lead (or paddle) pairs that replace the proposal's")
+    parser.add_argument("--die-offset-y", type=float,
+                        help="die centre north of the paddle's centre in mm, instead of the searched one")
     args = parser.parse_args()
 
     if not os.path.isfile(args.odb):
@@ -463,9 +615,19 @@ def main():
     if half_width > PADDLE / 2 or half_height > PADDLE / 2:
         print(f"pad_list: FAIL, the die ({width:.0f} x {height:.0f} um) is larger than the paddle")
         return 1
-    leads = lead_points()
+    limit = offset_limit(height)
+    if args.die_offset_y is None:
+        offset, plan, costs = place_die(pads, height, half_width, half_height)
+    else:
+        costs = None
+        offset = args.die_offset_y * 1000.0
+        if abs(offset) > limit + 1e-6:
+            print(f"pad_list: FAIL, a die offset of {args.die_offset_y:.3f} mm leaves less than "
+                  f"{DIE_MARGIN / 1000:.2f} mm of paddle around the die (at most {limit / 1000:.3f} mm)")
+            return 1
+        plan = propose(pads, lead_points(offset), offset, half_width, half_height)[1]
+    leads = lead_points(offset)
 
-    plan = propose(pads, leads, half_width, half_height)
     failures = []
     if args.leads:
         try:
@@ -493,7 +655,7 @@ def main():
     bonded = [pad for pad in pads if pad.end is not None]
     for pad in bonded:
         pad.length, pad.angle = measure(pad, pad.end)
-    failures += check(pads)
+    failures += check(pads, offset)
 
     notes = {pad.name: marks(pad, half_width, half_height) for pad in pads}
     for failure in failures:
@@ -504,7 +666,7 @@ def main():
     source = f"run {args.run}'s {os.path.basename(args.odb)}"
     if args.leads:
         source += f", with the leads given in {args.leads}"
-    write(args.out, args.run, source, pads, leads, width, height, notes)
+    write(args.out, args.run, source, pads, leads, width, height, offset, costs, notes)
     beyond = sum(bool(notes[pad.name]) for pad in bonded)
     longest = max(pad.length for pad in bonded)
     steepest = max(pad.angle for pad in bonded)

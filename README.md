@@ -134,8 +134,9 @@ Open, with the reason:
 * The four-state check runs on the synthesized netlist, because Icarus stops on the sequencer's
   array of packed structures. The `pause` run is not among the sign-off's twelve runs.
 * The package fit of the 38 south pads on a 64-lead QFN is an open item for the customer: on the
-  assumed package with a centred die, 8 of them find no lead (`doc/pad_list.rst`, G13j). The old
-  pinout's lead numbers are not known.
+  assumed package, 8 of them find no lead with a centred die, and 2 with the die placed 1.546 mm
+  north of the paddle's centre, where 20 wires are beyond the assumed limits (`doc/pad_list.rst`,
+  G13j). The die position, the down-bonds and the old pinout's lead numbers are open as well.
 
 Closed in G13j: the lane guide (lanes and crossbar held in a central band by placement guides) on a
 signed-off chip, by the ECO's sizing-only setup repair with the guide on, the sizing stage and two
@@ -206,7 +207,7 @@ check that it makes; only its SIGNOFF PASS counts as signed off), OpenROAD and O
 | `make utilization`, `make outline` | utilization as the specification defines it; die and core outline |
 | `make bank-latency` | stages and slacks of every bank's access, written to `runs/bank_latency.rst` |
 | `make current-density` | DC current density of every strap and via from the sign-off's drop analysis |
-| `make pad-list` | pads, proposed leads of the 64-lead QFN and bond wires, written to `doc/pad_list.rst`; fails on crossing wires or leads out of order |
+| `make pad-list` | pads, proposed die position, leads of the 64-lead QFN and bond wires, written to `doc/pad_list.rst`; fails on crossing wires or leads out of order |
 
 Each own check has a `-bad` target that passes only when the check rejects its bad case.
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs changes.
