@@ -58,8 +58,7 @@ Board loads
 
 The specification's limits drive every input from the kit's ``sg13g2_buf_4`` and load the outputs
 as below. The kit characterizes its tri-state pad up to 10 pF at its pin, and spi_miso drives one
-host input, so its trace and that input must stay within 8 pF. Run G13j's sign-off still loaded
-spi_miso with 10 pF.
+host input, so its trace and that input must stay within 8 pF.
 
 ===================================================  ======  ==============================
 Outputs                                              Load    Pad cell
@@ -158,8 +157,27 @@ Package
 The pad list maps every pad to a lead of the 64-lead QFN in the pads' own counter-clockwise order,
 so no bond wires cross, and down-bonds VSS and IOVSS pads to the exposed paddle where the leads run
 short. It is generated from the routed database by ``make pad-list`` into :doc:`pad_list`, which
-also states the package that it assumes. With that package and a centred die, 8 of the 38 south
-pads find no lead. ``make pad-list PAD_LEADS=FILE`` checks a given lead assignment in the same way.
+also states the package that it assumes.
+
+The die need not sit in the middle of the paddle, so the script also chooses its position. It tries
+every position north and south of the centre that keeps 0.20 mm of paddle around the die, and it
+takes the one with the fewest pads without a lead, then the fewest wires beyond the assumed limits
+(5.0 mm and 45°). On G13j that is 1.546 mm north of the paddle's centre, the end of the range. The
+die's south edge then lies above more of the west and east leads, so fewer south pads go without a
+lead, but the wires to the south corners get longer and steeper.
+
+==========================  ===================  =======================  ============
+Die centre                  Pads without a lead  Wires beyond the limits  Longest wire
+==========================  ===================  =======================  ============
+centred on the paddle       8                    10                       4.26 mm
+1.546 mm north (proposed)   2                    20                       5.47 mm
+==========================  ===================  =======================  ============
+
+At the proposed position ``sa_data[0]`` and ``mo_data[7]`` find no lead. More down-bonds would not
+help, because the other ground pads sit on the west, east and north edges, and their leads are out
+of reach of the south pads. :doc:`pad_list` lists the wires beyond the limits. ``make pad-list
+PAD_DIE_OFFSET=MM`` places the die at a given position instead, and ``PAD_LEADS=FILE`` checks a
+given lead assignment in the same way.
 
 The down-bonds join VSS and IOVSS on the paddle, so the board ties the paddle to ground.
 
@@ -192,7 +210,10 @@ gives the pads, leads and bond wires (``make pad-list``).
 Open items
 ----------
 
-* The package fit is open with the customer. The pinout does not fit the assumed package with a
-  centred die, and the down-bonds need the customer's package and board to allow them.
+* The package fit is open with the customer. No die position that the script tries on the assumed
+  package bonds every pad within the assumed limits. The best leaves 2 pads without a lead and 20
+  wires beyond the limits.
+* The die position (1.546 mm north of the paddle's centre) and the four down-bonds of the south VSS
+  and IOVSS pads are proposals, and the customer's package, assembly and board must allow them.
 * The old pinout's lead numbers are not known, so the leads in :doc:`pad_list` are a proposal.
 * The chip's sign-off status is given in the README.
