@@ -230,6 +230,7 @@ include flow/own_checks.mk
 include flow/phys_checks.mk
 include flow/gds.mk
 include flow/views.mk
+include flow/package.mk
 
 # Model, cases and the function checks of the sign-off
 .PHONY: model-test cases function ci
