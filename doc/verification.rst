@@ -54,10 +54,11 @@ Runs
 ============  =========  ======================================================================================
 Run           cov_shift  What it shows
 ============  =========  ======================================================================================
-minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96
+minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96.
+                         The run also carries the pause scenario below
 offset320     6          port B 320 ns behind port A
 offset600     7          port B 600 ns behind port A
-ppm200        5          sb_clk 200 ppm slow over 16 windows, no slip
+ppm200        3          sb_clk 200 ppm slow over 16 windows, no slip
 reset_a       9          port A reset in frame 30 of a window, rejoining by the rule of the specification
 reset_b       12         port B 500 ns behind and reset, rejoining with the frame nearest port A's window
 fullscale     15         full-scale pilot tone
@@ -69,10 +70,14 @@ resets        2          each reset alone in traffic, minimum lengths alone and 
                          over a FIFO write and an SPI toggle, first accesses after each reset, a stopped link
                          on each port
 workload      11         the sustained workload at the shortest window, prints ``FIGURE snapshot_cycles``
-pause         3          each port in turn pauses three times for 96 bytes, which puts two of its frame starts
-                         192 core cycles apart (between half the quiet limit and the limit). Every sample
-                         matches the stream without pauses, and no frame is dropped. Run by hand
-                         (``+test=pause``), since the sign-off's design check allows twelve runs
+(pause)       4          port B 480 ns behind port A, and each port in turn pauses three times for 96 bytes,
+                         which puts two of its frame starts 192 core cycles apart (between half the quiet
+                         limit and the limit). Every sample matches the stream without pauses, and no frame
+                         is dropped. The scenario rides on ``minwindow`` because the sign-off takes twelve
+                         runs at most, and ``ppm200`` took over its former cov_shift of 3. Neither part
+                         changes what the other checks. The WINDOW read-back comes before the streams start,
+                         and the model's samples depend neither on the pauses nor on an offset within a
+                         frame (``minwindow``'s expected samples stayed the same when the pauses were added)
 review        5          the second review's cases at N = 100: zeros before the tone, a quadrature cardiac
                          signal, a static carrier with opposite respiratory motion, and weak signals
 ============  =========  ======================================================================================
@@ -120,7 +125,7 @@ test of the bench decides the eight survivors:
 We checked the invariants behind 3, 90 and 101 with monitors bound into a scratch build of the bench
 on the same RTL: ``status_in`` constant from the respiratory start to the sample, the quiet counter
 at zero outside aligned and joining, and ``rf_fill_last`` low in ``P_IDLE``. All three held in the
-twelve runs and in ``pause``. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
+twelve runs and in the separate ``pause`` run of that bench. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
 port A's accumulator reset for the CONTROL writes in ``reset_a``, ``spi`` and ``resets``. One more
 core edge brings that to at most 41.3 ns, under the 41.7 ns of five core cycles.
 

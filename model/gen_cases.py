@@ -150,7 +150,7 @@ def runs():
         run["scenario"]["offset_b_ps"] = offset * 1000
         table.append(run)
 
-    run = base_run("ppm200", 16, 5, seed=200)
+    run = base_run("ppm200", 16, 3, seed=200)
     run["comment"] = "sb_clk 200 ppm slow, no slip within the run"
     run["scenario"]["period_b_ps"] = 10002
     table.append(run)
@@ -174,9 +174,19 @@ def runs():
     run["shifts"] = shifts_word(cov_shift=15, hist_gain=0)
     table.append(run)
 
+    # The pauses ride on minwindow, because the sign-off takes twelve runs at most and neither scenario
+    # changes what the other checks. A pause moves the paused port 960 ns back against the other. The
+    # ports start 480 ns apart and take turns, so the offset swings between +480 and -480 ns and no
+    # frame is dropped.
     run = base_run("minwindow", 8, 4, seed=16)
-    run["comment"] = f"WINDOW written as 16, clamped to {SHORTEST_WINDOW}"
+    run["comment"] = (f"WINDOW written as 16, clamped to {SHORTEST_WINDOW}. Port B 480 ns behind port A. "
+                      "Port A pauses for 96 bytes after frames 150, 390 and 630, port B after frames 238, "
+                      "478 and 718, so each port's frame starts are 192 core cycles apart at a pause and "
+                      "the ports keep their alignment. The expected samples are those of the stream "
+                      "without pauses")
     run["window_write"] = 16
+    run["scenario"].update(offset_b_ps=480000, pause_a_at=150, pause_b_at=238, pause_every=240,
+                           pause_bytes=96)
     table.append(run)
 
     run = base_run("overrun", 5, 0, seed=78)
@@ -203,17 +213,6 @@ def runs():
     run = base_run("workload", 10, 11, seed=12)
     run["comment"] = "sustained workload at the shortest window"
     run["scenario"]["workload"] = 1
-    table.append(run)
-
-    # A pause moves the paused port 960 ns back against the other. The ports start 480 ns apart and
-    # take turns, so the offset swings between +480 and -480 ns and no frame is dropped.
-    run = base_run("pause", 8, 3, seed=190)
-    run["comment"] = ("port B 480 ns behind port A. Port A pauses for 96 bytes after frames 150, 390 and "
-                      "630, port B after frames 238, 478 and 718, so each port's frame starts are 192 core "
-                      "cycles apart at a pause and the ports keep their alignment. The expected samples "
-                      "are those of the stream without pauses")
-    run["scenario"].update(offset_b_ps=480000, pause_a_at=150, pause_b_at=238, pause_every=240,
-                           pause_bytes=96)
     table.append(run)
 
     run = base_run("review", 10, 5, window=100, seed=100)
