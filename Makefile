@@ -199,10 +199,10 @@ cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
+	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
 
-# Continuous integration: model, bench and mutants, the flow through detailed placement, early sign-off and the
-# floorplan check with its bad case
+# Continuous integration: model, bench, mutants and coverage, the flow through detailed placement, early
+# sign-off and the floorplan check with its bad case
 ci:
 	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad check-guide-bad \
 	  PLACE_STAGE=place-global
