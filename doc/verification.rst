@@ -63,7 +63,9 @@ reset_a       9          port A reset in frame 30 of a window, rejoining by the 
 reset_b       12         port B 500 ns behind and reset, rejoining with the frame nearest port A's window
 fullscale     15         full-scale pilot tone
 overrun       0          windows closing faster than the engine, then each port's FIFO overflowed
-                         (IRQ_STATUS bit 4)
+                         (IRQ_STATUS bit 4). At hist_gain 4 every sample's history clips, and at
+                         power_shift 0 with mean_shift 15 the last sample's power step clips too (status
+                         bits 7 and 6, IRQ_STATUS bit 5). No other run clips
 spi           10         register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns
                          after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
 resets        2          each reset alone in traffic, minimum lengths alone and together, a reset edge swept

@@ -200,6 +200,10 @@ def runs():
     run["scenario"].update(period_a_ps=7200, period_b_ps=7200)
     run["idle_b"] = True
     run["windows"] = 10
+
+    # No other run clips, so this one saturates its history at hist_gain 4. A slow mean keeps the static
+    # carrier in the respiratory band, and with power_shift 0 the last sample's power step clips too.
+    run["shifts"] = shifts_word(cov_shift=0, mean_shift=15, hist_gain=4, power_shift=0)
     table.append(run)
 
     run = base_run("spi", 4, 10, seed=4)
