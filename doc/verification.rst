@@ -89,13 +89,44 @@ least 3 ns after its rising edge), which backs the SDC's multicycle path. The cr
 (no two lane requests to one bank in a cycle, and every bank read back on the fifth edge) and the
 normalizer's read-latency assertion are live in every run.
 
+Coverage
+--------
+
+The sign-off's coverage check runs in CI (``make function``). On commit 290de98 the twelve runs reached
+99.6% of the RTL's lines (2,797 of 2,809) and 98.9% of its branches (1,350 of 1,365), against the 90%
+that the check needs, with no exclusion. The branch arms that no run reaches are these:
+
+===========================  ==============  =========  ==================================================
+Place                        Module          Arm        Condition
+===========================  ==============  =========  ==================================================
+rtl/ptx_accum.sv:166         ptx_accum       else       ``accept[p] ? ALIGNED : WAITING``
+rtl/ptx_accum.sv:172         ptx_accum       elsif      ``realign[p]``
+rtl/ptx_accum.sv:434         ptx_accum       else       ``swap[0] || swap[1]``
+rtl/ptx_normalizer.sv:621    ptx_normalizer  then       ``flip_sign ? ...`` (fifo_push_data)
+rtl/ptx_normalizer.sv:894    ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1039   ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1147   ptx_normalizer  else       ``polarity_window != 16'd0``
+rtl/ptx_reset_sync.sv:24     ptx_reset_sync  then       ``test_mode ? rst_n : held``
+rtl/ptx_sequencer.sv:873     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:947     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:971     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:983     ptx_sequencer   else       ``rsp_valid``
+rtl/ptx_sequencer.sv:992     ptx_sequencer   case       ``default``
+rtl/ptx_sequencer.sv:1116    ptx_sequencer   case       ``default``
+rtl/ptx_spi.sv:40            ptx_spi         else       ``bit_count != 6'd63``
+===========================  ==============  =========  ==================================================
+
+The clipping arms of the power step and of the history load were reached only once the ``overrun`` run
+was made to clip. Before that, on commit d1094ba, 19 arms and 20 lines were missed (98.6% and 99.3%).
+
 Surviving mutants
 -----------------
 
 The sign-off's mutant check (``signoff run --only mutants``) on the RTL of commit 7d993da and the bench
 of commit c5fdede caught 26 of 30 mutants in the full draw and 16 of 20 in the control draw, against
-the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). No
-test of the bench decides the eight survivors:
+the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). On the
+RTL of commit 2821781 and the bench of commit 290de98 it gave the same counts and the same survivors.
+No test of the bench decides the eight survivors:
 
 * The normalizer's ``start_band`` inverted in the load of ``status_q`` (3) makes the register load
   in every cycle with ``band`` high except the respiratory start, up to the next cardiac start. The
