@@ -54,25 +54,32 @@ Runs
 ============  =========  ======================================================================================
 Run           cov_shift  What it shows
 ============  =========  ======================================================================================
-minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96
+minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96.
+                         The run also carries the pause scenario below
 offset320     6          port B 320 ns behind port A
 offset600     7          port B 600 ns behind port A
-ppm200        5          sb_clk 200 ppm slow over 16 windows, no slip
+ppm200        3          sb_clk 200 ppm slow over 16 windows, no slip
 reset_a       9          port A reset in frame 30 of a window, rejoining by the rule of the specification
 reset_b       12         port B 500 ns behind and reset, rejoining with the frame nearest port A's window
 fullscale     15         full-scale pilot tone
 overrun       0          windows closing faster than the engine, then each port's FIFO overflowed
-                         (IRQ_STATUS bit 4)
+                         (IRQ_STATUS bit 4). At hist_gain 4 every sample's history clips, and at
+                         power_shift 0 with mean_shift 15 the last sample's power step clips too (status
+                         bits 7 and 6, IRQ_STATUS bit 5). No other run clips
 spi           10         register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns
                          after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
 resets        2          each reset alone in traffic, minimum lengths alone and together, a reset edge swept
                          over a FIFO write and an SPI toggle, first accesses after each reset, a stopped link
                          on each port
 workload      11         the sustained workload at the shortest window, prints ``FIGURE snapshot_cycles``
-pause         3          each port in turn pauses three times for 96 bytes, which puts two of its frame starts
-                         192 core cycles apart (between half the quiet limit and the limit). Every sample
-                         matches the stream without pauses, and no frame is dropped. Run by hand
-                         (``+test=pause``), since the sign-off's design check allows twelve runs
+(pause)       4          port B 480 ns behind port A, and each port in turn pauses three times for 96 bytes,
+                         which puts two of its frame starts 192 core cycles apart (between half the quiet
+                         limit and the limit). Every sample matches the stream without pauses, and no frame
+                         is dropped. The scenario rides on ``minwindow`` because the sign-off takes twelve
+                         runs at most, and ``ppm200`` took over its former cov_shift of 3. Neither part
+                         changes what the other checks. The WINDOW read-back comes before the streams start,
+                         and the model's samples depend neither on the pauses nor on an offset within a
+                         frame (``minwindow``'s expected samples stayed the same when the pauses were added)
 review        5          the second review's cases at N = 100: zeros before the tone, a quadrature cardiac
                          signal, a static carrier with opposite respiratory motion, and weak signals
 ============  =========  ======================================================================================
@@ -82,13 +89,44 @@ least 3 ns after its rising edge), which backs the SDC's multicycle path. The cr
 (no two lane requests to one bank in a cycle, and every bank read back on the fifth edge) and the
 normalizer's read-latency assertion are live in every run.
 
+Coverage
+--------
+
+The sign-off's coverage check runs in CI (``make function``). On commit 290de98 the twelve runs reached
+99.6% of the RTL's lines (2,797 of 2,809) and 98.9% of its branches (1,350 of 1,365), against the 90%
+that the check needs, with no exclusion. The branch arms that no run reaches are these:
+
+===========================  ==============  =========  ==================================================
+Place                        Module          Arm        Condition
+===========================  ==============  =========  ==================================================
+rtl/ptx_accum.sv:166         ptx_accum       else       ``accept[p] ? ALIGNED : WAITING``
+rtl/ptx_accum.sv:172         ptx_accum       elsif      ``realign[p]``
+rtl/ptx_accum.sv:434         ptx_accum       else       ``swap[0] || swap[1]``
+rtl/ptx_normalizer.sv:621    ptx_normalizer  then       ``flip_sign ? ...`` (fifo_push_data)
+rtl/ptx_normalizer.sv:894    ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1039   ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1147   ptx_normalizer  else       ``polarity_window != 16'd0``
+rtl/ptx_reset_sync.sv:24     ptx_reset_sync  then       ``test_mode ? rst_n : held``
+rtl/ptx_sequencer.sv:873     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:947     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:971     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:983     ptx_sequencer   else       ``rsp_valid``
+rtl/ptx_sequencer.sv:992     ptx_sequencer   case       ``default``
+rtl/ptx_sequencer.sv:1116    ptx_sequencer   case       ``default``
+rtl/ptx_spi.sv:40            ptx_spi         else       ``bit_count != 6'd63``
+===========================  ==============  =========  ==================================================
+
+The clipping arms of the power step and of the history load were reached only once the ``overrun`` run
+was made to clip. Before that, on commit d1094ba, 19 arms and 20 lines were missed (98.6% and 99.3%).
+
 Surviving mutants
 -----------------
 
 The sign-off's mutant check (``signoff run --only mutants``) on the RTL of commit 7d993da and the bench
 of commit c5fdede caught 26 of 30 mutants in the full draw and 16 of 20 in the control draw, against
-the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). No
-test of the bench decides the eight survivors:
+the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). On the
+RTL of commit 2821781 and the bench of commit 290de98 it gave the same counts and the same survivors.
+No test of the bench decides the eight survivors:
 
 * The normalizer's ``start_band`` inverted in the load of ``status_q`` (3) makes the register load
   in every cycle with ``band`` high except the respiratory start, up to the next cardiac start. The
@@ -120,7 +158,7 @@ test of the bench decides the eight survivors:
 We checked the invariants behind 3, 90 and 101 with monitors bound into a scratch build of the bench
 on the same RTL: ``status_in`` constant from the respiratory start to the sample, the quiet counter
 at zero outside aligned and joining, and ``rf_fill_last`` low in ``P_IDLE``. All three held in the
-twelve runs and in ``pause``. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
+twelve runs and in the separate ``pause`` run of that bench. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
 port A's accumulator reset for the CONTROL writes in ``reset_a``, ``spi`` and ``resets``. One more
 core edge brings that to at most 41.3 ns, under the 41.7 ns of five core cycles.
 
