@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is setup slack at the slow
-corner in func mode with ideal clocks, as the flow reports it after the stage named. Area is the
-standard-cell area.
+Each run that decided something has a record beside this table, and ``history.rst`` tells how the
+design of record came about, with the reasons behind the open and closed items. Slack is setup slack
+at the slow corner in func mode with ideal clocks, as the flow reports it after the stage named.
+Area is the standard-cell area.
 
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 Run    Commit     Stage reached                   WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC       LVS  Area
