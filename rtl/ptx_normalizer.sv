@@ -37,7 +37,8 @@ module ptx_normalizer (
 
   localparam int          FIFO_DEPTH          = 6;
   localparam logic [4:0]  DIVIDE_LAST_STEP    = 5'd31;
-  localparam logic [4:0]  PROJECT_ISSUE_STEP  = 5'd24;
+  // The projection reads start eight cycles before the reciprocal is ready, in the second cycle of step 29
+  localparam logic [4:0]  PROJECT_ISSUE_STEP  = 5'd29;
   localparam logic signed [15:0] INVERSE_GAIN = 16'sd19898;
 
   typedef enum logic [3:0] {
@@ -119,6 +120,8 @@ module ptx_normalizer (
   logic   band_q;
   logic   parity_q;
   logic   start_band;
+  // Cycle of a square root or reciprocal step, 0 to 2
+  logic [1:0] step_cycle_q;
 
   assign start_band = state_q == ST_IDLE && start;
 
@@ -551,44 +554,61 @@ module ptx_normalizer (
         n2_q <= '0;
       end else if (square_stage_q[3]) begin
         n2_q <= n2_q + 40'(square_sum_q);
-      end else if (state_q == ST_SQRT) begin
+      end else if (state_q == ST_SQRT && step_cycle_q == 2'd2) begin
         n2_q <= {n2_q[37:0], 2'b00};
       end
     end
   end
 
-  // Square root, one bit a cycle
+  // Each square root and reciprocal step takes three cycles: the first two subtract the trial's low and
+  // middle bits and register them with their borrows, the third subtracts the high bits, selects the
+  // remainder and shifts. The whole subtract and the borrow's select of all 22 remainder bits in one
+  // cycle were the core clock's worst path class in the sign-off's setup report of the routed chip G13j.
   logic [21:0] remainder_q;
+  logic [7:0]  trial_low_q;
+  logic        low_borrow_q;
+  logic [7:0]  trial_middle_q;
+  logic        middle_borrow_q;
+
+  // Square root, one bit a step: bits 7 to 0 of the trial, then 15 to 8, then 23 to 16
   logic [19:0] root_q;
   logic [4:0]  sqrt_step_q;
   logic [23:0] root_rem;
   logic [23:0] root_trial;
-  logic [24:0] root_diff;
+  logic [8:0]  root_low;
+  logic [8:0]  root_middle;
+  logic [8:0]  root_high;
   logic        root_bit;
   logic [21:0] root_rem_next;
 
   assign root_rem      = {remainder_q, n2_q[39:38]};
   assign root_trial    = {2'b00, root_q, 2'b01};
-  assign root_diff     = {1'b0, root_rem} - {1'b0, root_trial};
-  assign root_bit      = !root_diff[24];
-  assign root_rem_next = root_bit ? root_diff[21:0] : root_rem[21:0];
+  assign root_low      = {1'b0, root_rem[7:0]} - {1'b0, root_trial[7:0]};
+  assign root_middle   = {1'b0, root_rem[15:8]} - {1'b0, root_trial[15:8]} - 9'(low_borrow_q);
+  assign root_high     = {1'b0, root_rem[23:16]} - {1'b0, root_trial[23:16]} - 9'(middle_borrow_q);
+  assign root_bit      = !root_high[8];
+  assign root_rem_next = root_bit ? {root_high[5:0], trial_middle_q, trial_low_q} : root_rem[21:0];
 
-  // Reciprocal floor(2^31 / n), one bit a cycle
+  // Reciprocal floor(2^31 / n), one bit a step: bits 6 to 0, then 13 to 7, then 19 to 14
   logic [18:0] divisor;
   logic [30:0] quotient_q;
   logic [4:0]  div_step_q;
   logic        reciprocal_ready_q;
   logic [19:0] div_rem;
-  logic [20:0] div_diff;
+  logic [7:0]  div_low;
+  logic [7:0]  div_middle;
+  logic [6:0]  div_high;
   logic        quotient_bit;
   logic [18:0] div_rem_next;
   logic [31:0] quotient_next;
 
   assign divisor       = root_q[18:0];
   assign div_rem       = {remainder_q[18:0], div_step_q == 5'd0};
-  assign div_diff      = {1'b0, div_rem} - {2'b00, divisor};
-  assign quotient_bit  = !div_diff[20];
-  assign div_rem_next  = quotient_bit ? div_diff[18:0] : div_rem[18:0];
+  assign div_low       = {1'b0, div_rem[6:0]} - {1'b0, divisor[6:0]};
+  assign div_middle    = {1'b0, div_rem[13:7]} - {1'b0, divisor[13:7]} - 8'(low_borrow_q);
+  assign div_high      = {1'b0, div_rem[19:14]} - {2'b00, divisor[18:14]} - 7'(middle_borrow_q);
+  assign quotient_bit  = !div_high[6];
+  assign div_rem_next  = quotient_bit ? {div_high[4:0], trial_middle_q[6:0], trial_low_q[6:0]} : div_rem[18:0];
   assign quotient_next = {quotient_q, quotient_bit};
 
   // New u, sign and projection sums
@@ -947,7 +967,7 @@ module ptx_normalizer (
   // Band sequence
 
   assign begin_fallback = state_q == ST_LOAD && norm_ready_q && n2_q == '0;
-  assign begin_project  = state_q == ST_DIVIDE && div_step_q == PROJECT_ISSUE_STEP;
+  assign begin_project  = state_q == ST_DIVIDE && div_step_q == PROJECT_ISSUE_STEP && step_cycle_q == 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -956,6 +976,11 @@ module ptx_normalizer (
       parity_q           <= 1'b0;
       done               <= 1'b0;
       remainder_q        <= '0;
+      step_cycle_q       <= '0;
+      trial_low_q        <= '0;
+      low_borrow_q       <= 1'b0;
+      trial_middle_q     <= '0;
+      middle_borrow_q    <= 1'b0;
       root_q             <= '0;
       sqrt_step_q        <= '0;
       quotient_q         <= '0;
@@ -969,6 +994,12 @@ module ptx_normalizer (
       end
     end else begin
       done <= 1'b0;
+      // The trial's low and middle bits, registered in every cycle: the low bits and their borrow hold from
+      // a step's second cycle, the middle ones from its third
+      trial_low_q     <= state_q == ST_SQRT ? root_low[7:0] : {1'b0, div_low[6:0]};
+      low_borrow_q    <= state_q == ST_SQRT ? root_low[8] : div_low[7];
+      trial_middle_q  <= state_q == ST_SQRT ? root_middle[7:0] : {1'b0, div_middle[6:0]};
+      middle_borrow_q <= state_q == ST_SQRT ? root_middle[8] : div_middle[7];
       case (state_q)
         ST_IDLE: begin
           if (start) begin
@@ -994,28 +1025,38 @@ module ptx_normalizer (
             end
           end
         end
+
+        // Steps of three cycles, the trial's low, middle and high bits, the last with the select; n2_q
+        // shifts in the third
         ST_SQRT: begin
-          remainder_q <= root_rem_next;
-          root_q      <= {root_q[18:0], root_bit};
-          sqrt_step_q <= sqrt_step_q + 5'd1;
-          if (sqrt_step_q == 5'd19) begin
-            remainder_q <= '0;
-            quotient_q  <= '0;
-            div_step_q  <= '0;
-            state_q     <= ST_DIVIDE;
+          step_cycle_q <= step_cycle_q == 2'd2 ? 2'd0 : step_cycle_q + 2'd1;
+          if (step_cycle_q == 2'd2) begin
+            remainder_q <= root_rem_next;
+            root_q      <= {root_q[18:0], root_bit};
+            sqrt_step_q <= sqrt_step_q + 5'd1;
+            if (sqrt_step_q == 5'd19) begin
+              remainder_q <= '0;
+              quotient_q  <= '0;
+              div_step_q  <= '0;
+              state_q     <= ST_DIVIDE;
+            end
           end
         end
         ST_DIVIDE: begin
-          remainder_q <= 22'(div_rem_next);
-          quotient_q  <= quotient_next[30:0];
-          div_step_q  <= div_step_q + 5'd1;
-          if (div_step_q == DIVIDE_LAST_STEP) begin
-            // floor(2^31 / 1) does not fit; 2^31 - 1 gives the same saturated u
-            reciprocal_q       <= quotient_next[31] ? 32'sh7fffffff : quotient_next;
-            reciprocal_ready_q <= 1'b1;
-            state_q            <= ST_PROJECT;
+          step_cycle_q <= step_cycle_q == 2'd2 ? 2'd0 : step_cycle_q + 2'd1;
+          if (step_cycle_q == 2'd2) begin
+            remainder_q <= 22'(div_rem_next);
+            quotient_q  <= quotient_next[30:0];
+            div_step_q  <= div_step_q + 5'd1;
+            if (div_step_q == DIVIDE_LAST_STEP) begin
+              // floor(2^31 / 1) does not fit; 2^31 - 1 gives the same saturated u
+              reciprocal_q       <= quotient_next[31] ? 32'sh7fffffff : quotient_next;
+              reciprocal_ready_q <= 1'b1;
+              state_q            <= ST_PROJECT;
+            end
           end
         end
+
         ST_PROJECT: begin
           if (proj_ready_q) begin
             state_q <= ST_FINISH;
@@ -1152,7 +1193,7 @@ module ptx_normalizer (
   end
 
   assign unused_bits = &{1'b0, scan_en, m_re_full[31:16], m_im_full[31:16], cordic_x[35:24], cordic_z[0],
-                        root_diff[23:22], div_diff[19]};
+                        root_high[7:6], div_high[5]};
 
   // Checks
 
