@@ -156,6 +156,7 @@ signoff: gds
 	  >> $(WORK)/stage_times.txt; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
+	$(MAKE) --no-print-directory pad-list || { echo "pad list failed"; status=1; }; \
 	echo "views $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
 	  >> $(WORK)/stage_times.txt; \
 	exit $$status

@@ -337,7 +337,7 @@ Filter                 128 taps, 32 coils, 2 bands                   2,816      
 Mean                   32 respiratory means                          about 60    about 60
 Covariance             528 elements, 2 bands, two cycles each        748         576
 Power step             32 rows of 32 complex products, 2 bands       1,408       1,024
-Normalize and project  per band, on the normalizer                   about 348   about 348
+Normalize and project  per band, on the normalizer                   about 452   about 452
 Motion sample          8 bytes at 60 MHz                             16          16
 =====================  ============================================  ==========  ==========
 
@@ -346,7 +346,9 @@ The testbench measures the largest count of core cycles from the close of a wind
 its motion sample. At four lanes the estimate is about 4,950 cycles in a 64-sample window (64 x 640 ns
 at 8.333 ns), and the specification's limit is 4,900. With three lanes the work needs over 5,000 cycles,
 so the window minimum follows ``LANES``: 64 for four to six lanes and 96 for three, where a window is
-7,373 cycles. A smaller ``WINDOW`` value is clamped to it.
+7,372 whole cycles. A smaller ``WINDOW`` value is clamped to it. The normalizer's square root and
+reciprocal take three cycles a bit, so each band's normalization takes about 452 cycles, and the
+workload run measures 5,793 cycles.
 
 ``LANES`` is 3. At the first synthesis every lane count gave far more than the 32,000 logic cells of
 the estimate, and three lanes came nearest (``runs/``). The shortest window is therefore 96 samples.
