@@ -97,12 +97,29 @@ worst placement path the launch clock arrives 0.47 ns later than extracted, and 
 30 to 40% more capacitance than extracted. Trials with the capacitance or the resistance alone
 changed show that the capacitance causes it (old capacitance, new resistance: +0.286 ns WNS).
 
+First flow run
+--------------
+
+Trial T17a ran the flow inputs of commit 14f5481 (the calibrated RC, the lane select copies, the guide off,
+8 threads) from synthesis through the tree. The flow's own view then read these figures, against run
+P9's with the platform RC:
+
+===========================  ==================  ==================
+After                        P9, platform RC     T17a, fitted RC
+===========================  ==================  ==================
+placement repair             -0.31 / -1.7        -0.841 / -103.0
+tree and its repair          -0.22 / -2.4        -0.477 / -16.0
+===========================  ==================  ==================
+
+WNS / TNS in ns, slow corner. The placement repair took 91 s and the tree stage 101 s, close to
+run G13's. T17a was stopped in global routing, to give its cores to the clean run of the same RTL
+and flow (``runs/clean_17.rst``).
+
 Not checked
 -----------
 
-No flow stage was run with ``flow/setrc.tcl``, so whether the repairs now pick the right paths, and
-what the added pessimism costs in area and runtime, is open. Hold at the fast corner was not
-compared. The flow's own scripts ``flow/eco.tcl``, ``flow/eco_size.tcl``, ``flow/eco_move.tcl``,
-``flow/shift_hold.tcl`` and ``scripts/bank_latency.tcl`` still source the platform's file, and so does
-ORFS's detailed placement step, so those sessions keep the old RC. The clock tree estimate was not
-fitted apart from the clock nets' wire RC.
+Hold at the fast corner was not compared. ORFS's detailed placement step sources the platform's RC
+file after the stage's own, which only matters to that step's own reports. The clock tree estimate
+was not fitted apart from the clock nets' wire RC. The flow's sessions after routing
+(``flow/eco.tcl``, ``flow/eco_size.tcl``, ``flow/eco_move.tcl``, ``flow/shift_hold.tcl``) and
+``scripts/bank_latency.tcl`` read ``flow/setrc.tcl`` since commit 14f5481.
