@@ -203,6 +203,20 @@ File                               Content
 ``ptx_top_fast_1p32V_m40C.lib``    port timing model at the fast corner
 =================================  ======================================================
 
+The netlist, the LEF and the models are written from the sign-off's own copy of the routed
+database, whose net names match its SPEF. The netlist has no supply pins and no fill or I/O filler
+cells, and keeps the supply pads, bond pads and antenna diodes. The SDC files are the sign-off's
+constraints in ns and pF, and their generator stops unless they equal the sign-off's own
+``effective.sdc``. In the LEF every signal pin is its 70 um bond pad on TopMetal2, and VDD and VSS
+carry the core grid's straps.
+
+The Liberty models give the 41 signal ports in functional mode for ideal pad edges and no derates,
+so the user adds the board's drive and the 5% derates. They hold only late delays, so hold at the
+board reads optimistic and needs its own margin (up to 2.6 ns on spi_miso through spi_cs_n on G13j).
+The model does not carry mo_clk, so the motion port is timed against core_clk, and it does not
+carry rst_n's bound (a ``set_max_delay -ignore_clock_latency``). ``make views-check`` compares each
+model with the full design at the same corner within 10 ps on the port checks that it can carry.
+
 Two notes go with the views. ``runs/bank_latency.rst`` gives every bank's access path of five
 edges with its setup and hold slack after routing (``make bank-latency``), and :doc:`pad_list`
 gives the pads, leads and bond wires (``make pad-list``).
