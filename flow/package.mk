@@ -1,7 +1,7 @@
 # Pad list on the 64-lead QFN, with the bad case that it must reject
 
 PAD_ODB ?= build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.odb
-PAD_RUN ?= G13j
+PAD_RUN ?= C17
 PAD_WORK = build/own_package
 PAD_LIST = openroad -python -no_splash -exit scripts/pad_list.py --odb $(PAD_ODB) --run $(PAD_RUN)
 # PAD_LEADS names a file of pad and lead pairs (or "paddle") to check instead of the proposal

@@ -57,6 +57,9 @@ G13g   b4dcf46    move round 1 on G13f2, stopped  --           --         --    
 G13h   b4dcf46    move round, 20 cells, on G13f2  -0.006(SO)   -0.006     +0.083     --        0 (DRT)   --   3 cells flipped (PSM-0069)
 G13i   db196f2    move round 1 on G13f2, signoff  -0.014(SO)   -0.014     +0.083     --        0 (DRT)   yes  SIGNOFF FAIL: slack, record
 G13j   db196f2    move round 2 on G13i, signoff   +0.065(SO)   0          +0.083     --        0 (DRT)   yes  53.9% of the free core
+T17a   14f5481    tree, stopped in global routing -0.477       -16.0      fixed      --        --        --   calibrated RC, 8 threads
+C17    4e03514    make signoff from empty         @C17WNS@     @C17TNS@   @C17HOLD@  0         @C17DRC@  @LVS@ @C17AREA@
+T17e   4e03514    ECO round 2 of C17, stopped     -0.381 (V)   -2.1       --         --        --        --   wire factor 1.0 on C17's input
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -97,3 +100,8 @@ flipped against their rows (slack and TNS of the sign-off's extraction, ``--only
 864ebda) on G13f2: G13i its first round, given its GDS and a full sign-off in a work folder of its
 own (4 and 6 threads), and G13j its second round on G13i's result, given its GDS and the full
 sign-off of record (``--record``, 10 threads); slack and TNS of their sign-offs.
+Run 17 (``clean_17.rst``) is the clean ``make signoff``: T17a the flow of the calibrated RC and the lane
+select copies up to the tree (stopped in global routing to free the machine), C17 ``make signoff`` from
+an empty build folder at commit 4e03514 in a fresh clone (12 threads), and T17e a replay of C17's second
+ECO round on a copy of its input with ``PTX_ECO_WIRE_FACTOR=1.0`` (4 threads), stopped in its routing;
+its slack is the round's own view (V).

@@ -81,7 +81,7 @@ sign-off with ``--record`` (``signoff run signoff/ptx_top.toml -j 10 --record``,
 * Setup +0.0653 ns (func, slow corner; ``remainder_q[8]`` from ``n2_q[39]``), +0.2715 ns in shift
   mode; hold +0.0831 ns (fast corner); LVS 26 of 26 (279,594 instances, 110,396 nets, 45 ports);
   DRC 0 markers; drop 0.161% (1.93 mV); power 141.6 mW (typical corner, an estimate); 8.418e6 um of
-  wire. The excerpt is ``signoff_excerpt.rst`` (M10's is now ``signoff_excerpt_m10.rst``).
+  wire. The excerpt is ``signoff_excerpt_g13j.rst`` (M10's is ``signoff_excerpt_m10.rst``).
 * The own checks on G13j's work folder, each run with ``make`` there (its ``scripts/utilization.py``
   as fixed in commit 810570b): scan shift (8 chains, 12,981 flops), four-state reset, utilization
   53.9%, outline, signal layers (109,212 routed nets, none above Metal5), bank latency (8 banks of 5

@@ -52,7 +52,7 @@ included, without a marker, in 7,813 s).
 
 The own checks all pass on G13j: scan shift, four-state reset, utilization (53.9%, band 50 to 54%),
 outline, bank latency, current density and signal layers. The run wrote its figures to
-``signoff.csv`` (``--record``), and ``signoff_excerpt.rst`` holds its checks, the worst path of each
+``signoff.csv`` (``--record``), and ``signoff_excerpt_g13j.rst`` holds its checks, the worst path of each
 mode and corner, and its DRC, LVS and drop summaries. The run records behind it are
 ``guide_16.rst`` (G13j), ``route_4.rst``, ``eco_6.rst``, ``route_9.rst``, ``guide_11.rst``,
 ``guide_13.rst``, ``guide_14.rst`` and ``guide_15.rst``.

@@ -9,29 +9,30 @@ projections leave as 8-byte motion samples on a 60 MHz port, with a cardiac trig
 respiratory gate, and a mode-0 SPI slave configures the part. The chip is one flat level, `ptx_top`,
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
-The chip is **not signed off**. The design of record is run G13j, whose full sign-off read SIGNOFF
-OPEN under three rows of `signoff/pending`. Two of them came from limits that misstated the
-requirements. The limits were corrected since (commit 2821781, with 8 pF on spi_miso, a snapshot
-goal of 7,372 cycles and a die area goal), and a rerun of the parasitics, electrical, placement,
-bench and goals checks on G13j's database with the 8 pF load passes them (commit b3df30c), so only
-the `top_layer` row (a `tool:` row) stays pending. Note that G13j was built stage by stage, not by
-one `make signoff` from an empty build folder. The RTL has changed since (a copy of each wide lane
-select per group of columns), and so has the flow (calibrated RC in `flow/setrc.tcl`, lane guide
-off, move stage off the chain to the GDS, 12 threads). Neither has been through a full run yet.
+The chip is **not signed off**. Run C17, one `make signoff` from an empty build folder at commit
+4e03514 with every setting committed, built the chip to its sealed, filled GDS in 3 h 03 min on 12
+threads. The flow's last view on the sign-off's extraction of its routed result reads +0.203 ns of
+setup slack and +0.060 ns of hold slack (`runs/clean_17.rst`). Its full
+sign-off was still running when this README was written, so the table below still gives run G13j,
+the design of record until C17's verdict is known. G13j read SIGNOFF OPEN under three rows of
+`signoff/pending`; two of them came from limits that misstated the requirements, which were corrected
+since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c), so only the
+`top_layer` row (a `tool:` row) stays pending.
 
-![G13j, sealed and filled](runs/img/ptx_top_sealed.png)
+![C17, sealed and filled](runs/img/ptx_top_sealed.png)
 
-The picture shows the sealed, filled GDS of run G13j (`6_sealed.gds`, commit db196f2), drawn with
+The picture shows the sealed, filled GDS of run C17 (`6_sealed.gds`, commit 4e03514), drawn with
 `scripts/gds_picture.py --finish --width 800`. The seal ring is red at the die edge and the density
 fill is grey. Metal5 is blue, the TopMetal1 straps are gold, the TopMetal2 straps and bond pads
 green, and the SRAMs and I/O cells are outlined in black. The eight banks stand in the west and east
-columns, with the coefficient SRAM north and the accumulator SRAM south in the centre.
+columns, with the coefficient SRAM north and the accumulator SRAM south in the centre, and the lanes
+lie north of the bank columns, where the unguided placer puts them.
 
 ## Targets and results
 
 Unless a row says otherwise, every figure comes from run G13j at commit db196f2, a trial-line commit
 whose flow inputs equal those of commit 864ebda but for comments. Its figures are in
-`runs/signoff.csv`, and the sign-off's checks and worst paths in `runs/signoff_excerpt.rst`. The
+`runs/signoff.csv`, and the sign-off's checks and worst paths in `runs/signoff_excerpt_g13j.rst`. The
 slow corner is slow_1p08V_125C and the fast corner fast_1p32V_m40C.
 
 | Requirement | Target | Measured | Run and commit |
@@ -60,13 +61,20 @@ The drop and power figures rest on SRAM models with a typical corner only, so bo
 
 Closed on G13j: timing at every corner in both modes, LVS, DRC with fill and seal ring, drop and
 current density, the bench, coverage and mutants, and the own checks (scan shift, four-state reset,
-utilization, outline, bank latency, current density, signal layers).
+utilization, outline, bank latency, current density, signal layers). Closed since: the flow's
+estimate before routing against the sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`),
+the `pause` scenario among the sign-off's twelve bench runs, coverage in CI, the hand-off views
+(`make views`), the pad list (`doc/pad_list.rst`), the integration notes (`doc/integration.rst`) and
+the clock tree figures (`runs/clock_tree.rst`).
 
 Open:
 
 * The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
-* A clean `make signoff` from an empty build folder at the current commit, with the current RTL and
-  flow.
+* The verdict of C17's sign-off and own checks, the first clean `make signoff` with the current RTL
+  and flow (lane select copies, three-cycle normalizer steps, calibrated RC, guide off).
+* The ECO rounds' own view of the nets that they make is pessimistic with the calibrated RC (round 2
+  of C17 ended its repair at -0.502 ns, and the extraction of its result read +0.203 ns), because
+  their wire factor of 1.35 was set for the platform's RC.
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
   (`doc/pad_list.rst`).
 * Smaller items of the flow and tools, such as timing-driven global placement (off for a fault of
