@@ -33,7 +33,7 @@ route        14:52:01  3,661     global routing with repair 489 s, detailed rout
 eco          15:53:02  5,160     three rounds, each on a fresh extraction, and the flow's report
 size         17:19:02  693       two rounds, neither resized a cell
 gds          17:30:35  356       the flow's GDS, seal ring and fill
-signoff      @SO0@     @SO@
+signoff      17:36:31  running
 ===========  ========  ========  ===========================================================
 
 Estimate against extraction
@@ -77,9 +77,11 @@ single endpoints of ``cov_diff``, ``part_hh`` and ``comb``.
 Sign-off
 --------
 
-@SIGNOFF@
+The sign-off started at 17:36:31 and was still running when this record was written.
 
 What failed or went unchecked
 -----------------------------
 
-@OPEN@
+The sign-off's verdict, the own checks, the hand-off views and the clock tree figures of C17 are not
+in this record yet. Replay T17e was stopped in its routing, so the wire factor of 1.0 was judged on
+the round's own view only.
