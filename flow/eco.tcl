@@ -509,6 +509,38 @@ if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} { lappend set
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Clock pins over the slew limit
+# The sign-off holds register clock pins to 150 ps at the typical corner. In run C17 five far sinks of
+# each of several sample FIFO entries' leaf nets read up to 175 ps there (0.221 ns at the slow corner,
+# 1.26 times), at the end of leaf wires that the tree's estimate had judged short enough. The far
+# sinks of such a net get a buffer of their own beside them. Their clock then comes later, so this is
+# left out of the last round, and the next round's extraction judges the new timing.
+set clock_slew [expr {[info exists ::env(PTX_ECO_CLOCK_SLEW)] ? $::env(PTX_ECO_CLOCK_SLEW) : 0.17}]
+set slow_sinks [dict create]
+if {!([info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST))} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew} continue
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $slow_sinks {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name ptx_eco_clock_$clock_buffers -net_name ptx_eco_clock_$clock_buffers
+  incr clock_buffers
+}
+utl::info FLW 957 "$clock_buffers clock buffers for [llength [concat {*}[dict values $slow_sinks]]] clock pins over $clock_slew ns"
+
 # Only new and resized cells move
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
