@@ -350,3 +350,14 @@ Findings of the design work
        the SRAM pins apart. On G13j the 1.650 ns is the registers' own spread (motion buffer at
        2.42 ns to the mo_clk divider at 4.07 ns), and the SRAM pins sit at 1.74 to 1.90 ns.
      - ``runs/clock_tree.rst`` (G13j), ``make signoff`` (clean run)
+   * - C22
+     - With the calibrated RC the tree's estimate judged some leaf wires short enough that the
+       extraction reads too slow: in run C17 five far sinks of each of five port B FIFO entries' leaf
+       nets read up to 175 ps of clock slew at the typical corner, against the sign-off's 150 ps
+       (25 pins in each mode), and the sign-off's ``clocks`` check fails.
+     - medium
+     - The ECO rounds other than the last give the register clock pins over 0.17 ns at the slow
+       corner (1.26 times the typical slew on these pins) a buffer of their own beside them
+       (``flow/eco.tcl``, commit 6d11ca6), and the next round's extraction judges the new timing. Trial T17c on a
+       copy of C17's second-round input; not yet in a clean run.
+     - sign-off ``clocks`` (slew at the typical corner), ``runs/clean_17.rst``

@@ -77,11 +77,69 @@ single endpoints of ``cov_diff``, ``part_hh`` and ``comb``.
 Sign-off
 --------
 
-The sign-off started at 17:36:31 and was still running when this record was written.
+The sign-off started at 17:36:31. Its checks that had ended when this record was written:
+
+==============================  ======================================================================
+Check                           Result
+==============================  ======================================================================
+lock, design, bench, coverage   pass (bench 18 of 18, workload 5,793 snapshot cycles)
+mutants, gatesim, equiv, rtl    pass
+size, structure, crossings      pass
+placement, macros, grid         pass
+antenna, power, ir              pass
+parasitics, electrical          pass (spi_miso with its 8 pF)
+slack, corners                  pass (39 of 39, 12 of 12)
+sdc, constrained, exceptions    pass
+routing                         open under the ``top_layer`` row (``tool:``)
+clocks                          **fail**: 26 of 28, clock-pin slew at the typical corner
+==============================  ======================================================================
+
+::
+
+  FAIL  clocks       26 of 28 items passed, 361 s
+        fail slew/func/typ_1p20V_25C: 175.37 ps (at most 150), u_rx_b/u_fifo/g_entry[6].entry_data[11]$_DFF_P_/CLK; 25 of 13094 pins over
+        fail slew/shift/typ_1p20V_25C: 175.37 ps (at most 150), u_rx_b/u_fifo/g_entry[6].entry_data[11]$_DFF_P_/CLK; 25 of 13094 pins over
+
+The 25 pins are five bits (2, 11, 12, 14, 31) of each of port B's FIFO entries 2 and 4 to 7. Each
+entry's gated clock has a small tree of its own, and these five flops sit at the far end of one leaf
+net (``clknet_3_4_0_u_rx_b/u_fifo/g_entry[6].entry_clk``: a ``buf_16`` with 51 ps at its output and
+175 ps at the flops). At the slow corner the same pins read 221 ps, 1.26 times, where no limit
+applies. The tree was built on the calibrated RC's estimate, which fits the via stacks at the pins
+apart from the wire (about 40 ohm a pin, left out of ``set_wire_rc``), so it judged those wires
+short enough. Nothing in the flow looked at clock slew after routing.
+
+Fix, for the next run: the ECO rounds other than the last give every register clock pin over
+0.17 ns at the slow corner (about 135 ps at the typical corner) a buffer beside it, shared by the
+slow pins of one net (``flow/eco.tcl``, ``PTX_ECO_CLOCK_SLEW``). Trial T17c ran C17's second ECO round
+again with it on a copy of its input (4 threads), then the sign-off's
+``--only parasitics,slack,clocks`` on its result. The step gave 9 buffers to 40 clock pins, every one
+on port B's FIFO entries, and the clock-pin slew passed in both modes (the check then failed only on
+the two pending rows with nothing under them). Setup did not: ``gen_lane[1].u_lane/product[0][77]``
+from ``pair_low[0][49]`` read -0.442 ns, where C17's own second round, with the same input and the
+same repair at 12 threads, read +0.202 ns after routing. Hold read +0.008 ns.
+
+::
+
+  FAIL  slack        38 of 39 items passed, 187 s
+        fail setup/func/slow_1p08V_125C: -0.44193 ns (at least 0), u_engine/gen_lane[1].u_lane/pair_low[0][49]$_DFF_P_/Q to u_engine/gen_lane[1].u_lane/product[0][77]$_DFF_P_/D; 1 of 26895 endpoints miss, by 0.4419 ns in all
+
+So the product path of lane 1 closed in C17 on the router's outcome, not on the repair's view: the
+round's own view never met it (-0.502 ns after its repair), and the same round routed at another
+thread count missed it by 0.44 ns. The path ends in an ``xnor2_1``, a cell with one size in the kit,
+that drives 140 fF to the product register. It is the next path to fix, in the placement of the
+product registers or in the RTL, before the next clean run.
 
 What failed or went unchecked
 -----------------------------
 
-The sign-off's verdict, the own checks, the hand-off views and the clock tree figures of C17 are not
-in this record yet. Replay T17e was stopped in its routing, so the wire factor of 1.0 was judged on
-the round's own view only.
+C17's DRC was still running when this record was written, and its own checks, hand-off views, pad
+list and clock tree figures run after the sign-off, so none of them is in this record. With the
+``clocks`` failure its verdict can only be SIGNOFF FAIL, because its commit had no pending row for
+it; the rows are in ``signoff/pending`` now, with the figure and cause.
+
+The whole run will take longer than the 5 h 30 min asked of it if the sign-off takes as long as
+G13j's (7,813 s of DRC): the flow itself took 3 h 03 min.
+
+Replay T17e was stopped in its routing, so the wire factor of 1.0 was judged on the round's own view
+only. Replay T17c ran at 4 threads, so it differs from C17 in the thread count as well as in the
+clock step.

@@ -9,20 +9,20 @@ SDC's 5% derates taken out. The SRAM views at the fast corner are the kit's -55 
 
 The run took 45 s at the slow corner and 50 s at the fast corner with two threads.
 
-===========================  ========  =========  =========  =========  =========
-Sinks                        Corner    Min ns     Max ns     Mean ns    Skew ns
-===========================  ========  =========  =========  =========  =========
-core_clk, 12,178 registers   slow      2.423      4.073      3.280      1.650
-core_clk, 10 SRAMs (11 pins) slow      1.737      1.896      1.791      0.159
-sa_clk, 354 registers        slow      1.110      1.509      1.392      0.400
-sb_clk, 354 registers        slow      1.155      1.519      1.417      0.364
-spi_sclk, 95 registers       slow      0.862      1.563      0.877      0.702
-core_clk, 12,178 registers   fast      1.043      1.837      1.453      0.794
-core_clk, 10 SRAMs (11 pins) fast      0.753      0.867      0.794      0.114
-sa_clk, 354 registers        fast      0.462      0.636      0.584      0.174
-sb_clk, 354 registers        fast      0.497      0.647      0.605      0.151
-spi_sclk, 95 registers       fast      0.357      0.651      0.366      0.294
-===========================  ========  =========  =========  =========  =========
+=============================  ========  =========  =========  =========  =========
+Sinks                          Corner    Min ns     Max ns     Mean ns    Skew ns
+=============================  ========  =========  =========  =========  =========
+core_clk, 12,178 registers     slow      2.423      4.073      3.280      1.650
+core_clk, 10 SRAMs (11 pins)   slow      1.737      1.896      1.791      0.159
+sa_clk, 354 registers          slow      1.110      1.509      1.392      0.400
+sb_clk, 354 registers          slow      1.155      1.519      1.417      0.364
+spi_sclk, 95 registers         slow      0.862      1.563      0.877      0.702
+core_clk, 12,178 registers     fast      1.043      1.837      1.453      0.794
+core_clk, 10 SRAMs (11 pins)   fast      0.753      0.867      0.794      0.114
+sa_clk, 354 registers          fast      0.462      0.636      0.584      0.174
+sb_clk, 354 registers          fast      0.497      0.647      0.605      0.151
+spi_sclk, 95 registers         fast      0.357      0.651      0.366      0.294
+=============================  ========  =========  =========  =========  =========
 
 On the 28,054 core_clk paths between registers (the worst setup path into each endpoint), the
 largest clock skew is 0.915 ns at the slow corner, in both directions, between the motion buffer

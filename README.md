@@ -11,13 +11,16 @@ in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
 The chip is **not signed off**. Run C17, one `make signoff` from an empty build folder at commit
 4e03514 with every setting committed, built the chip to its sealed, filled GDS in 3 h 03 min on 12
-threads. The flow's last view on the sign-off's extraction of its routed result reads +0.203 ns of
-setup slack and +0.060 ns of hold slack (`runs/clean_17.rst`). Its full
-sign-off was still running when this README was written, so the table below still gives run G13j,
-the design of record until C17's verdict is known. G13j read SIGNOFF OPEN under three rows of
-`signoff/pending`; two of them came from limits that misstated the requirements, which were corrected
-since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c), so only the
-`top_layer` row (a `tool:` row) stays pending.
+threads. Its sign-off met setup and hold at every corner in both modes, LVS and the other checks
+that had ended when this README was written, but failed `clocks`: 25 register clock pins of port B's
+FIFO entries read up to 175 ps of clock slew at the typical corner, against 150 ps. The ECO rounds
+now buffer such pins (commit 6d11ca6), which cleared the slew in a replay of C17's second round, but
+that replay missed setup by 0.44 ns on a lane product path that C17 met, so the next clean run has
+that path to fix first (`runs/clean_17.rst`). C17's DRC, own checks and hand-off views were still
+running, so the table below still gives run G13j, the design of record. G13j read SIGNOFF OPEN under
+three rows of `signoff/pending`; two of them came from limits that misstated the requirements, which
+were corrected since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c).
+`signoff/pending` now holds the `top_layer` row (a `tool:` row) and C17's two clock slew rows.
 
 ![C17, sealed and filled](runs/img/ptx_top_sealed.png)
 
@@ -50,7 +53,7 @@ slow corner is slow_1p08V_125C and the fast corner fast_1p32V_m40C.
 | DC current density | technology LEF's DC limits | every strap and via within its limit, worst Metal1 rail at 0.18 of it | G13j, db196f2, `make current-density` |
 | DRC | no marker | 0 markers, 863 rules and density (7,813 s) | G13j, db196f2 |
 | LVS | clean | 26 of 26 items, 279,594 instances, 110,396 nets and 45 ports compared | G13j, db196f2 |
-| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,689 cycles (bench `test=workload`) | G13j, db196f2, goal passed in the rerun of b3df30c |
+| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,689 cycles (bench `test=workload`); 5,793 with the current RTL's three-cycle normalizer steps (C17's bench) | G13j, db196f2, goal passed in the rerun of b3df30c |
 | Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | G13j, db196f2, goal passed in the rerun of b3df30c |
 | Cells | 144,000 (limits since commit 2821781) | 83,442 logic cells, buffers and ties aside, and G13j's size check passed against the limit of its time (at most 96,000) | G13j, db196f2 |
 | Power | none set (80 to 120 mW estimated in the specification) | 141.6 mW on the workload at the typical corner, glitch power left out, estimate | G13j, db196f2 |
@@ -70,8 +73,10 @@ the clock tree figures (`runs/clock_tree.rst`).
 Open:
 
 * The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
-* The verdict of C17's sign-off and own checks, the first clean `make signoff` with the current RTL
-  and flow (lane select copies, three-cycle normalizer steps, calibrated RC, guide off).
+* A clean `make signoff` that passes: C17 (lane select copies, three-cycle normalizer steps,
+  calibrated RC, guide off) failed clock-pin slew at the typical corner on 25 pins (175 ps against
+  150), now buffered by the ECO rounds, and its lane 1 product path (`product[0][77]`) closed on the
+  router's outcome alone (+0.203 ns in C17, -0.442 ns in the replay T17c).
 * The ECO rounds' own view of the nets that they make is pessimistic with the calibrated RC (round 2
   of C17 ended its repair at -0.502 ns, and the extraction of its result read +0.203 ns), because
   their wire factor of 1.35 was set for the platform's RC.
