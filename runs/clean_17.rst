@@ -123,11 +123,13 @@ same repair at 12 threads, read +0.202 ns after routing. Hold read +0.008 ns.
   FAIL  slack        38 of 39 items passed, 187 s
         fail setup/func/slow_1p08V_125C: -0.44193 ns (at least 0), u_engine/gen_lane[1].u_lane/pair_low[0][49]$_DFF_P_/Q to u_engine/gen_lane[1].u_lane/product[0][77]$_DFF_P_/D; 1 of 26895 endpoints miss, by 0.4419 ns in all
 
-So the product path of lane 1 closed in C17 on the router's outcome, not on the repair's view: the
-round's own view never met it (-0.502 ns after its repair), and the same round routed at another
-thread count missed it by 0.44 ns. The path ends in an ``xnor2_1``, a cell with one size in the kit,
-that drives 140 fF to the product register. It is the next path to fix, in the placement of the
-product registers or in the RTL, before the next clean run.
+The round's own view never met that path (-0.502 ns after its repair in both), and C17's extraction
+of its routed result read the whole chip at +0.202 ns. The replay differs from C17's round in its
+thread count (4 against 12) and in the clock step, whose 9 buffers all sit on port B's FIFO entries,
+far from the lanes. Why the same path missed by 0.44 ns there has not been traced yet. Before the
+repair the path ends in an ``xnor2_1``, a cell with one size in the kit, that drives 140 fF to the
+product register, and the capture register's clock arrives 0.38 ns before the launch register's in
+C17's final database. It is the next path to trace and fix before the next clean run.
 
 What failed or went unchecked
 -----------------------------
