@@ -53,7 +53,7 @@ routed, before ECO (extraction)      -0.548      -3.63      ``gen_lane[1].u_lane
 ECO round 1, its own view at end     -0.384      -0.8       ``gen_lane[1].u_lane/comb[53]``
 after round 1 (extraction)           -0.466      -0.466     ``gen_lane[1].u_lane/product[0][77]``
 ECO round 2, its own view at end     -0.502      -2.7       ``gen_lane[1].u_lane/product[0][77]``
-after round 2 (extraction)           +0.202      0
+round 3, its view after its edits    +0.202      0          29-buffer chain removed
 after round 3 (extraction)           +0.203      0          hold +0.060 ns
 ===================================  ==========  =========  =================================================
 
@@ -62,12 +62,17 @@ routing -0.605 against the extraction's -0.548), where G13 read -0.415 against -
 against -0.71 with the platform's RC. It is pessimistic in TNS (-54.0 against -3.63), as the
 calibration record found on G13j.
 
-The ECO rounds' own views are now pessimistic too. Round 2 ended its repair at -0.502 ns on its own
-view, and the sign-off's extraction of its routed result read +0.202 ns. The rounds estimate the nets
-that their repairs make with the placement estimate scaled by ``PTX_ECO_WIRE_FACTOR`` (1.35), a factor
-set in run E8 for the platform's RC, and the calibrated RC already carries routed length and
-capacitance. Replaying round 2 on a copy of its input with the factor at 1.0 (trial T17e, stopped
-in its routing) ended the repair's view at -0.381 ns instead of -0.502.
+Round 2's repair strung a chain of 29 ``rebuffer`` cells (``buf_1``) onto lane 1's product path and
+ended at -0.502 ns on its own view. The last round removes such chains before it reads timing (FLW-0956:
+"1 chains of three or more repair buffers removed, 29 buffers"), and its view then read +0.202 ns on
+the sign-off's SPEF of round 2's result, with the reconnected net estimated. The sign-off's extraction
+of the last round's routed result read +0.203 ns, so the chain's removal held once routed.
+
+The rounds estimate the nets that their repairs make with the placement estimate scaled by
+``PTX_ECO_WIRE_FACTOR`` (1.35), a factor set in run E8 for the platform's RC, while the calibrated RC
+already carries routed length and capacitance. Replaying round 2 on a copy of its input with the
+factor at 1.0 (trial T17e, stopped in its routing) ended the repair's view at -0.381 ns instead of
+-0.502. Whether 1.0 reads the routed nets better was not checked, so the factor stays.
 
 Before ECO, the 30 worst endpoints of the extraction were the lanes' product registers (7, worst
 -0.548 ns, ``pair_low + pair_high << 16`` into ``product``, whose last gate is an ``xnor2_1`` driving
@@ -115,21 +120,17 @@ again with it on a copy of its input (4 threads), then the sign-off's
 ``--only parasitics,slack,clocks`` on its result. The step gave 9 buffers to 40 clock pins, every one
 on port B's FIFO entries, and the clock-pin slew passed in both modes (the check then failed only on
 the two pending rows with nothing under them). Setup did not: ``gen_lane[1].u_lane/product[0][77]``
-from ``pair_low[0][49]`` read -0.442 ns, where C17's own second round, with the same input and the
-same repair at 12 threads, read +0.202 ns after routing. Hold read +0.008 ns.
+from ``pair_low[0][49]`` read -0.442 ns. Hold read +0.008 ns.
 
 ::
 
   FAIL  slack        38 of 39 items passed, 187 s
         fail setup/func/slow_1p08V_125C: -0.44193 ns (at least 0), u_engine/gen_lane[1].u_lane/pair_low[0][49]$_DFF_P_/Q to u_engine/gen_lane[1].u_lane/product[0][77]$_DFF_P_/D; 1 of 26895 endpoints miss, by 0.4419 ns in all
 
-The round's own view never met that path (-0.502 ns after its repair in both), and C17's extraction
-of its routed result read the whole chip at +0.202 ns. The replay differs from C17's round in its
-thread count (4 against 12) and in the clock step, whose 9 buffers all sit on port B's FIFO entries,
-far from the lanes. Why the same path missed by 0.44 ns there has not been traced yet. Before the
-repair the path ends in an ``xnor2_1``, a cell with one size in the kit, that drives 140 fF to the
-product register, and the capture register's clock arrives 0.38 ns before the launch register's in
-C17's final database. It is the next path to trace and fix before the next clean run.
+The path in T17c's report runs through the same chain of ``rebuffer`` cells that C17's second round
+made, after the ``xnor2_1`` that ends the adder, and only the last round removes it. So the replay
+shows the state between the second and third rounds, not a miss of the clock step. A full run of the
+rounds with the clock step, and a clean run with it, have not been made yet.
 
 What failed or went unchecked
 -----------------------------

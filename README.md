@@ -14,10 +14,9 @@ The chip is **not signed off**. Run C17, one `make signoff` from an empty build 
 threads. Its sign-off met setup and hold at every corner in both modes, LVS and the other checks
 that had ended when this README was written, but failed `clocks`: 25 register clock pins of port B's
 FIFO entries read up to 175 ps of clock slew at the typical corner, against 150 ps. The ECO rounds
-now buffer such pins (commit 6d11ca6), which cleared the slew in a replay of C17's second round, but
-that replay missed setup by 0.44 ns on a lane product path that C17 met, for a reason not yet
-traced, so that path comes first before the next clean run (`runs/clean_17.rst`). C17's DRC, own checks and hand-off views were still
-running, so the table below still gives run G13j, the design of record. G13j read SIGNOFF OPEN under
+now buffer such pins (commit 6d11ca6), which cleared the slew in a replay of C17's second round
+(`runs/clean_17.rst`); a clean run with it has not been made yet. C17's DRC, own checks and hand-off
+views were still running, so the table below still gives run G13j, the design of record. G13j read SIGNOFF OPEN under
 three rows of `signoff/pending`; two of them came from limits that misstated the requirements, which
 were corrected since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c).
 `signoff/pending` now holds the `top_layer` row (a `tool:` row) and C17's two clock slew rows.
@@ -75,11 +74,9 @@ Open:
 * The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
 * A clean `make signoff` that passes: C17 (lane select copies, three-cycle normalizer steps,
   calibrated RC, guide off) failed clock-pin slew at the typical corner on 25 pins (175 ps against
-  150), now buffered by the ECO rounds, and its lane 1 product path (`product[0][77]`) met in C17
-  but missed by 0.442 ns in the replay T17c, for a reason not yet traced.
-* The ECO rounds' own view of the nets that they make is pessimistic with the calibrated RC (round 2
-  of C17 ended its repair at -0.502 ns, and the extraction of its result read +0.203 ns), because
-  their wire factor of 1.35 was set for the platform's RC.
+  150), now buffered by the ECO rounds (replay T17c); the next clean run includes that step.
+* The ECO rounds' wire factor for the nets that their repairs make (1.35) was set for the
+  platform's RC and has not been checked against the calibrated RC.
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
   (`doc/pad_list.rst`).
 * Smaller items of the flow and tools, such as timing-driven global placement (off for a fault of
