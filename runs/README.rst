@@ -61,6 +61,7 @@ T17a   14f5481    tree, stopped in global route   -0.477       -16.0      fixed 
 C17    4e03514    make signoff, GDS, signing off  +0.203 (X)   0          +0.060     0         0 (DRT)   --   sign-off running
 T17e   4e03514    ECO round 2 of C17, stopped     -0.381 (V)   -2.1       --         --        --        --   wire factor 1.0 on C17's input
 T17c   6d11ca6    ECO round 2 of C17, clock step  -0.442 (SO)  -0.442     +0.008     --        --        --   clock slew met; chain left
+T17c3  6d11ca6    last ECO round on T17c          +0.199 (SO)  0          +0.007     --        --        --   slew met, clocks pass
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -107,5 +108,6 @@ an empty build folder at commit 4e03514 in a fresh clone (12 threads), and T17e 
 ECO round on a copy of its input with ``PTX_ECO_WIRE_FACTOR=1.0`` (4 threads), stopped in its routing;
 its slack is the round's own view (V). T17c replays the same round with the clock slew step of
 ``flow/eco.tcl`` (4 threads), with the sign-off's ``--only parasitics,slack,clocks`` on its result;
-its setup miss runs through the repair-buffer chain that only the last round removes. C17's slack (X) is the sizing stage's view on the sign-off's
+its setup miss runs through the repair-buffer chain that only the last round removes. T17c3 runs the
+last round on T17c's result, with the sign-off's ``--only parasitics,slack,clocks,electrical``. C17's slack (X) is the sizing stage's view on the sign-off's
 extraction of the GDS's database, before the sign-off's own run.

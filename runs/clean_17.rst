@@ -129,8 +129,12 @@ from ``pair_low[0][49]`` read -0.442 ns. Hold read +0.008 ns.
 
 The path in T17c's report runs through the same chain of ``rebuffer`` cells that C17's second round
 made, after the ``xnor2_1`` that ends the adder, and only the last round removes it. So the replay
-shows the state between the second and third rounds, not a miss of the clock step. A full run of the
-rounds with the clock step, and a clean run with it, have not been made yet.
+shows the state between the second and third rounds, not a miss of the clock step. Trial T17c3 then
+ran the last round on T17c's result (4 threads): it removed the same 29-buffer chain and added no
+clock buffer, and the sign-off's ``--only parasitics,slack,clocks,electrical`` on its result passed
+slack (+0.199 ns setup, +0.007 ns hold), clock-pin slew and electrical. The clocks check failed only
+on the two pending rows, which have nothing under them there. A clean run with the step has not been
+made yet; hold keeps only 7 ps there, against C17's 60 ps.
 
 What failed or went unchecked
 -----------------------------

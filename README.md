@@ -15,7 +15,8 @@ threads. Its sign-off met setup and hold at every corner in both modes, LVS and 
 that had ended when this README was written, but failed `clocks`: 25 register clock pins of port B's
 FIFO entries read up to 175 ps of clock slew at the typical corner, against 150 ps. The ECO rounds
 now buffer such pins (commit 6d11ca6), which cleared the slew in a replay of C17's second round
-(`runs/clean_17.rst`); a clean run with it has not been made yet. C17's DRC, own checks and hand-off
+and the last round after it (setup +0.199 ns, hold +0.007 ns, slew met; `runs/clean_17.rst`); a
+clean run with it has not been made yet. C17's DRC, own checks and hand-off
 views were still running, so the table below still gives run G13j, the design of record. G13j read SIGNOFF OPEN under
 three rows of `signoff/pending`; two of them came from limits that misstated the requirements, which
 were corrected since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c).
