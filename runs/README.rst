@@ -58,7 +58,7 @@ G13h   b4dcf46    move round, 20 cells, on G13f2  -0.006(SO)   -0.006     +0.083
 G13i   db196f2    move round 1 on G13f2, signoff  -0.014(SO)   -0.014     +0.083     --        0 (DRT)   yes  SIGNOFF FAIL: slack, record
 G13j   db196f2    move round 2 on G13i, signoff   +0.065(SO)   0          +0.083     --        0 (DRT)   yes  53.9% of the free core
 T17a   14f5481    tree, stopped in global route   -0.477       -16.0      fixed      --        --        --   calibrated RC, 8 threads
-C17    4e03514    make signoff, GDS, signing off  +0.203 (X)   0          +0.060     0         0 (DRT)   --   sign-off running
+C17    4e03514    make signoff from empty         +0.203 (SO)  0          +0.012     0         0         yes  SIGNOFF FAIL: clocks (slew)
 T17e   4e03514    ECO round 2 of C17, stopped     -0.381 (V)   -2.1       --         --        --        --   wire factor 1.0 on C17's input
 T17c   6d11ca6    ECO round 2 of C17, clock step  -0.442 (SO)  -0.442     +0.008     --        --        --   clock slew met; chain left
 T17c3  6d11ca6    last ECO round on T17c          +0.199 (SO)  0          +0.007     --        --        --   slew met, clocks pass
@@ -109,5 +109,4 @@ ECO round on a copy of its input with ``PTX_ECO_WIRE_FACTOR=1.0`` (4 threads), s
 its slack is the round's own view (V). T17c replays the same round with the clock slew step of
 ``flow/eco.tcl`` (4 threads), with the sign-off's ``--only parasitics,slack,clocks`` on its result;
 its setup miss runs through the repair-buffer chain that only the last round removes. T17c3 runs the
-last round on T17c's result, with the sign-off's ``--only parasitics,slack,clocks,electrical``. C17's slack (X) is the sizing stage's view on the sign-off's
-extraction of the GDS's database, before the sign-off's own run.
+last round on T17c's result, with the sign-off's ``--only parasitics,slack,clocks,electrical``. C17's slack is its sign-off's; it took 4 h 59 min in all.

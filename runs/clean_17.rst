@@ -33,7 +33,7 @@ route        14:52:01  3,661     global routing with repair 489 s, detailed rout
 eco          15:53:02  5,160     three rounds, each on a fresh extraction, and the flow's report
 size         17:19:02  693       two rounds, neither resized a cell
 gds          17:30:35  356       the flow's GDS, seal ring and fill
-signoff      17:36:31  running
+signoff      17:36:31  6,425     DRC 6,416 s; own checks 427 s and views 127 s after it
 ===========  ========  ========  ===========================================================
 
 Estimate against extraction
@@ -82,28 +82,21 @@ single endpoints of ``cov_diff``, ``part_hh`` and ``comb``.
 Sign-off
 --------
 
-The sign-off started at 17:36:31. Its checks that had ended when this record was written:
-
-==============================  ======================================================================
-Check                           Result
-==============================  ======================================================================
-lock, design, bench, coverage   pass (bench 18 of 18, workload 5,793 snapshot cycles)
-mutants, gatesim, equiv, rtl    pass
-size, structure, crossings      pass
-placement, macros, grid         pass
-antenna, power, ir              pass
-parasitics, electrical          pass (spi_miso with its 8 pF)
-slack, corners                  pass (39 of 39, 12 of 12)
-sdc, constrained, exceptions    pass
-routing                         open under the ``top_layer`` row (``tool:``)
-clocks                          **fail**: 26 of 28, clock-pin slew at the typical corner
-==============================  ======================================================================
+The whole run took 4 h 59 min 42 s (14:33:08 to 19:32:50 UTC). The sign-off read SIGNOFF FAIL on
+``clocks`` alone, 27 checks passed, ``routing`` open under the ``top_layer`` row (``tool:``) and five
+had nothing to judge. Setup +0.203 ns and hold +0.012 ns over every mode and corner, LVS 26 of 26,
+DRC 0 markers (6,416 s), 7.54 m of wire, 140.8 mW at the typical corner (an estimate), goals met
+(5,793 snapshot cycles, die 9,279,600 um2). The own checks all passed (scan shift on 8 chains and
+13,094 flops, four-state reset, utilization 53.8%, outline, bank latency, current density, signal
+layers on 108,383 nets), and so did ``make views`` with its read-backs and the pad list. The figures
+are in ``signoff.csv`` (``--record``) and ``signoff_excerpt.rst``.
 
 ::
 
   FAIL  clocks       26 of 28 items passed, 361 s
         fail slew/func/typ_1p20V_25C: 175.37 ps (at most 150), u_rx_b/u_fifo/g_entry[6].entry_data[11]$_DFF_P_/CLK; 25 of 13094 pins over
         fail slew/shift/typ_1p20V_25C: 175.37 ps (at most 150), u_rx_b/u_fifo/g_entry[6].entry_data[11]$_DFF_P_/CLK; 25 of 13094 pins over
+  SIGNOFF FAIL ptx_top (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 The 25 pins are five bits (2, 11, 12, 14, 31) of each of port B's FIFO entries 2 and 4 to 7. Each
 entry's gated clock has a small tree of its own, and these five flops sit at the far end of one leaf
@@ -139,13 +132,9 @@ made yet; hold keeps only 7 ps there, against C17's 60 ps.
 What failed or went unchecked
 -----------------------------
 
-C17's DRC was still running when this record was written, and its own checks, hand-off views, pad
-list and clock tree figures run after the sign-off, so none of them is in this record. With the
-``clocks`` failure its verdict can only be SIGNOFF FAIL, because its commit had no pending row for
-it; the rows are in ``signoff/pending`` now, with the figure and cause.
-
-The whole run will take longer than the 5 h 30 min asked of it if the sign-off takes as long as
-G13j's (7,813 s of DRC): the flow itself took 3 h 03 min.
+C17's verdict is SIGNOFF FAIL, because its commit had no pending row for the clock slew; the rows
+are in ``signoff/pending`` now, with the figure and cause. Its hold slack at the sign-off (+0.012 ns)
+is under the flow's own view (+0.060 ns).
 
 Replay T17e was stopped in its routing, so the wire factor of 1.0 was judged on the round's own view
 only. Replay T17c ran at 4 threads, so it differs from C17 in the thread count as well as in the

@@ -10,17 +10,16 @@ respiratory gate, and a mode-0 SPI slave configures the part. The chip is one fl
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
 The chip is **not signed off**. Run C17, one `make signoff` from an empty build folder at commit
-4e03514 with every setting committed, built the chip to its sealed, filled GDS in 3 h 03 min on 12
-threads. Its sign-off met setup and hold at every corner in both modes, LVS and the other checks
-that had ended when this README was written, but failed `clocks`: 25 register clock pins of port B's
-FIFO entries read up to 175 ps of clock slew at the typical corner, against 150 ps. The ECO rounds
-now buffer such pins (commit 6d11ca6), which cleared the slew in a replay of C17's second round
-and the last round after it (setup +0.199 ns, hold +0.007 ns, slew met; `runs/clean_17.rst`); a
-clean run with it has not been made yet. C17's DRC, own checks and hand-off
-views were still running, so the table below still gives run G13j, the design of record. G13j read SIGNOFF OPEN under
-three rows of `signoff/pending`; two of them came from limits that misstated the requirements, which
-were corrected since (commit 2821781), and a rerun on G13j's database passes them (commit b3df30c).
-`signoff/pending` now holds the `top_layer` row (a `tool:` row) and C17's two clock slew rows.
+4e03514 with every setting committed, took 4 h 59 min on 12 threads and read SIGNOFF FAIL on
+`clocks` alone: 25 register clock pins of port B's FIFO entries read up to 175 ps of clock slew at
+the typical corner, against 150 ps. Everything else passed or is open under the `top_layer` row
+(`tool:`): setup +0.203 ns, hold +0.012 ns, LVS, DRC with 0 markers, the goals and every own check,
+and the hand-off views were built and read back (`runs/clean_17.rst`, `runs/signoff_excerpt.rst`).
+The ECO rounds now buffer such clock pins (commit 6d11ca6), which met the slew in a replay of C17's
+last two rounds (setup +0.199 ns, hold +0.007 ns); a clean run with it has not been made yet.
+`signoff/pending` holds the `top_layer` row and C17's two clock slew rows. The table below gives G13j
+(SIGNOFF OPEN under rows that the corrected limits have since cleared); C17's figures are in
+`runs/signoff.csv`.
 
 ![C17, sealed and filled](runs/img/ptx_top_sealed.png)
 
@@ -34,8 +33,8 @@ lie north of the bank columns, where the unguided placer puts them.
 ## Targets and results
 
 Unless a row says otherwise, every figure comes from run G13j at commit db196f2, a trial-line commit
-whose flow inputs equal those of commit 864ebda but for comments. Its figures are in
-`runs/signoff.csv`, and the sign-off's checks and worst paths in `runs/signoff_excerpt_g13j.rst`. The
+whose flow inputs equal those of commit 864ebda but for comments. The sign-off's checks and
+worst paths are in `runs/signoff_excerpt_g13j.rst`. The
 slow corner is slow_1p08V_125C and the fast corner fast_1p32V_m40C.
 
 | Requirement | Target | Measured | Run and commit |
