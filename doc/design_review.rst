@@ -359,5 +359,23 @@ Findings of the design work
      - The ECO rounds other than the last give the register clock pins over 0.17 ns at the slow
        corner (1.26 times the typical slew on these pins) a buffer of their own beside them
        (``flow/eco.tcl``, commit 6d11ca6), and the next round's extraction judges the new timing. Trial T17c on a
-       copy of C17's second-round input; not yet in a clean run.
-     - sign-off ``clocks`` (slew at the typical corner), ``runs/clean_17.rst``
+       copy of C17's second-round input, then the clean run C18: 9 buffers for 40 pins, and the
+       sign-off's ``clocks`` passed 28 of 28 items.
+     - sign-off ``clocks`` (slew at the typical corner), ``runs/clean_17.rst``, ``runs/clean_18.rst``
+   * - C23
+     - The ECO rounds repair hold in the flow's own mode (func clocks, ``scan_en`` free), where the
+       sample ports carry their budgets to the forwarded clocks. The tester's 0 ns budget on
+       ``sa_data`` and ``sb_data`` in shift mode is judged only by ``flow/shift_hold.tcl`` after the
+       tree. In the clean run C18 the rounds' reroutes took 12 ps from the two hold delay cells on
+       ``sb_data[7]``, and the sign-off read hold in shift mode at the fast corner at -0.006 ns into
+       ``u_rx_b/data_q[7]`` (C17: +0.012 ns on the same path); its ``slack`` check failed on that
+       endpoint alone.
+     - high
+     - After the func rounds, one more ECO round on a fresh extraction reads the SDC in shift mode and
+       repairs hold alone (``PTX_ECO_MODE=shift`` in ``flow/eco.tcl``, ``scripts/eco_rounds.sh``).
+       Trial T18s ran it on C18's final database (4 threads): 12 endpoints under the 0.08 ns
+       margin in its view, 5 hold buffers, 270 nets rerouted; the sign-off's ``--only
+       parasitics,slack,clocks,electrical`` then passed, hold +0.060 ns in both modes and setup
+       +0.202 ns.
+     - sign-off ``slack`` (hold in shift mode at the fast corner), ``runs/clean_18.rst``; a clean run
+       with the round is still to come

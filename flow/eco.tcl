@@ -11,6 +11,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(PTX_ECO_IN)
 
 set ::clock_tree_built 1
+# PTX_ECO_MODE shift makes the round a hold round in shift mode, after the func rounds: the SDC in shift
+# mode, hold repair alone. The func rounds time scan_en free with the sample ports' budgets to their
+# forwarded clocks, so the tester's 0 ns budget on sa_data and sb_data in shift mode is judged only by
+# flow/shift_hold.tcl after the tree. In run C18 the ECO rounds' reroutes took 12 ps from
+# sb_data[7]'s hold delay cells, and the sign-off read hold in shift mode at the fast corner at
+# -0.006 ns (C17: +0.012 ns on the same path).
+set ptx_shift_round [expr {[info exists ::env(PTX_ECO_MODE)] && $::env(PTX_ECO_MODE) eq "shift"}]
+if {$ptx_shift_round} { set ::PTX_MODE shift }
 read_sdc $::env(PTX_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -179,7 +187,7 @@ proc ptx_chain_next {inst} {
   if {[ptx_is_rebuffer $next]} { return $next }
   return ""
 }
-set ptx_remove_chains [expr {[info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)}]
+set ptx_remove_chains [expr {!$ptx_shift_round && [info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)}]
 set rebuffers {}
 set has_prev [dict create]
 foreach inst [$block getInsts] {
@@ -426,7 +434,9 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_eco_electrical_before.rpt
 
+if {!$ptx_shift_round} {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
 
 # Pins still over their slew or capacitance limit after repair_design. It buffers a net by its Steiner
 # estimate, and on a routed net much longer than that estimate it found nothing to do: in E7 and E8
@@ -489,6 +499,7 @@ proc ptx_residual_electrical {tag} {
   }
   utl::info FLW 954 "residual slew and capacitance misses: $resized drivers resized, $buffered buffered, $skipped nets left (clock, pad, tie or no driver)"
 }
+if {!$ptx_shift_round} {
 ptx_residual_electrical r[expr {[info exists ::env(PTX_ECO_ROUND)] ? $::env(PTX_ECO_ROUND) : 0}]
 # Sign-off read the lanes' worst path 0.17 ns worse than this session's two-corner view did (run E4)
 set setup_margin [expr {[info exists ::env(PTX_ECO_SETUP_MARGIN)] ? $::env(PTX_ECO_SETUP_MARGIN) : 0.2}]
@@ -507,6 +518,7 @@ if {([info exists ::env(PTX_ECO_LAST)] && $::env(PTX_ECO_LAST)) ||
 # Run 9's rounds, without the guide, removed none, and with the guide off this changes nothing.
 if {[info exists ::env(PTX_LANE_GUIDE)] && $::env(PTX_LANE_GUIDE)} { lappend setup_args -skip_buffer_removal }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Clock pins over the slew limit

@@ -5,7 +5,7 @@
 # those parasitics and routes the touched nets again, and its result becomes 6_final.odb for the next
 # round. A round's own repairs are routed after its view, so only the next round reads them extracted.
 # E6 to E8 took three rounds on R4's routed database; run 9 missed setup on one endpoint after two.
-# The last round repairs setup without new buffers (PTX_ECO_LAST).
+# The last round repairs setup without new buffers (PTX_ECO_LAST). A hold round in shift mode follows.
 set -e
 rounds=${ECO_ROUNDS:-3}
 work=$1
@@ -29,4 +29,15 @@ while [ "$round" -le "$rounds" ]; do
   cp "$results/6_1_fill.odb" "$results/6_final.odb"
   round=$((round + 1))
 done
+# Then one hold round in shift mode on a fresh extraction (flow/eco.tcl, PTX_ECO_MODE): the func
+# rounds do not time the tester's 0 ns budget on the sample ports, and their reroutes can take a
+# shift-mode hold path under zero (run C18).
+echo "ECO hold round in shift mode"
+cp "$results/6_final.odb" "$results/6_eco_in.odb"
+signoff run signoff/ptx_top.toml --only parasitics -D work="$name" --out "build/signoff/${name}_eco" -j "$cores"
+rm -f "$results/6_1_fill.odb.eco.ok"
+"$@" run RUN_SCRIPT="$(pwd)/flow/eco.tcl" RUN_LOG_NAME_STEM="6_eco_shift" PTX_ECO_IN=6_eco_in.odb \
+  PTX_ECO_ROUND=shift PTX_ECO_LAST=1 PTX_ECO_MODE=shift PTX_ECO_SPEF="$spef" PTX_ECO_TCL="$PTX_ECO_TCL"
+test -f "$results/6_1_fill.odb.eco.ok"
+cp "$results/6_1_fill.odb" "$results/6_final.odb"
 "$@" do-6_report

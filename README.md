@@ -112,7 +112,7 @@ tagged yet.
 | `make ci` | model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on it, and the floorplan check with its bad cases |
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
-| `make gds` | clock tree, routing, three ECO rounds and two sizing rounds on the sign-off's extraction, the GDS, then seal ring and fill (`6_sealed.gds`) |
+| `make gds` | clock tree, routing, three ECO rounds, a hold round in shift mode and two sizing rounds on the sign-off's extraction, the GDS, then seal ring and fill (`6_sealed.gds`) |
 | `make signoff` | `make gds`, `signoff run signoff/ptx_top.toml --record` (writes `runs/signoff.csv`), the own checks and `make views` |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | hand-off views in `build/views` (GDS, netlist, LEF, SDC per mode, SPEF and Liberty per corner), each read back |
