@@ -376,6 +376,7 @@ Findings of the design work
        Trial T18s ran it on C18's final database (4 threads): 12 endpoints under the 0.08 ns
        margin in its view, 5 hold buffers, 270 nets rerouted; the sign-off's ``--only
        parasitics,slack,clocks,electrical`` then passed, hold +0.060 ns in both modes and setup
-       +0.202 ns.
+       +0.202 ns. Trial T18r ran the round through ``scripts/eco_rounds.sh`` and gave the same
+       database byte for byte.
      - sign-off ``slack`` (hold in shift mode at the fast corner), ``runs/clean_18.rst``; a clean run
        with the round is still to come

@@ -1,9 +1,10 @@
 # Pad list on the 64-lead QFN, with the bad case that it must reject
 
 PAD_ODB ?= build/ptx_top/results/ihp-sg13g2/ptx_top/base/6_final.odb
-PAD_RUN ?= C17
+# The run that built PAD_ODB, as the table names it
+PAD_RUN ?= the build at commit $(shell git rev-parse --short HEAD)
 PAD_WORK = build/own_package
-PAD_LIST = openroad -python -no_splash -exit scripts/pad_list.py --odb $(PAD_ODB) --run $(PAD_RUN)
+PAD_LIST = openroad -python -no_splash -exit scripts/pad_list.py --odb $(PAD_ODB) --run "$(PAD_RUN)"
 # PAD_LEADS names a file of pad and lead pairs (or "paddle") to check instead of the proposal
 PAD_LEADS ?=
 # PAD_DIE_OFFSET places the die this many mm north of the paddle's centre instead of the searched position

@@ -62,6 +62,9 @@ C17    4e03514    make signoff from empty         +0.203 (SO)  0          +0.012
 T17e   4e03514    ECO round 2 of C17, stopped     -0.381 (V)   -2.1       --         --        --        --   wire factor 1.0 on C17's input
 T17c   6d11ca6    ECO round 2 of C17, clock step  -0.442 (SO)  -0.442     +0.008     --        --        --   clock slew met; chain left
 T17c3  6d11ca6    last ECO round on T17c          +0.199 (SO)  0          +0.007     --        --        --   slew met, clocks pass
+C18    d788c3e    make signoff from empty         +0.203 (SO)  0          -0.006     0         0         yes  SIGNOFF FAIL: slack (shift hold)
+T18s   330d654    shift hold round on C18         +0.202 (SO)  0          +0.060     --        --        --   5 hold buffers; slack passes
+T18r   330d654    shift round by eco_rounds.sh    +0.202 (SO)  0          +0.060     --        --        --   T18s's database byte for byte
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -110,3 +113,11 @@ its slack is the round's own view (V). T17c replays the same round with the cloc
 ``flow/eco.tcl`` (4 threads), with the sign-off's ``--only parasitics,slack,clocks`` on its result;
 its setup miss runs through the repair-buffer chain that only the last round removes. T17c3 runs the
 last round on T17c's result, with the sign-off's ``--only parasitics,slack,clocks,electrical``. C17's slack is its sign-off's; it took 4 h 59 min in all.
+Run 18 (``clean_18.rst``) is the clean ``make signoff`` with the ECO's clock slew step: C18 ``make
+signoff`` from an empty build folder at commit d788c3e in a fresh clone (12 threads), whose slack is
+its sign-off's; T18s the hold round in shift mode (``flow/eco.tcl`` with ``PTX_ECO_MODE=shift``, 4
+threads) run by hand on C18's final database with C18's sign-off SPEF, and the sign-off's ``--only
+parasitics,slack,clocks,electrical`` on its result; T18r the same round through
+``scripts/eco_rounds.sh`` (``ECO_ROUNDS=0``, ``make eco-rerun``, 4 threads) from C18's final
+database, with its own extraction; its database equals T18s's byte for byte, and the same
+sign-off checks passed on it.

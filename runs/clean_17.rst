@@ -89,7 +89,7 @@ DRC 0 markers (6,416 s), 7.54 m of wire, 140.8 mW at the typical corner (an esti
 (5,793 snapshot cycles, die 9,279,600 um2). The own checks all passed (scan shift on 8 chains and
 13,094 flops, four-state reset, utilization 53.8%, outline, bank latency, current density, signal
 layers on 108,383 nets), and so did ``make views`` with its read-backs and the pad list. The figures
-are in ``signoff.csv`` (``--record``) and ``signoff_excerpt.rst``.
+are in ``signoff_excerpt_c17.rst``; ``signoff.csv`` now holds C18's.
 
 ::
 

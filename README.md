@@ -9,21 +9,20 @@ projections leave as 8-byte motion samples on a 60 MHz port, with a cardiac trig
 respiratory gate, and a mode-0 SPI slave configures the part. The chip is one flat level, `ptx_top`,
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
-The chip is **not signed off**. Run C17, one `make signoff` from an empty build folder at commit
-4e03514 with every setting committed, took 4 h 59 min on 12 threads and read SIGNOFF FAIL on
-`clocks` alone: 25 register clock pins of port B's FIFO entries read up to 175 ps of clock slew at
-the typical corner, against 150 ps. Everything else passed or is open under the `top_layer` row
-(`tool:`): setup +0.203 ns, hold +0.012 ns, LVS, DRC with 0 markers, the goals and every own check,
-and the hand-off views were built and read back (`runs/clean_17.rst`, `runs/signoff_excerpt.rst`).
-The ECO rounds now buffer such clock pins (commit 6d11ca6), which met the slew in a replay of C17's
-last two rounds (setup +0.199 ns, hold +0.007 ns); a clean run with it has not been made yet.
-`signoff/pending` holds the `top_layer` row and C17's two clock slew rows. The table below gives G13j
-(SIGNOFF OPEN under rows that the corrected limits have since cleared); C17's figures are in
-`runs/signoff.csv`.
+The chip is **not signed off**. Run C18, one `make signoff` from an empty build folder at commit
+d788c3e with every setting committed, took 4 h 20 min on 12 threads and read SIGNOFF FAIL on `slack`
+alone: one endpoint missed hold by 6 ps in shift mode at the fast corner, the tester's 0 ns budget on
+`sb_data[7]` into port B's capture register (-0.006 ns). Everything else passed or is open under the
+`top_layer` row (`tool:`): setup +0.203 ns, clock-pin slew (C17's miss), LVS, DRC with 0 markers, the
+goals, every own check, the hand-off views and the pad list (`runs/clean_18.rst`,
+`runs/signoff_excerpt.rst`). The ECO stage now ends with a hold round in shift mode (commit 330d654);
+run on C18's database (trials T18s and T18r) it inserted 5 hold buffers, and the sign-off's
+parasitics, slack, clocks and electrical checks then passed with hold +0.060 ns and setup +0.202 ns.
+A clean run with that round has not been made yet. `signoff/pending` holds the `top_layer` row alone.
 
-![C17, sealed and filled](runs/img/ptx_top_sealed.png)
+![C18, sealed and filled](runs/img/ptx_top_sealed.png)
 
-The picture shows the sealed, filled GDS of run C17 (`6_sealed.gds`, commit 4e03514), drawn with
+The picture shows the sealed, filled GDS of run C18 (`6_sealed.gds`, commit d788c3e), drawn with
 `scripts/gds_picture.py --finish --width 800`. The seal ring is red at the die edge and the density
 fill is grey. Metal5 is blue, the TopMetal1 straps are gold, the TopMetal2 straps and bond pads
 green, and the SRAMs and I/O cells are outlined in black. The eight banks stand in the west and east
@@ -32,49 +31,50 @@ lie north of the bank columns, where the unguided placer puts them.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from run G13j at commit db196f2, a trial-line commit
-whose flow inputs equal those of commit 864ebda but for comments. The sign-off's checks and
-worst paths are in `runs/signoff_excerpt_g13j.rst`. The
-slow corner is slow_1p08V_125C and the fast corner fast_1p32V_m40C.
+Unless a row says otherwise, every figure comes from run C18, `make signoff` from an empty build
+folder at commit d788c3e (`runs/clean_18.rst`, `runs/signoff.csv`). The sign-off's checks and worst
+paths are in `runs/signoff_excerpt.rst`. The slow corner is slow_1p08V_125C and the fast corner
+fast_1p32V_m40C.
 
 | Requirement | Target | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.065 ns in func (`remainder_q[8]` from `n2_q[39]` in the normalizer), +0.272 ns in shift | G13j, db196f2 |
-| Hold | at least 0 at the fast corner | +0.083 ns in func and shift | G13j, db196f2 |
-| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | G13j, db196f2 |
-| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met within the slacks above, capture register skew 0.28 ns (sa_clk) and 0.26 ns (sb_clk) against 0.5 ns | G13j, db196f2 |
-| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +2.53 ns (`mo_data[3]`) and hold +2.20 ns (`mo_cardiac_trig`), slow corner | G13j, db196f2 |
-| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, and spi_miso's capacitance passes in every mode and corner with 8 pF (G13j's full run had 10 pF and read 10.25 pF there) | G13j's database, rerun recorded in commit b3df30c |
-| Bank access | 5 cycles for every bank | 5 on all eight banks, worst stage slack +0.200 ns setup and +0.098 ns hold (`runs/bank_latency.rst`) | G13j, db196f2, `make bank-latency` |
-| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.9% on the routed database | G13j, db196f2, `make utilization` |
-| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 109,212 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | G13j, db196f2 |
-| Static IR drop | at most 3% per rail | 0.161% on VSS (1.93 mV), 0.140% on VDD (1.68 mV), estimate | G13j, db196f2 |
-| DC current density | technology LEF's DC limits | every strap and via within its limit, worst Metal1 rail at 0.18 of it | G13j, db196f2, `make current-density` |
-| DRC | no marker | 0 markers, 863 rules and density (7,813 s) | G13j, db196f2 |
-| LVS | clean | 26 of 26 items, 279,594 instances, 110,396 nets and 45 ports compared | G13j, db196f2 |
-| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,689 cycles (bench `test=workload`); 5,793 with the current RTL's three-cycle normalizer steps (C17's bench) | G13j, db196f2, goal passed in the rerun of b3df30c |
-| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | G13j, db196f2, goal passed in the rerun of b3df30c |
-| Cells | 144,000 (limits since commit 2821781) | 83,442 logic cells, buffers and ties aside, and G13j's size check passed against the limit of its time (at most 96,000) | G13j, db196f2 |
-| Power | none set (80 to 120 mW estimated in the specification) | 141.6 mW on the workload at the typical corner, glitch power left out, estimate | G13j, db196f2 |
+| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.203 ns in func (`gen_lane[1].u_lane/product[0][89]` from `pair_low[0][49]`), +0.208 ns in shift (`mo_clk` output) | C18, d788c3e |
+| Hold | at least 0 at the fast corner | +0.032 ns in func (`u_rx_b/data_q[3]` into a port B FIFO entry); **-0.006 ns in shift** (`sb_data[7]` to `u_rx_b/data_q[7]`), the only failed item. With the shift-mode hold round: +0.060 ns in both modes (sign-off's `--only parasitics,slack,clocks,electrical`) | C18, d788c3e; T18s and T18r, 330d654 |
+| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | C18, d788c3e |
+| Clock-pin slew | at most 150 ps at the typical corner | 114 ps, 0 of 13,094 pins over (C17: 175 ps on 25 pins) | C18, d788c3e |
+| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met in func mode, capture register skew 0.24 ns (sa_clk) and 0.27 ns (sb_clk) against 0.5 ns at the slow corner | C18, d788c3e |
+| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +3.24 ns (`mo_data[6]`, slow corner) and hold +2.40 ns (`mo_resp_gate`, fast corner) | C18, d788c3e |
+| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, capacitance passes in every mode and corner | C18, d788c3e |
+| Bank access | 5 cycles for every bank | 5 on all eight banks, no negative stage slack (`runs/bank_latency.rst`) | C18, d788c3e, `make bank-latency` |
+| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.8% on the routed database | C18, d788c3e, `make utilization` |
+| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 108,403 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | C18, d788c3e |
+| Static IR drop | at most 3% per rail | 0.138% (1.65 mV), estimate | C18, d788c3e |
+| DC current density | technology LEF's DC limits | every strap and via within its limit | C18, d788c3e, `make current-density` |
+| DRC | no marker | 0 markers (6,337 s) | C18, d788c3e |
+| LVS | clean | 26 of 26 items | C18, d788c3e |
+| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,793 cycles (bench `test=workload`) | C18, d788c3e |
+| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | C18, d788c3e |
+| Cells | at most 144,000 | 83,169 logic cells, buffers and ties aside (96,675 after synthesis) | C18, d788c3e |
+| Power | none set (80 to 120 mW estimated in the specification) | 140.8 mW on the workload at the typical corner, glitch power left out, estimate | C18, d788c3e |
 
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
 ## Closed and open
 
-Closed on G13j: timing at every corner in both modes, LVS, DRC with fill and seal ring, drop and
-current density, the bench, coverage and mutants, and the own checks (scan shift, four-state reset,
-utilization, outline, bank latency, current density, signal layers). Closed since: the flow's
+Closed in C18: setup at every corner in both modes, hold in func mode, clock-pin slew, LVS, DRC
+with fill and seal ring, drop and current density, the bench, coverage and mutants, the goals and
+the own checks (scan shift, four-state reset, utilization, outline, bank latency, current density,
+signal layers, clock tree), the hand-off views (`make views`, each read back), the pad list
+(`doc/pad_list.rst`) and the integration notes (`doc/integration.rst`). Closed before it: the flow's
 estimate before routing against the sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`),
-the `pause` scenario among the sign-off's twelve bench runs, coverage in CI, the hand-off views
-(`make views`), the pad list (`doc/pad_list.rst`), the integration notes (`doc/integration.rst`) and
-the clock tree figures (`runs/clock_tree.rst`).
+the `pause` scenario among the sign-off's twelve bench runs and coverage in CI.
 
 Open:
 
+* A clean `make signoff` that passes. C18 missed hold in shift mode on one endpoint by 6 ps; the
+  shift-mode hold round (commit 330d654) mends it on C18's database (T18s, T18r), but no clean run
+  has been made with it, and so the release is not tagged.
 * The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
-* A clean `make signoff` that passes: C17 (lane select copies, three-cycle normalizer steps,
-  calibrated RC, guide off) failed clock-pin slew at the typical corner on 25 pins (175 ps against
-  150), now buffered by the ECO rounds (replay T17c); the next clean run includes that step.
 * The ECO rounds' wire factor for the nets that their repairs make (1.35) was set for the
   platform's RC and has not been checked against the calibrated RC.
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
