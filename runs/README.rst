@@ -64,7 +64,7 @@ T17c   6d11ca6    ECO round 2 of C17, clock step  -0.442 (SO)  -0.442     +0.008
 T17c3  6d11ca6    last ECO round on T17c          +0.199 (SO)  0          +0.007     --        --        --   slew met, clocks pass
 C18    d788c3e    make signoff from empty         +0.203 (SO)  0          -0.006     0         0         yes  SIGNOFF FAIL: slack (shift hold)
 T18s   330d654    shift hold round on C18         +0.202 (SO)  0          +0.060     --        --        --   5 hold buffers; slack passes
-T18r   330d654    shift round by eco_rounds.sh    +0.202 (SO)  0          +0.060     --        --        --   T18s's database byte for byte
+T18r   330d654    shift round, size, sealed GDS   +0.202 (SO)  0          +0.060     --        not run   yes  T18s's ECO database, byte for byte
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -119,5 +119,6 @@ its sign-off's; T18s the hold round in shift mode (``flow/eco.tcl`` with ``PTX_E
 threads) run by hand on C18's final database with C18's sign-off SPEF, and the sign-off's ``--only
 parasitics,slack,clocks,electrical`` on its result; T18r the same round through
 ``scripts/eco_rounds.sh`` (``ECO_ROUNDS=0``, ``make eco-rerun``, 4 threads) from C18's final
-database, with its own extraction; its database equals T18s's byte for byte, and the same
-sign-off checks passed on it.
+database, with its own extraction; its database equals T18s's byte for byte. T18r then ran the
+sizing and GDS stages (``make size-rerun``, ``make gds-rerun``, 12 threads) and the sign-off's
+checks of the layout but DRC (13 passed, ``routing`` open under the ``tool:`` row).

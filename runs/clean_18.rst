@@ -130,7 +130,12 @@ with ``PTX_ECO_MODE=shift``, which reads the SDC in shift mode and repairs hold 
   +0.060 ns in both modes (func +0.060, shift +0.060 at the fast corner), clock-pin slew met.
 * T18r ran the same round through ``scripts/eco_rounds.sh`` (``ECO_ROUNDS=0 make eco-rerun``, 4
   threads) from C18's final database, with the script's own extraction and the flow's final report.
-  Its database equals T18s's byte for byte, and the same four checks passed.
+  Its database equals T18s's byte for byte, and the same four checks passed. The sizing stage
+  (``make size-rerun``, 12 threads) then resized no cell (its view: setup +0.2025 ns, hold
+  +0.0596 ns), and ``make gds-rerun`` wrote the sealed GDS. The sign-off's ``--only
+  parasitics,slack,clocks,electrical,lvs,routing,antenna,grid,macros,placement,corners,sdc,constrained,exceptions``
+  on that result passed 13 checks, LVS 26 of 26 among them, with ``routing`` open under the
+  ``top_layer`` row alone.
 
 T18s's round took 28 minutes and T18r's 36 with its extraction and the flow's final report, both at
 4 threads beside C18's DRC, so a clean run with the round should stay near 4 h 50 min.
@@ -139,6 +144,6 @@ What failed or went unchecked
 -----------------------------
 
 C18's verdict is SIGNOFF FAIL on one hold endpoint, and no clean run with the shift-mode hold round
-has been made. The trials ran at 4 threads, the flow at 12; the sizing stage and the GDS were not run
-after them, and neither were DRC and LVS on their result. No pending row stands for the miss, since
+has been made. The trials' ECO round ran at 4 threads, the flow at 12. DRC, power, drop, the bench
+and the other checks of the RTL were not run on T18r's result. No pending row stands for the miss, since
 the next clean run is expected to pass it and a row with nothing under it fails the sign-off.

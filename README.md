@@ -17,7 +17,8 @@ alone: one endpoint missed hold by 6 ps in shift mode at the fast corner, the te
 goals, every own check, the hand-off views and the pad list (`runs/clean_18.rst`,
 `runs/signoff_excerpt.rst`). The ECO stage now ends with a hold round in shift mode (commit 330d654);
 run on C18's database (trials T18s and T18r) it inserted 5 hold buffers, and the sign-off's
-parasitics, slack, clocks and electrical checks then passed with hold +0.060 ns and setup +0.202 ns.
+parasitics, slack, clocks and electrical checks then passed with hold +0.060 ns and setup +0.202 ns;
+after the sizing and GDS stages, LVS and the other layout checks but DRC passed too (T18r).
 A clean run with that round has not been made yet. `signoff/pending` holds the `top_layer` row alone.
 
 ![C18, sealed and filled](runs/img/ptx_top_sealed.png)
