@@ -245,7 +245,7 @@ function:
 	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # Continuous integration: model, bench, mutants and coverage, the flow through detailed placement, early
-# sign-off and the floorplan check with its bad case
+# sign-off and the floorplan check with its bad case, and the ECO wire factor check's bad case
 ci:
-	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad check-guide-bad \
+	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad check-guide-bad eco-wire-bad \
 	  PLACE_STAGE=place-global

@@ -151,3 +151,38 @@ clock-tree-bad:
 	  { echo "clock_tree failed the placed database for another reason"; tail -5 $(PHYS_WORK)/clock_tree_bad_place.log; exit 1; }
 	@grep "^clock_tree: FAIL" $(PHYS_WORK)/clock_tree_bad_place.log
 	@echo "clock_tree rejected constraints without core_clk and a database without a tree"
+
+# The ECO rounds' wire factor (PTX_ECO_WIRE_FACTOR in flow/eco.tcl) against the sign-off's extraction:
+# the nets that the ECO and sizing stages made or changed (6_final_route.odb against PHYS_ODB), their
+# placement estimate at unit wire RC and their extracted capacitance at the slow corner
+ECO_WIRE_BEFORE ?= $(dir $(PHYS_ODB))6_final_route.odb
+ECO_WIRE_SPEF ?= build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef
+ECO_WIRE_FACTOR = $(shell sed -n 's/.*WIRE_FACTOR. : \([0-9.]*\)}.*/\1/p' flow/eco.tcl | head -1)
+ECO_WIRE_RUN ?=
+ECO_WIRE_CASE = tests/cases/eco_wire_bad
+.PHONY: eco-wire eco-wire-bad
+eco-wire:
+	@mkdir -p $(PHYS_WORK)
+	PTX_ODB=$(ECO_WIRE_BEFORE) PTX_NETS=$(PHYS_WORK)/eco_wire_before.nets \
+	  openroad -no_splash -exit scripts/net_pins.tcl > $(PHYS_WORK)/eco_wire_before.log
+	PTX_ODB=$(PHYS_ODB) PTX_NETS=$(PHYS_WORK)/eco_wire_after.nets \
+	  openroad -no_splash -exit scripts/net_pins.tcl > $(PHYS_WORK)/eco_wire_after.log
+	PTX_ODB=$(PHYS_ODB) PTX_PARASITICS=placement PTX_RC=unit PTX_EST_SPEF=$(PHYS_WORK)/eco_wire_estimate.spef \
+	  PTX_REPORT=$(PHYS_WORK)/eco_wire_estimate.tsv \
+	  openroad -no_splash -exit scripts/rc_compare.tcl > $(PHYS_WORK)/eco_wire_estimate.log
+	python3 scripts/eco_wire_check.py --before $(PHYS_WORK)/eco_wire_before.nets \
+	  --after $(PHYS_WORK)/eco_wire_after.nets --estimate $(PHYS_WORK)/eco_wire_estimate.spef \
+	  --spef $(ECO_WIRE_SPEF) --rc flow/setrc.tcl --factor "$(ECO_WIRE_FACTOR)" --run "$(ECO_WIRE_RUN)"
+
+# 25 nets made by the stage, 20 of them extracted at three times the estimate's wire capacitance
+eco-wire-bad:
+	@mkdir -p $(PHYS_WORK)
+	@if python3 scripts/eco_wire_check.py --before $(ECO_WIRE_CASE)/generated_before.nets \
+	    --after $(ECO_WIRE_CASE)/generated_after.nets --estimate $(ECO_WIRE_CASE)/generated_estimate.spef \
+	    --spef $(ECO_WIRE_CASE)/generated_extracted.spef --rc flow/setrc.tcl --factor "$(ECO_WIRE_FACTOR)" \
+	    > $(PHYS_WORK)/eco_wire_bad.log 2>&1; then \
+	  echo "eco_wire_check passed nets at three times the estimate"; exit 1; \
+	fi
+	@grep -q "^FAIL  eco wire factor: 20 of 25 made or changed signal nets" $(PHYS_WORK)/eco_wire_bad.log || \
+	  { echo "eco_wire_check failed the bad case for another reason"; cat $(PHYS_WORK)/eco_wire_bad.log; exit 1; }
+	@echo "eco_wire_check rejected $(ECO_WIRE_CASE): 20 of 25 nets over the factor"

@@ -76,8 +76,11 @@ Open:
   shift-mode hold round (commit 330d654) mends it on C18's database (T18s, T18r), but no clean run
   has been made with it, and so the release is not tagged.
 * The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
-* The ECO rounds' wire factor for the nets that their repairs make (1.35) was set for the
-  platform's RC and has not been checked against the calibrated RC.
+* The ECO rounds' wire factor (1.35) covers the wire capacitance of the nets that their repairs make
+  (`make eco-wire` on C18: 24 of 671 such signal nets of 100 um and over above it, median 0.92 to
+  1.07 times the calibrated estimate), but not their resistance (1.66 times the estimate at the
+  median over 300 um) nor the clock nets of the slew step (2.1 times); each round's extraction
+  corrects them for the next (`runs/eco_wire.rst`).
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
   (`doc/pad_list.rst`).
 * Smaller items of the flow and tools, such as timing-driven global placement (off for a fault of
@@ -110,7 +113,7 @@ tagged yet.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command, which installs the Python packages and runs `make -j2 ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on it, and the floorplan check with its bad cases |
+| `make ci` | model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on it, the floorplan check with its bad cases and the ECO wire check's bad case |
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
 | `make gds` | clock tree, routing, three ECO rounds, a hold round in shift mode and two sizing rounds on the sign-off's extraction, the GDS, then seal ring and fill (`6_sealed.gds`) |
@@ -120,6 +123,7 @@ tagged yet.
 | `make pad-list` | pads, die position, leads of the 64-lead QFN and bond wires, written to `doc/pad_list.rst` |
 | `make clock-tree` | insertion delay and skew of every clock at the slow and fast corners (`runs/clock_tree.rst`) |
 | `make signal-layers` | fails on any signal wire above Metal5 |
+| `make eco-wire` | the ECO rounds' wire factor against the sign-off's extraction of the nets that the ECO stage made or changed (`runs/eco_wire.rst`) |
 | `make scan-shift`, `make xcheck`, `make utilization`, `make outline`, `make bank-latency`, `make current-density` | the other own checks |
 | `make eco-rerun`, `make size-rerun`, `make gds-rerun` | a stage on a work folder's database as it stands (`WORK=build/x`) |
 | `make move`, `make place PTX_LANE_GUIDE=1` | G13j's move rounds and lane guide, now trials outside the default flow |
