@@ -380,3 +380,15 @@ Findings of the design work
        database byte for byte.
      - sign-off ``slack`` (hold in shift mode at the fast corner), ``runs/clean_18.rst``; a clean run
        with the round is still to come
+   * - C24
+     - The ECO rounds scale the estimate of the nets that their repairs make by a wire factor (1.35)
+       that was set from 15 buffers of run E8, before the RC calibration, and was not checked
+       against the calibrated RC.
+     - low
+     - ``make eco-wire`` compares, net by net, the extraction of every net that the ECO and sizing
+       stages made or changed with its unscaled placement estimate, and fails when more than 10% of
+       the signal nets of 100 um and over exceed the factor. On C18: 24 of 671 (3.6%), median
+       0.92 to 1.07; the resistance (1.66 times at the median over 300 um) and the slew step's clock
+       nets (2.1 times) are not covered by the factor and are listed as weaknesses. Its bad case
+       (``tests/cases/eco_wire_bad``) runs in CI.
+     - ``make eco-wire`` (``runs/eco_wire.rst``), ``make eco-wire-bad``
