@@ -378,8 +378,9 @@ Findings of the design work
        parasitics,slack,clocks,electrical`` then passed, hold +0.060 ns in both modes and setup
        +0.202 ns. Trial T18r ran the round through ``scripts/eco_rounds.sh`` and gave the same
        database byte for byte.
-     - sign-off ``slack`` (hold in shift mode at the fast corner), ``runs/clean_18.rst``; a clean run
-       with the round is still to come
+     - sign-off ``slack`` (hold in shift mode at the fast corner), ``runs/clean_18.rst``; the clean
+       run C19 with the round: ``slack`` passed 39 of 39 items, hold +0.0596 ns in both modes at the
+       fast corner (``runs/clean_19.rst``)
    * - C24
      - The ECO rounds scale the estimate of the nets that their repairs make by a wire factor (1.35)
        that was set from 15 buffers of run E8, before the RC calibration, and was not checked

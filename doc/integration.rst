@@ -5,7 +5,7 @@ Seriema-PTX takes two 100 MHz sample ports from the digitizers, a 120 MHz core c
 host, and sends 8-byte motion samples on a forwarded 60 MHz port with a cardiac trigger and a
 respiratory gate. The die is 3.700 x 2.508 mm with 57 pads, and the part keeps the previous
 generation's 64-lead QFN and board. Ports and registers are in :doc:`interface`, and the figures
-below come from run C18 (``make signoff`` from an empty build folder at commit d788c3e) unless they
+below come from run C19 (``make signoff`` from an empty build folder at commit c0bc94d, release 1.0) unless they
 name another run.
 
 Clocks
@@ -107,7 +107,7 @@ Scan
 Scan is full, with eight chains of one clock domain each, so no chain needs a lockup latch. In
 shift mode ``test_mode`` and ``scan_en`` are high, every pad clock runs at 25 MHz, and every
 internal reset follows ``rst_n`` directly. Chain k enters on ``sa_data[k]`` and leaves on
-``mo_data[k]``. The lengths are those of run C18 (``make scan-shift``).
+``mo_data[k]``. The lengths are those of run C19 (``make scan-shift``).
 
 =====  ========  ======  ===============  ===============
 Chain  Clock     Flops   Scan input       Scan output
@@ -138,11 +138,11 @@ IOVDD    4      south 2, east 1, north 1      3.0, 3.3, 3.6 V (pads)
 IOVSS    4      south 2, east 1, north 1      ground
 =======  =====  ============================  ==========================
 
-The sign-off of run C18 measured the static drop and the power below. Both are estimates, because
+The sign-off of run C19 measured the static drop and the power below. Both are estimates, because
 they rest on the typical corner's data only, the SRAMs' included.
 
 =================  ====================================================================
-Figure             C18
+Figure             C19
 =================  ====================================================================
 Static drop        0.14% (1.65 mV) on VDD, the worse rail, and 0.13% (1.62 mV) on VSS,
                    against a limit of 3%; the pads' own current is left out and IOVDD
@@ -163,7 +163,7 @@ also states the package that it assumes.
 The die need not sit in the middle of the paddle, so the script also chooses its position. It tries
 every position north and south of the centre that keeps 0.20 mm of paddle around the die, and it
 takes the one with the fewest pads without a lead, then the fewest wires beyond the assumed limits
-(5.0 mm and 45°). On C18, as on G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
+(5.0 mm and 45°). On C19, as on C18 and G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
 die's south edge then lies above more of the west and east leads, so fewer south pads go without a
 lead, but the wires to the south corners get longer and steeper.
 

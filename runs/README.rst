@@ -65,6 +65,7 @@ T17c3  6d11ca6    last ECO round on T17c          +0.199 (SO)  0          +0.007
 C18    d788c3e    make signoff from empty         +0.203 (SO)  0          -0.006     0         0         yes  SIGNOFF FAIL: slack (shift hold)
 T18s   330d654    shift hold round on C18         +0.202 (SO)  0          +0.060     --        --        --   5 hold buffers; slack passes
 T18r   330d654    shift round, size, sealed GDS   +0.202 (SO)  0          +0.060     --        not run   yes  T18s's ECO database, byte for byte
+C19    c0bc94d    make signoff from empty         +0.202 (SO)  0          +0.060     0         0         yes  SIGNOFF OPEN: routing (tool:)
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -122,3 +123,7 @@ parasitics,slack,clocks,electrical`` on its result; T18r the same round through
 database, with its own extraction; its database equals T18s's byte for byte. T18r then ran the
 sizing and GDS stages (``make size-rerun``, ``make gds-rerun``, 12 threads) and the sign-off's
 checks of the layout but DRC (13 passed, ``routing`` open under the ``tool:`` row).
+Run 19 (``clean_19.rst``) is the clean ``make signoff`` with the shift-mode hold round: C19 ``make
+signoff`` from an empty build folder at commit c0bc94d (release 1.0) in a fresh clone (12 threads),
+whose slack is its sign-off's; it took 4 h 45 min in all, and its final database equals T18r's byte
+for byte.

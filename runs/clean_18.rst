@@ -76,7 +76,7 @@ The whole run took 4 h 20 min 28 s (20:03:16 to 00:23:44 UTC), within the 5 h 30
 run may take. The sign-off read SIGNOFF FAIL on ``slack`` alone: 27 checks passed, ``routing`` is open
 under the ``top_layer`` row (``tool:``, the same 41 pad nets on TopMetal2) and five had nothing to
 judge. ``clocks`` passed 28 of 28 items, so C17's clock-pin slew is met. The figures are in
-``signoff.csv`` (``--record``) and ``signoff_excerpt.rst``.
+``signoff.csv`` (``--record``, now C19's) and ``signoff_excerpt_c18.rst``.
 
 ::
 

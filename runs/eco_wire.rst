@@ -75,3 +75,41 @@ What it shows and what it leaves open:
   run the step.
 * The check sees a round's nets as they stand at the end of the stage: a net that one round changed
   and the next changed again is counted once, against the estimate of its final pins.
+
+Run C19
+-------
+
+The same check on run C19's databases and its sign-off's extraction at the slow corner (``make
+eco-wire`` with ``PHYS_ODB``, ``ECO_WIRE_BEFORE`` and ``ECO_WIRE_SPEF`` on C19's build folder,
+``ECO_WIRE_RUN=C19``). C19's ECO stage adds the hold round in shift mode to C18's, and so 8 more nets
+made and 8 more changed; the ratios move in the third decimal at most:
+
+::
+
+  ECO wire factor 1.35 against the extraction of run C19
+  nets before the ECO stage 115056, after 108484; made by the stages 338, kept with other pins 1704; of those, 0 with no estimated wire
+  calibrated wire RC: signal 0.8233 ohm/um and 0.2160 fF/um, clock 0.9180 ohm/um and 0.1921 fF/um
+  ratio: the extraction (slow corner) over the unscaled estimate of the same net
+
+  signal nets, judged against the factor 1.35:
+     estimated length (um)   nets  C ratio p50     p90     max  R ratio p50     p90  C over factor
+                   0 to 20    193        0.890   1.288   1.874        9.645  19.271             11
+                 20 to 100   1146        0.889   1.081   1.411        5.367   7.055              2
+                100 to 300    494        0.913   1.123   2.144        4.590   5.429              4
+              300 and over    181        1.063   1.371   2.046        1.655   2.215             20
+
+  clock nets, on the clock wire RC, which the factor does not scale (not judged):
+     estimated length (um)   nets  C ratio p50     p90     max  R ratio p50     p90  C over factor
+                   0 to 20      0
+                 20 to 100      0
+                100 to 300     14        1.053   1.267   1.315        2.062   2.554              0
+              300 and over     14        2.101   2.784   2.960        1.999   2.255              9
+
+  highest capacitance ratios of the judged signal nets (100 um and over):
+    net18698: estimated 217.2 um, extracted 100.6 fF, C ratio 2.144, R ratio 2.916
+    u_engine/u_xbar/net28189: estimated 649.3 um, extracted 286.9 fF, C ratio 2.046, R ratio 2.181
+    u_engine/u_xbar/net14925: estimated 152.5 um, extracted 67.4 fF, C ratio 2.045, R ratio 3.877
+    u_engine/net18694: estimated 251.1 um, extracted 106.9 fF, C ratio 1.970, R ratio 3.339
+    net28171: estimated 418.4 um, extracted 166.5 fF, C ratio 1.842, R ratio 2.640
+
+  PASS  eco wire factor: 24 of 675 made or changed signal nets of 100 um and over (3.6%) carry more wire capacitance than 1.35 times the estimate (at most 10%)

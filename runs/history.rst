@@ -5,6 +5,16 @@ This page keeps the account of how the design of record came about, the trials o
 reasons behind the open and closed items. The run table is in ``README.rst`` beside it, and each run
 that decided something has its own record there.
 
+The design of record: run C19
+-----------------------------
+
+The design of record is run C19 (``clean_19.rst``), ``make signoff`` from an empty build folder at
+commit c0bc94d, release 1.0, with the lane guide off. Its flow is M10's unguided flow with the
+calibrated RC and the lane select copies of run 17 (``clean_17.rst``), the ECO's clock slew step of
+run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss called for. C19 read
+SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The sections below tell
+how the guided chip G13j and the unguided chip M10 came about before it.
+
 How G13j was built
 ------------------
 

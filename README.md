@@ -9,21 +9,22 @@ projections leave as 8-byte motion samples on a 60 MHz port, with a cardiac trig
 respiratory gate, and a mode-0 SPI slave configures the part. The chip is one flat level, `ptx_top`,
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
-The chip is **not signed off**. Run C18, one `make signoff` from an empty build folder at commit
-d788c3e with every setting committed, took 4 h 20 min on 12 threads and read SIGNOFF FAIL on `slack`
-alone: one endpoint missed hold by 6 ps in shift mode at the fast corner, the tester's 0 ns budget on
-`sb_data[7]` into port B's capture register (-0.006 ns). Everything else passed or is open under the
-`top_layer` row (`tool:`): setup +0.203 ns, clock-pin slew (C17's miss), LVS, DRC with 0 markers, the
-goals, every own check, the hand-off views and the pad list (`runs/clean_18.rst`,
-`runs/signoff_excerpt.rst`). The ECO stage now ends with a hold round in shift mode (commit 330d654);
-run on C18's database (trials T18s and T18r) it inserted 5 hold buffers, and the sign-off's
-parasitics, slack, clocks and electrical checks then passed with hold +0.060 ns and setup +0.202 ns;
-after the sizing and GDS stages, LVS and the other layout checks but DRC passed too (T18r).
-A clean run with that round has not been made yet. `signoff/pending` holds the `top_layer` row alone.
+Release 1.0 is commit c0bc94d, tagged `v1.0`. Run C19, one `make signoff` from an empty build
+folder at that commit in a fresh clone with every setting committed, took 4 h 45 min on 12 threads
+and read **SIGNOFF OPEN**: 28 checks passed, and one item is open, the `top_layer` item of `routing`
+under the one row of `signoff/pending`, whose reason starts with `tool:`. The sign-off counts the 41
+pad nets as wire above Metal5 because the kit's I/O cells and bond pads have their pins on TopMetal2;
+the router's own signal wire lies on Metal2 to Metal5 only, and `make signal-layers`, which stands in
+for the item, passed on 108,411 routed nets. Since only SIGNOFF PASS counts, **the chip is not signed
+off**: that item is open, with its best figure the stand-in check's pass. Everything else passed in
+C19: worst setup +0.202 ns and worst hold +0.060 ns over both modes and every corner, clock-pin slew, LVS, DRC with 0
+markers, the goals, every own check, the hand-off views with their read-backs and the pad list
+(`runs/clean_19.rst`, `runs/signoff_excerpt.rst`). The commits after c0bc94d add records, documents
+and the ECO wire factor check (`make eco-wire`); the flow's inputs are those of release 1.0.
 
-![C18, sealed and filled](runs/img/ptx_top_sealed.png)
+![C19, sealed and filled](runs/img/ptx_top_sealed.png)
 
-The picture shows the sealed, filled GDS of run C18 (`6_sealed.gds`, commit d788c3e), drawn with
+The picture shows the sealed, filled GDS of run C19 (`6_sealed.gds`, commit c0bc94d), drawn with
 `scripts/gds_picture.py --finish --width 800`. The seal ring is red at the die edge and the density
 fill is grey. Metal5 is blue, the TopMetal1 straps are gold, the TopMetal2 straps and bond pads
 green, and the SRAMs and I/O cells are outlined in black. The eight banks stand in the west and east
@@ -32,53 +33,54 @@ lie north of the bank columns, where the unguided placer puts them.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from run C18, `make signoff` from an empty build
-folder at commit d788c3e (`runs/clean_18.rst`, `runs/signoff.csv`). The sign-off's checks and worst
+Unless a row says otherwise, every figure comes from run C19, `make signoff` from an empty build
+folder at commit c0bc94d, release 1.0 (`runs/clean_19.rst`, `runs/signoff.csv`). The sign-off's checks and worst
 paths are in `runs/signoff_excerpt.rst`. The slow corner is slow_1p08V_125C and the fast corner
 fast_1p32V_m40C.
 
 | Requirement | Target | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.203 ns in func (`gen_lane[1].u_lane/product[0][89]` from `pair_low[0][49]`), +0.208 ns in shift (`mo_clk` output) | C18, d788c3e |
-| Hold | at least 0 at the fast corner | +0.032 ns in func (`u_rx_b/data_q[3]` into a port B FIFO entry); **-0.006 ns in shift** (`sb_data[7]` to `u_rx_b/data_q[7]`), the only failed item. With the shift-mode hold round: +0.060 ns in both modes (sign-off's `--only parasitics,slack,clocks,electrical`) | C18, d788c3e; T18s and T18r, 330d654 |
-| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | C18, d788c3e |
-| Clock-pin slew | at most 150 ps at the typical corner | 114 ps, 0 of 13,094 pins over (C17: 175 ps on 25 pins) | C18, d788c3e |
-| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met in func mode, capture register skew 0.24 ns (sa_clk) and 0.27 ns (sb_clk) against 0.5 ns at the slow corner | C18, d788c3e |
-| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +3.24 ns (`mo_data[6]`, slow corner) and hold +2.40 ns (`mo_resp_gate`, fast corner) | C18, d788c3e |
-| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, capacitance passes in every mode and corner | C18, d788c3e |
-| Bank access | 5 cycles for every bank | 5 on all eight banks, no negative stage slack (`runs/bank_latency.rst`) | C18, d788c3e, `make bank-latency` |
-| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.8% on the routed database | C18, d788c3e, `make utilization` |
-| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 108,403 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | C18, d788c3e |
-| Static IR drop | at most 3% per rail | 0.138% (1.65 mV), estimate | C18, d788c3e |
-| DC current density | technology LEF's DC limits | every strap and via within its limit | C18, d788c3e, `make current-density` |
-| DRC | no marker | 0 markers (6,337 s) | C18, d788c3e |
-| LVS | clean | 26 of 26 items | C18, d788c3e |
-| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,793 cycles (bench `test=workload`) | C18, d788c3e |
-| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | C18, d788c3e |
-| Cells | at most 144,000 | 83,169 logic cells, buffers and ties aside (96,675 after synthesis) | C18, d788c3e |
-| Power | none set (80 to 120 mW estimated in the specification) | 140.8 mW on the workload at the typical corner, glitch power left out, estimate | C18, d788c3e |
+| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.202 ns in func (`gen_lane[1].u_lane/product[0][89]` from `pair_low[0][49]`), +0.208 ns in shift (`mo_clk` output) | C19, c0bc94d |
+| Hold | at least 0 at the fast corner | +0.060 ns in func and in shift (`gen_lane[2].u_lane/product[0][91]` into the scan input of `u_normalizer/trial_middle_q[4]`); C18's -0.006 ns on `sb_data[7]` in shift mode mended by the shift-mode hold round | C19, c0bc94d |
+| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | C19, c0bc94d |
+| Clock-pin slew | at most 150 ps at the typical corner | 125 ps, 0 of 13,094 pins over | C19, c0bc94d |
+| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met in func mode, capture register skew 0.24 ns (sa_clk) and 0.27 ns (sb_clk) against 0.5 ns at the slow corner | C19, c0bc94d |
+| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +3.24 ns (`mo_data[6]`, slow corner) and hold +2.40 ns (`mo_resp_gate`, fast corner) | C19, c0bc94d |
+| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, capacitance passes in every mode and corner | C19, c0bc94d |
+| Bank access | 5 cycles for every bank | 5 on all eight banks, no negative stage slack (`runs/bank_latency.rst`) | C19, c0bc94d, `make bank-latency` |
+| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.8% on the routed database | C19, c0bc94d, `make utilization` |
+| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 108,411 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | C19, c0bc94d |
+| Static IR drop | at most 3% per rail | 0.138% (1.65 mV) on VDD, 0.135% (1.62 mV) on VSS, estimate | C19, c0bc94d |
+| DC current density | technology LEF's DC limits | every strap and via within its limit | C19, c0bc94d, `make current-density` |
+| DRC | no marker | 0 markers (6,720 s) | C19, c0bc94d |
+| LVS | clean | 26 of 26 items | C19, c0bc94d |
+| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,793 cycles (bench `test=workload`) | C19, c0bc94d |
+| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | C19, c0bc94d |
+| Cells | at most 144,000 | 83,169 logic cells, buffers and ties aside (96,675 after synthesis) | C19, c0bc94d |
+| Power | none set (80 to 120 mW estimated in the specification) | 140.8 mW on the workload at the typical corner, glitch power left out, estimate | C19, c0bc94d |
 
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
 ## Closed and open
 
-Closed in C18: setup at every corner in both modes, hold in func mode, clock-pin slew, LVS, DRC
-with fill and seal ring, drop and current density, the bench, coverage and mutants, the goals and
-the own checks (scan shift, four-state reset, utilization, outline, bank latency, current density,
-signal layers, clock tree), the hand-off views (`make views`, each read back), the pad list
-(`doc/pad_list.rst`) and the integration notes (`doc/integration.rst`). Closed before it: the flow's
-estimate before routing against the sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`),
-the `pause` scenario among the sign-off's twelve bench runs and coverage in CI.
+Closed in C19: setup at every corner in both modes, hold in both modes (C18's shift-mode miss),
+clock-pin slew, LVS, DRC with fill and seal ring, drop and current density, the bench, coverage and
+mutants, the goals and the own checks (scan shift, four-state reset, utilization, outline, bank
+latency, current density, signal layers, clock tree), the hand-off views (`make views`, each read
+back), the pad list (`doc/pad_list.rst`), the integration notes (`doc/integration.rst`) and one clean
+`make signoff` within 5 h 30 min. Closed before it: the flow's estimate before routing against the
+sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`), the `pause` scenario among the
+sign-off's twelve bench runs and coverage in CI.
 
 Open:
 
-* A clean `make signoff` that passes. C18 missed hold in shift mode on one endpoint by 6 ps; the
-  shift-mode hold round (commit 330d654) mends it on C18's database (T18s, T18r), but no clean run
-  has been made with it, and so the release is not tagged.
-* The `top_layer` item of the sign-off (a fault of the tool, with `make signal-layers` standing in).
+* The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
+  `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
+  verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
+  (no signal wire above Metal5 on 108,411 routed nets, C19).
 * The ECO rounds' wire factor (1.35) covers the wire capacitance of the nets that their repairs make
-  (`make eco-wire` on C18: 24 of 671 such signal nets of 100 um and over above it, median 0.92 to
-  1.07 times the calibrated estimate), but not their resistance (1.66 times the estimate at the
+  (`make eco-wire` on C19: 24 of 675 such signal nets of 100 um and over above it, median 0.91 to
+  1.06 times the calibrated estimate), but not their resistance (1.66 times the estimate at the
   median over 300 um) nor the clock nets of the slew step (2.1 times); each round's extraction
   corrects them for the next (`runs/eco_wire.rst`).
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
@@ -93,8 +95,11 @@ open and closed item are in [runs/history.rst](runs/history.rst). The run table 
 
 ## Release
 
-Release 1.0 will be the commit whose clean `make signoff` gives the figures of this table. It is not
-tagged yet.
+Release 1.0 is commit c0bc94d, tagged `v1.0`: its clean `make signoff` (run C19) gave the figures of
+the table above, with the verdict SIGNOFF OPEN on the `tool:` row alone, so release 1.0 is not a
+signed-off chip. The README at that commit still gives C18's figures, since the run came after it;
+the later commits add C19's records, the documents and `make eco-wire`, and leave the flow's inputs
+and `make signoff` as they are.
 
 ## Tools
 
