@@ -7,7 +7,8 @@ and every setting committed, on 12 threads (``NUM_CORES`` in the Makefile). Its 
 of run C18 (``clean_18.rst``) with one change: the ECO stage ends with one hold round in shift mode on
 a fresh extraction (``flow/eco.tcl`` with ``PTX_ECO_MODE=shift``, ``scripts/eco_rounds.sh``, commit
 330d654; design review C23). The commits after 330d654 up to c0bc94d change records and documents
-only. The lane guide is off and the move stage is off the chain to the GDS, as in C17 and C18.
+only. The lane guide is off and the move stage is off the chain to the GDS, as in C17 and C18 and
+for the reason given in ``clean_17.rst``.
 
 Up to the third ECO round C19 repeats C18: the repair tables of placement, tree and global routing
 are the same line for line, and so are the lines of the three func rounds (``worst slack`` and the
