@@ -128,3 +128,8 @@ What failed or went unchecked
 * The ECO rounds' wire factor covers wire capacitance, not resistance, nor the clock nets of the slew
   step (``eco_wire.rst``).
 * The ECO and sizing stages ran at 12 threads only; the run repeats exactly at that count.
+
+CI on the records commit c0100b0 (a fresh clone, ``bash .ci/run`` with an empty HOME and only
+``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment) passed in 1,082 s on an
+otherwise idle machine, the ECO wire check's bad case among its steps, and ``make model-test`` then
+passed its 31 tests in the same clone.
