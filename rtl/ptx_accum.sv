@@ -1,15 +1,20 @@
 // Integrate-and-dump accumulators in the two-port SRAM, read on port A and written on port B two
-// cycles later. Each port keeps its own frame counter, window length and half select, and swaps
-// halves at the end of its Nth frame. A snapshot closes when every aligned port has swapped, and the
-// close is passed to the engine once the last write of the closed halves has left the pipeline, or
-// counted as an overrun if the engine is still busy. The engine then reads the closed halves
-// through the read slots that the updates leave free.
+// cycles later. Each port keeps its own frame counter and half select, and swaps halves at the end of
+// its Nth frame. The port that starts a window first takes N from WINDOW and the other port follows
+// it. A coil's first sample in a window is written and later ones are added. A snapshot closes when
+// every aligned port has swapped, and the close is passed to the engine once the last write of the
+// closed halves has left the pipeline, or counted as an overrun if the engine is still busy. The
+// engine then reads the closed halves through the read slots that the updates leave free.
+// Only rst_n clears these registers asynchronously. The engine and port resets clear them
+// synchronously, since their outputs feed the mixer, the register file and the motion port, which
+// keep running through those resets.
 
 module ptx_accum (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_n_a,
-  input  logic               rst_n_b,
+  input  logic               engine_clear,
+  input  logic               clear_a,
+  input  logic               clear_b,
   input  logic               enable_a,
   input  logic               enable_b,
   input  logic [12:0]        window,
@@ -50,7 +55,8 @@ module ptx_accum (
   // Per-port state
   logic [1:0][1:0]  state;
   logic [1:0]       frame_open;
-  logic [1:0]       first_frame;
+  logic [1:0][15:0] written;
+  logic [1:0]       whole;
   logic [1:0][12:0] frame_index;
   logic [1:0][12:0] window_len;
   logic [1:0]       half;
@@ -62,7 +68,8 @@ module ptx_accum (
 
   logic [1:0][1:0]  state_next;
   logic [1:0]       frame_open_next;
-  logic [1:0]       first_frame_next;
+  logic [1:0][15:0] written_next;
+  logic [1:0]       whole_next;
   logic [1:0][12:0] frame_index_next;
   logic [1:0][12:0] window_len_next;
   logic [1:0]       half_next;
@@ -73,10 +80,10 @@ module ptx_accum (
   logic [1:0][7:0]  quiet_next;
 
   logic [1:0] port_enable;
-  logic [1:0] port_rst_n;
+  logic [1:0] port_clear;
 
   assign port_enable = {enable_b, enable_a};
-  assign port_rst_n = {rst_n_b, rst_n_a};
+  assign port_clear = {clear_b, clear_a};
 
   // Frame events
   logic [1:0]       start_event;
@@ -90,6 +97,8 @@ module ptx_accum (
   logic [1:0]       aligned;
   logic [1:0]       arm_point;
   logic [1:0]       stopped;
+  logic [1:0][15:0] written_after;
+  logic [1:0]       window_whole;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -108,6 +117,14 @@ module ptx_accum (
         index_after[p] = frame_index[p];
       end
       half_after[p] = half[p] ^ swap[p];
+
+      // The Q pass of a coil marks it written. A start carries an I pass, so the closing window's
+      // mask is complete in the cycle of the swap.
+      written_after[p] = written[p];
+      if (mix_valid && mix_port == p[0] && mix_iq && frame_open[p]) begin
+        written_after[p][mix_coil] = 1'b1;
+      end
+      window_whole[p] = &written_after[p];
 
       // Coil 8 of the last frame of a window, half a frame before the swap
       arm_point[p] = mix_valid && (mix_port == p[0]) && !mix_iq && (mix_coil == 4'd8)
@@ -130,8 +147,8 @@ module ptx_accum (
         accept[p] = joining[p] || !(aligned[1-p] && lead[1-p] > 2'd1);
       end
 
-      // Only accepted frames count as started, so a port that keeps dropping frames times out too
-      stopped[p] = (aligned[p] || joining[p]) && !accept[p] && (quiet[p] == 8'hFF);
+      // A frame dropped by the slip rule still shows that the link runs
+      stopped[p] = (aligned[p] || joining[p]) && !start_event[p] && (quiet[p] == 8'hFF);
     end
   end
 
@@ -200,16 +217,26 @@ module ptx_accum (
         swapped_next[p] = 1'b0;
       end
       half_next[p] = half_after[p];
-      if (accept[p]) begin
-        first_frame_next[p] = (index_after[p] == '0);
-      end else begin
-        first_frame_next[p] = first_frame[p];
-      end
+
+      // A port that starts its window after the other port has started the same one takes its N
       if (accept[p] && index_after[p] == '0) begin
-        window_len_next[p] = window;
+        if (aligned[1-p] && lead[1-p] > lead[p]) begin
+          window_len_next[p] = window_len[1-p];
+        end else begin
+          window_len_next[p] = window;
+        end
       end else begin
         window_len_next[p] = window_len[p];
       end
+
+      // Coils written in this window. A cut frame leaves its dropped coils unwritten, so their
+      // first sample in a later frame is written, and a window that misses a coil is not valid.
+      if (accept[p] && index_after[p] == '0) begin
+        written_next[p] = '0;
+      end else begin
+        written_next[p] = written_after[p];
+      end
+      whole_next[p] = swap[p] ? window_whole[p] : whole[p];
 
       alone_next[p] = (state_next[p] == ALIGNED)
                    && (release_wait[1-p] || (alone[p] && !swap[p]));
@@ -220,7 +247,7 @@ module ptx_accum (
                      && (release_wait[p] || joining[p]);
 
       // Frame-start watchdog, also run for a port armed at coil 8
-      if ((state_next[p] != ALIGNED && !joining_next[p]) || accept[p]) begin
+      if ((state_next[p] != ALIGNED && !joining_next[p]) || start_event[p]) begin
         quiet_next[p] = '0;
       end else begin
         quiet_next[p] = quiet[p] + 8'd1;
@@ -245,11 +272,12 @@ module ptx_accum (
     end
   end
 
-  // Each port keeps its state in its own reset domain
+  // Port state
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [1:0] state_held;
     logic frame_open_held;
-    logic first_frame_held;
+    logic [15:0] written_held;
+    logic whole_held;
     logic [12:0] frame_index_held;
     logic [12:0] window_len_held;
     logic half_held;
@@ -259,11 +287,25 @@ module ptx_accum (
     logic joining_held;
     logic [7:0] quiet_held;
 
-    always_ff @(posedge clk or negedge port_rst_n[p]) begin
-      if (!port_rst_n[p]) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         state_held <= IDLE;
         frame_open_held <= 1'b0;
-        first_frame_held <= 1'b0;
+        written_held <= '0;
+        whole_held <= 1'b0;
+        frame_index_held <= '0;
+        window_len_held <= 13'd64;
+        half_held <= 1'b0;
+        swapped_held <= 1'b0;
+        lead_held <= '0;
+        alone_held <= 1'b0;
+        joining_held <= 1'b0;
+        quiet_held <= '0;
+      end else if (port_clear[p]) begin
+        state_held <= IDLE;
+        frame_open_held <= 1'b0;
+        written_held <= '0;
+        whole_held <= 1'b0;
         frame_index_held <= '0;
         window_len_held <= 13'd64;
         half_held <= 1'b0;
@@ -275,7 +317,8 @@ module ptx_accum (
       end else begin
         state_held <= state_next[p];
         frame_open_held <= frame_open_next[p];
-        first_frame_held <= first_frame_next[p];
+        written_held <= written_next[p];
+        whole_held <= whole_next[p];
         frame_index_held <= frame_index_next[p];
         window_len_held <= window_len_next[p];
         half_held <= half_next[p];
@@ -289,7 +332,8 @@ module ptx_accum (
 
     assign state[p] = state_held;
     assign frame_open[p] = frame_open_held;
-    assign first_frame[p] = first_frame_held;
+    assign written[p] = written_held;
+    assign whole[p] = whole_held;
     assign frame_index[p] = frame_index_held;
     assign window_len[p] = window_len_held;
     assign half[p] = half_held;
@@ -322,17 +366,21 @@ module ptx_accum (
   always_comb begin
     if (mix_start) begin
       use_product = accept[mix_port];
-      use_first = (index_after[mix_port] == '0);
+      use_first = (index_after[mix_port] == '0) || !written[mix_port][mix_coil];
       use_half = half_after[mix_port];
     end else begin
       use_product = frame_open[mix_port];
-      use_first = first_frame[mix_port];
+      use_first = !written[mix_port][mix_coil];
       use_half = half[mix_port];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_valid <= 1'b0;
+      read_valid <= 1'b0;
+      add_valid <= 1'b0;
+    end else if (engine_clear) begin
       issue_valid <= 1'b0;
       read_valid <= 1'b0;
       add_valid <= 1'b0;
@@ -387,6 +435,9 @@ module ptx_accum (
     if (!rst_n) begin
       grant_pipe <= 1'b0;
       acc_rd_valid <= 1'b0;
+    end else if (engine_clear) begin
+      grant_pipe <= 1'b0;
+      acc_rd_valid <= 1'b0;
     end else begin
       grant_pipe <= acc_rd_grant;
       acc_rd_valid <= grant_pipe;
@@ -422,14 +473,21 @@ module ptx_accum (
       pending_valid_b <= 1'b0;
       pending_half <= '0;
       pending_window <= '0;
+    end else if (engine_clear) begin
+      last_swap_len <= '0;
+      close_pipe <= '0;
+      pending_valid_a <= 1'b0;
+      pending_valid_b <= 1'b0;
+      pending_half <= '0;
+      pending_window <= '0;
     end else begin
       if (swap[0] || swap[1]) begin
         last_swap_len <= swap[1] ? window_len[1] : window_len[0];
       end
       close_pipe <= {close_pipe[1:0], close_event};
       if (close_event) begin
-        pending_valid_a <= swapped_now[0];
-        pending_valid_b <= swapped_now[1];
+        pending_valid_a <= swapped_now[0] && whole_next[0];
+        pending_valid_b <= swapped_now[1] && whole_next[1];
         pending_half <= {~half_after[1], ~half_after[0]};
         if (swap[0] || swap[1]) begin
           pending_window <= swap[1] ? window_len[1] : window_len[0];
@@ -443,6 +501,21 @@ module ptx_accum (
   // Hand-off or skip
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      close_count <= '0;
+      slip_seen <= 1'b0;
+      overrun_seen <= 1'b0;
+      snap_close <= 1'b0;
+      snap_number <= '0;
+      snap_window <= '0;
+      snap_valid_a <= 1'b0;
+      snap_valid_b <= 1'b0;
+      snap_overrun <= 1'b0;
+      snap_slip <= 1'b0;
+      snapshot_half <= '0;
+      overrun <= 1'b0;
+      slip_a <= 1'b0;
+      slip_b <= 1'b0;
+    end else if (engine_clear) begin
       close_count <= '0;
       slip_seen <= 1'b0;
       overrun_seen <= 1'b0;

@@ -1,8 +1,11 @@
-// Coefficient store: 256x32 SRAM shared by the filter broadcast and the SPI coefficient access
+// Coefficient store: 256x32 SRAM shared by the filter broadcast and the SPI coefficient access.
+// The coefficients survive an engine reset, and the register file waits on the acks through one, so
+// the engine reset clears the controls synchronously and never cuts an SRAM access.
 
 module ptx_coef (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
 
   // tap reads from the sequencer, broadcast to the lanes two cycles later
   input  logic        tap_read,
@@ -39,6 +42,17 @@ module ptx_coef (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sram_enable   <= 1'b0;
+      sram_write    <= 1'b0;
+      sram_addr     <= '0;
+      sram_wdata    <= '0;
+      tap_pending   <= 1'b0;
+      reg_pending   <= 1'b0;
+      tap_returning <= 1'b0;
+      reg_returning <= 1'b0;
+      coef_wr_ack   <= 1'b0;
+      coef_rd_ack   <= 1'b0;
+    end else if (clear) begin
       sram_enable   <= 1'b0;
       sram_write    <= 1'b0;
       sram_addr     <= '0;

@@ -5,6 +5,8 @@ module ptx_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        engine_clear,
   input  logic        scan_en,
 
   input  logic [3:0]  cov_shift,
@@ -132,6 +134,8 @@ module ptx_engine #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .core_rst_n           (core_rst_n),
+    .engine_clear         (engine_clear),
     .cov_shift            (cov_shift),
     .mean_shift           (mean_shift),
     .phase_shift          (phase_shift),
@@ -394,7 +398,8 @@ module ptx_engine #(
   // Coefficients
   ptx_coef u_coef (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
+    .clear        (engine_clear),
     .tap_read     (tap_read),
     .tap_addr     (tap_addr),
     .tap_word     (tap_word),
@@ -412,6 +417,8 @@ module ptx_engine #(
   ptx_normalizer u_normalizer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .core_rst_n      (core_rst_n),
+    .engine_clear    (engine_clear),
     .scan_en         (scan_en),
     .start           (norm_start),
     .band            (norm_band),

@@ -9,8 +9,8 @@
 module ptx_mixer (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_n_a,
-  input  logic               rst_n_b,
+  input  logic               clear_a,
+  input  logic               clear_b,
   input  logic [31:0]        nco_a,
   input  logic [31:0]        nco_b,
 
@@ -37,7 +37,7 @@ module ptx_mixer (
   output logic signed [19:0] mix_value
 );
 
-  logic [1:0]        port_rst_n;
+  logic [1:0]        port_clear;
   logic [1:0][31:0]  nco;
   logic [1:0]        fifo_empty;
   logic [1:0]        fifo_start;
@@ -46,7 +46,7 @@ module ptx_mixer (
   logic [1:0][15:0]  fifo_q;
   logic [1:0]        fifo_read;
 
-  assign port_rst_n = {rst_n_b, rst_n_a};
+  assign port_clear = {clear_b, clear_a};
   assign nco = {nco_b, nco_a};
   assign fifo_empty = {empty_b, empty_a};
   assign fifo_start = {start_b, start_a};
@@ -108,6 +108,8 @@ module ptx_mixer (
   end
 
   // FIFO heads, cleared with their own port
+  // A port reset clears them synchronously, since the grants and head registers drive the other
+  // port's FIFO read and the shared word registers within the cycle.
   for (genvar p = 0; p < 2; p++) begin : g_head
     logic        valid_held;
     logic        start_held;
@@ -117,8 +119,14 @@ module ptx_mixer (
     logic [15:0] i_held;
     logic [15:0] q_held;
 
-    always_ff @(posedge clk or negedge port_rst_n[p]) begin
-      if (!port_rst_n[p]) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_held <= 1'b0;
+        start_held <= 1'b0;
+        grant_held <= 1'b0;
+        grant_last_held <= 1'b0;
+        coil_held <= '0;
+      end else if (port_clear[p]) begin
         valid_held <= 1'b0;
         start_held <= 1'b0;
         grant_held <= 1'b0;
@@ -146,8 +154,10 @@ module ptx_mixer (
     if (p == 0) begin : g_select
       logic select_b_held;
 
-      always_ff @(posedge clk or negedge port_rst_n[p]) begin
-        if (!port_rst_n[p]) begin
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_b_held <= 1'b1;
+        end else if (port_clear[p]) begin
           select_b_held <= 1'b1;
         end else begin
           select_b_held <= !grant_next[p];
@@ -296,8 +306,15 @@ module ptx_mixer (
       assign advance = grant_last[1] && !grant[0];
     end
 
-    always_ff @(posedge clk or negedge port_rst_n[p]) begin
-      if (!port_rst_n[p]) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_phase <= '0;
+        pending_cos <= 16'sd32767;
+        pending_sin <= '0;
+        phase_held <= '0;
+        cos_held <= 16'sd32767;
+        sin_held <= '0;
+      end else if (port_clear[p]) begin
         pending_phase <= '0;
         pending_cos <= 16'sd32767;
         pending_sin <= '0;

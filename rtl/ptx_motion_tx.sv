@@ -2,11 +2,13 @@
 // register is enabled on the rising core_clk edge that falls half way through mo_clk's high phase,
 // which puts the data change a cycle and a half ahead of the capturing mo_clk edge. A sample is sent
 // as eight bytes, most significant first, with the trigger and gate taken from its status bits.
+// Only rst_n clears the port asynchronously. An engine reset clears it on the launch edge, so the
+// receiver never sees a change off that phase, and a sample counts once its last byte is launched.
 
 module ptx_motion_tx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        clock_rst_n,
+  input  logic        engine_clear,
   input  logic        scan_en,
 
   input  logic        sample_valid,
@@ -26,8 +28,8 @@ module ptx_motion_tx (
 );
 
   // Forwarded clock
-  always_ff @(negedge clk or negedge clock_rst_n) begin
-    if (!clock_rst_n) begin
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mo_clk <= 1'b0;
     end else begin
       mo_clk <= ~mo_clk;
@@ -36,12 +38,12 @@ module ptx_motion_tx (
 
   // Launch phase
   // A rising-edge copy of the divider gives the enables a full cycle instead of the half cycle from
-  // the falling-edge flop. Both leave reset on the same release of clock_rst_n, so the copy is high
+  // the falling-edge flop. Both leave reset on the same release of rst_n, so the copy is high
   // in exactly the cycles that end half way through mo_clk's high phase.
   logic launch;
 
-  always_ff @(posedge clk or negedge clock_rst_n) begin
-    if (!clock_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       launch <= 1'b1;
     end else begin
       launch <= !launch;
@@ -77,6 +79,9 @@ module ptx_motion_tx (
   // Port registers
   logic trigger_bit;
   logic gate_bit;
+  logic port_clear;
+
+  assign port_clear = launch && engine_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,8 +94,18 @@ module ptx_motion_tx (
       mo_cardiac_trig <= 1'b0;
       mo_resp_gate <= 1'b0;
       sample_sent <= 1'b0;
-    end else begin
+    end else if (port_clear) begin
+      remaining <= '0;
+      trigger_bit <= 1'b0;
+      gate_bit <= 1'b0;
+      sample_number <= '0;
+      mo_valid <= 1'b0;
+      mo_data <= '0;
+      mo_cardiac_trig <= 1'b0;
+      mo_resp_gate <= 1'b0;
       sample_sent <= 1'b0;
+    end else begin
+      sample_sent <= shift && (remaining == 4'd1);
       if (load) begin
         remaining <= 4'd8;
         trigger_bit <= sample_bytes[10];
@@ -109,12 +124,13 @@ module ptx_motion_tx (
         mo_valid <= 1'b0;
         mo_data <= '0;
         mo_cardiac_trig <= 1'b0;
-        sample_sent <= 1'b1;
       end
     end
   end
 
   // Close-to-last-byte count
+  // sample_cycles is taken with the last byte's launch and kept through an engine reset, since the
+  // register file takes it with sample_sent in the next cycle.
   logic        counting;
   logic [15:0] cycle_count;
 
@@ -123,6 +139,9 @@ module ptx_motion_tx (
       counting <= 1'b0;
       cycle_count <= '0;
       sample_cycles <= '0;
+    end else if (engine_clear) begin
+      counting <= 1'b0;
+      cycle_count <= '0;
     end else begin
       if (snap_close) begin
         counting <= 1'b1;

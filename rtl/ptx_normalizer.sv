@@ -6,6 +6,8 @@
 module ptx_normalizer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        engine_clear,
   input  logic        scan_en,
   input  logic        start,
   input  logic        band,
@@ -1142,14 +1144,9 @@ module ptx_normalizer (
       window_count_q  <= '0;
       refractory_q    <= '0;
       prev_out_q      <= 16'sd32767;
-      sample_valid    <= 1'b0;
-      sample_bytes    <= '0;
-      event_trigger   <= 1'b0;
       trigger_q       <= 1'b0;
       gate_q          <= 1'b0;
     end else begin
-      sample_valid  <= 1'b0;
-      event_trigger <= 1'b0;
 
       // Tracker and polarity over three cycles, to keep the compare chain short
       if (state_q == ST_PREPARE) begin
@@ -1168,9 +1165,6 @@ module ptx_normalizer (
       end
 
       if (state_q == ST_SAMPLE) begin
-        sample_valid  <= 1'b1;
-        sample_bytes  <= {snap_number, out_c_q, out_r, status};
-        event_trigger <= trigger_q;
         prev_out_q    <= out_c_q;
 
         if (trigger_q) begin
@@ -1188,6 +1182,27 @@ module ptx_normalizer (
         end else if (polarity_window != 16'd0) begin
           window_count_q <= window_count_next[15:0];
         end
+      end
+    end
+  end
+
+  // Sample and trigger out
+  // These leave the engine for the motion port and the register file, which run on through an
+  // engine reset, so the reset clears them synchronously.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid  <= 1'b0;
+      sample_bytes  <= '0;
+      event_trigger <= 1'b0;
+    end else if (engine_clear) begin
+      sample_valid  <= 1'b0;
+      sample_bytes  <= '0;
+      event_trigger <= 1'b0;
+    end else begin
+      sample_valid  <= (state_q == ST_SAMPLE);
+      event_trigger <= (state_q == ST_SAMPLE) && trigger_q;
+      if (state_q == ST_SAMPLE) begin
+        sample_bytes <= {snap_number, out_c_q, out_r, status};
       end
     end
   end

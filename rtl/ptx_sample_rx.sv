@@ -11,6 +11,8 @@ module ptx_sample_rx (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        chip_rst_n,
+  input  logic        core_clear,
   input  logic        scan_en,
   input  logic        word_read,
   output logic        word_empty,
@@ -101,8 +103,12 @@ module ptx_sample_rx (
     .q     (overflow_synced)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The register file runs on through a port reset, so the report is cleared synchronously
+  always_ff @(posedge core_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      overflow_seen <= 1'b0;
+      overflow <= 1'b0;
+    end else if (core_clear) begin
       overflow_seen <= 1'b0;
       overflow <= 1'b0;
     end else begin

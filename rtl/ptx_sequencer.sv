@@ -10,6 +10,8 @@ module ptx_sequencer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               core_rst_n,
+  input  logic               engine_clear,
 
   // configuration
   input  logic [3:0]         cov_shift,
@@ -1018,10 +1020,8 @@ module ptx_sequencer #(
       hist_ptr            <= '0;
       parity              <= 1'b0;
       seed                <= SEED_RESET;
-      event_saturation    <= 1'b0;
     end else begin
       norm_start       <= 1'b0;
-      event_saturation <= 1'b0;
       if (acc_clip) begin
         hist_sat <= 1'b1;
       end
@@ -1107,7 +1107,6 @@ module ptx_sequencer #(
           end
         end
         S_FINISH: begin
-          event_saturation <= hist_sat || pow_sat;
           hist_ptr         <= hist_ptr + 7'd1;
           parity           <= !parity;
           seed             <= (seed >> 1) ^ (seed[0] ? SEED_TAPS : 32'd0);
@@ -1142,6 +1141,19 @@ module ptx_sequencer #(
   assign lane_phase_start = rf_loaded;
   assign clear_addr       = clear_count;
   assign busy             = state != S_IDLE;
+
+  // Saturation event
+  // It leaves the engine for the register file, which runs on through an engine reset, so the reset
+  // clears it synchronously.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_saturation <= 1'b0;
+    end else if (engine_clear) begin
+      event_saturation <= 1'b0;
+    end else begin
+      event_saturation <= (state == S_FINISH) && (hist_sat || pow_sat);
+    end
+  end
 
   // Checks
   always_ff @(posedge clk) begin

@@ -2,7 +2,9 @@
 // data bits are counted on spi_sclk. A finished write flips a toggle that the core synchronizes, and
 // the word is held until the next write, so spi_cs_n may rise before the core has taken it. A read
 // flips its own toggle at the last command bit, the core fetches the register during the
-// turnaround byte, and the shifter loads the result at the last turnaround bit.
+// turnaround byte, and the shifter loads the result at the last turnaround bit. After rst_n the
+// shifter stays in reset until the core has seen spi_cs_n high, so a transfer that was already
+// running when rst_n rose is ignored to its end.
 
 module ptx_spi (
   input  logic        spi_sclk,
@@ -13,6 +15,8 @@ module ptx_spi (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        cs_n,
+  output logic        armed,
   output logic        write_valid,
   output logic [6:0]  write_addr,
   output logic [31:0] write_data,
@@ -21,8 +25,9 @@ module ptx_spi (
   input  logic [31:0] read_data
 );
 
-  // There is no free-running clock in this domain to release a reset synchronizer, so both resets
-  // act directly. spi_sclk is low whenever rst_n or spi_cs_n changes, so no release meets an edge.
+  // There is no free-running clock in this domain to release a reset synchronizer, so the resets
+  // act directly. The shifter leaves reset only when spi_cs_n falls with the slave armed, and
+  // spi_sclk is low then. rst_n may rise within a transfer, but the held words then see no request.
 
   // Shifter, cleared while spi_cs_n is high
   logic [5:0]  bit_count;
@@ -85,6 +90,24 @@ module ptx_spi (
       spi_miso <= 1'b0;
     end else begin
       spi_miso <= command_read && bit_count >= 6'd16 && bit_count < 6'd48 && shift[31];
+    end
+  end
+
+  // Armed once spi_cs_n has been high since rst_n
+  logic cs_n_synced;
+
+  ptx_sync u_cs_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (cs_n),
+    .q     (cs_n_synced)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (cs_n_synced) begin
+      armed <= 1'b1;
     end
   end
 

@@ -143,13 +143,29 @@ module ptx_top #(
   logic rst_n_accum_a;
   logic rst_n_accum_b;
   logic spi_shift_rst_n;
+  logic spi_armed;
+  logic engine_clear;
+  logic port_a_clear;
+  logic port_b_clear;
+  logic accum_a_clear;
+  logic accum_b_clear;
 
   assign port_a_rst_n_async = rst_n_pad && (test_mode_core || !reset_a);
   assign port_b_rst_n_async = rst_n_pad && (test_mode_core || !reset_b);
   assign engine_rst_n_async = rst_n_pad && (test_mode_core || !reset_engine);
   assign accum_a_rst_n_async = rst_n_pad && (test_mode_core || !(reset_engine || reset_a));
   assign accum_b_rst_n_async = rst_n_pad && (test_mode_core || !(reset_engine || reset_b));
-  assign spi_shift_rst_n = rst_n_pad && (test_mode_core || !spi_cs_n_core);
+  assign spi_shift_rst_n = rst_n_pad && (test_mode_core || (spi_armed && !spi_cs_n_core));
+
+  // Synchronous clears
+  // Registers whose outputs reach logic that runs on through a CONTROL reset are cleared on the
+  // clock instead. The reset bit starts the clear in its own cycle, and the synchronizer's output
+  // holds it until the domain's release.
+  assign engine_clear = !rst_n_engine || (reset_engine && !test_mode_core);
+  assign port_a_clear = !rst_n_core_a || (reset_a && !test_mode_core);
+  assign port_b_clear = !rst_n_core_b || (reset_b && !test_mode_core);
+  assign accum_a_clear = !rst_n_accum_a || ((reset_engine || reset_a) && !test_mode_core);
+  assign accum_b_clear = !rst_n_accum_b || ((reset_engine || reset_b) && !test_mode_core);
 
   ptx_reset_sync u_rst_core (
     .clk       (clk),
@@ -230,6 +246,8 @@ module ptx_top #(
     .data       (sa_data_core),
     .core_clk   (clk),
     .core_rst_n (rst_n_core_a),
+    .chip_rst_n (rst_n_core),
+    .core_clear (port_a_clear),
     .scan_en    (scan_en_core),
     .word_read  (read_a),
     .word_empty (empty_a),
@@ -247,6 +265,8 @@ module ptx_top #(
     .data       (sb_data_core),
     .core_clk   (clk),
     .core_rst_n (rst_n_core_b),
+    .chip_rst_n (rst_n_core),
+    .core_clear (port_b_clear),
     .scan_en    (scan_en_core),
     .word_read  (read_b),
     .word_empty (empty_b),
@@ -271,8 +291,8 @@ module ptx_top #(
   ptx_mixer u_mixer (
     .clk       (clk),
     .rst_n     (rst_n_core),
-    .rst_n_a   (rst_n_core_a),
-    .rst_n_b   (rst_n_core_b),
+    .clear_a   (port_a_clear),
+    .clear_b   (port_b_clear),
     .nco_a     (nco_a),
     .nco_b     (nco_b),
     .empty_a   (empty_a),
@@ -319,9 +339,10 @@ module ptx_top #(
 
   ptx_accum u_accum (
     .clk          (clk),
-    .rst_n        (rst_n_engine),
-    .rst_n_a      (rst_n_accum_a),
-    .rst_n_b      (rst_n_accum_b),
+    .rst_n        (rst_n_core),
+    .engine_clear (engine_clear),
+    .clear_a      (accum_a_clear),
+    .clear_b      (accum_b_clear),
     .enable_a     (enable_a),
     .enable_b     (enable_b),
     .window       (window),
@@ -379,6 +400,8 @@ module ptx_top #(
   ptx_engine #(.LANES(LANES)) u_engine (
     .clk              (clk),
     .rst_n            (rst_n_engine),
+    .core_rst_n       (rst_n_core),
+    .engine_clear     (engine_clear),
     .scan_en          (scan_en_core),
     .cov_shift        (cov_shift),
     .mean_shift       (mean_shift),
@@ -426,8 +449,8 @@ module ptx_top #(
 
   ptx_motion_tx u_motion_tx (
     .clk             (clk),
-    .rst_n           (rst_n_engine),
-    .clock_rst_n     (rst_n_core),
+    .rst_n           (rst_n_core),
+    .engine_clear    (engine_clear),
     .scan_en         (scan_en_core),
     .sample_valid    (sample_valid),
     .sample_bytes    (sample_bytes),
@@ -459,6 +482,8 @@ module ptx_top #(
     .hold_rst_n  (rst_n_pad),
     .core_clk    (clk),
     .core_rst_n  (rst_n_core),
+    .cs_n        (spi_cs_n_core),
+    .armed       (spi_armed),
     .write_valid (spi_write_valid),
     .write_addr  (spi_write_addr),
     .write_data  (spi_write_data),
