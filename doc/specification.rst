@@ -441,8 +441,11 @@ mo_clk    port mo_clk, core_clk divided by 2  16.667 ns        none
 ========  ==================================  ===============  ===============
 
 The four pad clocks are asynchronous to one another. Every crossing uses a synchronizer, a Gray
-pointer or a toggle handshake, and is bounded in the SDC by a set_max_delay of at most the receiving
-clock's period with a false hold path. Clock groups are not used.
+pointer or a toggle handshake, and is bounded in the SDC by a set_max_delay with a false hold path.
+The bound is the shorter of the two clocks' periods, because a Gray pointer can change on two
+consecutive edges of its own clock (the mixer reads a FIFO in back-to-back core cycles) and all its
+bits must land between them. Only the SPI read word, which is held from the turnaround byte until it
+is shifted out, takes the receiving spi_sclk period. Clock groups are not used.
 
 mo_clk toggles on the falling edge of core_clk. The motion registers run on core_clk with an enable
 that is high in the core cycle that starts half way through mo_clk's high phase, so the data changes

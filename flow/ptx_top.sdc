@@ -158,7 +158,10 @@ if {$mode ne "shift"} {
   set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 }
 
-# Crossings are bounded by the receiving period without clock latency, and have no hold check
+# Crossings are bounded by the shorter of the two periods without clock latency, and have no hold
+# check. A Gray pointer can change on consecutive edges of its own clock, so its bits must land within
+# that clock's period too. Only the held SPI read word takes the receiving period.
+set crossing_period [expr {min($core_period, $sample_period)}]
 # sa_clk to core_clk: FIFO write pointer in Gray code and the words it qualifies
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks sa_clk] -to [get_clocks core_clk]
 # sa_clk to core_clk: synchronized, no hold relation
@@ -168,11 +171,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks sb_clk] -to [
 # sb_clk to core_clk: synchronized, no hold relation
 set_false_path -hold -from [get_clocks sb_clk] -to [get_clocks core_clk]
 # core_clk to sa_clk: FIFO read pointer in Gray code, port reset and enable
-set_max_delay $sample_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sa_clk]
+set_max_delay $crossing_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sa_clk]
 # core_clk to sa_clk: synchronized, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sa_clk]
 # core_clk to sb_clk: FIFO read pointer in Gray code, port reset and enable
-set_max_delay $sample_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sb_clk]
+set_max_delay $crossing_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sb_clk]
 # core_clk to sb_clk: synchronized, no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sb_clk]
 # spi_sclk to core_clk: request toggle and the held address and data it qualifies
