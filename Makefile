@@ -38,7 +38,7 @@ GDS_INPUTS = $(WORK)/size.stamp scripts/gds_finish.py
 PTX_ECO_TCL ?=
 FUNCTION_JOBS ?= 4
 
-.PHONY: synth floorplan place place-global cts route gds eco size move early signoff check-floorplan check-floorplan-bad check-guide-bad images \
+.PHONY: synth floorplan place place-global cts route gds eco size move early signoff record check-floorplan check-floorplan-bad check-guide-bad images \
   cells clean-flow
 
 synth:
@@ -140,9 +140,10 @@ SIGNOFF_OUTPUTS = PHYS_IR=build/signoff/ptx_top/ir \
   PHYS_SPEF_SLOW=build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef \
   PHYS_SPEF_FAST=build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers clock-tree
-# The sign-off writes its figures to runs/signoff.csv (--record), since its record check holds a run
-# to the figures of the last recorded one and a rebuilt chip is the new record
-SIGNOFF_ARGS = --record
+# The record check holds a run to the figures committed in runs/signoff.csv. After a change that moves
+# them, make record renews the file from the checks that give the figures, and the file is committed.
+SIGNOFF_ARGS =
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions,record
 signoff: gds
 	@status=0; start=$$(date +%s); \
 	signoff run signoff/ptx_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -160,6 +161,9 @@ signoff: gds
 	echo "views $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
 	  >> $(WORK)/stage_times.txt; \
 	exit $$status
+
+record: gds
+	signoff run signoff/ptx_top.toml -j $(NUM_CORES) --only $(RECORD_CHECKS) --record --out build/signoff/record
 
 check-floorplan: $(PLACE_STAGE)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/config.mk --odb $(RESULTS)/3_place.odb \

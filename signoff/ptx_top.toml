@@ -84,14 +84,28 @@ from = ["u_regs/*"]
 to = ["u_spi/shift"]
 reason = "read data is fetched during the turnaround byte and stays unchanged until spi_sclk loads it"
 
-# SPI: spi_sclk runs only during a transfer, so the SPI logic has no reset synchronizer. rst_n and
-# spi_cs_n reset it directly, and spi_sclk is low whenever either changes.
+# SPI: spi_sclk runs only during a transfer, so the SPI logic has no reset synchronizer. rst_n, spi_cs_n
+# and the core's armed flag reset it directly.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_spi/*"]
 modes = ["func"]
-reason = "asynchronous reset of the SPI logic, released while spi_sclk is low and before its first edge"
+reason = "asynchronous reset of the SPI logic. The shifter leaves reset only when spi_cs_n falls with the slave armed, while spi_sclk is low. The held words leave reset with rst_n, but their inputs equal their outputs while the shifter is held, so a release next to an spi_sclk edge changes nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi/u_cs_sync/*"]
+modes = ["func"]
+reason = "spi_cs_n seen by the core, to arm the SPI slave after rst_n"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi/armed"]
+to = ["u_spi/*"]
+modes = ["func"]
+reason = "the armed flag rises only while spi_cs_n is high, when it holds the shifter in reset anyway, and falls only with rst_n, which clears the shifter directly"
 
 # Resets: rst_n and the port reset bits reach every other domain through its reset synchronizer.
 # The engine reset bit stays in core_clk, so it is no crossing. Shift mode only shifts the chains,
