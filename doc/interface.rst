@@ -47,7 +47,9 @@ hold coil k (0 to 15) as I[15:8], I[7:0], Q[15:8], Q[7:0]. Port A carries coils 
 and port B coils 16 to 31.
 
 The receiver starts a frame at every byte with ``frame`` high, even inside a frame, and then drops
-the partial frame's remaining coils. Bytes before the first ``frame`` are ignored. Setup and hold at
+the partial frame's remaining coils, the coil in progress included. Bytes before the first ``frame``
+are ignored. A coil whose last byte is taken on the last rising edge before the port's clock stops
+reaches the core after the clock's next rising edge. Setup and hold at
 the pins are 4.5 ns maximum and 1.0 ns minimum input delay against the port's own clock.
 
 Motion port
@@ -76,10 +78,10 @@ Bit  Status
 11   polarity bit ``pol`` used for this sample
 10   cardiac trigger
 9    respiratory gate
-8    overrun: at least one window was skipped since the previous sample
+8    overrun: at least one window was skipped since the previous snapshot closed
 7    history saturation in this snapshot
 6    power-step saturation in this snapshot
-5    slip: a frame was dropped by either port since the previous sample
+5    slip: a frame was dropped by either port since the previous snapshot closed
 4:0  zero
 ===  ==================================================================================
 
@@ -87,7 +89,9 @@ Bit  Status
 takes the sample's gate bit with its first byte and holds it until the next sample. Both are low
 after reset.
 
-The data and ``mo_valid`` change on a rising core_clk edge half way through mo_clk's high phase.
+The data, ``mo_valid``, ``mo_cardiac_trig`` and ``mo_resp_gate`` change on a rising core_clk edge
+half way through mo_clk's high phase. An engine reset clears them on the first such edge while it is
+set, and only ``rst_n`` clears them at once.
 Against mo_clk at the pins the output delay budget is 7.5 ns maximum and -1.0 ns minimum, into 10 pF.
 
 SPI
@@ -136,7 +140,7 @@ Address  Name          Access  Fields                                           
 0x0A     COEF_DATA     RW      31:16 cardiac tap, 15:0 respiratory tap                        --
 0x0B     IRQ_ENABLE    RW      bits as IRQ_STATUS                                             0
 0x0C     IRQ_STATUS    R/W1C   0 sample, 1 trigger, 2 overrun, 3 slip, 4 FIFO overflow,       0
-                               5 saturation
+                               5 saturation (history or power step)
 0x0D     SNAPSHOT      R       15:0 number of the last motion sample, 31:16 OVERRUNS          0
 0x0E     SLIPS         R       15:0 port A frames dropped, 31:16 port B frames dropped        0
 0x0F     LAST_CYCLES   R       15:0 core cycles from the last window close to the last byte   0
@@ -147,8 +151,10 @@ N_min is 64 for four to six lanes and 96 for three. A write of COEF_DATA stores 
 COEF_ADDR in the coefficient SRAM and then increments COEF_ADDR (8 bits, wrapping). A read of
 COEF_DATA returns the word at COEF_ADDR. The counters in SNAPSHOT and SLIPS saturate and are cleared
 by reset only. An interrupt status bit is set by its event and cleared by writing 1 to it, and
-``irq_n`` is low while any enabled status bit is set. The sample bit is set when the last byte of a
-motion sample has been sent.
+``irq_n`` is low while any enabled status bit is set. The sample bit is set, and SNAPSHOT and
+LAST_CYCLES take the sample's figures, in the core cycle after the sample's last byte is put on
+``mo_data``, and an engine reset that follows does not undo them. The trigger and saturation bits are set with the
+motion sample that carries them, before its first byte.
 
 Requests that meet
 ------------------
@@ -164,11 +170,14 @@ Read and write of one accumulator              never in one cycle: a word is rea
                                                word comes a frame later
 Lane read and SPI coefficient write            the lane read first; the write waits for the next
                                                cycle with no read (at most one cycle)
+Lane read and SPI coefficient read             the lane read first; the SPI read waits for the
+                                               next free cycle
 Coefficient write to the active set            allowed; taps read before the write see the old
                                                word, later ones the new word
 CONTROL.coef_set change                        taken at the next snapshot start
-Register write against engine use              WINDOW is taken by each port at its next window
-                                               start, NCO words at the next frame (one frame
+Register write against engine use              WINDOW is taken at the next window start of the
+                                               port that starts that window first, for both
+                                               ports' windows, NCO words at the next frame (one frame
                                                later if written in the last four core cycles
                                                before the frame's last coil is mixed), every
                                                other engine field at the next snapshot start
@@ -203,7 +212,7 @@ No port accepts a transfer while the logic behind it is in reset. A sample port 
 bytes, and a port that leaves reset starts with the next byte with ``frame`` high, then waits for
 alignment. The motion port sends nothing while the engine is in reset; a sample cut short by a reset
 ends with ``mo_valid`` low and is not completed. The SPI slave ignores transfers while ``rst_n`` is
-low. An SPI write to CONTROL that sets the engine reset takes effect in full; the register file keeps
+low, and a transfer in progress when ``rst_n`` rises is ignored to its end. An SPI write to CONTROL that sets the engine reset takes effect in full; the register file keeps
 its contents in every reset but ``rst_n``.
 
 After ``rst_n`` rises, the first rising edge of each clock may be lost to its reset synchronizer.

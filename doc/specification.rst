@@ -73,12 +73,15 @@ Motion value                16       integer
 Data flow
 ---------
 
+'After reset' means after ``rst_n`` or an engine reset.
+
 Mixer
 ~~~~~
 
 Each port has a 32-bit phase accumulator. It is cleared by the port's reset and advances by the
 port's frequency word (``NCO_A``, ``NCO_B``) after the last coil of every frame that the receiver
-delivers, so all 16 coils of a frame see the same phase. The phase's top 10 bits index a full-wave
+delivers, whether or not the port is enabled, so all 16 coils of a frame see the same phase. A frame
+cut by a new frame marker does not advance the phase. The phase's top 10 bits index a full-wave
 sine table::
 
     sin_table[k] = round(32767 * sin(2 * pi * k / 1024)),   k = 0 .. 1023
@@ -106,10 +109,11 @@ Accumulators and windows
 
 The accumulators are 32-bit words in the two-port 256x32 SRAM, read on port A and written on port B.
 The address is ``{1'b0, half, port, coil[3:0], iq}``. Each port has its own frame counter (0 to N-1)
-and its own half select. The first frame of a window writes the product, every later frame adds it
-(32-bit wrap never occurs, since 2^19 * 4096 = 2^31). At its Nth frame a port swaps halves. The
-window length N comes from the ``WINDOW`` register and is taken by each port at the start of each of
-its windows.
+and its own half select. The first product of each coil in a window is written and every later one
+is added (32-bit wrap never occurs, since 2^19 * 4096 = 2^31). At its Nth frame a port swaps halves.
+The window length N comes from the ``WINDOW`` register and is taken once for both ports: the port
+that starts a window first takes it at that start, and the other port takes the same N when it
+starts its window of that snapshot.
 
 A port is *aligned* when it is enabled, out of reset and counting windows. After ``rst_n`` or an
 engine reset every enabled port starts its first window at its next frame. After a port's own reset,
@@ -117,14 +121,18 @@ or when it is enabled while the other port is aligned, the port discards its fra
 aligned port takes coil 8 of the last frame of its window, half a frame before that port swaps. The
 waiting port then starts its first window with its next frame, which is the frame that starts
 nearest (within 320 ns) to the aligned port's new window. While it waits its coils are flagged
-invalid. When no other port is aligned it starts at its next frame.
+invalid. When no other port is aligned it starts at its next frame, and it joins the other port's
+window if that port has started only the first frame of it by then.
 
 A snapshot closes when every aligned port has swapped for that window. If one port swaps a second
 time before the other has swapped once, the slip rule below has failed to hold them together, and
 the late port is realigned as after its own reset.
 
 A frame starts when the accumulators take its coil 0 and ends when they take its coil 15, and a
-port swaps at the end of its Nth frame. The two ports' frames have no fixed phase and may drift apart.
+port swaps at the end of its Nth frame. A new frame marker inside a frame cuts it (see the receiver
+in :doc:`interface`). The cut frame ends there and counts toward N, the coils it dropped get nothing
+from it, and a window whose Nth frame is cut ends at the cut. A window in which some coil of a port
+gets no product at all is invalid for that port, as if the port had not been aligned for it. The two ports' frames have no fixed phase and may drift apart.
 Each port counts the frames it has started. A port that joins the other port's window takes that
 port's count at the start of the window. A port does not start a frame while its count is already higher than the
 other aligned port's. Instead the frame is dropped (no accumulation, no count) and the port's slip
@@ -135,9 +143,10 @@ difference one frame is dropped each time the drift passes a whole frame.
 A port that starts no frame for 256 core cycles (about three frame times) loses its alignment, so that a
 stopped digitizer link cannot hold the other port back. Its window is invalid, and it rejoins as after
 its own reset when its frames resume. Until then the running port counts as ahead, so a frame or two of
-it can be dropped as slips, and the motion samples of that time carry the slip bit. Frames dropped by the
-slip rule do not count as started. A port
-that has been released to join but starts no frame within 256 core cycles goes back to waiting.
+it can be dropped as slips, and the motion samples of that time carry the slip bit. A frame that the
+slip rule drops counts as a start for this timeout, though not toward N, so the running port keeps its
+window. A port that has been released to join but starts no frame within 256 core cycles goes back to
+waiting.
 
 Snapshot numbers count window closes from 0 after reset or engine reset (16 bits, wrapping).
 A window that closes while the engine is still busy with the previous snapshot is skipped. Its
@@ -156,8 +165,9 @@ The sequencer reads the closed halves through free read slots of the accumulator
 ``hist_gain`` (0 to 4) is a field of ``SHIFTS``. A half-scale tone (amplitude 16,384) at phase 0 gives
 mixer products of 2^17, a 64-sample sum of 2^23 and h = 2^13 at ``hist_gain`` = 0, and a full-scale
 tone fits with no clipping at every N. A sample that clips sets the history saturation bit of the motion sample and
-``IRQ_STATUS.saturation``. Coils of a port that was not aligned for the whole window get h = 0 and the
-port's valid bit in the motion sample is clear.
+``IRQ_STATUS.saturation``. Coils of a port that was not aligned for the whole window, or that is
+disabled or reset before the snapshot closes, get h = 0, and the port's valid bit in the motion sample
+is clear.
 
 The history is a circular buffer of 128 samples per coil. ``hist_ptr`` (7 bits) counts processed
 snapshots and selects the slot that the new sample goes into. Samples at or before reset are zero.
@@ -311,14 +321,16 @@ than a quarter, ``pol`` flips::
 
     if neg > pos + (pos >> 2) then pol = ~pol
 
-M = 0 freezes the polarity. The cardiac trigger fires when ``out_c`` rises through ``threshold``,
+A window ends at the first snapshot at which its count reaches M, so a smaller M ends the current
+window at the next snapshot. M = 0 freezes the polarity. The cardiac trigger fires when ``out_c`` rises through ``threshold``,
 unless the refractory count is running::
 
     trig = (prev < threshold) and (out_c >= threshold) and (refractory == 0)
     refractory = trig ? REFRACTORY : max(refractory - 1, 0)
     prev = out_c                                      (32767 after reset)
 
-The respiratory gate is ``gate_lo <= out_r <= gate_hi``. Every comparison is signed.
+The respiratory gate is ``gate_lo <= out_r <= gate_hi``. Every comparison is signed. ``pol``, the
+refractory count and the window's snapshot count are 0 after reset.
 
 Lane engine
 -----------
