@@ -232,6 +232,7 @@ include flow/phys_checks.mk
 include flow/gds.mk
 include flow/views.mk
 include flow/package.mk
+include flow/reset_checks.mk
 
 # Model, cases and the function checks of the sign-off
 .PHONY: model-test cases function ci
@@ -245,7 +246,8 @@ function:
 	signoff run signoff/ptx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # Continuous integration: model, bench, mutants and coverage, the flow through detailed placement, early
-# sign-off and the floorplan check with its bad case, and the ECO wire factor check's bad case
+# sign-off and the floorplan check with its bad case, the ECO wire factor check's bad case, and the reset
+# crossing check with its bad case
 ci:
 	$(MAKE) --no-print-directory model-test function early check-floorplan check-floorplan-bad check-guide-bad eco-wire-bad \
-	  PLACE_STAGE=place-global
+	  reset-crossings-bad reset-crossings PLACE_STAGE=place-global
