@@ -731,8 +731,9 @@ class Domains:
             for index, key in enumerate(self.keys):
                 if any(self.evaluate(bit, assignment, memo) == polarity for bit, polarity in key):
                     asserted.add(index)
+            # Neither the pins' receivers nor the macros' contents keep their state through the chip reset
             if any(assignment.get(bit) == reset_level for bit in reset_bits):
-                asserted.add(PORT)
+                asserted |= {PORT, MACRO}
             # A register that its own reset clears cannot hold another value, nor is it a timed constant
             constants = {}
             consistent = True
@@ -756,14 +757,16 @@ class Domains:
         return min(self.cases, key=lambda case: len(case[1]))
 
     def asserted_by(self, index):
-        assignment, quiet, _ = self.quiet_case()
+        """Single inputs that assert a domain from the quietest case, registers that they clear aside"""
+        quiet, quiet_asserted, _ = self.quiet_case()
         causes = []
         for bit in self.variables:
-            flipped = dict(assignment)
-            flipped[bit] = 1 - flipped[bit]
-            for case_assignment, asserted, _ in self.cases:
-                if case_assignment == flipped and index in asserted and index not in quiet:
-                    causes.append(f"{self.describe(bit)} {'high' if flipped[bit] else 'low'}")
+            for assignment, asserted, constants in self.cases:
+                if (assignment[bit] != quiet[bit] and index in asserted and index not in quiet_asserted
+                        and all(assignment[other] == quiet[other] for other in self.variables
+                                if other != bit and (other in constants or other not in self.registers))):
+                    causes.append(f"{self.describe(bit)} {'high' if assignment[bit] else 'low'}")
+                    break
         return causes
 
 
