@@ -118,7 +118,7 @@ and `make signoff` as they are.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command, which installs the Python packages and runs `make -j2 ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on it, the floorplan check with its bad cases and the ECO wire check's bad case |
+| `make ci` | model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on it, the floorplan check with its bad cases, the ECO wire check's bad case, and the reset crossing check with its bad case |
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
 | `make gds` | clock tree, routing, three ECO rounds, a hold round in shift mode and two sizing rounds on the sign-off's extraction, the GDS, then seal ring and fill (`6_sealed.gds`) |
@@ -129,6 +129,7 @@ and `make signoff` as they are.
 | `make clock-tree` | insertion delay and skew of every clock at the slow and fast corners (`runs/clock_tree.rst`) |
 | `make signal-layers` | fails on any signal wire above Metal5 |
 | `make eco-wire` | the ECO rounds' wire factor against the sign-off's extraction of the nets that the ECO stage made or changed (`runs/eco_wire.rst`) |
+| `make reset-crossings` | reset-domain crossings on the RTL: registers cleared by one reset whose outputs reach, untimed, logic that runs on through it (`doc/verification.rst`) |
 | `make scan-shift`, `make xcheck`, `make utilization`, `make outline`, `make bank-latency`, `make current-density` | the other own checks |
 | `make eco-rerun`, `make size-rerun`, `make gds-rerun` | a stage on a work folder's database as it stands (`WORK=build/x`) |
 | `make move`, `make place PTX_LANE_GUIDE=1` | G13j's move rounds and lane guide, now trials outside the default flow |
