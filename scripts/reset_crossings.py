@@ -180,9 +180,8 @@ def live_inputs(kind, inputs, extra, value):
 
 
 class Flop:
-    def __init__(self, name, kind, q, clock, pins, resets, sync, reset_sync):
+    def __init__(self, name, q, clock, pins, resets, sync, reset_sync):
         self.name = name
-        self.kind = kind
         self.q = q
         self.clock = clock
         self.pins = pins
@@ -347,7 +346,7 @@ class Netlist:
                 resets[position].append((connections["SET"][position], number("SET_POLARITY"), 1))
                 resets[position].append((connections["CLR"][position], number("CLR_POLARITY"), 0))
         attributes = cell.get("attributes", {})
-        flop = Flop(name, kind, q, clock, pins, resets, "rdc_sync" in attributes,
+        flop = Flop(name, q, clock, pins, resets, "rdc_sync" in attributes,
                     "rdc_reset_sync" in attributes)
         index = len(self.flops)
         self.flops.append(flop)
