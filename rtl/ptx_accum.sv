@@ -411,15 +411,23 @@ module ptx_accum (
   assign update_read = issue_valid && !issue_first;
   assign acc_rd_grant = acc_rd_req && !update_read;
 
+  // The engine's read request is cleared asynchronously by its reset, so the engine clear masks it
+  // at the macro's pins
+  logic       snapshot_read;
+  logic [5:0] snapshot_addr;
+
+  assign snapshot_read = acc_rd_req && !engine_clear;
+  assign snapshot_addr = acc_rd_addr[5:0] & {6{!engine_clear}};
+
   // Bit 6 of the engine's address is zero by the interface
   logic unused_address_bit;
   assign unused_address_bit = acc_rd_addr[6];
 
   ptx_sram_2p u_sram (
     .clk          (clk),
-    .read_enable  (update_read || acc_rd_req),
+    .read_enable  (update_read || snapshot_read),
     .read_addr    (update_read ? issue_addr
-                               : {1'b0, snapshot_half[acc_rd_addr[5]], acc_rd_addr[5:0]}),
+                               : {1'b0, snapshot_half[snapshot_addr[5]], snapshot_addr}),
     .rdata        (sram_rdata),
     .write_enable (add_valid),
     .write_addr   (add_addr),

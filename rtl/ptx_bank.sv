@@ -3,6 +3,7 @@
 module ptx_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [8:0]  req_addr,
@@ -11,6 +12,8 @@ module ptx_bank (
 );
 
   // Request register, edge 1
+  // The bank is written across an engine reset's first cycle, so the reset clears the enables on the
+  // clock and never cuts an access at the macro's pins.
   logic        sram_enable;
   logic        sram_write;
   logic [8:0]  sram_addr;
@@ -18,6 +21,9 @@ module ptx_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else if (clear) begin
       sram_enable <= 1'b0;
       sram_write  <= 1'b0;
     end else begin

@@ -317,7 +317,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[0]),
     .req_write (bank_write[0]),
     .req_addr  (bank_addr[0]),
@@ -327,7 +328,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[1]),
     .req_write (bank_write[1]),
     .req_addr  (bank_addr[1]),
@@ -337,7 +339,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[2]),
     .req_write (bank_write[2]),
     .req_addr  (bank_addr[2]),
@@ -347,7 +350,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_3 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[3]),
     .req_write (bank_write[3]),
     .req_addr  (bank_addr[3]),
@@ -357,7 +361,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_4 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[4]),
     .req_write (bank_write[4]),
     .req_addr  (bank_addr[4]),
@@ -367,7 +372,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_5 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[5]),
     .req_write (bank_write[5]),
     .req_addr  (bank_addr[5]),
@@ -377,7 +383,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_6 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[6]),
     .req_write (bank_write[6]),
     .req_addr  (bank_addr[6]),
@@ -387,7 +394,8 @@ module ptx_engine #(
 
   ptx_bank u_bank_7 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
+    .clear     (engine_clear),
     .req_valid (bank_valid[7]),
     .req_write (bank_write[7]),
     .req_addr  (bank_addr[7]),
