@@ -8,6 +8,7 @@ import os
 import subprocess
 import sys
 import time
+import fnmatch
 import tomllib
 import traceback
 from pathlib import Path
@@ -905,12 +906,38 @@ class Check:
                   f"{' or '.join(domains.asserted_by(index)) or 'a combination only'}, "
                   f"which also asserts {', '.join(sorted(implied)) or 'no other domain'}")
 
+        # Accepted crossings: a source domain and sink patterns, each with its written reason
+        rules = netlist.settings.get("accepted", [])
+        for rule in rules:
+            if not rule.get("reason") or not rule.get("source_domain") or not rule.get("sinks"):
+                raise CheckError(f"accepted entry without source_domain, sinks and reason: {rule}")
+            rule["matched"] = 0
+        accepted = {}
+        for key in list(self.crossings):
+            source, sink = key
+            for rule in rules:
+                if (names[self.source_domain[source]] == rule["source_domain"]
+                        and any(fnmatch.fnmatchcase(self.sink_names[sink], pattern) for pattern in rule["sinks"])):
+                    rule["matched"] += 1
+                    accepted[key] = (self.crossings.pop(key), rule)
+                    break
+        for rule in rules:
+            if not rule["matched"]:
+                raise CheckError(f"accepted entry matches no crossing: {rule['source_domain']} -> {rule['sinks']}")
+
         for (source, sink), (path, _) in sorted(self.crossings.items(), key=lambda item: (
                 names[self.source_domain[item[0][0]]], self.source_names[item[0][0]],
                 self.sink_names[item[0][1]])):
             via = f" via {', '.join(path[:4])}" if path else ""
             print(f"unsafe  {self.source_names[source]} ({names[self.source_domain[source]]}) -> "
                   f"{self.sink_names[sink]} ({domain_name(self.sink_domain[sink])}){via}")
+        for (source, sink), (_, rule) in sorted(accepted.items(), key=lambda item: (
+                self.source_names[item[0][0]], self.sink_names[item[0][1]])):
+            print(f"accepted  {self.source_names[source]} ({names[self.source_domain[source]]}) -> "
+                  f"{self.sink_names[sink]} ({domain_name(self.sink_domain[sink])})")
+        for rule in rules:
+            print(f"reset-crossings: {rule['matched']} crossings accepted from {rule['source_domain']}: "
+                  f"{rule['reason']}")
 
         unreset = {}
         for source, sink in self.unreset:
