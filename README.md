@@ -122,7 +122,8 @@ and `make signoff` as they are.
 | `make model-test` | the model's pytest suite, with the bank access plan for LANES 3 to 6 |
 | `make place` | synthesis, floorplan, scan and placement in `build/ptx_top/` |
 | `make gds` | clock tree, routing, three ECO rounds, a hold round in shift mode and two sizing rounds on the sign-off's extraction, the GDS, then seal ring and fill (`6_sealed.gds`) |
-| `make signoff` | `make gds`, `signoff run signoff/ptx_top.toml --record` (writes `runs/signoff.csv`), the own checks and `make views` |
+| `make signoff` | `make gds`, `signoff run signoff/ptx_top.toml` (its record check compares with the committed `runs/signoff.csv`), the own checks and `make views` |
+| `make record` | renews `runs/signoff.csv` from the checks that give the main figures, after a change that moves them; the file is then committed |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | hand-off views in `build/views` (GDS, netlist, LEF, SDC per mode, SPEF and Liberty per corner), each read back |
 | `make pad-list` | pads, die position, leads of the 64-lead QFN and bond wires, written to `doc/pad_list.rst` |
