@@ -537,14 +537,63 @@ class Port:
         self.window_n = 0
         self.window_frames = 0
         self.sums = None
+        self.written = None
         self.closed = None
         self.closed_n = 0
+        self.closed_whole = False
         self.swapped = False
         self.slips = 0
 
     @property
     def aligned(self):
         return self.state == "aligned"
+
+
+class PortTiming:
+    """Pin times of one port's bytes, with the scenario's pauses, cut frames and clock stop.
+
+    Byte times are those of the capturing clock edges, from port A's first byte.
+    """
+
+    def __init__(self, scenario, port, frames):
+        letter = "ab"[port]
+        self.period = scenario.get(f"period_{letter}_ps", 10000)
+        self.cut_frame = scenario.get(f"cut_{letter}_at", -1)
+        self.cut_byte = scenario.get(f"cut_{letter}_byte", 64)
+        self.stop_frame = scenario.get(f"stop_{letter}_at", -1)
+        self.stop_byte = scenario.get(f"stop_{letter}_byte", 0)
+        self.stop_ps = scenario.get(f"stop_{letter}_ps", 0)
+        if self.cut_frame >= 0 and not 4 <= self.cut_byte <= 63:
+            raise ValueError(f"a frame of port {letter.upper()} cut at byte {self.cut_byte}")
+
+        pause_at = scenario.get(f"pause_{letter}_at", -1)
+        pause_every = scenario.get("pause_every", 0)
+        pause_bytes = scenario.get("pause_bytes", 0)
+        self.starts = []
+        time_ps = scenario.get("offset_b_ps", 0) if port else 0
+        for k in range(frames + 1):
+            if pause_at >= 0 and pause_bytes > 0 and k > pause_at:
+                if (k == pause_at + 1) if pause_every <= 0 else (k - pause_at - 1) % pause_every == 0:
+                    time_ps += pause_bytes * self.period
+            self.starts.append(time_ps)
+            time_ps += self.length(k) * self.period
+            if k == self.stop_frame:
+                time_ps += self.stop_ps
+
+    def length(self, frame):
+        return self.cut_byte if frame == self.cut_frame else 64
+
+    def coils(self, frame):
+        """Coils that the receiver delivers whole: a cut frame loses the coil in progress."""
+        return self.length(frame) // 4
+
+    def time(self, frame, byte):
+        if frame >= len(self.starts):
+            return self.starts[-1] + ((frame - len(self.starts) + 1) * 64 + byte) * self.period
+        time_ps = self.starts[frame] + byte * self.period
+        if frame == self.stop_frame and byte > self.stop_byte:
+            time_ps += self.stop_ps
+        return time_ps
 
 
 class Chip:
@@ -663,19 +712,26 @@ class Chip:
         if not port.aligned:
             return
 
+        # A dropped frame still counts against the quiet limit
+        port.last_start = time_ps
         other = self.other(port)
         if other.aligned and port.count > other.count:
             port.slips = min(port.slips + 1, 0xFFFF)
             self.slip_flag = True
             return
-        port.count += 1
-        port.last_start = time_ps
-        port.accumulate = True
+
+        # N is taken once a snapshot, by the port that opens the window first
         if not port.window_open:
             port.window_open = True
-            port.window_n = self.registers.window
+            if other.aligned and other.count > port.count:
+                port.window_n = other.window_n
+            else:
+                port.window_n = self.registers.window
             port.window_frames = 0
             port.sums = [[0, 0] for _ in range(16)]
+            port.written = [False] * 16
+        port.count += 1
+        port.accumulate = True
 
     def frame_middle(self, port, time_ps):
         # Coil 8 of an aligned port's last frame releases a waiting port. Its next frame starts
@@ -689,19 +745,24 @@ class Chip:
             other.join_deadline = time_ps + self.stop_ps
             other.fresh = True
 
-    def frame_end(self, port, frame, time_ps):
+    def frame_end(self, port, frame, coils, time_ps):
+        """Ends a frame after its first `coils` coils, 16 unless a new frame cut it short."""
         if not port.frame_active:
             return
         port.frame_active = False
         if port.accumulate:
-            for coil, (i, q) in enumerate(frame):
+            for coil, (i, q) in enumerate(frame[:coils]):
                 mix_i, mix_q = mix(i, q, port.phase)
                 port.sums[coil][0] += mix_i
                 port.sums[coil][1] += mix_q
+                port.written[coil] = True
             port.window_frames += 1
             if port.window_frames == port.window_n:
                 self.swap(port, time_ps)
-        port.phase = (port.phase + self.registers.nco(port.index)) & MASK32
+
+        # The phase steps after coil 15, so a cut frame leaves it where it is
+        if coils == 16:
+            port.phase = (port.phase + self.registers.nco(port.index)) & MASK32
 
     def swap(self, port, time_ps):
         other = self.other(port)
@@ -719,6 +780,7 @@ class Chip:
                 check_width(value, 32, "accumulator")
         port.closed = [tuple(s) for s in port.sums]
         port.closed_n = port.window_n
+        port.closed_whole = all(port.written)
         port.swapped = True
         port.window_open = False
         self.last_window = port.window_n
@@ -729,7 +791,8 @@ class Chip:
         members = [port for port in self.ports if port.aligned and not port.fresh]
         if not members or not all(port.swapped for port in members):
             return
-        valid = [port in members for port in self.ports]
+        # A coil that took no sample in the window makes its port's window invalid
+        valid = [port in members and port.closed_whole for port in self.ports]
         sums = []
         for port, port_valid in zip(self.ports, valid):
             sums += port.closed if port_valid else [(0, 0)] * 16
@@ -758,29 +821,34 @@ class Chip:
 
         A frame given as None is not sent, which models a link that stops for a while.
         """
-        periods = (scenario.get("period_a_ps", 10000), scenario.get("period_b_ps", 10000))
-        offsets = (0, scenario.get("offset_b_ps", 0))
         frames = (frames_a, frames_b)
+        timing = [PortTiming(scenario, port, len(frames[port])) for port in range(2)]
         events = []
 
-        def frame_time(port, frame, byte):
-            return offsets[port] + (frame * 64 + byte) * periods[port]
-
-        # Coil k is taken with byte 4k + 3. At equal times a release comes before a frame start.
+        # Coil k is taken with byte 4k + 3. At equal times a release comes before a frame start, and
+        # a cut frame ends just before the frame that cuts it starts.
         for port in range(2):
             for k, frame in enumerate(frames[port]):
                 if frame is None:
                     continue
-                events.append((frame_time(port, k, 3), 2, port, "start", k))
-                events.append((frame_time(port, k, 35), 1, port, "middle", k))
-                events.append((frame_time(port, k, 63), 2, port, "end", k))
+                coils = timing[port].coils(k)
+                events.append((timing[port].time(k, 3), 2, port, "start", k))
+                if coils > 8:
+                    events.append((timing[port].time(k, 35), 1, port, "middle", k))
+                if coils == 16:
+                    events.append((timing[port].time(k, 63), 2, port, "end", k))
+                elif k + 1 < len(frames[port]):
+                    events.append((timing[port].time(k + 1, 3), 2, port, "cut", k))
         reset_keys = (("reset_a_on", 0, "reset_on"), ("reset_a_off", 0, "reset_off"),
                       ("reset_b_on", 1, "reset_on"), ("reset_b_off", 1, "reset_off"),
                       ("engine_reset_on", 0, "engine_on"), ("engine_reset_off", 0, "engine_off"))
         for key, port, kind in reset_keys:
             frame = scenario.get(key, -1)
             if frame >= 0:
-                events.append((frame_time(port, frame, 32), 0, port, kind, frame))
+                events.append((timing[port].time(frame, 32), 0, port, kind, frame))
+        frame = scenario.get("window_at", -1)
+        if frame >= 0:
+            events.append((timing[0].time(frame, scenario["window_byte"]), 0, 0, "window", frame))
         events.sort()
 
         for port in self.ports:
@@ -793,7 +861,11 @@ class Chip:
             elif kind == "middle":
                 self.frame_middle(port, time_ps)
             elif kind == "end":
-                self.frame_end(port, frames[port_index][frame], time_ps)
+                self.frame_end(port, frames[port_index][frame], 16, time_ps)
+            elif kind == "cut":
+                self.frame_end(port, frames[port_index][frame], timing[port_index].coils(frame), time_ps)
+            elif kind == "window":
+                self.write(WINDOW, scenario["window_value"])
             elif kind == "reset_on":
                 self.reset_port(port, time_ps)
             elif kind == "reset_off":

@@ -2,6 +2,7 @@
 
 import filecmp
 import math
+import operator
 import random
 import sys
 from pathlib import Path
@@ -229,6 +230,160 @@ def test_released_port_without_frames_waits_again():
     assert [s.valid_b for s in chip.snapshots] == [True, False, False, False, True, True]
     assert chip.ports[0].slips == 0 and chip.ports[1].slips == 0
     assert chip.snapshots[4].sums[16:] == window_sums(frames_b, 4 * window, window, lambda k: 0)
+
+
+@pytest.mark.parametrize("lead_ns", [450, 500, 590])
+def test_dropped_frames_keep_running_port_window(lead_ns):
+    # Port B's clock stops for 3 us just after the start of its frame 232. Port A's frames 234 to 236
+    # start before port B times out and are dropped, and each of them restarts port A's own quiet
+    # count, so port A keeps its window 2. Its frame 237 comes 3,200 - lead ns after port B's last
+    # start, later than 256 cycles after its frame 233.
+    window = WINDOW
+    frames_a = ramp_frames(7 * window, 0, seed=12)
+    frames_b = ramp_frames(7 * window - 6, 1, seed=12)
+    stop = 2 * window + 40
+    chip = chip_with_taps()
+    scenario = {"offset_b_ps": lead_ns * 1000, "stop_b_at": stop, "stop_b_byte": 8, "stop_b_ps": 3_000_000}
+    samples = chip.run(scenario, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    assert [s.number for s in samples[:6]] == list(range(6))
+    assert all(s.valid_a for s in snapshots[:6])
+    assert [s.valid_b for s in snapshots[:6]] == [True, True, False, True, True, True]
+    assert [s.slip for s in snapshots[:6]] == [False, False, True, False, False, False]
+    assert chip.ports[0].slips == 3
+
+    dropped = (stop + 2, stop + 3, stop + 4)
+    kept = [frames_a[k] for k in range(2 * window, 2 * window + 99) if k not in dropped]
+    assert snapshots[2].sums[:16] == window_sums(kept, 0, window, lambda k: 0)
+    assert snapshots[3].sums[:16] == window_sums(frames_a, 2 * window + 99, window, lambda k: 0)
+
+
+@pytest.mark.parametrize("cut_byte", [4, 6, 23, 37, 60, 63])
+def test_cut_frame_counts_and_drops_its_coils(cut_byte):
+    # A new frame pin on a byte of port A's frame 192, the first of window 2. The coils that the cut
+    # frame completed are written, the others take their first product from frame 193. The cut
+    # frame counts toward N and leaves the NCO phase as it was.
+    window = WINDOW
+    nco = 0x01234567
+    frames_a = ramp_frames(5 * window, 0, seed=8)
+    frames_b = ramp_frames(5 * window, 1, seed=8)
+    cut = 2 * window
+    chip = chip_with_taps(nco=nco)
+    samples = chip.run({"cut_a_at": cut, "cut_a_byte": cut_byte}, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    assert [s.number for s in samples] == list(range(5))
+    assert all(s.valid_a and s.valid_b and not s.slip for s in snapshots)
+    def phase_a(k):
+        return ((k - (k > cut)) * nco) & model.MASK32
+
+    whole = cut_byte // 4
+    head = window_sums(frames_a, cut, 1, phase_a)
+    later = window_sums(frames_a, cut + 1, window - 1, phase_a)
+    expected = [tuple(map(operator.add, h, s)) if coil < whole else s
+                for coil, (h, s) in enumerate(zip(head, later))]
+    assert snapshots[2].sums[:16] == expected
+    assert snapshots[3].sums[:16] == window_sums(frames_a, 3 * window, window, phase_a)
+    assert snapshots[2].sums[16:] == window_sums(frames_b, 2 * window, window, lambda k: (k * nco) & model.MASK32)
+
+
+def test_cut_last_frame_ends_window_at_cut():
+    # Frame 287, the last of window 2, cut after coil 4: the window ends with the cut, and frame 288
+    # opens window 3 from where the cut frame stopped.
+    window = WINDOW
+    frames_a = ramp_frames(5 * window, 0, seed=10)
+    frames_b = ramp_frames(5 * window, 1, seed=10)
+    cut = 3 * window - 1
+    chip = chip_with_taps()
+    chip.run({"cut_a_at": cut, "cut_a_byte": 20}, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    assert all(s.valid_a and s.valid_b for s in snapshots)
+    head = window_sums(frames_a, 2 * window, window - 1, lambda k: 0)
+    last = window_sums(frames_a, cut, 1, lambda k: 0)
+    expected = [tuple(map(operator.add, h, s)) if coil < 5 else h for coil, (h, s) in enumerate(zip(head, last))]
+    assert snapshots[2].sums[:16] == expected
+    assert snapshots[3].sums[:16] == window_sums(frames_a, 3 * window, window, lambda k: 0)
+
+
+def test_coil_without_product_invalidates_window():
+    # Every frame of port A's first window loses coil 15, so port A's window is invalid and its
+    # coils are zero. Port B's window is whole and valid.
+    window = 64
+    chip = chip_with_taps(window=window, lanes=4)
+    port_a, port_b = chip.ports
+    for port in chip.ports:
+        port.state = chip.start_state(port)
+    frames_a = ramp_frames(window, 0, seed=11)
+    frames_b = ramp_frames(window, 1, seed=11)
+    for k in range(window):
+        time_ps = k * 640000
+        chip.frame_start(port_a, time_ps + 30000)
+        chip.frame_start(port_b, time_ps + 30000)
+        chip.frame_end(port_a, frames_a[k], 15, time_ps + 600000)
+        chip.frame_end(port_b, frames_b[k], 16, time_ps + 630000)
+
+    assert len(chip.snapshots) == 1
+    snapshot = chip.snapshots[0]
+    assert not snapshot.valid_a and snapshot.valid_b
+    assert snapshot.sums[:16] == [(0, 0)] * 16
+    assert snapshot.sums[16:] == window_sums(frames_b, 0, window, lambda k: 0)
+    assert chip.samples[0].status >> 14 & 3 == 0b01
+
+
+@pytest.mark.parametrize("frame, byte, first_long", [(192, 24, 3), (191, 40, 2), (192, 50, 3), (192, 2, 2)])
+def test_window_write_takes_one_n_for_both_ports(frame, byte, first_long):
+    # Port B is 320 ns behind port A. WINDOW changes from 96 to 118 on a byte of port A's frame: before
+    # port A opens window 2 (frame 191, or byte 2 of frame 192, ahead of coil 0 on byte 3), between
+    # the two ports' starts of window 2 (byte 24) or after both (byte 50).
+    window = WINDOW
+    longer = 118
+    frames_a = ramp_frames(2 * window + 3 * longer, 0, seed=14)
+    frames_b = ramp_frames(2 * window + 3 * longer, 1, seed=14)
+    chip = chip_with_taps()
+    scenario = {"offset_b_ps": 320000, "window_at": frame, "window_byte": byte, "window_value": longer}
+    samples = chip.run(scenario, frames_a, frames_b)
+    snapshots = chip.snapshots
+
+    lengths = [window] * first_long + [longer] * (len(snapshots) - first_long)
+    assert [s.window for s in snapshots] == lengths
+    assert [s.number for s in samples] == list(range(len(snapshots)))
+    start = 0
+    for snapshot, length in zip(snapshots, lengths):
+        assert snapshot.valid_a and snapshot.valid_b
+        assert snapshot.sums[:16] == window_sums(frames_a, start, length, lambda k: 0)
+        assert snapshot.sums[16:] == window_sums(frames_b, start, length, lambda k: 0)
+        start += length
+    assert start > 2 * window + 2 * longer
+
+
+def test_port_timing_follows_pauses_cuts_and_stops():
+    scenario = {"offset_b_ps": 480000, "pause_a_at": 1, "pause_every": 3, "pause_bytes": 96,
+                "cut_a_at": 2, "cut_a_byte": 6, "stop_b_at": 1, "stop_b_byte": 8, "stop_b_ps": 3200000}
+    port_a = model.PortTiming(scenario, 0, 8)
+    port_b = model.PortTiming(scenario, 1, 8)
+
+    # Port A pauses ahead of frames 2 and 5, and its frame 2 ends on byte 6
+    assert [port_a.time(k, 0) // 10000 for k in range(7)] == [0, 64, 224, 230, 294, 454, 518]
+    assert [port_a.coils(k) for k in range(4)] == [16, 16, 1, 16]
+
+    # sb_clk stops after byte 8 of port B's frame 1
+    assert port_b.time(1, 8) == 480000 + 72 * 10000
+    assert port_b.time(1, 9) == 480000 + 73 * 10000 + 3200000
+    assert port_b.time(2, 0) == 480000 + 128 * 10000 + 3200000
+
+
+def test_pauses_leave_samples_unchanged():
+    # Pauses of 192 core cycles move the frames but keep the alignment and every window
+    frames_a = ramp_frames(4 * WINDOW, 0, seed=13)
+    frames_b = ramp_frames(4 * WINDOW, 1, seed=13)
+    scenario = {"offset_b_ps": 480000}
+    plain = chip_with_taps(first_tap=0x40004000).run(scenario, frames_a, frames_b)
+    scenario.update(pause_a_at=50, pause_b_at=138, pause_every=140, pause_bytes=96)
+    paused = chip_with_taps(first_tap=0x40004000).run(scenario, frames_a, frames_b)
+    assert [s.hex for s in paused] == [s.hex for s in plain]
+    assert len(plain) == 4
 
 
 def test_history_headroom():
