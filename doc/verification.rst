@@ -41,12 +41,24 @@ pause_a_at         port A frame after which port A pauses for the first time (op
 pause_b_at         the same for port B (optional)
 pause_every        frames from one pause of a port to its next (optional, 0: one pause)
 pause_bytes        length of every pause, in bytes of the port's clock (optional)
+cut_a_at           port A frame in which ``sa_frame`` rises again (optional, -1: none)
+cut_a_byte         byte of that frame (4 to 63) on which the next frame of the file starts
+stop_b_at          port B frame in which ``sb_clk`` stops (optional, -1: none)
+stop_b_byte        byte of that frame after whose capturing edge the clock stops
+stop_b_ps          length of the stop
+slips_a            port A's count in ``SLIPS`` at the end of the run, from the model (optional)
+slips_b            the same for port B (optional)
+window_at          port A frame in which ``WINDOW`` is written during the stream (optional, -1: none)
+window_byte        byte of that frame whose capturing edge the write's last rising SCLK edge meets
+window_value       the value written
 =================  ========================================================================================
 
 A frame in whose middle a port reset is set is lost. Frames up to and including the one in whose
 middle it is cleared are lost too, and the port's NCO phase restarts at 0 with the next frame. An
 engine reset keeps the NCO phases running. During a pause the port's frame pin and data stay low, and
-the port then goes on with the next frame of its file, so no frame of the file is lost.
+the port then goes on with the next frame of its file, so no frame of the file is lost. A cut frame
+sends only its bytes ahead of ``cut_a_byte``, and the model times every frame event, the pauses, the
+cut and the clock stop included, at the pins.
 
 Runs
 ----
@@ -55,13 +67,19 @@ Runs
 Run           cov_shift  What it shows
 ============  =========  ======================================================================================
 minwindow     4          WINDOW written as 16 reads back 96 and every sample matches the model at N = 96.
-                         The run also carries the pause scenario below
-offset320     6          port B 320 ns behind port A
+                         The run also carries the pause scenario below. After the pauses ``sb_clk`` stops for
+                         3.2 us in window 7 with port A 480 ns ahead. Port A keeps window 7 (valid, with the
+                         slip bit), port B rejoins for window 8, and ``SLIPS`` matches the model
+offset320     6          port B 320 ns behind port A. WINDOW is written from 96 to 118 between the two ports'
+                         starts of window 4, so both ports run 96 frames in it and 118 from window 5
 offset600     7          port B 600 ns behind port A
-ppm200        3          sb_clk 200 ppm slow over 16 windows, no slip
+ppm200        3          sb_clk 200 ppm slow over 16 windows, no slip. Port A's first frame of window 5 is cut
+                         on its byte 37, so coils 0 to 8 take their first product from it and coils 9 to 15
+                         from the next frame
 reset_a       9          port A reset in frame 30 of a window, rejoining by the rule of the specification
 reset_b       12         port B 500 ns behind and reset, rejoining with the frame nearest port A's window
-fullscale     15         full-scale pilot tone
+fullscale     15         full-scale pilot tone. Port A's first frame of window 3 is cut on its byte 6, so only
+                         coil 0 counts from it
 overrun       0          windows closing faster than the engine, then each port's FIFO overflowed
                          (IRQ_STATUS bit 4). At hist_gain 4 every sample's history clips, and at
                          power_shift 0 with mean_shift 15 the last sample's power step clips too (status
@@ -74,12 +92,11 @@ resets        2          each reset alone in traffic, minimum lengths alone and 
 workload      11         the sustained workload at the shortest window, prints ``FIGURE snapshot_cycles``
 (pause)       4          port B 480 ns behind port A, and each port in turn pauses three times for 96 bytes,
                          which puts two of its frame starts 192 core cycles apart (between half the quiet
-                         limit and the limit). Every sample matches the stream without pauses, and no frame
-                         is dropped. The scenario rides on ``minwindow`` because the sign-off takes twelve
-                         runs at most, and ``ppm200`` took over its former cov_shift of 3. Neither part
-                         changes what the other checks. The WINDOW read-back comes before the streams start,
-                         and the model's samples depend neither on the pauses nor on an offset within a
-                         frame (``minwindow``'s expected samples stayed the same when the pauses were added)
+                         limit and the limit). No frame is dropped during the pauses, and the model gives
+                         the same samples with and without them. The scenario rides on ``minwindow`` because
+                         the sign-off takes twelve runs at most, and ``ppm200`` took over its former
+                         cov_shift of 3. No part changes what the others check: the WINDOW read-back comes
+                         before the streams start, and the clock stop after the last pause
 review        5          the second review's cases at N = 100: zeros before the tone, a quadrature cardiac
                          signal, a static carrier with opposite respiratory motion, and weak signals
 ============  =========  ======================================================================================

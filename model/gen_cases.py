@@ -18,7 +18,9 @@ SHORTEST_WINDOW = model.window_minimum(model.LANES)
 SCENARIO_KEYS = ("frames_a", "frames_b", "period_a_ps", "period_b_ps", "offset_b_ps",
                  "reset_a_on", "reset_a_off", "reset_b_on", "reset_b_off",
                  "engine_reset_on", "engine_reset_off", "samples", "check", "workload")
-PAUSE_KEYS = ("pause_a_at", "pause_b_at", "pause_every", "pause_bytes")
+OPTIONAL_KEYS = ("pause_a_at", "pause_b_at", "pause_every", "pause_bytes", "cut_a_at", "cut_a_byte",
+                 "stop_b_at", "stop_b_byte", "stop_b_ps", "slips_a", "slips_b", "window_at", "window_byte",
+                 "window_value")
 
 
 # Filters
@@ -67,10 +69,11 @@ def cardiac_wave(phase):
 def stimulus(frames, seed, amplitude=8000.0, window=SHORTEST_WINDOW, cardiac_period=6.0,
              respiratory_period=20.0, cardiac_depth=0.08, respiratory_depth=0.12, noise=20.0,
              tone_offset=3e-5, gains=None, cardiac_gain=None, respiratory_gain=None, silent_frames=0,
-             dead_coils=()):
+             dead_coils=(), first_frame=0):
     """Coil samples of both ports, frames x 32 coils, as int16 I and Q arrays.
 
     Motion periods are in snapshots of `window` frames, so that a few cardiac cycles fit a short run.
+    With first_frame the stream goes on from that frame, with the same gains and fresh noise.
     """
     rng = np.random.default_rng(seed)
     coils = model.COILS
@@ -81,7 +84,7 @@ def stimulus(frames, seed, amplitude=8000.0, window=SHORTEST_WINDOW, cardiac_per
     if respiratory_gain is None:
         respiratory_gain = rng.uniform(0.5, 1.0, coils) * np.exp(2j * np.pi * rng.uniform(0, 1, coils))
 
-    k = np.arange(frames)[:, None]
+    k = np.arange(first_frame, first_frame + frames)[:, None]
     snapshot_time = k / window
     cardiac = cardiac_wave(snapshot_time / cardiac_period)
     respiratory = np.sin(2 * np.pi * snapshot_time / respiratory_period)
@@ -150,9 +153,19 @@ def runs():
         run["scenario"]["offset_b_ps"] = offset * 1000
         table.append(run)
 
+    # The WINDOW write lands between the two ports' starts of window 4, so port A has taken N for it
+    # and port B must take port A's N, not the new one.
+    run = table[0]
+    run["comment"] += (". WINDOW is written as 118 on byte 24 of port A's frame 384, after port A has "
+                       "opened window 4 and before port B does, so windows 5 to 7 are 118 frames long")
+    run["scenario"].update(window_at=4 * SHORTEST_WINDOW, window_byte=24, window_value=118)
+    run["extend"] = 3 * 118 - 3 * SHORTEST_WINDOW
+
     run = base_run("ppm200", 16, 3, seed=200)
-    run["comment"] = "sb_clk 200 ppm slow, no slip within the run"
-    run["scenario"]["period_b_ps"] = 10002
+    run["comment"] = ("sb_clk 200 ppm slow, no slip within the run. Port A's frame 480, the first of window 5, "
+                      "is cut by a new frame pin on its byte 37, so coils 0 to 8 of it count and port B falls "
+                      "270 ns further behind")
+    run["scenario"].update(period_b_ps=10002, cut_a_at=5 * SHORTEST_WINDOW, cut_a_byte=37)
     table.append(run)
 
     run = base_run("reset_a", 6, 9, seed=30)
@@ -169,7 +182,9 @@ def runs():
     table.append(run)
 
     run = base_run("fullscale", 8, 15, seed=15)
-    run["comment"] = "full-scale pilot tone, cov_shift 15"
+    run["comment"] = ("full-scale pilot tone, cov_shift 15. Port A's frame 288, the first of window 3, is cut by "
+                      "a new frame pin on its byte 6, so only its coil 0 counts and port B falls 580 ns behind")
+    run["scenario"].update(cut_a_at=3 * SHORTEST_WINDOW, cut_a_byte=6)
     run["stimulus"] = {"amplitude": 32767 / 1.25, "gains": unit_gains(15), "noise": 0.0}
     run["shifts"] = shifts_word(cov_shift=15, hist_gain=0)
     table.append(run)
@@ -178,15 +193,23 @@ def runs():
     # changes what the other checks. A pause moves the paused port 960 ns back against the other. The
     # ports start 480 ns apart and take turns, so the offset swings between +480 and -480 ns and no
     # frame is dropped.
-    run = base_run("minwindow", 8, 4, seed=16)
+    run = base_run("minwindow", 9, 4, seed=16)
     run["comment"] = (f"WINDOW written as 16, clamped to {SHORTEST_WINDOW}. Port B 480 ns behind port A. "
                       "Port A pauses for 96 bytes after frames 150, 390 and 630, port B after frames 238, "
                       "478 and 718, so each port's frame starts are 192 core cycles apart at a pause and "
-                      "the ports keep their alignment. The expected samples are those of the stream "
-                      "without pauses")
+                      "the ports keep their alignment. sb_clk then stops for 3.2 us after byte 8 of port "
+                      "B's frame 740. Port B loses its alignment, port A drops the frames that start before "
+                      "that and keeps its window 7, and port B rejoins for window 8")
     run["window_write"] = 16
     run["scenario"].update(offset_b_ps=480000, pause_a_at=150, pause_b_at=238, pause_every=240,
-                           pause_bytes=96)
+                           pause_bytes=96, stop_b_at=740, stop_b_byte=8, stop_b_ps=3200000)
+
+    # Port A's window 7 takes three frames more for those it dropped. Port B rejoins with its frame 762,
+    # 160 ns ahead of port A's frame 768, so its stream ends six frames earlier and no frame is dropped
+    # when the streams end.
+    run["windows"] = 8
+    run["extend"] = SHORTEST_WINDOW + 3
+    run["frames_b"] = 9 * SHORTEST_WINDOW - 3
     table.append(run)
 
     run = base_run("overrun", 5, 0, seed=78)
@@ -254,10 +277,15 @@ def configuration(run):
 
 
 def simulate(run):
+    # Frames added to a run go on from its stream, so its earlier samples stay as they were
     frames = run.get("windows", run["samples"]) * run["window"]
     i, q = stimulus(frames, run["seed"], window=run["window"], **run["stimulus"])
+    if run.get("extend"):
+        more_i, more_q = stimulus(run["extend"], run["seed"], window=run["window"], first_frame=frames,
+                                  **run["stimulus"])
+        i, q = np.concatenate((i, more_i)), np.concatenate((q, more_q))
     frames_a = port_frames(i, q, 0)
-    frames_b = [] if run.get("idle_b") else port_frames(i, q, 1)
+    frames_b = [] if run.get("idle_b") else port_frames(i, q, 1)[:run.get("frames_b", len(i))]
     scenario = {key: -1 for key in SCENARIO_KEYS if key.startswith(("reset", "engine"))}
     scenario.update(run["scenario"])
     scenario["frames_a"] = len(frames_a)
@@ -268,6 +296,9 @@ def simulate(run):
         chip.write(address, data)
     samples = chip.run(scenario, frames_a, frames_b)
     scenario["samples"] = len(samples)
+    if "stop_b_at" in scenario:
+        scenario["slips_a"] = chip.ports[0].slips
+        scenario["slips_b"] = chip.ports[1].slips
     if len(samples) != run["samples"]:
         print(f"{run['name']}: {len(samples)} samples, expected {run['samples']}", file=sys.stderr)
     return scenario, writes, frames_a, frames_b, samples
@@ -276,7 +307,7 @@ def simulate(run):
 def write_case(directory, run, scenario, writes, frames_a, frames_b, samples):
     directory.mkdir(parents=True, exist_ok=True)
     lines = [HEADER] + ["# " + line for line in textwrap.wrap(f"{run['name']}: {run['comment']}", 98)]
-    keys = SCENARIO_KEYS + tuple(key for key in PAUSE_KEYS if key in scenario)
+    keys = SCENARIO_KEYS + tuple(key for key in OPTIONAL_KEYS if key in scenario)
     lines += [f"{key} {scenario[key]}" for key in keys]
     (directory / "scenario.txt").write_text("\n".join(lines) + "\n")
 

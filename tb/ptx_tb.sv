@@ -127,6 +127,19 @@ module ptx_tb;
   int pause_b_at = -1;
   int pause_every = 0;
   int pause_bytes = 0;
+  int cut_a_at = -1;
+  int cut_a_byte = 0;
+  int stop_b_at = -1;
+  int stop_b_byte = 0;
+  int stop_b_ps = 0;
+  int slips_a = -1;
+  int slips_b = -1;
+  int window_at = -1;
+  int window_byte = 0;
+  int window_value = 0;
+  bit cut_done = 1'b0;
+  bit stop_done = 1'b0;
+  bit window_done = 1'b0;
 
   // Case data
   logic [6:0]  config_address[$];
@@ -260,6 +273,16 @@ module ptx_tb;
         "pause_b_at":       pause_b_at = value;
         "pause_every":      pause_every = value;
         "pause_bytes":      pause_bytes = value;
+        "cut_a_at":         cut_a_at = value;
+        "cut_a_byte":       cut_a_byte = value;
+        "stop_b_at":        stop_b_at = value;
+        "stop_b_byte":      stop_b_byte = value;
+        "stop_b_ps":        stop_b_ps = value;
+        "slips_a":          slips_a = value;
+        "slips_b":          slips_b = value;
+        "window_at":        window_at = value;
+        "window_byte":      window_byte = value;
+        "window_value":     window_value = value;
         default:            note({"scenario key not used by the bench: ", key});
       endcase
     end
@@ -476,6 +499,34 @@ module ptx_tb;
     return count;
   endfunction
 
+  // Cut frame. The frame pin rises again on byte cut_a_byte of port A's frame cut_a_at, and the next frame of the
+  // file starts there, so port A's later frames come that many bytes early.
+  function automatic bit cut_due(bit port_b, longint frame, int index);
+    return !port_b && frame == cut_a_at && index == cut_a_byte;
+  endfunction
+
+  task automatic cut_frame(real period);
+    frame_end_cycle_a.push_back(core_cycles);
+    stream_start_a -= (FRAME_BYTES - cut_a_byte) * period;
+    shift_bytes[0] -= FRAME_BYTES - cut_a_byte;
+    cut_done = 1'b1;
+    note($sformatf("port A frame %0d cut by a frame pin on its byte %0d", cut_a_at, cut_a_byte));
+  endtask
+
+  // Clock stop. sb_clk stops for stop_b_ps after the edge that captures byte stop_b_byte of frame stop_b_at. The
+  // clock task is in its high phase here and adds its period to the moved edge.
+  function automatic bit stop_due(bit port_b, longint frame, int index);
+    return port_b && frame == stop_b_at && index == stop_b_byte;
+  endfunction
+
+  task automatic stop_clock_b();
+    next_rise_b += stop_b_ps / 1000.0;
+    stream_start_b += stop_b_ps / 1000.0;
+    stop_done = 1'b1;
+    note($sformatf("sb_clk stops for %0.1f ns after byte %0d of port B frame %0d", stop_b_ps / 1000.0, stop_b_byte,
+                   stop_b_at));
+  endtask
+
   // Bytes change PORT_DELAY_FRACTION of a period after the edge before the one that captures them.
   task automatic stream_port(bit port_b, bit endless);
     realtime start;
@@ -501,6 +552,10 @@ module ptx_tb;
       if (hold_bytes[port_b] > 0)
         hold_port(port_b, period);
       for (int index = 0; index < FRAME_BYTES; index++) begin
+        if (cut_due(port_b, frame, index)) begin
+          cut_frame(period);
+          break;
+        end
         #(period * PORT_DELAY_FRACTION);
         if (port_b) begin
           sb_frame = (index == 0);
@@ -511,6 +566,8 @@ module ptx_tb;
           sa_data = port_byte(1'b0, frame, index);
           @(posedge sa_clk);
         end
+        if (stop_due(port_b, frame, index))
+          stop_clock_b();
         if (index == FRAME_BYTES - 1) begin
           if (port_b)
             frame_end_cycle_b.push_back(core_cycles);
@@ -903,6 +960,8 @@ module ptx_tb;
     longint frames;
     frames = (frames_a > frames_b) ? frames_a : frames_b;
     offset_ns = offset_b_ps / 1000.0;
+    if (cut_a_at >= 0)
+      offset_ns += (FRAME_BYTES - cut_a_byte) * period_a_ns;
     drift_ns = frames * FRAME_BYTES * (period_b_ns - period_a_ns);
     return offset_ns >= 0.0 && offset_ns < 640.0 && offset_ns + drift_ns >= 0.0 && offset_ns + drift_ns < 640.0;
   endfunction
@@ -1059,6 +1118,44 @@ module ptx_tb;
     end
   endfunction
 
+  // WINDOW write of the scenario. Its last rising SCLK edge comes on byte window_byte of port A's frame window_at,
+  // and the write acts within WRITE_EFFECT_CYCLES after it. The landing is taken late, once pauses and cuts ahead
+  // of it have moved the stream.
+  task automatic write_window_in_frame();
+    realtime landing;
+    while ($realtime < frame_start(1'b0, window_at) - 2.0 * FRAME_BYTES * period_a_ns - WRITE_LAST_EDGE_NS)
+      #(FRAME_BYTES * period_a_ns);
+    landing = frame_start(1'b0, window_at) + window_byte * period_a_ns;
+    if (landing - WRITE_LAST_EDGE_NS < bus_free_time()) begin
+      fail($sformatf("scenario: WINDOW write landing at %0.3f ns, but the SPI is busy until %0.3f ns", landing,
+                     bus_free_time()));
+      return;
+    end
+    #(landing - WRITE_LAST_EDGE_NS - $realtime);
+    spi_write(REG_WINDOW, window_value);
+    window_n = clamp_window(window_value);
+    window_done = 1'b1;
+    note($sformatf("WINDOW = %0d, %0.1f ns after the planned edge on byte %0d of port A frame %0d", window_n,
+                   spi_last_edge_time - landing, window_byte, window_at));
+  endtask
+
+  function automatic void check_scenario_done();
+    if (cut_a_at >= 0 && !cut_done)
+      fail($sformatf("scenario: port A frame %0d was never cut", cut_a_at));
+    if (stop_b_at >= 0 && !stop_done)
+      fail($sformatf("scenario: sb_clk never stopped in port B frame %0d", stop_b_at));
+    if (window_at >= 0 && !window_done)
+      fail($sformatf("scenario: WINDOW was never written in port A frame %0d", window_at));
+  endfunction
+
+  task automatic check_slips();
+    logic [31:0] value;
+    spi_read(REG_SLIPS, value);
+    if (value[15:0] != slips_a || value[31:16] != slips_b)
+      fail($sformatf("SLIPS reads %0d dropped frames on port A and %0d on port B, the model drops %0d and %0d",
+                     value[15:0], value[31:16], slips_a, slips_b));
+  endtask
+
   // Scenario runs
 
   task automatic run_stream();
@@ -1076,12 +1173,18 @@ module ptx_tb;
       fork
         run_events();
       join_none
+    if (window_at >= 0)
+      fork
+        write_window_in_frame();
+      join_none
 
     deadline = frame_start(1'b0, frames_a);
     if (frame_start(1'b1, frames_b) > deadline)
       deadline = frame_start(1'b1, frames_b);
     deadline = deadline + 100000.0;
     deadline += pause_bytes * (pause_count(1'b0, frames_a) * period_a_ns + pause_count(1'b1, frames_b) * period_b_ns);
+    if (stop_b_at >= 0)
+      deadline += stop_b_ps / 1000.0;
     wait_samples(samples, deadline, "scenario");
 
     end_checks(ports_in_spec());
@@ -1090,7 +1193,8 @@ module ptx_tb;
       check_port_valid(reset_a_on, reset_a_off, ST_VALID_A, "A");
     if (reset_b_on >= 0 && engine_reset_on < 0)
       check_port_valid(reset_b_on, reset_b_off, ST_VALID_B, "B");
-    if (reset_a_on < 0 && reset_b_on < 0 && engine_reset_on < 0 && ports_in_spec() && drift_stays_in_frame()) begin
+    if (reset_a_on < 0 && reset_b_on < 0 && engine_reset_on < 0 && stop_b_at < 0 && ports_in_spec()
+        && drift_stays_in_frame()) begin
       if (seen_slip)
         fail("a sample carried the slip bit, though the ports stay within a frame of each other");
       spi_read(REG_SLIPS, value);
@@ -1105,6 +1209,9 @@ module ptx_tb;
       report_workload();
     if (pause_bytes > 0)
       check_pauses();
+    if (slips_a >= 0 || slips_b >= 0)
+      check_slips();
+    check_scenario_done();
   endtask
 
   // SPI run
