@@ -73,7 +73,8 @@ def stimulus(frames, seed, amplitude=8000.0, window=SHORTEST_WINDOW, cardiac_per
     """Coil samples of both ports, frames x 32 coils, as int16 I and Q arrays.
 
     Motion periods are in snapshots of `window` frames, so that a few cardiac cycles fit a short run.
-    With first_frame the stream goes on from that frame, with the same gains and fresh noise.
+    With first_frame the stream goes on from that frame with the same gains, and its noise repeats
+    that of the first frames.
     """
     rng = np.random.default_rng(seed)
     coils = model.COILS
