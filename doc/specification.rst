@@ -502,7 +502,16 @@ Resets and modes
 
 ``rst_n`` asserts asynchronously and is released through a reset synchronizer in each of core_clk,
 sa_clk and sb_clk. The SPI bit counter and shift register are held in reset while ``rst_n`` is low or
-``spi_cs_n`` is high. The per-domain resets are in :doc:`interface`.
+``spi_cs_n`` is high, and after ``rst_n`` until the core has seen ``spi_cs_n`` high. The per-domain
+resets are in :doc:`interface`.
+
+The CONTROL resets assert asynchronously within their own domain, but the timer leaves preset and
+clear arcs out, so a register that such a reset clears must not reach logic that runs on through it.
+Every register at such a boundary is cleared on the clock instead: the CONTROL bit starts the clear
+in its own cycle and the domain's synchronizer holds it until the release. This covers the motion
+port, the mixer's heads and NCO phases, the accumulators' port state and hand-off, the coefficient
+store's and banks' SRAM controls, the engine's sample and event outputs and the FIFO overflow
+reports. ``make reset-crossings`` finds any register that breaks the rule.
 
 The modes are func and shift. In shift, ``test_mode`` and ``scan_en`` are high and every pad clock
 runs at 25 MHz. Scan is full, with eight chains of one clock domain each, so no chain needs a lockup
