@@ -182,6 +182,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sb_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # spi_sclk to core_clk: synchronized, no hold relation
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+if {$mode ne "shift"} {
+  # spi_cs_n into the core's synchronizer that arms the SPI slave. Its budget counts from the spi_sclk
+  # edge, but the flag only has to rise within spi_cs_n's 50 ns high time, so two core periods bound it.
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+}
 # core_clk to spi_sclk: read data, fetched during the turnaround byte and held until it is shifted out
 set_max_delay $spi_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # core_clk to spi_sclk: held data, no hold relation
@@ -226,6 +231,8 @@ if {$mode eq "flow"} {
   }
 }
 
+# Preset and clear arcs stay out of timing, the timer's default. No register that a CONTROL reset
+# clears reaches logic that runs on through that reset (make reset-crossings), and rst_n resets all.
 # rst_n gets a zero input delay only to complete its constraints
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 # rst_n is asynchronous, and every domain releases it through its own synchronizer. Its assertion
