@@ -8,6 +8,7 @@
 module ptx_motion_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_rst_n,
   input  logic        engine_clear,
   input  logic        scan_en,
 
@@ -28,8 +29,8 @@ module ptx_motion_tx (
 );
 
   // Forwarded clock
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
       mo_clk <= 1'b0;
     end else begin
       mo_clk <= ~mo_clk;
@@ -38,12 +39,12 @@ module ptx_motion_tx (
 
   // Launch phase
   // A rising-edge copy of the divider gives the enables a full cycle instead of the half cycle from
-  // the falling-edge flop. Both leave reset on the same release of rst_n, so the copy is high
+  // the falling-edge flop. Both leave reset on the same release of clock_rst_n, so the copy is high
   // in exactly the cycles that end half way through mo_clk's high phase.
   logic launch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
       launch <= 1'b1;
     end else begin
       launch <= !launch;

@@ -135,6 +135,7 @@ module ptx_top #(
   logic accum_a_rst_n_async;
   logic accum_b_rst_n_async;
   logic rst_n_core;
+  logic rst_n_motion;
   logic rst_n_core_a;
   logic rst_n_core_b;
   logic rst_n_sa;
@@ -172,6 +173,16 @@ module ptx_top #(
     .rst_n     (rst_n_pad),
     .test_mode (test_mode_core),
     .rst_n_out (rst_n_core)
+  );
+
+  // The falling-edge mo_clk divider has half a cycle of recovery time, so it and its launch copy are
+  // released two cycles after the core by a synchronizer of their own, off the large core reset tree.
+  // It follows rst_n_core, since synthesis would merge a second copy of the core synchronizer.
+  ptx_reset_sync u_rst_motion (
+    .clk       (clk),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode_core),
+    .rst_n_out (rst_n_motion)
   );
 
   ptx_reset_sync u_rst_core_a (
@@ -450,6 +461,7 @@ module ptx_top #(
   ptx_motion_tx u_motion_tx (
     .clk             (clk),
     .rst_n           (rst_n_core),
+    .clock_rst_n     (rst_n_motion),
     .engine_clear    (engine_clear),
     .scan_en         (scan_en_core),
     .sample_valid    (sample_valid),
