@@ -139,7 +139,8 @@ early: $(PLACE_STAGE)
 SIGNOFF_OUTPUTS = PHYS_IR=build/signoff/ptx_top/ir \
   PHYS_SPEF_SLOW=build/signoff/ptx_top/parasitics/slow_1p08V_125C.spef \
   PHYS_SPEF_FAST=build/signoff/ptx_top/parasitics/fast_1p32V_m40C.spef
-OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers clock-tree
+OWN_CHECKS = scan-shift xcheck utilization outline bank-latency current-density signal-layers clock-tree \
+  reset-crossings
 # The record check holds a run to the figures committed in runs/signoff.csv. After a change that moves
 # them, make record renews the file from the checks that give the figures, and the file is committed.
 SIGNOFF_ARGS =

@@ -193,22 +193,21 @@ the RTL. It elaborates ``ptx_top`` with yosys's ``read_slang``, flattens it and 
 Each flop with an asynchronous reset or set is given the domain of its reset net, traced back to a
 reset synchronizer's output or to a pin. The check then tries every combination of the inputs that
 the reset nets depend on (rst_n, spi_cs_n, the CONTROL bits ``reset_a``, ``reset_b`` and
-``reset_engine`` in ``u_regs``, and ``u_spi.armed`` once e6c74d0 is merged), so it knows which
-domains each combination asserts. Domain X implies domain Y when every combination that asserts X
-also asserts Y. These are the domains that hold flops, with their bits on 4e9d047 and with e6c74d0
-merged:
+``reset_engine`` in ``u_regs``, and ``u_spi.armed``), so it knows which domains each combination
+asserts. Domain X implies domain Y when every combination that asserts X also asserts Y. These are
+the main domains, with their flop bits on commit 4e9d047 and on commit 6d5ba60:
 
 =================================  ==============  ==============  ===================================
-Domain                             4e9d047         e6c74d0         Asserted by
+Domain                             4e9d047         6d5ba60         Asserted by
 =================================  ==============  ==============  ===================================
-rst_n_core                         645             1,322           rst_n
+rst_n_core, rst_n_motion           645             1,338, 2        rst_n
 rst_n_pad (SPI held words)         50              50              rst_n
 rst_n_core_a, rst_n_sa             157, 57         18, 57          rst_n or CONTROL.4
 rst_n_core_b, rst_n_sb             156, 57         18, 57          rst_n or CONTROL.5
-rst_n_engine                       3,434           3,157           rst_n or CONTROL.6
+rst_n_engine                       3,434           3,141           rst_n or CONTROL.6
 rst_n_accum_a, rst_n_accum_b       44, 44          0, 0            rst_n, CONTROL.6 or the port's bit
 spi_shift_rst_n                    47              47              rst_n, spi_cs_n high, or
-                                                                   ``u_spi.armed`` low (e6c74d0)
+                                                                   ``u_spi.armed`` low
 =================================  ==============  ==============  ===================================
 
 From every flop in domain X the check follows Q through the logic to its sinks: the data, enable and
@@ -222,42 +221,33 @@ gated clock), SRAM input pins and output pads. A sink is safe in three cases:
 * In every combination that asserts X, the register bits that are not being cleared themselves are
   set to their values as constants and propagated through the logic, and the constants cut every
   path from the source or make the sink's input constant. The synchronizers' outputs are never taken
-  as constants, since their falling edge is the untimed path itself. The synchronous clears of
-  e6c74d0 pass this way. For example ``port_a_clear = !rst_n_core_a || reset_a`` is already 1 from
-  ``reset_a`` before ``rst_n_core_a`` falls.
+  as constants, since their falling edge is the untimed path itself. The synchronous clears pass
+  this way. For example ``port_a_clear = !rst_n_core_a || reset_a`` is already 1 from ``reset_a``
+  before ``rst_n_core_a`` falls.
 
 Every other sink gives one line with the source register, its domain, the sink and its domain, and a
-few named nets on one path. A sink in a flop without a reset is listed separately for information
+few named nets on one path, and fails the check unless an ``[[accepted]]`` entry of
+``flow/reset_crossings.toml`` names its source domain and sink with a written reason. Each entry must
+match at least one crossing. A sink in a flop without a reset is listed separately for information
 (303 registers on both commits) and does not fail the check. A yosys or parse failure, a domain that
 cannot be decided (for example a reset read from a memory) or an unknown cell fails the check.
-Both rows below come from ``make reset-crossings`` with the check of commit 70ca1be, the second on
-branch rdc after the merge of e6c74d0.
 
 =====================  ==========  ==========  ====================================================
-RTL                    Crossings   Registers   Where
+RTL                    Unsafe      Accepted    Where
 =====================  ==========  ==========  ====================================================
-4e9d047                351         75          accumulator port state between port A, port B and
-                                               the engine (244), mixer heads, NCO phases and FIFO
+4e9d047                351 from    none        accumulator port state between port A, port B and
+                       75 regs                 the engine (244), mixer heads, NCO phases and FIFO
                                                overflow reports (26), engine outputs into
                                                ``u_regs`` (17), SRAM pins (47), motion port pins
                                                (4), SPI (13)
-4e9d047 with e6c74d0   48          23          bank SRAM enables (32), accumulator SRAM read port
-                                               (3), SPI (13)
+6d5ba60                0           13          the SPI shifter into the held words and spi_miso
 =====================  ==========  ==========  ====================================================
 
-We read none of the 48 crossings that are left on the merged RTL as a functional fault, but the check
-still fails on them:
-
-* ``sram_enable`` and ``sram_write`` of every bank are cleared by the engine reset and drive the
-  bank's MEN, REN and WEN. The write that they cut may corrupt a word, but the clear pass writes
-  every word of every bank after an engine reset.
-* ``acc_rd_req`` and ``acc_rd_addr`` of the sequencer reach the read port of the accumulator SRAM.
-  That port never writes, and an accumulator update read takes the port over the engine's request.
-  Only a read that the reset discards can change.
-* The SPI shifter (``bit_count``, ``shift``, ``command_read``, ``command_addr``) is cleared when
-  spi_cs_n rises and feeds the held words, and ``spi_miso`` is cleared with it. spi_sclk is low
-  whenever spi_cs_n changes, and the held words take no edge then. spi_miso's pad is disabled by the
-  same spi_cs_n.
+The 13 accepted crossings start at the SPI shifter (``bit_count``, ``shift``, ``command_read``,
+``command_addr``), which spi_cs_n high clears, and end on the held words and ``spi_miso``. spi_sclk
+is low whenever spi_cs_n changes, so the held words take no edge then, and spi_miso's pad is
+disabled by the same spi_cs_n. The row for 4e9d047 was taken before the accepted entry existed, and
+its 13 SPI crossings are the same ones.
 
 Clocks that stop while a reset is asserted, as spi_sclk does, cannot be described to the check. The
 check does not cover registers without a reset (``make xcheck`` covers their unknown start),
