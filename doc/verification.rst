@@ -70,7 +70,12 @@ spi           10         register access, WINDOW clamp, coefficient read-back, W
                          after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
 resets        2          each reset alone in traffic, minimum lengths alone and together, a reset edge swept
                          over a FIFO write and an SPI toggle, first accesses after each reset, a stopped link
-                         on each port
+                         on each port. The write that sets the engine reset lands in quarter-cycle steps over
+                         two core cycles after a launch edge between samples and ahead of a sample's eighth
+                         byte, and once about a cycle earlier, which cuts that byte. A sample whose eighth
+                         byte was captured sets IRQ_STATUS.sample and irq_n, and SNAPSHOT and LAST_CYCLES
+                         (within a cycle of the bench's timing) take its number and count. A cut sample
+                         changes none of them
 workload      11         the sustained workload at the shortest window, prints ``FIGURE snapshot_cycles``
 (pause)       4          port B 480 ns behind port A, and each port in turn pauses three times for 96 bytes,
                          which puts two of its frame starts 192 core cycles apart (between half the quiet
@@ -84,8 +89,12 @@ review        5          the second review's cases at N = 100: zeros before the 
                          signal, a static carrier with opposite respiratory motion, and weak signals
 ============  =========  ======================================================================================
 
-Every run checks the motion port's phase (data and valid change only while mo_clk is high and at
-least 3 ns after its rising edge), which backs the SDC's multicycle path. The crossbar's assertions
+Every run checks the motion port's phase (data, valid, trigger and gate change only while mo_clk is
+high and at least 3 ns after its rising edge) at every change, engine resets included, which backs the
+SDC's multicycle path. The check is off only while ``rst_n`` is low and for 200 ns after it rises,
+because ``rst_n`` clears the port asynchronously. For nine core cycles after the last rising edge of
+the write that sets the engine reset, the receiver accepts a sample that ends early and a gate that
+falls to 0. After that the port must stay idle with the gate low until the reset is cleared. The crossbar's assertions
 (no two lane requests to one bank in a cycle, and every bank read back on the fifth edge) and the
 normalizer's read-latency assertion are live in every run.
 

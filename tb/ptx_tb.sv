@@ -13,6 +13,7 @@ module ptx_tb;
   localparam int WRITE_BITS = 40;
   localparam int READ_BITS = 48;
   localparam int WRITE_EFFECT_CYCLES = 5;
+  localparam int ENGINE_CUT_CYCLES = WRITE_EFFECT_CYCLES + 4;
   localparam int MAX_FAIL_LINES = 40;
 
   // Last rising SCLK edge of a write, counted from the fall of spi_cs_n
@@ -161,12 +162,17 @@ module ptx_tb;
   realtime spi_cs_rise_time = -1000.0;
   realtime spi_last_edge_time = 0.0;
   longint  spi_last_edge_cycle = 0;
+  bit      spi_holding = 1'b0;
+  realtime spi_release_at = -1.0;
 
   // Motion receiver state
   bit          monitors_on = 1'b0;
   bit          engine_held = 1'b0;
+  realtime     engine_cut_until = -1.0;
+  bit          numbers_restart = 1'b0;
   realtime     motion_settle_until = 0.0;
   realtime     mo_rise_time = -100.0;
+  realtime     valid_rise_time = -100.0;
   realtime     mo_prev_rise = -1.0;
   int          byte_count = 0;
   logic [7:0]  sample_buffer[8];
@@ -207,6 +213,21 @@ module ptx_tb;
 
   function automatic bit in_motion_settle();
     return !rst_n || $realtime < motion_settle_until;
+  endfunction
+
+  // Setting the engine reset may cut a sample and drop mo_resp_gate until the receiver has seen the launch edge
+  // that follows the write's effect. A write acts within five core cycles of its last rising edge, the next
+  // launch edge comes at most two cycles later, and the capturing mo_clk edge a cycle and a half after that.
+  function automatic bit in_engine_cut();
+    return $realtime <= engine_cut_until;
+  endfunction
+
+  // A sample whose last byte comes inside the cut interval still carries the number from before the reset.
+  function automatic void restart_numbers();
+    if (numbers_restart && !in_engine_cut()) begin
+      prev_number = -1;
+      numbers_restart = 1'b0;
+    end
   endfunction
 
   // Case files
@@ -548,9 +569,14 @@ module ptx_tb;
 
   // SPI master, mode 0 at 20 MHz. spi_cs_n rises 25 ns after the last rising edge and stays high for 50 ns,
   // the least that the interface allows, so every transfer runs at the tightest legal spacing.
+  //
+  // A held transfer stops with spi_sclk low before its last rising edge and sets spi_holding. The edge then
+  // comes at spi_release_at, once another process has set it, so that the edge can be placed against an event
+  // seen on the pins.
 
   task automatic spi_transfer(input int bits, input logic [63:0] mosi_bits, input int low_bits,
-                              output logic [63:0] miso_bits);
+                              output logic [63:0] miso_bits, input bit held = 1'b0);
+    realtime fall;
     while (spi_busy)
       @(spi_busy);
     spi_busy = 1'b1;
@@ -561,12 +587,28 @@ module ptx_tb;
     spi_mosi = mosi_bits[bits-1];
     spi_cs_n = 1'b0;
     for (int i = 0; i < bits; i++) begin
-      #(SPI_HALF_NS) spi_sclk = 1'b1;
+      if (held && i == bits - 1) begin
+        fall = $realtime;
+        spi_release_at = -1.0;
+        spi_holding = 1'b1;
+        wait (spi_release_at >= 0.0);
+        spi_holding = 1'b0;
+        if (spi_release_at < $realtime || spi_release_at < fall + SPI_HALF_NS) begin
+          fail($sformatf("bench: held SPI edge asked for %0.3f ns, too late or too close to the falling edge",
+                         spi_release_at));
+          spi_release_at = ($realtime > fall + SPI_HALF_NS) ? $realtime : fall + SPI_HALF_NS;
+        end
+        #(spi_release_at - $realtime) spi_sclk = 1'b1;
+      end else begin
+        #(SPI_HALF_NS) spi_sclk = 1'b1;
+      end
       miso_bits = {miso_bits[62:0], spi_miso};
       if (i < low_bits && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is not driven low at bit %0d of a transfer", i));
       spi_last_edge_time = $realtime;
       spi_last_edge_cycle = core_cycles;
+      if (i == WRITE_BITS - 1 && !mosi_bits[bits-1])
+        note_write(mosi_bits[bits-2 -: 7], mosi_bits[bits-9 -: 32]);
       #(SPI_HALF_NS) spi_sclk = 1'b0;
       if (i + 1 < bits)
         spi_mosi = mosi_bits[bits-2-i];
@@ -581,12 +623,9 @@ module ptx_tb;
     return ($realtime > spi_cs_rise_time + SPI_GAP_NS) ? $realtime : spi_cs_rise_time + SPI_GAP_NS;
   endfunction
 
-  task automatic spi_write(logic [6:0] address, logic [31:0] data);
+  task automatic spi_write(logic [6:0] address, logic [31:0] data, bit held = 1'b0);
     logic [63:0] unused;
-    spi_transfer(WRITE_BITS, {24'h0, 1'b0, address, data}, 8, unused);
-    shadow[address] = data;
-    if (address == REG_CONTROL)
-      note_control(data);
+    spi_transfer(WRITE_BITS, {24'h0, 1'b0, address, data}, 8, unused, held);
   endtask
 
   task automatic spi_read(logic [6:0] address, output logic [31:0] data);
@@ -602,17 +641,22 @@ module ptx_tb;
       fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, seen, expected));
   endtask
 
-  // Bookkeeping for CONTROL writes. Changes of the engine reset open a settling interval for the motion checks,
-  // and the snapshot numbers start again from 0.
+  // Register shadow and CONTROL bookkeeping, at the rising edge that completes a write. Setting the engine reset
+  // opens the cut interval of the motion checks, and the snapshot numbers start again from 0 after it.
+  function automatic void note_write(logic [6:0] address, logic [31:0] data);
+    shadow[address] = data;
+    if (address == REG_CONTROL)
+      note_control(data);
+  endfunction
+
   function automatic void note_control(logic [31:0] value);
-    if (value[6] != control_value[6]) begin
-      motion_settle_until = spi_last_edge_time + 100.0;
-      engine_held = value[6];
-      if (value[6]) begin
-        prev_number = -1;
-        engine_reset_seen = 1'b1;
-      end
+    if (value[6] && !control_value[6]) begin
+      restart_numbers();
+      engine_cut_until = spi_last_edge_time + ENGINE_CUT_CYCLES * core_period_ns;
+      numbers_restart = 1'b1;
+      engine_reset_seen = 1'b1;
     end
+    engine_held = value[6];
     control_value = value;
   endfunction
 
@@ -648,13 +692,16 @@ module ptx_tb;
       mo_prev_rise = in_motion_settle() ? -1.0 : $realtime;
 
       if (mo_resp_gate !== gate_held) begin
-        if (!in_motion_settle() && !(mo_valid === 1'b1 && byte_count == 0))
+        if (!in_motion_settle() && !(mo_valid === 1'b1 && byte_count == 0)
+            && !(in_engine_cut() && mo_resp_gate === 1'b0))
           fail("mo_resp_gate changed outside the first byte of a sample");
         gate_held = mo_resp_gate;
       end
+      if (engine_held && !in_engine_cut() && mo_resp_gate !== 1'b0)
+        fail("mo_resp_gate is high while the engine reset is set");
 
       if (mo_valid === 1'b1) begin
-        if (engine_held && !in_motion_settle())
+        if (engine_held && !in_engine_cut())
           fail("mo_valid is high while the engine reset is set");
         sample_buffer[byte_count] = mo_data;
         trig_buffer[byte_count] = mo_cardiac_trig;
@@ -665,7 +712,9 @@ module ptx_tb;
           take_sample();
         end
       end else begin
-        if (byte_count != 0 && !in_motion_settle())
+        if (byte_count != 0 && in_engine_cut())
+          note($sformatf("motion sample cut by the engine reset after %0d bytes", byte_count));
+        else if (byte_count != 0 && !in_motion_settle())
           fail($sformatf("motion sample cut short after %0d bytes", byte_count));
         byte_count = 0;
         if (mo_data !== 8'h00 && !in_motion_settle())
@@ -677,8 +726,11 @@ module ptx_tb;
     mo_rise_time = $realtime;
   end
 
-  // The motion outputs may change only while mo_clk is high and at least 3 ns after its rise. This backs the
-  // two-cycle path from the core registers to the motion pads.
+  always @(posedge mo_valid)
+    valid_rise_time = $realtime;
+
+  // The motion outputs may change only while mo_clk is high and at least 3 ns after its rise, engine resets
+  // included. This backs the two-cycle path from the core registers to the motion pads.
   always @(mo_data or mo_valid or mo_cardiac_trig or mo_resp_gate) begin
     if (monitors_on && !in_motion_settle()) begin
       if (mo_clk !== 1'b1)
@@ -703,6 +755,7 @@ module ptx_tb;
     number = int'(word[63:48]);
     status = word[15:0];
     note($sformatf("sample %0d: %016h (%s)", received, word, sample_text(word)));
+    restart_numbers();
 
     if (status[4:0] != 5'b0)
       fail($sformatf("sample %0d: status bits 4:0 are %05b", received, status[4:0]));
@@ -755,9 +808,17 @@ module ptx_tb;
       probe_miso_released("while rst_n is low");
     #(low_ns / 2.0 - 4.0);
     rst_n = 1'b1;
+    note_rst_n_release();
+  endtask
+
+  // Receiver and register bookkeeping at the rise of rst_n. The motion checks settle for 200 ns, since rst_n
+  // clears the motion port asynchronously.
+  function automatic void note_rst_n_release();
     rst_n_rise_time = $realtime;
     control_value = 32'h0;
     engine_held = 1'b0;
+    engine_cut_until = -1.0;
+    numbers_restart = 1'b0;
     prev_number = -1;
     gate_held = 1'b0;
     byte_count = 0;
@@ -769,7 +830,7 @@ module ptx_tb;
     for (int i = 0; i < 128; i++)
       shadow[i] = 32'h0;
     monitors_on = 1'b1;
-  endtask
+  endfunction
 
   // The first SPI transfer that is sure to be taken starts 100 ns after rst_n rises.
   task automatic first_access_after_reset();
@@ -1601,6 +1662,177 @@ module ptx_tb;
       fail($sformatf("%s stopped: no window closed while the link was down", name));
   endtask
 
+  // Engine reset against the motion port. The write of CONTROL = 0x43 is held before its last rising edge,
+  // which is then put in quarter-cycle steps over two core cycles, either after a launch edge between samples
+  // or ahead of the launch of a sample's eighth byte. In this design a write acts on the third core edge after
+  // the first one that follows its last rising edge. Between samples the reset is therefore set on a launch
+  // edge in the first four steps and on the edge between two launch edges in the last four. Ahead of the
+  // eighth byte the steps set it in the second and in the first cycle after that launch, and a last step sets
+  // it one cycle before the launch, which cuts the byte. GATE at its reset value passes every sample, so
+  // mo_resp_gate is high whenever the reset acts.
+  localparam logic [31:0] GATE_OPEN = 32'h7FFF_8001;
+  localparam int ENGINE_STEPS = 8;
+
+  realtime engine_release = 0.0;
+  int      engine_first = 0;
+  longint  close_latency = -1;
+
+  // Last byte of the last frame of window `number` after the engine reset released at `release_edge`, on the
+  // later port, in core cycles (-1 while that frame has not ended)
+  function automatic longint window_end_cycle(realtime release_edge, int number);
+    longint last;
+    int     frame;
+    last = 0;
+    for (int port = 0; port < 2; port++) begin
+      frame = first_frame_after(port[0], release_edge + 60.0) + (number + 1) * window_n - 1;
+      if (port == 0) begin
+        if (frame >= frame_end_cycle_a.size())
+          return -1;
+        if (frame_end_cycle_a[frame] > last)
+          last = frame_end_cycle_a[frame];
+      end else begin
+        if (frame >= frame_end_cycle_b.size())
+          return -1;
+        if (frame_end_cycle_b[frame] > last)
+          last = frame_end_cycle_b[frame];
+      end
+    end
+    return last;
+  endfunction
+
+  task automatic release_engine();
+    engine_release = engine_release_edge(bus_free_time() + WRITE_LAST_EDGE_NS + 10.0);
+    write_control_at(engine_release, 32'h0000_0003);
+    engine_first = received;
+  endtask
+
+  function automatic realtime sample_deadline(int windows);
+    return $realtime + windows * window_n * FRAME_BYTES * period_a_ns + 60000.0;
+  endfunction
+
+  // The latency from the last frame's end to the window close, from the first sample after a release and its
+  // LAST_CYCLES. It then turns the bench's own timing of a sample into the count that LAST_CYCLES must hold.
+  // The close moves by a core cycle with the phase of the port clocks, so that count is good to one cycle.
+  task automatic measure_close_latency();
+    logic [31:0] value;
+    longint      window_end;
+    spi_read(REG_LAST_CYCLES, value);
+    window_end = window_end_cycle(engine_release, 0);
+    close_latency = sample_cycle[engine_first] - value[15:0] - window_end;
+    note($sformatf("window close %0d core cycles after the end of its last frame", close_latency));
+    if (window_end < 0 || close_latency < 0 || close_latency > 72)
+      fail($sformatf("first window after an engine reset closed %0d core cycles after the end of its last frame",
+                     close_latency));
+  endtask
+
+  // The write lands after sample `after` (counted from 0) following the last release
+  task automatic engine_reset_between_samples(int step, int after);
+    realtime landing;
+    wait_samples(engine_first + 1, sample_deadline(3), "first sample after an engine reset");
+    if (close_latency < 0)
+      measure_close_latency();
+    fork
+      spi_write(REG_CONTROL, 32'h0000_0043, 1'b1);
+      begin
+        wait (spi_holding);
+        wait_samples(engine_first + after + 1, sample_deadline(2), "sample ahead of an engine reset");
+        landing = mo_rise_time + core_period_ns * (16.5 + 0.125 + 0.25 * step);
+        if (mo_resp_gate !== 1'b1)
+          fail("mo_resp_gate is low after a sample with GATE at its reset value");
+        spi_release_at = landing;
+      end
+    join
+    note($sformatf("engine reset written %0.3f ns after a launch edge, between samples",
+                   (0.125 + 0.25 * step) * core_period_ns));
+    release_engine();
+  endtask
+
+  // The write lands `cycles` core cycles ahead of the launch of the eighth byte of sample `target` after the
+  // last release. Whether that byte was captured decides what IRQ_STATUS, irq_n, SNAPSHOT and LAST_CYCLES hold.
+  task automatic engine_reset_before_last_byte(real cycles, int target);
+    realtime     release_edge;
+    realtime     hold_start;
+    realtime     deadline;
+    int          count;
+    logic [31:0] snapshot_before;
+    logic [31:0] last_cycles_before;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      window_end;
+    longint      expected;
+    string       what;
+    release_edge = engine_release;
+    wait_samples(engine_first + target, sample_deadline(3), "samples ahead of the cut one");
+    spi_write(REG_IRQ_STATUS, 32'h1);
+    spi_read(REG_SNAPSHOT, snapshot_before);
+    spi_read(REG_LAST_CYCLES, last_cycles_before);
+    count = received;
+    fork
+      spi_write(REG_CONTROL, 32'h0000_0043, 1'b1);
+      begin
+        wait (spi_holding);
+        hold_start = $realtime;
+        deadline = sample_deadline(3);
+        while (valid_rise_time < hold_start && $realtime < deadline)
+          #(10.0);
+        if (valid_rise_time < hold_start) begin
+          fail("no motion sample started for the engine reset at its last byte");
+          spi_release_at = $realtime + SPI_HALF_NS;
+        end else
+          spi_release_at = valid_rise_time + core_period_ns * (14.0 - cycles);
+      end
+    join
+    release_engine();
+
+    what = $sformatf("engine reset written %0.3f ns ahead of the eighth byte's launch", cycles * core_period_ns);
+    spi_read(REG_IRQ_STATUS, status);
+    if (received > count) begin
+      note({what, ": sample captured"});
+      if (received > count + 1)
+        fail($sformatf("%s: %0d samples arrived around it", what, received - count));
+      if (!status[0])
+        fail({what, ": IRQ_STATUS.sample is clear after a sample whose eighth byte was captured"});
+      if (irq_n !== 1'b0)
+        fail({what, ": irq_n is high after a sample whose eighth byte was captured"});
+      spi_read(REG_SNAPSHOT, value);
+      if (value[15:0] != sample_number[count])
+        fail($sformatf("%s: SNAPSHOT number %0d, the captured sample carried %0d", what, value[15:0],
+                       sample_number[count]));
+      spi_read(REG_LAST_CYCLES, value);
+      window_end = window_end_cycle(release_edge, target);
+      expected = sample_cycle[count] - window_end - close_latency;
+      if (window_end < 0 || close_latency < 0)
+        fail({what, ": the bench cannot time the captured sample"});
+      else if (value[15:0] < expected - 1 || value[15:0] > expected + 1)
+        fail($sformatf("%s: LAST_CYCLES %0d, the bench measured %0d for the captured sample", what, value[15:0],
+                       expected));
+    end else begin
+      note({what, ": sample not captured"});
+      if (status[0])
+        fail({what, ": IRQ_STATUS.sample is set, but no eighth byte was captured"});
+      if (irq_n !== 1'b1)
+        fail({what, ": irq_n is low, but no eighth byte was captured"});
+      expect_register(REG_SNAPSHOT, snapshot_before, {what, ", no sample captured"});
+      expect_register(REG_LAST_CYCLES, last_cycles_before, {what, ", no sample captured"});
+    end
+  endtask
+
+  task automatic sweep_engine_reset_over_motion();
+    spi_write(REG_GATE, GATE_OPEN);
+    spi_write(REG_IRQ_ENABLE, 32'h1);
+    spi_write(REG_CONTROL, 32'h0000_0043);
+    release_engine();
+
+    // Sample numbers restart at every release. The first step and the last cut each let one more sample pass
+    // after the release, so that the sample at stake carries a number other than the one SNAPSHOT holds.
+    for (int step = 0; step < ENGINE_STEPS; step++) begin
+      engine_reset_between_samples(step, (step == 0) ? 1 : 0);
+      engine_reset_before_last_byte(1.125 + 0.25 * step, 0);
+    end
+    engine_reset_before_last_byte(4.125, 1);
+    note("engine reset swept over the motion port");
+  endtask
+
   task automatic run_resets();
     realtime     landing;
     logic [31:0] enables;
@@ -1673,6 +1905,9 @@ module ptx_tb;
     // each link stopped while the other runs on
     stop_link(1'b1);
     stop_link(1'b0);
+
+    // engine reset steps after a sample and ahead of a sample's last byte
+    sweep_engine_reset_over_motion();
     wait_samples(received + 2, $realtime + 3.0 * window_n * FRAME_BYTES * period_a_ns + 60000.0,
                  "samples after the resets");
     end_checks(1'b1);
