@@ -67,7 +67,10 @@ overrun       0          windows closing faster than the engine, then each port'
                          power_shift 0 with mean_shift 15 the last sample's power step clips too (status
                          bits 7 and 6, IRQ_STATUS bit 5). No other run clips
 spi           10         register access, WINDOW clamp, coefficient read-back, W1C, spi_cs_n raised 25 ns
-                         after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance
+                         after the last edge, transfers 50 ns apart, a cut transfer, spi_miso high-impedance.
+                         Reads of ID and WINDOW with spi_mosi high after the command byte, started while
+                         rst_n is low and with rst_n rising after their first, second or third rising edge,
+                         leave every register at its reset value
 resets        2          each reset alone in traffic, minimum lengths alone and together, a reset edge swept
                          over a FIFO write and an SPI toggle, first accesses after each reset, a stopped link
                          on each port. The write that sets the engine reset lands in quarter-cycle steps over

@@ -1361,9 +1361,39 @@ module ptx_tb;
     spi_write(REG_IRQ_ENABLE, saved_enable);
   endtask
 
+  // A read that starts while rst_n is low, with spi_mosi high after the command byte as a master sends its dummy
+  // bits. rst_n rises in the low phase after rising edge `edges`. A slave that started to count there would take
+  // the following bits as a write command, so every register must keep its reset value.
+  task automatic read_across_rst_n(logic [6:0] address, int edges);
+    logic [63:0] unused;
+    if ($realtime < bus_free_time())
+      #(bus_free_time() - $realtime);
+    monitors_on = 1'b0;
+    rst_n = 1'b0;
+    #(100.0);
+    fork
+      spi_transfer(READ_BITS, {16'h0, 1'b1, address, 40'hFF_FFFF_FFFF}, 0, unused);
+      begin
+        repeat (edges)
+          @(negedge spi_sclk);
+        #(SPI_HALF_NS / 2.0);
+        rst_n = 1'b1;
+        note_rst_n_release();
+      end
+    join
+    check_reset_values($sformatf("after a read of 0x%02h with rst_n rising after its rising edge %0d", address,
+                                 edges));
+  endtask
+
   task automatic run_spi();
     realtime deadline;
     run_register_checks();
+
+    // transfers in progress when rst_n rises
+    for (int edges = 1; edges <= 3; edges++) begin
+      read_across_rst_n(REG_ID, edges);
+      read_across_rst_n(REG_WINDOW, edges);
+    end
 
     // Start the scenario from rst_n, with the coefficient words used above cleared again
     spi_write(REG_COEF_ADDR, 32'hFE);
