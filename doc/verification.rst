@@ -118,6 +118,19 @@ falls to 0. After that the port must stay idle with the gate low until the reset
 (no two lane requests to one bank in a cycle, and every bank read back on the fifth edge) and the
 normalizer's read-latency assertion are live in every run.
 
+The tests of the engine reset, the cut frame, the stopped link and the WINDOW write have known limits:
+
+* LAST_CYCLES after an engine reset is compared with a count calibrated on the first sample of the
+  sweep, within one cycle, so a constant offset goes unseen (a copy of the RTL with LAST_CYCLES two
+  cycles high passed). SNAPSHOT tells two samples apart only in the sweep's first step and in its
+  cut case.
+* The mo_clk period check is off while CONTROL.6 is set.
+* The bench cuts only port A's frames and stops only port B's clock, at one lead (480 ns, where the
+  third dropped frame starts about six core cycles before port B's timeout). The model's own tests
+  cover leads of 450 to 590 ns, both ports and cuts on bytes 4 to 63.
+* A cut of a window's last frame already gave the right samples before the per-coil first writes,
+  so only cuts of a first frame show that change.
+
 Coverage
 --------
 
