@@ -127,7 +127,7 @@ The tests of the engine reset, the cut frame, the stopped link and the WINDOW wr
 * The mo_clk period check is off while CONTROL.6 is set.
 * The bench cuts only port A's frames and stops only port B's clock, at one lead (480 ns, where the
   third dropped frame starts about six core cycles before port B's timeout). The model's own tests
-  cover leads of 450 to 590 ns, both ports and cuts on bytes 4 to 63.
+  cover leads of 450, 500 and 590 ns and cuts on bytes 4, 6, 23, 37, 60 and 63.
 * A cut of a window's last frame already gave the right samples before the per-coil first writes,
   so only cuts of a first frame show that change.
 
