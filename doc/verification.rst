@@ -134,28 +134,29 @@ The tests of the engine reset, the cut frame, the stopped link and the WINDOW wr
 Coverage
 --------
 
-The sign-off's coverage check runs in CI (``make function``). On commit 290de98 the twelve runs reached
-99.6% of the RTL's lines (2,797 of 2,809) and 98.9% of its branches (1,350 of 1,365), against the 90%
-that the check needs, with no exclusion. The branch arms that no run reaches are these:
+The sign-off's coverage check runs in CI (``make function``). On the RTL of commit 6d5ba60 with the
+bench of commit 712fa30 the twelve runs reached 99.6% of the RTL's lines (2,940 of 2,952) and 98.9%
+of its branches (1,398 of 1,413), against the 90% that the check needs, with no exclusion. The branch
+arms that no run reaches are these:
 
 ===========================  ==============  =========  ==================================================
 Place                        Module          Arm        Condition
 ===========================  ==============  =========  ==================================================
-rtl/ptx_accum.sv:166         ptx_accum       else       ``accept[p] ? ALIGNED : WAITING``
-rtl/ptx_accum.sv:172         ptx_accum       elsif      ``realign[p]``
-rtl/ptx_accum.sv:434         ptx_accum       else       ``swap[0] || swap[1]``
-rtl/ptx_normalizer.sv:621    ptx_normalizer  then       ``flip_sign ? ...`` (fifo_push_data)
-rtl/ptx_normalizer.sv:894    ptx_normalizer  case       ``default``
-rtl/ptx_normalizer.sv:1039   ptx_normalizer  case       ``default``
-rtl/ptx_normalizer.sv:1147   ptx_normalizer  else       ``polarity_window != 16'd0``
+rtl/ptx_accum.sv:183         ptx_accum       else       ``accept[p] ? ALIGNED : WAITING``
+rtl/ptx_accum.sv:189         ptx_accum       elsif      ``realign[p]``
+rtl/ptx_accum.sv:500         ptx_accum       else       ``swap[0] || swap[1]``
+rtl/ptx_normalizer.sv:643    ptx_normalizer  then       ``flip_sign ? ...`` (fifo_push_data)
+rtl/ptx_normalizer.sv:916    ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1082   ptx_normalizer  case       ``default``
+rtl/ptx_normalizer.sv:1182   ptx_normalizer  else       ``polarity_window != 16'd0``
 rtl/ptx_reset_sync.sv:24     ptx_reset_sync  then       ``test_mode ? rst_n : held``
-rtl/ptx_sequencer.sv:873     ptx_sequencer   else       ``port_go``
-rtl/ptx_sequencer.sv:947     ptx_sequencer   else       ``port_go``
-rtl/ptx_sequencer.sv:971     ptx_sequencer   else       ``port_go``
-rtl/ptx_sequencer.sv:983     ptx_sequencer   else       ``rsp_valid``
-rtl/ptx_sequencer.sv:992     ptx_sequencer   case       ``default``
-rtl/ptx_sequencer.sv:1116    ptx_sequencer   case       ``default``
-rtl/ptx_spi.sv:40            ptx_spi         else       ``bit_count != 6'd63``
+rtl/ptx_sequencer.sv:875     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:949     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:973     ptx_sequencer   else       ``port_go``
+rtl/ptx_sequencer.sv:985     ptx_sequencer   else       ``rsp_valid``
+rtl/ptx_sequencer.sv:994     ptx_sequencer   case       ``default``
+rtl/ptx_sequencer.sv:1115    ptx_sequencer   case       ``default``
+rtl/ptx_spi.sv:45            ptx_spi         else       ``bit_count != 6'd63``
 ===========================  ==============  =========  ==================================================
 
 The clipping arms of the power step and of the history load were reached only once the ``overrun`` run
@@ -164,11 +165,9 @@ was made to clip. Before that, on commit d1094ba, 19 arms and 20 lines were miss
 Surviving mutants
 -----------------
 
-The sign-off's mutant check (``signoff run --only mutants``) on the RTL of commit 7d993da and the bench
-of commit c5fdede caught 26 of 30 mutants in the full draw and 16 of 20 in the control draw, against
-the 85% and 70% that it needs. The check proved three more equivalent itself (27, 96 and 102). On the
-RTL of commit 2821781 and the bench of commit 290de98 it gave the same counts and the same survivors.
-No test of the bench decides the eight survivors:
+The sign-off's mutant check (``signoff run --only mutants``) on the same RTL and bench caught 26 of 30
+mutants in the full draw and 18 of 20 in the control draw, against the 85% and 70% that it needs. The
+check proved three more equivalent itself. No test of the bench decides the six survivors:
 
 * The normalizer's ``start_band`` inverted in the load of ``status_q`` (3) makes the register load
   in every cycle with ``band`` high except the respiratory start, up to the next cardiac start. The
@@ -180,29 +179,20 @@ No test of the bench decides the eight survivors:
 * SLIPS saturates at 65,535 frames (14). This can be seen at the pins, but it needs about 42 ms of
   simulated time. The bench simulates about 0.5 ms a second, well short of that within the sign-off's
   40 s bench limit.
-* The output stage of port A's accumulator reset synchronizer without its reset (15) asserts that
-  reset at the next core edge instead of at once. A CONTROL write that sets a port or engine reset
-  then acts one core cycle later, still within the five core cycles that :doc:`interface` allows a
-  write, and nothing of that cycle reaches the pins.
-* The term ``aligned[p] || joining[p]`` in the accumulators' stop logic (90) is redundant. The quiet
-  counter is cleared in every cycle in which the port is neither aligned nor joining.
-* Bit 7 of port B's quiet counter inverted at the flop output (92) is equivalent. The inverted value
-  is fed back through the increment, so the counter reads 128 above its count in every other cycle
-  and exactly its count in the cycles between. The stop value 255 is odd and falls in a cycle where
-  both agree, and the count never passes 255, since the port then either stops or starts a frame.
-  All 256 pairs of true and mutant value that can be reached from a clear give the same compare.
-* The select of the sequencer's ``P_INIT`` branch inverted in the logic of ``rf_fill_last`` (101)
+* The output stage of port A's accumulator reset synchronizer without its reset (15) lets that
+  synchronizer's output fall one core edge late. The output only feeds the synchronous clear of port
+  A's accumulator state, which takes the CONTROL bits directly as well, and rst_n clears that state
+  asynchronously. The mutant is equivalent.
+* The select of the sequencer's ``P_INIT`` branch inverted in the logic of ``rf_fill_last`` (103)
   drops the clear of ``rf_fill_last`` when a register-file load leaves ``P_IDLE``. The flag is
   already low there, since the last response of every load clears it and a load ends in no other way.
-* ``port_state == P_MEAN_OUT`` stuck at 1 (103) loads the mean pass's ``mean_out_i`` in every cycle,
+* ``port_state == P_MEAN_OUT`` stuck at 1 (105) loads the mean pass's ``mean_out_i`` in every cycle,
   but its inputs do not change between ``P_MEAN_OUT`` and the write that uses the value.
 
-We checked the invariants behind 3, 90 and 101 with monitors bound into a scratch build of the bench
-on the same RTL: ``status_in`` constant from the respiratory start to the sample, the quiet counter
-at zero outside aligned and joining, and ``rf_fill_last`` low in ``P_IDLE``. All three held in the
-twelve runs and in the separate ``pause`` run of that bench. The same build measured 25.0 to 32.9 ns from the SPI write toggle to
-port A's accumulator reset for the CONTROL writes in ``reset_a``, ``spi`` and ``resets``. One more
-core edge brings that to at most 41.3 ns, under the 41.7 ns of five core cycles.
+The invariants behind 3 and 103 (``status_in`` constant from the respiratory start to the sample,
+``rf_fill_last`` low in ``P_IDLE``) were checked with monitors bound into a scratch build of the bench
+on the RTL of commit 2821781, where both held in the twelve runs. The logic that they rest on, the
+sequencer's status context and its register-file load, has not changed since.
 
 Reset-domain crossings
 ----------------------
