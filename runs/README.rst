@@ -66,6 +66,7 @@ C18    d788c3e    make signoff from empty         +0.203 (SO)  0          -0.006
 T18s   330d654    shift hold round on C18         +0.202 (SO)  0          +0.060     --        --        --   5 hold buffers; slack passes
 T18r   330d654    shift round, size, sealed GDS   +0.202 (SO)  0          +0.060     --        not run   yes  T18s's ECO database, byte for byte
 C19    c0bc94d    make signoff from empty         +0.202 (SO)  0          +0.060     0         0         yes  SIGNOFF OPEN: routing (tool:)
+T20    6d5ba60    mended RTL, make gds, figures   +0.203 (SO)  0          +0.069     0         not run   --   trial; record renewed
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -127,3 +128,7 @@ Run 19 (``clean_19.rst``) is the clean ``make signoff`` with the shift-mode hold
 signoff`` from an empty build folder at commit c0bc94d (release 1.0) in a fresh clone (12 threads),
 whose slack is its sign-off's; it took 4 h 45 min in all, and its final database equals T18r's byte
 for byte.
+Run 20 (``trial_20.rst``) is the first layout of the mended RTL: T20 ``make gds`` in the working
+build folder at commit 6d5ba60 (12 threads) and the sign-off's figure checks with ``--record``, whose
+slack is its sign-off's (20 checks passed, ``routing`` open under the ``tool:`` row; DRC and LVS not
+run).

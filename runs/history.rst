@@ -15,6 +15,19 @@ run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss
 SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The sections below tell
 how the guided chip G13j and the unguided chip M10 came about before it.
 
+The mended RTL: trial T20
+-------------------------
+
+After release 1.0, tests at the pins found six defects (the motion port under an engine reset, a
+sample sent just before an engine reset, the running port's link timeout, a frame marker inside a
+window's first frame, a WINDOW write between the ports' window starts, and an SPI transfer across the
+release of ``rst_n``), and the timer was found to leave the preset and clear arcs untimed, so that
+registers cleared by a CONTROL reset could change logic that runs on through it. The RTL was mended,
+with a synchronous clear at every such boundary (``make reset-crossings``), and trial T20
+(``trial_20.rst``) laid the mended RTL out with the committed flow. Its figures renewed
+``signoff.csv``. The clean ``make signoff`` of the mended RTL, which is to become the design of
+record, has not been run yet, so C19 below stays the run of record of release 1.0.
+
 How G13j was built
 ------------------
 

@@ -15,12 +15,20 @@ and read **SIGNOFF OPEN**: 28 checks passed, and one item is open, the `top_laye
 under the one row of `signoff/pending`, whose reason starts with `tool:`. The sign-off counts the 41
 pad nets as wire above Metal5 because the kit's I/O cells and bond pads have their pins on TopMetal2;
 the router's own signal wire lies on Metal2 to Metal5 only, and `make signal-layers`, which stands in
-for the item, passed on 108,411 routed nets. Since only SIGNOFF PASS counts, **the chip is not signed
-off**: that item is open, with its best figure the stand-in check's pass. Everything else passed in
-C19: worst setup +0.202 ns and worst hold +0.060 ns over both modes and every corner, clock-pin slew, LVS, DRC with 0
-markers, the goals, every own check, the hand-off views with their read-backs and the pad list
-(`runs/clean_19.rst`, `runs/signoff_excerpt.rst`). The commits after c0bc94d add records, documents
-and the ECO wire factor check (`make eco-wire`); the flow's inputs are those of release 1.0.
+for the item, passed on 108,411 routed nets. Since only SIGNOFF PASS counts, release 1.0 is not
+signed off. The table below gives C19's figures (`runs/clean_19.rst`, `runs/signoff_excerpt.rst`).
+
+**The present RTL differs from release 1.0**, and its chip has not yet had a clean `make signoff`.
+The commits after 4e9d047, up to 6d5ba60, mend six defects found at the pins (the motion port under an engine reset,
+a sample whose last byte was sent just before an engine reset, the link timeout of the running port,
+a frame marker inside a window's first frame, a WINDOW write between the two ports' window starts, an
+SPI transfer across the release of `rst_n`), clear on the clock every register whose output reaches
+logic that runs on through a CONTROL reset (`make reset-crossings`), and bound the FIFO pointer
+crossings into sa_clk and sb_clk by the shorter period. Each defect has a bench test that fails on
+4e9d047 and passes now (`doc/verification.rst`). Trial T20 laid out commit 6d5ba60 with the committed
+flow (`make gds`, 12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
+(`runs/trial_20.rst`); the next step is one `make signoff` from an empty build folder at the present
+commit, which should repeat T20's layout exactly.
 
 ![C19, sealed and filled](runs/img/ptx_top_sealed.png)
 
@@ -61,6 +69,21 @@ fast_1p32V_m40C.
 
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
+Trial T20 laid out the mended RTL of commit 6d5ba60 with the committed flow and ran the sign-off's
+figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC, LVS, drop, gate-level
+simulation and the equivalence checks were not run on it.
+
+| Requirement | Target | Measured in T20 (commit 6d5ba60) |
+|---|---|---|
+| Core clock, setup | slack of at least 0 at the slow corner | +0.203 ns in func (`u_normalizer/write_word_q[14]`), +0.315 ns in shift (`mo_clk` output) |
+| Hold | at least 0 at the fast corner | +0.069 ns in func and shift (scan input of `u_normalizer/write_word_q[24]`) |
+| Clock-pin slew | at most 150 ps at the typical corner | 81 ps |
+| Snapshot budget | at most 7,372 cycles | 5,793 cycles (bench `test=workload`) |
+| Cells | at most 144,000 | 84,583 logic cells (98,289 after synthesis) |
+| Power | none set | 139.4 mW on the workload at the typical corner, estimate |
+| Signal layers | Metal1 to Metal5 | `make signal-layers` passes on 109,988 routed nets; `top_layer` open on the 41 pad nets (`tool:` row) |
+| Utilization, outline, scan shift, four-state reset | own checks | pass (53.9%) |
+
 ## Closed and open
 
 Closed in C19: setup at every corner in both modes, hold in both modes (C18's shift-mode miss),
@@ -72,12 +95,26 @@ back), the pad list (`doc/pad_list.rst`), the integration notes (`doc/integratio
 sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`), the `pause` scenario among the
 sign-off's twelve bench runs and coverage in CI.
 
+Closed since release 1.0, on the RTL: the six defects above, each with a bench test that fails on
+4e9d047 and passes now, with the bench (12 runs), coverage (99.6% of lines, 98.9% of branches) and
+mutants (26 of 30, 18 of 20) passing on commit 712fa30; the reset-domain crossings (`make
+reset-crossings`: 351 unsafe on 4e9d047, none now, 13 accepted with their reason at the SPI shifter);
+the crossing bound of the FIFO read pointers (8.333 ns); and the record check, which `make signoff`
+now judges against the committed `runs/signoff.csv` (`make record` renews it).
+
 Open:
 
+* The clean `make signoff` of the present commit, the run of record of the mended RTL, with its own
+  checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
+  release 1.0's (C19), and T20's are a trial's (`runs/trial_20.rst`).
 * The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
   `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
   verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
-  (no signal wire above Metal5 on 108,411 routed nets, C19).
+  (no signal wire above Metal5 on 108,411 routed nets, C19). Tried again in T20 with signoff 1.6d:
+  the same 41 pad nets.
+* The new bench tests have known limits (a constant offset in LAST_CYCLES after an engine reset goes
+  unseen, the bench cuts only port A's frames and stops only port B's clock, at one lead), listed in
+  `doc/verification.rst`, and the reset crossing check covers the RTL in functional mode only.
 * The ECO rounds' wire factor (1.35) covers the wire capacitance of the nets that their repairs make
   (`make eco-wire` on C19: 24 of 675 such signal nets of 100 um and over above it, median 0.91 to
   1.06 times the calibrated estimate), but not their resistance (1.66 times the estimate at the
@@ -97,9 +134,9 @@ open and closed item are in [runs/history.rst](runs/history.rst). The run table 
 
 Release 1.0 is commit c0bc94d, tagged `v1.0`: its clean `make signoff` (run C19) gave the figures of
 the table above, with the verdict SIGNOFF OPEN on the `tool:` row alone, so release 1.0 is not a
-signed-off chip. The README at that commit still gives C18's figures, since the run came after it;
-the later commits add C19's records, the documents and `make eco-wire`, and leave the flow's inputs
-and `make signoff` as they are.
+signed-off chip. The README at that commit still gives C18's figures, since the run came after it.
+The commits after 4e9d047 change the RTL, the SDC and `make signoff` (no `--record`), so the present
+commit is not release 1.0 and has no release of its own yet.
 
 ## Tools
 
