@@ -30,9 +30,9 @@ Stage times
 -----------
 
 From ``stage_times.txt`` (wall time, 12 threads). The machine was shared with the bench, coverage and
-mutant runs of the new tests during placement and routing, and with a CI run (``.ci/run`` on a clone
-of commit 8d6b9f3, ``nice``) during the ECO and sizing stages, so the times are longer than a clean
-run's would be and say little about it.
+mutant runs of the new tests during placement and routing, and with a CI run (``.ci/run`` on a clean
+clone of commit 8d6b9f3 with an empty HOME, ``nice``, which passed in 1,689 s) during the ECO and
+sizing stages, so the times are longer than a clean run's would be and say little about it.
 
 ===========  ========  ========  ===========================================================
 Stage        Start     Seconds   Notes
