@@ -109,8 +109,36 @@ Own checks on T20: scan shift (8 chains, 13,136 flops), the four-state reset che
 latency (8 banks of 5 edges, no negative stage slack) and the clock tree passed. The bank latency
 note that the check writes was not kept, since ``bank_latency.rst`` stays the design of record's.
 
+A second sign-off run on T20 (``signoff run --only gatesim,equiv,rtl,lvs --out build/signoff/t20b``,
+22:27 UTC on) gave:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 195 s
+  PASS  gatesim      24 of 24 items passed, 491 s
+  FAIL  rtl          5 of 6 items passed, 1138 s
+        fail registers: 1079 of 13058 registers' next states differ from the RTL:
+        u_engine.gen_lane[0].u_lane.cova_low, u_engine.gen_lane[1].u_lane.cova_low,
+        u_engine.gen_lane[2].u_lane.cova_low, u_accum.close_pipe[0], u_accum.g_port[0].alone_held
+        and 1074 more
+
+The bench passes on the synthesized and the final netlist from every start (gatesim), and the final
+netlist equals the synthesized one (equiv), but the check that compares the final netlist with the
+RTL fails, where C19 passed it. Of the 1,079 registers in ``points.txt``, 1,076 are unmatched (their
+next state reads a register that the check paired with nothing), 3 differ (``cova_low`` of each lane)
+and 5 are undecided. The unpaired registers include port state of the accumulators that the RTL names
+through its packed arrays (``u_accum.frame_index``, ``g_port[p].quiet_held``, ``state_held``,
+``lead_held``) and the netlist names by its generate blocks, the lanes' ``cova_low`` copies, and the
+FIFO read pointers. The cause was not found in this run: a pairing that the accumulators' new
+synchronous clears broke would explain the unmatched registers, but not by itself the three that
+differ, which need a look at the lanes' ``cova_low`` copies. LVS had not finished when this record
+was written.
+
 What failed or went unchecked
 -----------------------------
+
+* The sign-off's ``rtl`` check fails on T20 (above), so the clean run of the present commit would fail
+  it too; its cause is open.
 
 * T20 is a trial in the working build folder, not a clean ``make signoff``: DRC, LVS, drop, current
   density, gate-level simulation, equivalence, the RTL match, the hand-off views and the pad list were

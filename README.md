@@ -70,8 +70,8 @@ fast_1p32V_m40C.
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
 Trial T20 laid out the mended RTL of commit 6d5ba60 with the committed flow and ran the sign-off's
-figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC, LVS, drop, gate-level
-simulation and the equivalence checks were not run on it.
+figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC, LVS and drop were not run on it, gate-level simulation and
+the netlist equivalence passed, and the RTL match failed (below, under Open).
 
 | Requirement | Target | Measured in T20 (commit 6d5ba60) |
 |---|---|---|
@@ -104,6 +104,12 @@ now judges against the committed `runs/signoff.csv` (`make record` renews it).
 
 Open:
 
+* The sign-off's `rtl` check fails on T20: 1,079 of 13,058 registers of the final netlist are not
+  proved equal to the mended RTL (1,076 unpaired, among them accumulator port state that the two
+  designs name differently, 3 that differ, the lanes' `cova_low` copies, and 5 undecided), although
+  the bench passes on the synthesized and final netlists (gatesim) and the final netlist equals the
+  synthesized one (equiv). C19 passed it on the RTL of release 1.0. The cause is open
+  (`runs/trial_20.rst`).
 * The clean `make signoff` of the present commit, the run of record of the mended RTL, with its own
   checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
   release 1.0's (C19), and T20's are a trial's (`runs/trial_20.rst`).
