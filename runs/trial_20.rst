@@ -131,8 +131,8 @@ through its packed arrays (``u_accum.frame_index``, ``g_port[p].quiet_held``, ``
 ``lead_held``) and the netlist names by its generate blocks, the lanes' ``cova_low`` copies, and the
 FIFO read pointers. The cause was not found in this run: a pairing that the accumulators' new
 synchronous clears broke would explain the unmatched registers, but not by itself the three that
-differ, which need a look at the lanes' ``cova_low`` copies. LVS had not finished when this record
-was written.
+differ, which need a look at the lanes' ``cova_low`` copies. LVS was stopped unfinished at 22:58 UTC,
+after its extraction, so it gives no result.
 
 What failed or went unchecked
 -----------------------------

@@ -70,8 +70,9 @@ fast_1p32V_m40C.
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
 Trial T20 laid out the mended RTL of commit 6d5ba60 with the committed flow and ran the sign-off's
-figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC, LVS and drop were not run on it, gate-level simulation and
-the netlist equivalence passed, and the RTL match failed (below, under Open).
+figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC and drop were not run on it and LVS was stopped unfinished,
+gate-level simulation and the netlist equivalence passed, and the RTL match failed (below, under
+Open).
 
 | Requirement | Target | Measured in T20 (commit 6d5ba60) |
 |---|---|---|
