@@ -274,7 +274,10 @@ module ptx_accum (
 
   // Port state
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [1:0] state_held;
+    // Synthesis keeps the two-bit state code (fsm_encoding "none") instead of recoding it, so that
+    // every port-state register keeps its RTL name for the sign-off's register-by-register
+    // comparison of the netlist with the RTL (its rtl check).
+    (* fsm_encoding = "none" *) logic [1:0] state_held;
     logic frame_open_held;
     logic [15:0] written_held;
     logic whole_held;
