@@ -129,16 +129,25 @@ next state reads a register that the check paired with nothing), 3 differ (``cov
 and 5 are undecided. The unpaired registers include port state of the accumulators that the RTL names
 through its packed arrays (``u_accum.frame_index``, ``g_port[p].quiet_held``, ``state_held``,
 ``lead_held``) and the netlist names by its generate blocks, the lanes' ``cova_low`` copies, and the
-FIFO read pointers. The cause was not found in this run: a pairing that the accumulators' new
-synchronous clears broke would explain the unmatched registers, but not by itself the three that
-differ, which need a look at the lanes' ``cova_low`` copies. LVS was stopped unfinished at 22:58 UTC,
+FIFO read pointers. The cause was found afterwards, with the same check (``--only rtl``, 2 threads) on floorplan
+databases standing in for the final one: on T20's own floorplan database (``-D work=ctl``, 399 s) it
+fails as above (1,081 of 13,062 registers), and on a synthesis of the same RTL in which the
+accumulator's port state carries ``fsm_encoding = "none"`` it passes 7 of 7 items (475 s, five compare
+points of the motion buffer resting on random runs). Yosys recodes each port's two-bit state one-hot;
+in T20 it left four of port 0's new flip-flops unnamed (``u_accum._3215_`` to ``_3218_``), 13,136
+flip-flops against 13,128 without the recoding, and the check paired neither port's state with the
+RTL. The attribute changes nothing else in the RTL, and with it no register is left unproved, the lanes'
+``cova_low`` included, so the other 1,000-odd points followed from the unpaired port state; the path
+by which each did was not traced. A synthesis of C19's commit c0bc94d with the same flow also
+recodes the state, but names all eight flip-flops, and C19 passed the check. Commit b1f87aa adds the
+attribute; the chip is laid out again for it (trial T21). LVS was stopped unfinished at 22:58 UTC,
 after its extraction, so it gives no result.
 
 What failed or went unchecked
 -----------------------------
 
-* The sign-off's ``rtl`` check fails on T20 (above), so the clean run of the present commit would fail
-  it too; its cause is open.
+* The sign-off's ``rtl`` check fails on T20 (above); its cause, the one-hot recoding of the
+  accumulator's port state, is mended by commit b1f87aa, which needs a new layout.
 
 * T20 is a trial in the working build folder, not a clean ``make signoff``: DRC, LVS, drop, current
   density, gate-level simulation, equivalence, the RTL match, the hand-off views and the pad list were

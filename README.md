@@ -27,8 +27,10 @@ logic that runs on through a CONTROL reset (`make reset-crossings`), and bound t
 crossings into sa_clk and sb_clk by the shorter period. Each defect has a bench test that fails on
 4e9d047 and passes now (`doc/verification.rst`). Trial T20 laid out commit 6d5ba60 with the committed
 flow (`make gds`, 12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
-(`runs/trial_20.rst`); the next step is one `make signoff` from an empty build folder at the present
-commit, which should repeat T20's layout exactly.
+(`runs/trial_20.rst`). The sign-off's `rtl` check failed on T20's netlist, because synthesis recoded
+the accumulator's port state one-hot and left four of its flip-flops unnamed; commit b1f87aa keeps
+that state's two-bit code in synthesis, and the check passes on a synthesis of it. The chip has not
+yet been laid out at b1f87aa, so T20's layout is not that of the present RTL.
 
 ![C19, sealed and filled](runs/img/ptx_top_sealed.png)
 
@@ -105,12 +107,11 @@ now judges against the committed `runs/signoff.csv` (`make record` renews it).
 
 Open:
 
-* The sign-off's `rtl` check fails on T20: 1,079 of 13,058 registers of the final netlist are not
-  proved equal to the mended RTL (1,076 unpaired, among them accumulator port state that the two
-  designs name differently, 3 that differ, the lanes' `cova_low` copies, and 5 undecided), although
-  the bench passes on the synthesized and final netlists (gatesim) and the final netlist equals the
-  synthesized one (equiv). C19 passed it on the RTL of release 1.0. The cause is open
-  (`runs/trial_20.rst`).
+* A layout of the present RTL. The sign-off's `rtl` check fails on T20's netlist (1,079 of 13,058
+  registers not proved against the RTL of 6d5ba60): synthesis recoded the accumulator's port state
+  one-hot and left four of port 0's flip-flops unnamed, and everything that reads that state went
+  unproved with it. Commit b1f87aa keeps the state's two-bit code (`fsm_encoding = "none"`); the check
+  passes 7 of 7 on the floorplan database of a synthesis of it (`runs/trial_20.rst`).
 * The clean `make signoff` of the present commit, the run of record of the mended RTL, with its own
   checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
   release 1.0's (C19), and T20's are a trial's (`runs/trial_20.rst`).
