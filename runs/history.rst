@@ -15,8 +15,8 @@ run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss
 SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The sections below tell
 how the guided chip G13j and the unguided chip M10 came about before it.
 
-The mended RTL: trial T20
--------------------------
+The mended RTL: trials T20 and T21
+----------------------------------
 
 After release 1.0, tests at the pins found six defects (the motion port under an engine reset, a
 sample sent just before an engine reset, the running port's link timeout, a frame marker inside a
@@ -24,8 +24,13 @@ window's first frame, a WINDOW write between the ports' window starts, and an SP
 release of ``rst_n``), and the timer was found to leave the preset and clear arcs untimed, so that
 registers cleared by a CONTROL reset could change logic that runs on through it. The RTL was mended,
 with a synchronous clear at every such boundary (``make reset-crossings``), and trial T20
-(``trial_20.rst``) laid the mended RTL out with the committed flow. Its figures renewed
-``signoff.csv``. The clean ``make signoff`` of the mended RTL, which is to become the design of
+(``trial_20.rst``) laid the mended RTL out with the committed flow. The sign-off's ``rtl`` check
+failed on T20's netlist: synthesis had recoded the accumulator's port state one-hot and left four of
+port 0's flip-flops unnamed, so the check paired neither port's state with the RTL, and over a
+thousand registers that depend on it went unproved. The same check on floorplan databases found the
+cause (T20's failed again, one with the state's code kept passed), and commit b1f87aa keeps the
+two-bit code. Trial T21 (``trial_21.rst``) laid b1f87aa out from an empty build folder, and its figures
+renewed ``signoff.csv``. The clean ``make signoff`` of the mended RTL, which is to become the design of
 record, has not been run yet, so C19 below stays the run of record of release 1.0.
 
 How G13j was built

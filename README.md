@@ -25,12 +25,13 @@ a frame marker inside a window's first frame, a WINDOW write between the two por
 SPI transfer across the release of `rst_n`), clear on the clock every register whose output reaches
 logic that runs on through a CONTROL reset (`make reset-crossings`), and bound the FIFO pointer
 crossings into sa_clk and sb_clk by the shorter period. Each defect has a bench test that fails on
-4e9d047 and passes now (`doc/verification.rst`). Trial T20 laid out commit 6d5ba60 with the committed
-flow (`make gds`, 12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
-(`runs/trial_20.rst`). The sign-off's `rtl` check failed on T20's netlist, because synthesis recoded
-the accumulator's port state one-hot and left four of its flip-flops unnamed; commit b1f87aa keeps
-that state's two-bit code in synthesis, and the check passes on a synthesis of it. The chip has not
-yet been laid out at b1f87aa, so T20's layout is not that of the present RTL.
+4e9d047 and passes now (`doc/verification.rst`). Trial T20 laid out commit 6d5ba60, but the
+sign-off's `rtl` check failed on its netlist, because synthesis recoded the accumulator's port state
+one-hot and left four of its flip-flops unnamed (`runs/trial_20.rst`). Commit b1f87aa keeps that
+state's two-bit code in synthesis. Trial T21 laid out b1f87aa with `make gds` from an empty build
+folder in a fresh clone (12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
+(`runs/trial_21.rst`): setup +0.093 ns, hold +0.071 ns in both modes. The next step is one `make signoff` from an empty build folder at
+the present commit, which should repeat T21's layout exactly.
 
 ![C19, sealed and filled](runs/img/ptx_top_sealed.png)
 
@@ -71,21 +72,21 @@ fast_1p32V_m40C.
 
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
-Trial T20 laid out the mended RTL of commit 6d5ba60 with the committed flow and ran the sign-off's
-figure checks on it (`runs/trial_20.rst`). It is a trial, not a run of record: DRC and drop were not run on it and LVS was stopped unfinished,
-gate-level simulation and the netlist equivalence passed, and the RTL match failed (below, under
-Open).
+Trial T21 laid out the present RTL (commit b1f87aa) with `make gds` from an empty build folder and
+ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it, and the own
+checks (`runs/trial_21.rst`). It is a trial, not a run of record: DRC, LVS, drop, current density,
+the hand-off views and the pad list were not run on it.
 
-| Requirement | Target | Measured in T20 (commit 6d5ba60) |
+| Requirement | Target | Measured in T21 (commit b1f87aa) |
 |---|---|---|
-| Core clock, setup | slack of at least 0 at the slow corner | +0.203 ns in func (`u_normalizer/write_word_q[14]`), +0.315 ns in shift (`mo_clk` output) |
-| Hold | at least 0 at the fast corner | +0.069 ns in func and shift (scan input of `u_normalizer/write_word_q[24]`) |
-| Clock-pin slew | at most 150 ps at the typical corner | 81 ps |
+| Core clock, setup | slack of at least 0 at the slow corner | +0.093 ns in func (`gen_lane[2].u_lane/comb[54]`), shift mode's worst output setup +0.189 ns (`mo_clk`) |
+| Hold | at least 0 at the fast corner | +0.071 ns in func and shift (scan input of `gen_lane[2].u_lane/comb[52]`) |
+| Clock-pin slew | at most 150 ps at the typical corner | 124 ps, 0 of 13,128 pins over |
 | Snapshot budget | at most 7,372 cycles | 5,793 cycles (bench `test=workload`) |
-| Cells | at most 144,000 | 84,583 logic cells (98,289 after synthesis) |
-| Power | none set | 139.4 mW on the workload at the typical corner, estimate |
-| Signal layers | Metal1 to Metal5 | `make signal-layers` passes on 109,988 routed nets; `top_layer` open on the 41 pad nets (`tool:` row) |
-| Utilization, outline, scan shift, four-state reset | own checks | pass (53.9%) |
+| Cells | at most 144,000 | 84,398 logic cells (98,068 after synthesis) |
+| Power | none set | 139.9 mW on the workload at the typical corner, estimate |
+| Signal layers | Metal1 to Metal5 | `top_layer` open on the 41 pad nets (`tool:` row) |
+| Equivalence, gate-level simulation, RTL match | sign-off | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (5 of 42,106 compare points, the motion buffer, rest on random runs) |
 
 ## Closed and open
 
@@ -107,14 +108,11 @@ now judges against the committed `runs/signoff.csv` (`make record` renews it).
 
 Open:
 
-* A layout of the present RTL. The sign-off's `rtl` check fails on T20's netlist (1,079 of 13,058
-  registers not proved against the RTL of 6d5ba60): synthesis recoded the accumulator's port state
-  one-hot and left four of port 0's flip-flops unnamed, and everything that reads that state went
-  unproved with it. Commit b1f87aa keeps the state's two-bit code (`fsm_encoding = "none"`); the check
-  passes 7 of 7 on the floorplan database of a synthesis of it (`runs/trial_20.rst`).
 * The clean `make signoff` of the present commit, the run of record of the mended RTL, with its own
   checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
-  release 1.0's (C19), and T20's are a trial's (`runs/trial_20.rst`).
+  release 1.0's (C19), and T21's are a trial's (`runs/trial_21.rst`). On this machine T21's flow alone took 5 h 11 min
+  (placement beside a CI run), and C19's DRC took 1 h 52 min on a faster one, so the clean run is
+  estimated at 7 to 8 h here, longer than a working session's window for runs.
 * The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
   `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
   verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
