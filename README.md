@@ -73,8 +73,8 @@ fast_1p32V_m40C.
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
 
 Trial T21 laid out the present RTL (commit b1f87aa) with `make gds` from an empty build folder and
-ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it, and the own
-checks (`runs/trial_21.rst`). It is a trial, not a run of record: DRC, LVS, drop, current density,
+ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it
+(`runs/trial_21.rst`); the own checks were not finished when it was recorded. It is a trial, not a run of record: DRC, LVS, drop, current density,
 the hand-off views and the pad list were not run on it.
 
 | Requirement | Target | Measured in T21 (commit b1f87aa) |
@@ -103,7 +103,8 @@ Closed since release 1.0, on the RTL: the six defects above, each with a bench t
 4e9d047 and passes now, with the bench (12 runs), coverage (99.6% of lines, 98.9% of branches) and
 mutants (26 of 30, 18 of 20) passing on commit 712fa30; the reset-domain crossings (`make
 reset-crossings`: 351 unsafe on 4e9d047, none now, 13 accepted with their reason at the SPI shifter);
-the crossing bound of the FIFO read pointers (8.333 ns); and the record check, which `make signoff`
+the crossing bound of the FIFO read pointers (8.333 ns); the sign-off's RTL match, which passes on
+T21's netlist with the accumulator's port state kept two-bit in synthesis; and the record check, which `make signoff`
 now judges against the committed `runs/signoff.csv` (`make record` renews it).
 
 Open:
@@ -112,7 +113,7 @@ Open:
   checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
   release 1.0's (C19), and T21's are a trial's (`runs/trial_21.rst`). On this machine T21's flow alone took 5 h 11 min
   (placement beside a CI run), and C19's DRC took 1 h 52 min on a faster one, so the clean run is
-  estimated at 7 to 8 h here, longer than a working session's window for runs.
+  estimated at 7 to 8 h here, beyond the 5 h 30 min that the Makefile allows a clean run.
 * The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
   `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
   verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
