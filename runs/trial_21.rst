@@ -110,8 +110,11 @@ build/signoff/t21b`` (04:53 UTC on), gave:
 
 The RTL match that failed on T20 passes on T21's final netlist, with the port state paired by name.
 
-The own checks were started on T21 after the GDS stage (05:04 UTC); none had finished when this
-record was written, so none counts here.
+Own checks on T21, after the GDS stage (05:04 UTC on): scan shift (8 chains, 13,128 flops, every bit
+at its mo_data pin), the four-state reset check (xcheck), utilization (53.7%), outline, signal layers
+(109,629 routed nets, none above Metal5) and reset crossings passed. Bank latency and the clock tree,
+which read the sign-off's SPEF, had not finished when this record was written, so they are not
+claimed here.
 
 What failed or went unchecked
 -----------------------------

@@ -74,7 +74,9 @@ The drop and power figures rest on SRAM models with a typical corner only, so bo
 
 Trial T21 laid out the present RTL (commit b1f87aa) with `make gds` from an empty build folder and
 ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it
-(`runs/trial_21.rst`); the own checks were not finished when it was recorded. It is a trial, not a run of record: DRC, LVS, drop, current density,
+(`runs/trial_21.rst`). Of the own checks, scan shift, four-state reset, utilization (53.7%), outline,
+signal layers and reset crossings passed on it; bank latency and the clock tree had not finished when
+it was recorded. It is a trial, not a run of record: DRC, LVS, drop, current density,
 the hand-off views and the pad list were not run on it.
 
 | Requirement | Target | Measured in T21 (commit b1f87aa) |
@@ -85,7 +87,7 @@ the hand-off views and the pad list were not run on it.
 | Snapshot budget | at most 7,372 cycles | 5,793 cycles (bench `test=workload`) |
 | Cells | at most 144,000 | 84,398 logic cells (98,068 after synthesis) |
 | Power | none set | 139.9 mW on the workload at the typical corner, estimate |
-| Signal layers | Metal1 to Metal5 | `top_layer` open on the 41 pad nets (`tool:` row) |
+| Signal layers | Metal1 to Metal5 | `make signal-layers` passes on 109,629 routed nets; `top_layer` open on the 41 pad nets (`tool:` row) |
 | Equivalence, gate-level simulation, RTL match | sign-off | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (5 of 42,106 compare points, the motion buffer, rest on random runs) |
 
 ## Closed and open
