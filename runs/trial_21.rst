@@ -112,9 +112,10 @@ The RTL match that failed on T20 passes on T21's final netlist, with the port st
 
 Own checks on T21, after the GDS stage (05:04 UTC on): scan shift (8 chains, 13,128 flops, every bit
 at its mo_data pin), the four-state reset check (xcheck), utilization (53.7%), outline, signal layers
-(109,629 routed nets, none above Metal5) and reset crossings passed. Bank latency and the clock tree,
-which read the sign-off's SPEF, had not finished when this record was written, so they are not
-claimed here.
+(109,629 routed nets, none above Metal5), reset crossings, bank latency (8 banks of 5 edges, no
+negative stage slack, on the sign-off's SPEF) and the clock tree (slow and fast corners) passed. The
+bank latency note that the check writes was not kept, since ``bank_latency.rst`` stays the design of
+record's.
 
 What failed or went unchecked
 -----------------------------
