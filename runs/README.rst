@@ -67,7 +67,7 @@ T18s   330d654    shift hold round on C18         +0.202 (SO)  0          +0.060
 T18r   330d654    shift round, size, sealed GDS   +0.202 (SO)  0          +0.060     --        not run   yes  T18s's ECO database, byte for byte
 C19    c0bc94d    make signoff from empty         +0.202 (SO)  0          +0.060     0         0         yes  SIGNOFF OPEN: routing (tool:)
 T20    6d5ba60    mended RTL, make gds, figures   +0.203 (SO)  0          +0.069     0         not run   --   trial; record renewed
-T21    b1f87aa    state code kept, make gds       +0.093 (SO)  0          +0.071     0         not run   --   trial from empty; record renewed
+T21    b1f87aa    state code kept, make gds       +0.093 (SO)  0          +0.071     0         0         yes  trial from empty; record renewed
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -136,4 +136,5 @@ run).
 Run 21 (``trial_21.rst``) lays out the same RTL with the accumulator's port state kept two-bit in
 synthesis: T21 ``make gds`` from an empty build folder at commit b1f87aa in a fresh clone (12
 threads), then the sign-off's figure checks with ``--record``, gate-level simulation, equivalence and
-the RTL match, whose slack is its sign-off's; DRC and LVS not run.
+the RTL match, whose slack is its sign-off's, and in a third run the checks that read the GDS (DRC
+with no marker, LVS 26 of 26, drop, grid, macros; ``routing`` open under the ``tool:`` row).

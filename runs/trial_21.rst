@@ -117,18 +117,42 @@ negative stage slack, on the sign-off's SPEF) and the clock tree (slow and fast 
 bank latency note that the check writes was not kept, since ``bank_latency.rst`` stays the design of
 record's.
 
+Checks that read the GDS
+------------------------
+
+A third run on T21's sealed GDS and final database, ``signoff run signoff/ptx_top.toml -j 3 --only
+design,macros,grid,routing,drc,lvs,ir --out build/signoff/t21d`` (2026-12-27, 06:40 to 09:29 UTC,
+with 3 threads, beside the flow of the clean run C22), gave:
+
+::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  grid         11 of 11 items passed, 181 s
+  PASS  macros       15 of 15 items passed, 247 s
+  PASS  lvs          26 of 26 items passed, 4047 s
+  OPEN  routing      5 of 6 items passed, 4418 s
+  PASS  ir           2 of 2 items passed, 7105 s
+  PASS  drc          3 of 3 items passed, 10092 s
+
+DRC found no marker (863 KLayout rules, the extra rules and density included; the longest deck,
+``extra0``, ran 2 h 31 min on one thread). LVS compared 289,959 instances, 110,658 nets and 45 ports,
+with no open, short or port fault. The static drop is 0.136% (1.63 mV) on VDD and 0.146% (1.76 mV) on
+VSS, estimates on typical-only SRAM models. ``routing`` is open on its ``top_layer`` item alone, with
+the same 41 pad nets on TopMetal2 as before under signoff 1.6d: the ``tool:`` row stands. The own
+current density check, ``make current-density`` on this run's drop output, passed (every strap and
+via within the technology LEF's DC limit).
+
 What failed or went unchecked
 -----------------------------
 
-* T21 is a trial, not a clean ``make signoff``: DRC, LVS, drop, current density, the hand-off views,
-  the pad list and the checks that read the GDS (``design``, ``macros``, ``grid``) were not run on it,
-  nor coverage and mutants (which passed in ``make function`` on commit 712fa30, whose RTL differs
-  from b1f87aa only in the synthesis attribute). The clean run of the present commit should repeat
-  T21's layout, since the flow repeats exactly at 12 threads.
+* T21 is a trial, not a clean ``make signoff``: its checks ran in three separate runs, the hand-off
+  views and the pad list were not made from it, and coverage and mutants did not run on its commit
+  (they passed in ``make function`` on commit 712fa30, whose RTL differs from b1f87aa only in the
+  synthesis attribute).
 * ``routing`` is open on the ``top_layer`` item (``tool:`` row), as in C19 and T20.
 * The first ECO round again built chains of single-drive repair buffers whose extracted delay was
   1.5 ns above its own estimate (the wire factor's open resistance shortfall, ``eco_wire.rst``); the
   third round removed them.
 * Power rests on typical-only SRAM models and is an estimate.
-* The flow alone took 5 h 11 min on this machine. With a DRC that took 1 h 52 min in C19 on a faster
-  machine, a clean ``make signoff`` here is estimated at 7 to 8 h.
+* The flow alone took 5 h 11 min on this machine, and DRC 2 h 48 min on 3 threads, so a clean ``make
+  signoff`` here takes 7 h 30 min or more.

@@ -178,6 +178,6 @@ commit is not release 1.0 and has no release of its own yet.
 | `make reset-crossings` | reset-domain crossings on the RTL: registers cleared by one reset whose outputs reach, untimed, logic that runs on through it (`doc/verification.rst`) |
 | `make scan-shift`, `make xcheck`, `make utilization`, `make outline`, `make bank-latency`, `make current-density` | the other own checks |
 | `make eco-rerun`, `make size-rerun`, `make gds-rerun` | a stage on a work folder's database as it stands (`WORK=build/x`) |
-| `make move`, `make place PTX_LANE_GUIDE=1` | G13j's move rounds and lane guide, now trials outside the default flow |
+| `make move`, `make place PTX_LANE_GUIDE=1` | G13j's move rounds and lane guide, trials outside the default flow, CI and `make signoff`; they last ran at commit db196f2 (run G13j), and the present layout does not use them |
 
 Each own check has a `-bad` target that passes only when the check rejects its bad case.
