@@ -75,8 +75,10 @@ The drop and power figures rest on SRAM models with a typical corner only, so bo
 Trial T21 laid out the present RTL (commit b1f87aa) with `make gds` from an empty build folder and
 ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it
 (`runs/trial_21.rst`). The own checks passed on it: scan shift, four-state reset, utilization
-(53.7%), outline, signal layers, reset crossings, bank latency and clock tree. It is a trial, not a run of record: DRC, LVS, drop, current density,
-the hand-off views and the pad list were not run on it.
+(53.7%), outline, signal layers, reset crossings, bank latency, clock tree and current density. A
+third run of the sign-off on T21's sealed GDS passed DRC, LVS, drop, grid and macros. It is a trial,
+not a run of record: its checks ran in three separate runs, and the hand-off views and the pad list
+were not made from it.
 
 | Requirement | Target | Measured in T21 (commit b1f87aa) |
 |---|---|---|
@@ -88,6 +90,9 @@ the hand-off views and the pad list were not run on it.
 | Power | none set | 139.9 mW on the workload at the typical corner, estimate |
 | Signal layers | Metal1 to Metal5 | `make signal-layers` passes on 109,629 routed nets; `top_layer` open on the 41 pad nets (`tool:` row) |
 | Equivalence, gate-level simulation, RTL match | sign-off | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (5 of 42,106 compare points, the motion buffer, rest on random runs) |
+| DRC | no marker | 0 markers (10,092 s on 3 threads) |
+| LVS | clean | 26 of 26 items (289,959 instances, 110,658 nets, 45 ports) |
+| Static IR drop | at most 3% per rail | 0.136% (1.63 mV) on VDD, 0.146% (1.76 mV) on VSS, estimate; current density within the LEF's limits |
 
 ## Closed and open
 
