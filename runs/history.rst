@@ -15,8 +15,8 @@ run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss
 SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The sections below tell
 how the guided chip G13j and the unguided chip M10 came about before it.
 
-The mended RTL: trials T20 and T21
-----------------------------------
+The mended RTL: trials T20 and T21, run C22
+-------------------------------------------
 
 After release 1.0, tests at the pins found six defects (the motion port under an engine reset, a
 sample sent just before an engine reset, the running port's link timeout, a frame marker inside a
@@ -30,8 +30,11 @@ port 0's flip-flops unnamed, so the check paired neither port's state with the R
 thousand registers that depend on it went unproved. The same check on floorplan databases found the
 cause (T20's failed again, one with the state's code kept passed), and commit b1f87aa keeps the
 two-bit code. Trial T21 (``trial_21.rst``) laid b1f87aa out from an empty build folder, and its figures
-renewed ``signoff.csv``. The clean ``make signoff`` of the mended RTL, which is to become the design of
-record, has not been run yet, so C19 below stays the run of record of release 1.0.
+renewed ``signoff.csv``, and the sign-off's checks that read its GDS passed (DRC with no marker, LVS
+26 of 26, drop). Run C22 (``clean_22.rst``), the clean ``make signoff`` of the mended RTL from an
+empty build folder, repeated T21 to the byte in every database and in the GDS but for its date
+stamps. Its sign-off had not ended when its record was written, so C19 below stays the run of record
+of release 1.0 until C22's has.
 
 How G13j was built
 ------------------

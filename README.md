@@ -30,13 +30,21 @@ sign-off's `rtl` check failed on its netlist, because synthesis recoded the accu
 one-hot and left four of its flip-flops unnamed (`runs/trial_20.rst`). Commit b1f87aa keeps that
 state's two-bit code in synthesis. Trial T21 laid out b1f87aa with `make gds` from an empty build
 folder in a fresh clone (12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
-(`runs/trial_21.rst`): setup +0.093 ns, hold +0.071 ns in both modes. The next step is one `make signoff` from an empty build folder at
-the present commit, which should repeat T21's layout exactly.
+(`runs/trial_21.rst`): setup +0.093 ns, hold +0.071 ns in both modes. Run C22 is the clean `make
+signoff` of the mended RTL, from an empty build folder at commit 6175774 (flow inputs of b1f87aa) in
+a fresh clone (`runs/clean_22.rst`). It repeated T21: its final database equals T21's byte for byte,
+its sealed GDS differs from T21's only in date stamps, and its sign-off's timing reports equal T21's.
+Its flow took 4 h 50 min. When this README was written its sign-off was still running: 25 checks had
+passed (drop and the RTL match among them), `routing` was open on the `tool:` row alone, and DRC, LVS,
+the goals and the record check had not ended, nor the views and pad list that follow them in `make
+signoff`. The own checks, run on C22's database beside its sign-off, all passed. DRC and LVS passed on
+T21's GDS, which has C22's shapes (no marker, 26 of 26).
 
-![C19, sealed and filled](runs/img/ptx_top_sealed.png)
+![C22, sealed and filled](runs/img/ptx_top_sealed_c22.png)
 
-The picture shows the sealed, filled GDS of run C19 (`6_sealed.gds`, commit c0bc94d), drawn with
-`scripts/gds_picture.py --finish --width 800`. The seal ring is red at the die edge and the density
+The picture shows the sealed, filled GDS of run C22 (`6_sealed.gds`, commit 6175774, the mended RTL),
+drawn with `scripts/gds_picture.py --finish --width 800`; release 1.0's, from run C19, is
+`runs/img/ptx_top_sealed.png`. The seal ring is red at the die edge and the density
 fill is grey. Metal5 is blue, the TopMetal1 straps are gold, the TopMetal2 straps and bond pads
 green, and the SRAMs and I/O cells are outlined in black. The eight banks stand in the west and east
 columns, with the coefficient SRAM north and the accumulator SRAM south in the centre, and the lanes
@@ -115,11 +123,11 @@ now judges against the committed `runs/signoff.csv` (`make record` renews it).
 
 Open:
 
-* The clean `make signoff` of the present commit, the run of record of the mended RTL, with its own
-  checks, hand-off views, pad list and bank latency note. Until it has run, the table's figures are
-  release 1.0's (C19), and T21's are a trial's (`runs/trial_21.rst`). On this machine T21's flow alone took 5 h 11 min
-  (placement beside a CI run), and C19's DRC took 1 h 52 min on a faster one, so the clean run is
-  estimated at 7 to 8 h here, beyond the 5 h 30 min that the Makefile allows a clean run.
+* The clean `make signoff` of the mended RTL, run C22, had not ended when this README was written
+  (`runs/clean_22.rst` says which of its checks had). Until it has, the table's figures are release
+  1.0's (C19), and T21's are a trial's, on the same layout. On this machine C22's flow took 4 h 50 min
+  and T21's DRC 2 h 48 min, so a clean run takes 7 h 30 min or more, beyond the 5 h 30 min that the
+  Makefile's comment allows.
 * The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
   `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
   verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
