@@ -5,7 +5,7 @@ Seriema-PTX takes two 100 MHz sample ports from the digitizers, a 120 MHz core c
 host, and sends 8-byte motion samples on a forwarded 60 MHz port with a cardiac trigger and a
 respiratory gate. The die is 3.700 x 2.508 mm with 57 pads, and the part keeps the previous
 generation's 64-lead QFN and board. Ports and registers are in :doc:`interface`, and the figures
-below come from run C19 (``make signoff`` from an empty build folder at commit c0bc94d, release 1.0) unless they
+below come from run C22 (``make signoff`` from an empty build folder at commit 6175774) unless they
 name another run.
 
 Clocks
@@ -107,22 +107,22 @@ Scan
 Scan is full, with eight chains of one clock domain each, so no chain needs a lockup latch. In
 shift mode ``test_mode`` and ``scan_en`` are high, every pad clock runs at 25 MHz, and every
 internal reset follows ``rst_n`` directly. Chain k enters on ``sa_data[k]`` and leaves on
-``mo_data[k]``. The lengths are those of run C19 (``make scan-shift``).
+``mo_data[k]``. The lengths are those of run C22 (``make scan-shift``).
 
 =====  ========  ======  ===============  ===============
 Chain  Clock     Flops   Scan input       Scan output
 =====  ========  ======  ===============  ===============
-0      core_clk  2,458   ``sa_data[0]``   ``mo_data[0]``
-1      core_clk  2,458   ``sa_data[1]``   ``mo_data[1]``
-2      core_clk  2,458   ``sa_data[2]``   ``mo_data[2]``
-3      core_clk  2,458   ``sa_data[3]``   ``mo_data[3]``
-4      core_clk  2,459   ``sa_data[4]``   ``mo_data[4]``
+0      core_clk  2,465   ``sa_data[0]``   ``mo_data[0]``
+1      core_clk  2,465   ``sa_data[1]``   ``mo_data[1]``
+2      core_clk  2,465   ``sa_data[2]``   ``mo_data[2]``
+3      core_clk  2,465   ``sa_data[3]``   ``mo_data[3]``
+4      core_clk  2,465   ``sa_data[4]``   ``mo_data[4]``
 5      sa_clk    354     ``sa_data[5]``   ``mo_data[5]``
 6      sb_clk    354     ``sa_data[6]``   ``mo_data[6]``
 7      spi_sclk  95      ``sa_data[7]``   ``mo_data[7]``
 =====  ========  ======  ===============  ===============
 
-A full load takes 2,459 shifts, about 98 us at 25 MHz. In shift mode the tester's inputs are timed
+A full load takes 2,465 shifts, about 99 us at 25 MHz. In shift mode the tester's inputs are timed
 with 10 ns maximum and 0 ns minimum input delay against each chain's clock, and the scan outputs
 with the same output delays. ``make scan-shift`` shifts every chain of the routed netlist.
 
@@ -138,17 +138,17 @@ IOVDD    4      south 2, east 1, north 1      3.0, 3.3, 3.6 V (pads)
 IOVSS    4      south 2, east 1, north 1      ground
 =======  =====  ============================  ==========================
 
-The sign-off of run C19 measured the static drop and the power below. Both are estimates, because
+The sign-off of run C22 measured the static drop and the power below. Both are estimates, because
 they rest on the typical corner's data only, the SRAMs' included.
 
 =================  ====================================================================
-Figure             C19
+Figure             C22
 =================  ====================================================================
-Static drop        0.14% (1.65 mV) on VDD, the worse rail, and 0.13% (1.62 mV) on VSS,
+Static drop        0.15% (1.76 mV) on VSS, the worse rail, and 0.14% (1.63 mV) on VDD,
                    against a limit of 3%; the pads' own current is left out and IOVDD
                    and IOVSS are not analysed
-Power              140.8 mW on the workload run at the typical corner (1.20 V, 25 °C),
-                   of which 64.4 mW in the clock network, 3.4 mW in the SRAMs and 7.6 mW
+Power              139.9 mW on the workload run at the typical corner (1.20 V, 25 °C),
+                   of which 63.1 mW in the clock network, 3.4 mW in the SRAMs and 7.6 mW
                    in the pad cells; glitch power is left out
 =================  ====================================================================
 
@@ -163,7 +163,7 @@ also states the package that it assumes.
 The die need not sit in the middle of the paddle, so the script also chooses its position. It tries
 every position north and south of the centre that keeps 0.20 mm of paddle around the die, and it
 takes the one with the fewest pads without a lead, then the fewest wires beyond the assumed limits
-(5.0 mm and 45°). On C19, as on C18 and G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
+(5.0 mm and 45°). On C22, as on C19, C18 and G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
 die's south edge then lies above more of the west and east leads, so fewer south pads go without a
 lead, but the wires to the south corners get longer and steeper.
 

@@ -68,7 +68,7 @@ T18r   330d654    shift round, size, sealed GDS   +0.202 (SO)  0          +0.060
 C19    c0bc94d    make signoff from empty         +0.202 (SO)  0          +0.060     0         0         yes  SIGNOFF OPEN: routing (tool:)
 T20    6d5ba60    mended RTL, make gds, figures   +0.203 (SO)  0          +0.069     0         not run   --   trial; record renewed
 T21    b1f87aa    state code kept, make gds       +0.093 (SO)  0          +0.071     0         0         yes  trial from empty; record renewed
-C22    6175774    make signoff from empty         +0.093 (SO)  0          +0.071     0         0 (T21)   T21  T21's layout; sign-off running
+C22    6175774    make signoff from empty         +0.093 (SO)  0          +0.071     0         0         yes  SIGNOFF OPEN: routing (tool:)
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -142,5 +142,5 @@ with no marker, LVS 26 of 26, drop, grid, macros; ``routing`` open under the ``t
 Run 22 (``clean_22.rst``) is the clean ``make signoff`` of the mended RTL: C22 ``make signoff`` from an
 empty build folder at commit 6175774 (flow inputs of b1f87aa) in a fresh clone (12 threads). Its
 flow took 4 h 50 min, its final database equals T21's byte for byte and its sealed GDS differs only
-in date stamps, so its DRC and LVS columns give T21's; its own sign-off was still running when the
-record was written.
+in date stamps; its sign-off read SIGNOFF OPEN on the ``tool:`` row alone, with DRC and LVS
+passing.

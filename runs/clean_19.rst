@@ -79,7 +79,7 @@ run may take, and ``make signoff`` returned 0. The sign-off read SIGNOFF OPEN: 2
 ``routing`` is open under the ``top_layer`` row of ``signoff/pending`` alone (``tool:``, the same 41
 pad nets whose pad pins lie on TopMetal2), and five had nothing to judge. Under the sign-off's own
 rule the chip is therefore not signed off. The figures are in ``signoff.csv`` (``--record``) and
-``signoff_excerpt.rst``.
+``signoff_excerpt_c19.rst``.
 
 ::
 

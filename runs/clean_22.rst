@@ -30,7 +30,7 @@ route        07:24:26  4,803
 eco          08:44:29  7,112     func rounds, the shift-mode round, then the flow's report
 size         10:43:01  2,224     two rounds, one buffer resized in each, as in T21
 gds          11:20:05  590       the flow's GDS, seal ring and fill
-signoff      11:29:55  --        running when this record was written (see below)
+signoff      11:29:55  10,209     DRC, LVS and the rest on 12 threads
 ===========  ========  ========  ===========================================================
 
 The flow from an empty folder to the sealed, filled GDS took 4 h 50 min 16 s (06:39:39 to 11:29:55
@@ -51,13 +51,13 @@ Sign-off
 --------
 
 ``make signoff`` runs ``signoff run signoff/ptx_top.toml -j 12``, then the own checks, the hand-off
-views and the pad list. When this record was written (12:10 UTC, 40 minutes into the sign-off), the
-checks below had ended, and ``drc``, ``lvs``, ``goals`` and ``record`` were still running; DRC's
-longest deck took 2 h 31 min on T21, and its decks here started at 11:49.
+views and the pad list. The sign-off took 10,209 s (2 h 50 min; DRC 10,195 s, LVS 3,347 s) and read:
 
 ::
 
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed
+  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed
   PASS  size         2 of 2 items passed
   PASS  structure    6 of 6 items passed
@@ -83,8 +83,14 @@ longest deck took 2 h 31 min on T21, and its decks here started at 11:49.
   OPEN  routing      5 of 6 items passed
   PASS  ir           2 of 2 items passed
   PASS  rtl          7 of 7 items passed
-  N/A   frozen       the configuration freezes nothing
-  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lvs          26 of 26 items passed
+  PASS  drc          3 of 3 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed
+  SIGNOFF OPEN ptx_top (not signed off): 29 passed; open: routing; not applicable: frozen,
+  rebuilt, levels, faults
 
 The sign-off's setup and hold reports of both modes at the slow and fast corners equal T21's byte for
 byte, so its slack is T21's: setup +0.0928 ns (func, slow corner, ``gen_lane[2].u_lane/comb[54]``),
@@ -108,10 +114,10 @@ technology LEF's DC limit). ``make signoff`` runs them again after its sign-off.
 What is open
 ------------
 
-* The run of record is not complete: its sign-off (DRC, LVS, goals, record), the own checks that
-  ``make signoff`` runs after it, the hand-off views and the pad list had not ended when this record
-  was written, so its verdict is not known. A clean ``make signoff`` takes about 7 h 30 min on this
-  machine (flow 4 h 50 min, DRC's longest deck about 2 h 30 min).
+* ``make signoff``'s own checks, hand-off views and pad list, which follow the sign-off, had
+  not ended when this record was written (14:20 UTC). The own checks had passed on the same database
+  beside the sign-off (above), and make pad-list PAD_RUN="run C22" on C22's final database
+  wrote doc/pad_list.rst. C22's hand-off views were not read back when this was written.
 * ``routing`` is open on the ``top_layer`` item (``tool:`` row), so the verdict cannot be SIGNOFF
   PASS, as in C19.
 * Power and drop rest on typical-only SRAM models and are estimates.

@@ -33,8 +33,8 @@ two-bit code. Trial T21 (``trial_21.rst``) laid b1f87aa out from an empty build 
 renewed ``signoff.csv``, and the sign-off's checks that read its GDS passed (DRC with no marker, LVS
 26 of 26, drop). Run C22 (``clean_22.rst``), the clean ``make signoff`` of the mended RTL from an
 empty build folder, repeated T21 to the byte in every database and in the GDS but for its date
-stamps. Its sign-off had not ended when its record was written, so C19 below stays the run of record
-of release 1.0 until C22's has.
+stamps. Its sign-off read SIGNOFF OPEN on the ``tool:`` row alone, as C19's did, so C22 is the run
+of record of the present commit and C19 below stays that of release 1.0.
 
 How G13j was built
 ------------------

@@ -1,7 +1,7 @@
-Sign-off excerpt of run C19
+Sign-off excerpt of run C22
 ===========================
 
-Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run C19 (signoff 1.6d). Verdict: ``OPEN``.
+Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run C22 (signoff 1.6d). Verdict: ``OPEN``.
 
 Checks
 ------
@@ -19,7 +19,7 @@ size         pass    2 of 2        --
 equiv        pass    6 of 6        --              
 rtl          pass    7 of 7        --              
 structure    pass    6 of 6        --              
-crossings    pass    9 of 9        --              
+crossings    pass    11 of 11      --              
 frozen       n/a     0 of 0        --              
 placement    pass    3 of 3        --              
 macros       pass    15 of 15      --              
@@ -42,37 +42,37 @@ rebuilt      n/a     0 of 0        --
 levels       n/a     0 of 0        --              
 goals        pass    2 of 2        --              
 faults       n/a     0 of 0        --              
-record       n/a     0 of 0        --              
+record       pass    17 of 17      --              
 ===========  ======  ============  ================
 
 Worst path of each mode and corner
 ----------------------------------
 
-=====  ===============  =====  ==========  ===================================================  ===================================================
-Mode   Corner           Check  Slack (ns)  Startpoint                                           Endpoint                                           
-=====  ===============  =====  ==========  ===================================================  ===================================================
-func   fast_1p32V_m40C  setup  +3.0536     u_rst_core/held$_DFF_PN0_                            u_motion_tx/mo_clk$_DFF_NN0_                       
-func   fast_1p32V_m40C  hold   +0.0596     u_engine/gen_lane[2].u_lane/product[0][91]$_DFF_P_   u_engine/u_normalizer/trial_middle_q[4]$_DFF_PN0_  
-func   slow_1p08V_125C  setup  +0.2025     u_engine/gen_lane[1].u_lane/pair_low[0][49]$_DFF_P_  u_engine/gen_lane[1].u_lane/product[0][89]$_DFF_P_ 
-func   slow_1p08V_125C  hold   +0.2899     u_engine/gen_lane[1].u_lane/cov_hold[11]$_DFF_P_     u_engine/gen_lane[2].u_lane/read_data[22]$_DFFE_PP_
-func   typ_1p20V_25C    setup  +2.5554     u_rst_core/held$_DFF_PN0_                            u_motion_tx/mo_clk$_DFF_NN0_                       
-func   typ_1p20V_25C    hold   +0.1647     u_engine/gen_lane[2].u_lane/product[0][91]$_DFF_P_   u_engine/u_normalizer/trial_middle_q[4]$_DFF_PN0_  
-shift  fast_1p32V_m40C  setup  +5.6146     u_motion_tx/mo_clk$_DFF_NN0_                         mo_clk                                             
-shift  fast_1p32V_m40C  hold   +0.0596     u_engine/gen_lane[2].u_lane/product[0][91]$_DFF_P_   u_engine/u_normalizer/trial_middle_q[4]$_DFF_PN0_  
-shift  slow_1p08V_125C  setup  +0.2078     u_motion_tx/mo_clk$_DFF_NN0_                         mo_clk                                             
-shift  slow_1p08V_125C  hold   +0.2899     u_engine/gen_lane[1].u_lane/cov_hold[11]$_DFF_P_     u_engine/gen_lane[2].u_lane/read_data[22]$_DFFE_PP_
-shift  typ_1p20V_25C    setup  +3.7631     u_motion_tx/mo_clk$_DFF_NN0_                         mo_clk                                             
-shift  typ_1p20V_25C    hold   +0.1647     u_engine/gen_lane[2].u_lane/product[0][91]$_DFF_P_   u_engine/u_normalizer/trial_middle_q[4]$_DFF_PN0_  
-=====  ===============  =====  ==========  ===================================================  ===================================================
+=====  ===============  =====  ==========  ==================================================  =================================================
+Mode   Corner           Check  Slack (ns)  Startpoint                                          Endpoint                                         
+=====  ===============  =====  ==========  ==================================================  =================================================
+func   fast_1p32V_m40C  setup  +3.2913     u_motion_tx/mo_clk$_DFF_NN0_                        u_engine/u_sequencer/acc_x_q[23]$_SDFFE_PP0P_    
+func   fast_1p32V_m40C  hold   +0.0705     u_engine/gen_lane[2].u_lane/filt_pair[4]$_DFF_PN0_  u_engine/gen_lane[2].u_lane/comb[52]$_DFF_P_     
+func   slow_1p08V_125C  setup  +0.0928     u_engine/gen_lane[2].u_lane/comb_pair[1]$_DFF_PN0_  u_engine/gen_lane[2].u_lane/comb[54]$_DFF_P_     
+func   slow_1p08V_125C  hold   +0.2116     u_engine/u_xbar/rsp_data[194]$_DFF_P_               u_engine/gen_lane[1].u_lane/row_reg[10]$_DFFE_PP_
+func   typ_1p20V_25C    setup  +2.9214     u_motion_tx/mo_clk$_DFF_NN0_                        u_engine/u_sequencer/acc_x_q[23]$_SDFFE_PP0P_    
+func   typ_1p20V_25C    hold   +0.1191     u_engine/u_xbar/rsp_data[194]$_DFF_P_               u_engine/gen_lane[1].u_lane/row_reg[10]$_DFFE_PP_
+shift  fast_1p32V_m40C  setup  +5.6004     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                           
+shift  fast_1p32V_m40C  hold   +0.0705     u_engine/gen_lane[2].u_lane/filt_pair[4]$_DFF_PN0_  u_engine/gen_lane[2].u_lane/comb[52]$_DFF_P_     
+shift  slow_1p08V_125C  setup  +0.1886     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                           
+shift  slow_1p08V_125C  hold   +0.2116     u_engine/u_xbar/rsp_data[194]$_DFF_P_               u_engine/gen_lane[1].u_lane/row_reg[10]$_DFFE_PP_
+shift  typ_1p20V_25C    setup  +3.7420     u_motion_tx/mo_clk$_DFF_NN0_                        mo_clk                                           
+shift  typ_1p20V_25C    hold   +0.1190     u_engine/u_xbar/rsp_data[194]$_DFF_P_               u_engine/gen_lane[1].u_lane/row_reg[10]$_DFFE_PP_
+=====  ===============  =====  ==========  ==================================================  =================================================
 
 DRC, LVS and drop
 -----------------
 
-* drc: pass, 6720 s
+* drc: pass, 10195 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - deck: pass, ran 863 KLayout rules, density; markers in build/signoff/ptx_top/drc
-* lvs: pass, 2123 s
+* lvs: pass, 3347 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - gds/macros: pass, 0 macros differ from their own GDS files
@@ -81,11 +81,11 @@ DRC, LVS and drop
   - cell_pins: pass, 0 LEF pins have no label in their cell's layout
   - ports: pass, 0 port faults
   - devices: pass, 0 devices or device layers are drawn outside the netlist's cells
-  - top/ptx_top: pass, compared 286980 instances, 109460 nets and 45 ports
+  - top/ptx_top: pass, compared 289959 instances, 110658 nets and 45 ports
   - macro edges: 17 of 17 passed
-* ir: pass, 903 s
-  - drop/VSS: pass, 0.13533 % (at most 3), 1.62 mV at clkbuf_leaf_1_clk (2534.16, 1345.29)
-  - drop/VDD: pass, 0.13767 % (at most 3), 1.65 mV at clkbuf_leaf_1070_clk_regs (1569.36, 1077.81)
+* ir: pass, 1450 s
+  - drop/VSS: pass, 0.14642 % (at most 3), 1.76 mV at clkbuf_4_5__f_sb_clk_core_regs (1459.92, 611.97)
+  - drop/VDD: pass, 0.136 % (at most 3), 1.63 mV at clkbuf_leaf_1053_clk_regs (1971.12, 1091.91)
 
 Figures
 -------
@@ -93,16 +93,16 @@ Figures
 =================  ===========
 Figure             Value      
 =================  ===========
-setup_slack_ns     0.202494   
-hold_slack_ns      0.059625   
-clock_skew_ns      1.65566    
-clock_slew_ps      125.363    
+setup_slack_ns     0.092792   
+hold_slack_ns      0.070527   
+clock_skew_ns      1.39763    
+clock_slew_ps      124.088    
 drc_violations     0          
-ir_drop_pct        0.137667   
-ir_drop_mv         1.652      
-power_mw           140.789    
-cell_area_um2      1.98264e+06
-placed_cells       110519     
-wire_length_um     7.53708e+06
+ir_drop_pct        0.146417   
+ir_drop_mv         1.757      
+power_mw           139.885    
+cell_area_um2      1.97837e+06
+placed_cells       111604     
+wire_length_um     7.59733e+06
 router_violations  0          
 =================  ===========

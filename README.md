@@ -9,36 +9,29 @@ projections leave as 8-byte motion samples on a 60 MHz port, with a cardiac trig
 respiratory gate, and a mode-0 SPI slave configures the part. The chip is one flat level, `ptx_top`,
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
-Release 1.0 is commit c0bc94d, tagged `v1.0`. Run C19, one `make signoff` from an empty build
-folder at that commit in a fresh clone with every setting committed, took 4 h 45 min on 12 threads
-and read **SIGNOFF OPEN**: 28 checks passed, and one item is open, the `top_layer` item of `routing`
+The chip of the present commit is run C22: one `make signoff` from an empty build folder at commit
+6175774 in a fresh clone with every setting committed, on 12 threads. Its sign-off ended after
+7 h 40 min and read **SIGNOFF OPEN**: 29 checks passed, and one item is open, the `top_layer` item of `routing`
 under the one row of `signoff/pending`, whose reason starts with `tool:`. The sign-off counts the 41
 pad nets as wire above Metal5 because the kit's I/O cells and bond pads have their pins on TopMetal2;
 the router's own signal wire lies on Metal2 to Metal5 only, and `make signal-layers`, which stands in
-for the item, passed on 108,411 routed nets. Since only SIGNOFF PASS counts, release 1.0 is not
-signed off. The table below gives C19's figures (`runs/clean_19.rst`, `runs/signoff_excerpt.rst`).
+for the item, passed on 109,629 routed nets. Since only SIGNOFF PASS counts, the chip is not signed
+off. The table below gives C22's figures (`runs/clean_22.rst`, `runs/signoff_excerpt.rst`).
 
-**The present RTL differs from release 1.0**, and its chip has not yet had a clean `make signoff`.
-The commits after 4e9d047, up to 6d5ba60, mend six defects found at the pins (the motion port under an engine reset,
-a sample whose last byte was sent just before an engine reset, the link timeout of the running port,
-a frame marker inside a window's first frame, a WINDOW write between the two ports' window starts, an
-SPI transfer across the release of `rst_n`), clear on the clock every register whose output reaches
+Release 1.0 is commit c0bc94d, tagged `v1.0`, whose run C19 read SIGNOFF OPEN on the same `tool:`
+row (`runs/clean_19.rst`). The present RTL differs from it: the commits after 4e9d047, up to
+6d5ba60, mend six defects found at the pins (the motion port under an engine reset, a sample whose
+last byte was sent just before an engine reset, the link timeout of the running port, a frame
+marker inside a window's first frame, a WINDOW write between the two ports' window starts, an SPI
+transfer across the release of `rst_n`), clear on the clock every register whose output reaches
 logic that runs on through a CONTROL reset (`make reset-crossings`), and bound the FIFO pointer
 crossings into sa_clk and sb_clk by the shorter period. Each defect has a bench test that fails on
 4e9d047 and passes now (`doc/verification.rst`). Trial T20 laid out commit 6d5ba60, but the
 sign-off's `rtl` check failed on its netlist, because synthesis recoded the accumulator's port state
 one-hot and left four of its flip-flops unnamed (`runs/trial_20.rst`). Commit b1f87aa keeps that
-state's two-bit code in synthesis. Trial T21 laid out b1f87aa with `make gds` from an empty build
-folder in a fresh clone (12 threads) and renewed `runs/signoff.csv` from the sign-off's figure checks
-(`runs/trial_21.rst`): setup +0.093 ns, hold +0.071 ns in both modes. Run C22 is the clean `make
-signoff` of the mended RTL, from an empty build folder at commit 6175774 (flow inputs of b1f87aa) in
-a fresh clone (`runs/clean_22.rst`). It repeated T21: its final database equals T21's byte for byte,
-its sealed GDS differs from T21's only in date stamps, and its sign-off's timing reports equal T21's.
-Its flow took 4 h 50 min. When this README was written its sign-off was still running: 25 checks had
-passed (drop and the RTL match among them), `routing` was open on the `tool:` row alone, and DRC, LVS,
-the goals and the record check had not ended, nor the views and pad list that follow them in `make
-signoff`. The own checks, run on C22's database beside its sign-off, all passed. DRC and LVS passed on
-T21's GDS, which has C22's shapes (no marker, 26 of 26).
+state's two-bit code in synthesis, trial T21 laid it out from an empty build folder and renewed
+`runs/signoff.csv` (`runs/trial_21.rst`), and C22, whose flow inputs are b1f87aa's, repeated T21 to
+the byte.
 
 ![C22, sealed and filled](runs/img/ptx_top_sealed_c22.png)
 
@@ -52,109 +45,88 @@ lie north of the bank columns, where the unguided placer puts them.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from run C19, `make signoff` from an empty build
-folder at commit c0bc94d, release 1.0 (`runs/clean_19.rst`, `runs/signoff.csv`). The sign-off's checks and worst
-paths are in `runs/signoff_excerpt.rst`. The slow corner is slow_1p08V_125C and the fast corner
-fast_1p32V_m40C.
+Unless a row says otherwise, every figure comes from run C22, `make signoff` from an empty build
+folder at commit 6175774 (`runs/clean_22.rst`, `runs/signoff.csv`, whose figures C22's record check
+compared). The sign-off's checks and worst paths are in `runs/signoff_excerpt.rst`. The slow corner is
+slow_1p08V_125C and the fast corner fast_1p32V_m40C.
 
 | Requirement | Target | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.202 ns in func (`gen_lane[1].u_lane/product[0][89]` from `pair_low[0][49]`), +0.208 ns in shift (`mo_clk` output) | C19, c0bc94d |
-| Hold | at least 0 at the fast corner | +0.060 ns in func and in shift (`gen_lane[2].u_lane/product[0][91]` into the scan input of `u_normalizer/trial_middle_q[4]`); C18's -0.006 ns on `sb_data[7]` in shift mode mended by the shift-mode hold round | C19, c0bc94d |
-| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | C19, c0bc94d |
-| Clock-pin slew | at most 150 ps at the typical corner | 125 ps, 0 of 13,094 pins over | C19, c0bc94d |
-| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met in func mode, capture register skew 0.24 ns (sa_clk) and 0.27 ns (sb_clk) against 0.5 ns at the slow corner | C19, c0bc94d |
-| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +3.24 ns (`mo_data[6]`, slow corner) and hold +2.40 ns (`mo_resp_gate`, fast corner) | C19, c0bc94d |
-| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, capacitance passes in every mode and corner | C19, c0bc94d |
-| Bank access | 5 cycles for every bank | 5 on all eight banks, no negative stage slack (`runs/bank_latency.rst`) | C19, c0bc94d, `make bank-latency` |
-| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.8% on the routed database | C19, c0bc94d, `make utilization` |
-| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 108,411 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | C19, c0bc94d |
-| Static IR drop | at most 3% per rail | 0.138% (1.65 mV) on VDD, 0.135% (1.62 mV) on VSS, estimate | C19, c0bc94d |
-| DC current density | technology LEF's DC limits | every strap and via within its limit | C19, c0bc94d, `make current-density` |
-| DRC | no marker | 0 markers (6,720 s) | C19, c0bc94d |
-| LVS | clean | 26 of 26 items | C19, c0bc94d |
-| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,793 cycles (bench `test=workload`) | C19, c0bc94d |
-| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | C19, c0bc94d |
-| Cells | at most 144,000 | 83,169 logic cells, buffers and ties aside (96,675 after synthesis) | C19, c0bc94d |
-| Power | none set (80 to 120 mW estimated in the specification) | 140.8 mW on the workload at the typical corner, glitch power left out, estimate | C19, c0bc94d |
+| Core clock, setup | 120 MHz (8.333 ns), slack of at least 0 at the slow corner in func and shift mode, OCV and uncertainty included | +0.093 ns in func (`gen_lane[2].u_lane/comb[54]` from `comb_pair[1]`), +0.189 ns in shift (`mo_clk` output) | C22, 6175774 |
+| Hold | at least 0 at the fast corner | +0.071 ns in func and in shift (`gen_lane[2].u_lane/filt_pair[4]` into the scan input of `comb[52]`) | C22, 6175774 |
+| Clock uncertainty | 0.25 ns for setup, 0.05 ns for hold, every clock | applied, sign-off's sdc check passes in both modes at every corner | C22, 6175774 |
+| Clock-pin slew | at most 150 ps at the typical corner | 124 ps, 0 of 13,128 pins over | C22, 6175774 |
+| Sample ports (`sa_*`, `sb_*`) | input delay 1.0 to 4.5 ns to the forwarded clock at the pin | applied, every path met in func mode, capture register skew 0.25 ns (sa_clk) and 0.29 ns (sb_clk) against 0.5 ns at the slow corner | C22, 6175774 |
+| Motion port and triggers (`mo_*`) | output delay -1.0 to 7.5 ns to mo_clk at the pin, into 10 pF | worst output setup +3.50 ns (`mo_data[7]`, slow corner) and hold +2.30 ns (`mo_resp_gate`, fast corner) | C22, 6175774 |
+| SPI (`spi_*`) | input and output delay 0 to 10 ns, spi_miso into 8 pF | paths met within the slacks above, capacitance passes in every mode and corner | C22, 6175774 |
+| Bank access | 5 cycles for every bank | 5 on all eight banks, no negative stage slack (`runs/bank_latency.rst`) | C22, 6175774, `make bank-latency` |
+| Utilization | 52% of the free core at RTL freeze, own check band 50 to 54% | 53.7% on the routed database | C22, 6175774, `make utilization` |
+| Signal layers | Metal1 to Metal5 | router's wire on Metal2 to Metal5 only, and `make signal-layers` passes on 109,629 routed nets. The sign-off's `top_layer` item fails on 41 pad nets, whose pad pins lie on TopMetal2 (`tool:` row) | C22, 6175774 |
+| Static IR drop | at most 3% per rail | 0.146% (1.76 mV) on VSS, 0.136% (1.63 mV) on VDD, estimate | C22, 6175774 |
+| DC current density | technology LEF's DC limits | every strap and via within its limit | C22, 6175774, `make current-density` |
+| DRC | no marker | 0 markers (10,195 s) | C22, 6175774 |
+| LVS | clean | 26 of 26 items | C22, 6175774 |
+| Snapshot budget | at most 7,372 cycles at the shortest window (96 samples) | 5,793 cycles (bench `test=workload`) | C22, 6175774 |
+| Die area | at most 9,279,600 um2 | 3,700 x 2,508 um, 9,279,600 um2 | C22, 6175774 |
+| Cells | at most 144,000 | 84,398 logic cells, buffers and ties aside (98,068 after synthesis) | C22, 6175774 |
+| Power | none set (80 to 120 mW estimated in the specification) | 139.9 mW on the workload at the typical corner, glitch power left out, estimate | C22, 6175774 |
 
 The drop and power figures rest on SRAM models with a typical corner only, so both are estimates.
+Release 1.0's figures (run C19, commit c0bc94d) are in `runs/clean_19.rst` and
+`runs/signoff_excerpt_c19.rst`.
 
-Trial T21 laid out the present RTL (commit b1f87aa) with `make gds` from an empty build folder and
-ran the sign-off's figure checks, gate-level simulation, equivalence and RTL match on it
-(`runs/trial_21.rst`). The own checks passed on it: scan shift, four-state reset, utilization
-(53.7%), outline, signal layers, reset crossings, bank latency, clock tree and current density. A
-third run of the sign-off on T21's sealed GDS passed DRC, LVS, drop, grid and macros. It is a trial,
-not a run of record: its checks ran in three separate runs, and the hand-off views and the pad list
-were not made from it.
-
-| Requirement | Target | Measured in T21 (commit b1f87aa) |
-|---|---|---|
-| Core clock, setup | slack of at least 0 at the slow corner | +0.093 ns in func (`gen_lane[2].u_lane/comb[54]`), shift mode's worst output setup +0.189 ns (`mo_clk`) |
-| Hold | at least 0 at the fast corner | +0.071 ns in func and shift (scan input of `gen_lane[2].u_lane/comb[52]`) |
-| Clock-pin slew | at most 150 ps at the typical corner | 124 ps, 0 of 13,128 pins over |
-| Snapshot budget | at most 7,372 cycles | 5,793 cycles (bench `test=workload`) |
-| Cells | at most 144,000 | 84,398 logic cells (98,068 after synthesis) |
-| Power | none set | 139.9 mW on the workload at the typical corner, estimate |
-| Signal layers | Metal1 to Metal5 | `make signal-layers` passes on 109,629 routed nets; `top_layer` open on the 41 pad nets (`tool:` row) |
-| Equivalence, gate-level simulation, RTL match | sign-off | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (5 of 42,106 compare points, the motion buffer, rest on random runs) |
-| DRC | no marker | 0 markers (10,092 s on 3 threads) |
-| LVS | clean | 26 of 26 items (289,959 instances, 110,658 nets, 45 ports) |
-| Static IR drop | at most 3% per rail | 0.136% (1.63 mV) on VDD, 0.146% (1.76 mV) on VSS, estimate; current density within the LEF's limits |
+Trial T21 (`runs/trial_21.rst`) is the same layout, built with `make gds` and checked in three separate
+sign-off runs before C22.
 
 ## Closed and open
 
-Closed in C19: setup at every corner in both modes, hold in both modes (C18's shift-mode miss),
-clock-pin slew, LVS, DRC with fill and seal ring, drop and current density, the bench, coverage and
-mutants, the goals and the own checks (scan shift, four-state reset, utilization, outline, bank
-latency, current density, signal layers, clock tree), the hand-off views (`make views`, each read
-back), the pad list (`doc/pad_list.rst`), the integration notes (`doc/integration.rst`) and one clean
-`make signoff` within 5 h 30 min. Closed before it: the flow's estimate before routing against the
-sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`), the `pause` scenario among the
-sign-off's twelve bench runs and coverage in CI.
+Closed in C22, on the mended RTL: setup at every corner in both modes, hold in both modes, clock-pin
+slew, LVS, DRC with fill and seal ring, drop and current density, the bench (18 items), coverage and
+mutants, the RTL match, equivalence and gate-level simulation, the goals, the record check against
+`runs/signoff.csv`, the own checks (scan shift, four-state reset, utilization, outline, bank latency,
+current density, signal layers, clock tree, reset crossings; run on C22's database beside its
+sign-off), the pad list (`doc/pad_list.rst`) and the integration notes (`doc/integration.rst`).
 
 Closed since release 1.0, on the RTL: the six defects above, each with a bench test that fails on
-4e9d047 and passes now, with the bench (12 runs), coverage (99.6% of lines, 98.9% of branches) and
-mutants (26 of 30, 18 of 20) passing on commit 712fa30; the reset-domain crossings (`make
-reset-crossings`: 351 unsafe on 4e9d047, none now, 13 accepted with their reason at the SPI shifter);
-the crossing bound of the FIFO read pointers (8.333 ns); the sign-off's RTL match, which passes on
-T21's netlist with the accumulator's port state kept two-bit in synthesis; and the record check, which `make signoff`
-now judges against the committed `runs/signoff.csv` (`make record` renews it).
+4e9d047 and passes now; the reset-domain crossings (`make reset-crossings`: 351 unsafe on 4e9d047,
+none now, 13 accepted with their reason at the SPI shifter); the crossing bound of the FIFO read
+pointers (8.333 ns); the sign-off's RTL match, with the accumulator's port state kept two-bit in
+synthesis; and the record check, which `make signoff` judges against the committed
+`runs/signoff.csv` (`make record` renews it). Closed before: the flow's estimate before routing
+against the sign-off's extraction (calibrated RC, `runs/rc_calibration.rst`), the `pause` scenario
+among the sign-off's bench runs and coverage in CI.
 
 Open:
 
-* The clean `make signoff` of the mended RTL, run C22, had not ended when this README was written
-  (`runs/clean_22.rst` says which of its checks had). Until it has, the table's figures are release
-  1.0's (C19), and T21's are a trial's, on the same layout. On this machine C22's flow took 4 h 50 min
-  and T21's DRC 2 h 48 min, so a clean run takes 7 h 30 min or more, beyond the 5 h 30 min that the
-  Makefile's comment allows.
 * The `top_layer` item of the sign-off's `routing` check, a fault of the tool (`tool:` row in
   `signoff/pending`): it fails on the 41 pad nets whose pins the kit puts on TopMetal2, and so the
   verdict is SIGNOFF OPEN and the chip is not signed off. `make signal-layers` stands in and passes
-  (no signal wire above Metal5 on 108,411 routed nets, C19). Tried again in T20 with signoff 1.6d:
-  the same 41 pad nets.
+  (no signal wire above Metal5 on 109,629 routed nets, C22). Tried again on T21's GDS with signoff
+  1.6d and in C22: the same 41 pad nets.
+* The end of C22's `make signoff`: its own checks, hand-off views (`make views`, each read back) and
+  pad list, which follow the sign-off, had not ended when this README was written
+  (`runs/clean_22.rst`). The hand-off views of record are still C19's.
+* A clean `make signoff` takes more than 7 h 40 min on this machine (C22), beyond the 5 h 30 min that
+  the Makefile's comment allows; C19 took 4 h 45 min on a faster one.
 * The new bench tests have known limits (a constant offset in LAST_CYCLES after an engine reset goes
   unseen, the bench cuts only port A's frames and stops only port B's clock, at one lead), listed in
   `doc/verification.rst`, and the reset crossing check covers the RTL in functional mode only.
 * The ECO rounds' wire factor (1.35) covers the wire capacitance of the nets that their repairs make
-  (`make eco-wire` on C19: 24 of 675 such signal nets of 100 um and over above it, median 0.91 to
-  1.06 times the calibrated estimate), but not their resistance (1.66 times the estimate at the
-  median over 300 um) nor the clock nets of the slew step (2.1 times); each round's extraction
-  corrects them for the next (`runs/eco_wire.rst`).
+  (`make eco-wire` on C19), but not their resistance (1.66 times the estimate at the median over
+  300 um) nor the clock nets of the slew step (2.1 times); each round's extraction corrects them for
+  the next (`runs/eco_wire.rst`). In T21 and C22 the first ECO round again built chains of
+  single-drive repair buffers (the second round started at -1.470 ns), which the third round
+  removed.
 * The package fit of the 38 south pads on a 64-lead QFN, which is with the customer
   (`doc/pad_list.rst`).
 * Smaller items of the flow and tools, such as timing-driven global placement (off for a fault of
   OpenSTA) and the four-state check, which runs on the synthesized netlist because Icarus stops on
   the RTL.
 
-The stage-by-stage account of G13j, the unguided chip M10, the trials and the reasons behind every
-open and closed item are in [runs/history.rst](runs/history.rst). The run table is
-[runs/README.rst](runs/README.rst).
-
 ## Release
 
 Release 1.0 is commit c0bc94d, tagged `v1.0`: its clean `make signoff` (run C19) gave the figures of
-the table above, with the verdict SIGNOFF OPEN on the `tool:` row alone, so release 1.0 is not a
+`runs/clean_19.rst`, with the verdict SIGNOFF OPEN on the `tool:` row alone, so release 1.0 is not a
 signed-off chip. The README at that commit still gives C18's figures, since the run came after it.
 The commits after 4e9d047 change the RTL, the SDC and `make signoff` (no `--record`), so the present
 commit is not release 1.0 and has no release of its own yet.
