@@ -214,9 +214,14 @@ carry the core grid's straps.
 The Liberty models give the 41 signal ports in functional mode for ideal pad edges and no derates,
 so the user adds the board's drive and the 5% derates. They hold only late delays, so hold at the
 board reads optimistic and needs its own margin (up to 2.6 ns on spi_miso through spi_cs_n on G13j).
-The model does not carry mo_clk, so the motion port is timed against core_clk, and it does not
-carry rst_n's bound (a ``set_max_delay -ignore_clock_latency``). ``make views-check`` compares each
-model with the full design at the same corner within 10 ps on the port checks that it can carry.
+The model does not carry mo_clk, so the motion port is timed against core_clk. Nor does it carry
+the ``set_max_delay`` bounds on inputs, which end inside the chip and which the sign-off meets:
+rst_n's, spi_cs_n's into the core's synchronizer that arms the SPI slave, and those of the scan
+inputs on ``sa_data`` in functional mode. Its own arcs on those paths read more slack than the
+bounds (up to 3.8 ns at the slow corner on run C23), so the board has nothing to time on them.
+``make views-check`` compares each model with the full design at the same corner within 10 ps on
+the port checks that it can carry, spi_cs_n's setup and hold to spi_sclk among them, and reports
+the bounds without judging them.
 
 Two notes go with the views. ``runs/bank_latency.rst`` gives every bank's access path of five
 edges with its setup and hold slack after routing (``make bank-latency``), and :doc:`pad_list`

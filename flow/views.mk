@@ -22,8 +22,11 @@ VIEWS_KIT_LEFS = $(VIEWS_PLATFORM)/sg13g2_tech.lef $(VIEWS_PLATFORM)/sg13g2_stdc
 
 # Model against full design, on the port checks that the model can carry
 VIEWS_TOLERANCE_PS = 10
-# rst_n is bounded by set_max_delay -ignore_clock_latency, which no check arc of the model can carry
-VIEWS_UNJUDGED = rst_n/setup
+# Port checks left out of the comparison, as PORT/CHECK, each with its reason here. None at present:
+# an input's set_max_delay bounds (rst_n's, spi_cs_n's into the core's synchronizer, the scan inputs'
+# in func mode), which no check arc of the model can carry, have rows of their own (max_bound), which
+# are reported and not judged, and the input's other paths are judged (scripts/port_timing.tcl).
+VIEWS_UNJUDGED =
 
 VIEWS_FILES = $(VIEWS)/ptx_top.gds $(VIEWS)/ptx_top.v $(VIEWS)/ptx_top.lef \
   $(VIEWS)/ptx_top_func.sdc $(VIEWS)/ptx_top_shift.sdc \
@@ -123,6 +126,8 @@ views-check-model-%:
 
 # Broken copies of the views under build/views_bad; each check must reject its own for the expected
 # reason and for no other. Needs the views and the slow corner's design figures from views-check.
+# The spi_cs_n case moves its setup arc to spi_sclk, which the full design's worst spi_cs_n path (its
+# bound into the core's synchronizer) once hid.
 VIEWS_BAD_CORNER = slow_1p08V_125C
 views-check-bad:
 	@test -f $(VIEWS_CHECK)/design_$(VIEWS_BAD_CORNER).ports || { echo "views-check-bad: run make views first"; exit 1; }
@@ -140,6 +145,11 @@ views-check-bad:
 	@$(call views_reject,liberty,views-check-model-$(VIEWS_BAD_CORNER) \
 	  VIEWS_LIB=$(VIEWS_BAD)/ptx_top_$(VIEWS_BAD_CORNER).lib VIEWS_MODEL_LOG=$(VIEWS_BAD)/model_check.log, \
 	  FAIL +sa_frame setup slack: .* [(]-[0-9.]+ ps[)],)
+	@$(VIEWS_PYTHON) $(VIEWS_CASES)/shift_arc.py $(VIEWS)/ptx_top_$(VIEWS_BAD_CORNER).lib \
+	  $(VIEWS_BAD)/ptx_top_$(VIEWS_BAD_CORNER)_cs.lib spi_cs_n setup_rising 0.05
+	@$(call views_reject,liberty_cs,views-check-model-$(VIEWS_BAD_CORNER) \
+	  VIEWS_LIB=$(VIEWS_BAD)/ptx_top_$(VIEWS_BAD_CORNER)_cs.lib VIEWS_MODEL_LOG=$(VIEWS_BAD)/model_check_cs.log, \
+	  FAIL +spi_cs_n setup slack: .* [(]-[0-9.]+ ps[)],)
 	@$(call views_reject,gds,views-check-gds VIEWS_GDS=$(VIEWS_BAD)/ptx_top.gds, \
 	  FAIL +top cells ptx_top_chip$(comma) expected ptx_top,)
 	@echo "views-check-bad: every read-back rejected its broken view for the expected reason"

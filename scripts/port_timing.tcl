@@ -1,5 +1,8 @@
 # Worst setup and hold at each data port, read alike from the full design and from the chip's timing model
 
+# An input's paths that a set_max_delay or set_min_delay bounds (path delay ends) get rows of their
+# own, max_bound and min_bound, since no check arc of a model can carry such a bound; setup and hold
+# are the worst of the input's other paths. Outputs keep every path, as the sign-off reports them.
 proc port_timing_rows {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -15,19 +18,24 @@ proc port_timing_rows {} {
     foreach side {max min} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
       set worst ""
-      foreach end [find_timing_paths $endpoint $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set bound ""
+      foreach end [find_timing_paths $endpoint $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
         set slack [expr {[$end slack] * 1e9}]
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-          set arrival [expr {[$end data_arrival_time] * 1e9}]
-          set other [get_full_name [expr {$direction eq "input" ? [$end pin] : [get_property $end startpoint]}]]
+        set arrival [expr {[$end data_arrival_time] * 1e9}]
+        set other [get_full_name [expr {$direction eq "input" ? [$end pin] : [get_property $end startpoint]}]]
+        if {$direction eq "input" && [$end is_path_delay]} {
+          if {$bound eq "" || $slack < [lindex $bound 0]} { set bound [list $slack $arrival $other] }
+        } elseif {$worst eq "" || $slack < [lindex $worst 0]} {
           set worst [list $slack $arrival $other]
         }
       }
-      if {$worst eq ""} {
-        lappend rows [list $name $direction $check none none -]
-      } else {
-        lassign $worst slack arrival other
-        lappend rows [list $name $direction $check [format %.4f $slack] [format %.4f $arrival] $other]
+      foreach {kind found} [list $check $worst ${side}_bound $bound] {
+        if {$found ne ""} {
+          lassign $found slack arrival other
+          lappend rows [list $name $direction $kind [format %.4f $slack] [format %.4f $arrival] $other]
+        } elseif {$kind eq $check} {
+          lappend rows [list $name $direction $kind none none -]
+        }
       }
     }
   }

@@ -154,6 +154,19 @@ set worst 0.0
 set worst_at -
 dict for {key expected} $reference {
   lassign $expected name direction check slack arrival
+  # A set_max_delay or set_min_delay bound on an input, which no check arc can carry
+  if {$check in {max_bound min_bound}} {
+    set model_slack [expr {[dict exists $model $key] ? [lindex [dict get $model $key] 3] : "none"}]
+    puts [format "note: %s %s not judged, a bound that no check arc carries (design %s, model %s ns, at %s)" \
+      $name $check $slack $model_slack [lindex $expected 5]]
+    continue
+  }
+  if {"$name/$check" in $unjudged} {
+    set model_slack [expr {[dict exists $model $key] ? [lindex [dict get $model $key] 3] : "none"}]
+    puts [format "note: %s %s not judged, its bound ignores clock latency (design %s, model %s ns)" \
+      $name $check $slack $model_slack]
+    continue
+  }
   if {![dict exists $model $key]} {
     puts "FAIL  $name $check: port missing from the model"
     incr failures
@@ -173,13 +186,9 @@ dict for {key expected} $reference {
   set difference [expr {($model_value - $design_value) * 1000}]
 
   # write_timing_model keeps the late delay of every arc alone, so an output's early arrival is not
-  # the design's. A set_max_delay -ignore_clock_latency bound cannot be carried by a check arc.
+  # the design's.
   if {$direction ne "input" && $check eq "hold"} {
     puts [format "note: %s hold arrival not judged, the model has late delays only (%+.1f ps)" $name $difference]
-    continue
-  }
-  if {"$name/$check" in $unjudged} {
-    puts [format "note: %s %s not judged, its bound ignores clock latency (%+.1f ps)" $name $check $difference]
     continue
   }
   set label [expr {abs($difference) > $tolerance ? "FAIL" : "PASS"}]
@@ -192,7 +201,7 @@ dict for {key expected} $reference {
   }
 }
 dict for {key row} $model {
-  if {[dict exists $reference $key]} continue
+  if {[dict exists $reference $key] || [lindex $row 2] in {max_bound min_bound}} continue
   if {[lindex $row 3] eq "none"} {
     puts "note: [lindex $row 0] [lindex $row 2] is a pin of the model only, with no arc"
   } else {
