@@ -580,7 +580,8 @@ def write(path, run, source, pads, leads, width, height, offset, costs, notes):
     out.append("")
     text = []
     for block in out:
-        indent = "  " if block.startswith("* ") else ""
+        # A list item's lines under its text, a comment's under the comment, so that it stays one
+        indent = "  " if block.startswith("* ") else "   " if block.startswith(".. ") else ""
         if "\n" not in block:
             block = textwrap.fill(block, 100, subsequent_indent=indent, break_on_hyphens=False)
         text.append(block)
