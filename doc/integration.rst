@@ -5,8 +5,8 @@ Seriema-PTX takes two 100 MHz sample ports from the digitizers, a 120 MHz core c
 host, and sends 8-byte motion samples on a forwarded 60 MHz port with a cardiac trigger and a
 respiratory gate. The die is 3.700 x 2.508 mm with 57 pads, and the part keeps the previous
 generation's 64-lead QFN and board. Ports and registers are in :doc:`interface`, and the figures
-below come from run C22 (``make signoff`` from an empty build folder at commit 6175774) unless they
-name another run.
+below come from run C23 (``make signoff`` from an empty build folder at commit bc45ef7, whose figures
+equal those of run C22 at 6175774) unless they name another run.
 
 Clocks
 ------
@@ -107,7 +107,7 @@ Scan
 Scan is full, with eight chains of one clock domain each, so no chain needs a lockup latch. In
 shift mode ``test_mode`` and ``scan_en`` are high, every pad clock runs at 25 MHz, and every
 internal reset follows ``rst_n`` directly. Chain k enters on ``sa_data[k]`` and leaves on
-``mo_data[k]``. The lengths are those of run C22 (``make scan-shift``).
+``mo_data[k]``. The lengths are those of run C23 (``make scan-shift``).
 
 =====  ========  ======  ===============  ===============
 Chain  Clock     Flops   Scan input       Scan output
@@ -138,11 +138,11 @@ IOVDD    4      south 2, east 1, north 1      3.0, 3.3, 3.6 V (pads)
 IOVSS    4      south 2, east 1, north 1      ground
 =======  =====  ============================  ==========================
 
-The sign-off of run C22 measured the static drop and the power below. Both are estimates, because
+The sign-off of run C23 measured the static drop and the power below. Both are estimates, because
 they rest on the typical corner's data only, the SRAMs' included.
 
 =================  ====================================================================
-Figure             C22
+Figure             C23
 =================  ====================================================================
 Static drop        0.15% (1.76 mV) on VSS, the worse rail, and 0.14% (1.63 mV) on VDD,
                    against a limit of 3%; the pads' own current is left out and IOVDD
@@ -163,7 +163,7 @@ also states the package that it assumes.
 The die need not sit in the middle of the paddle, so the script also chooses its position. It tries
 every position north and south of the centre that keeps 0.20 mm of paddle around the die, and it
 takes the one with the fewest pads without a lead, then the fewest wires beyond the assumed limits
-(5.0 mm and 45°). On C22, as on C19, C18 and G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
+(5.0 mm and 45°). On C23, as on C22, C19, C18 and G13j, that is 1.546 mm north of the paddle's centre, the end of the range. The
 die's south edge then lies above more of the west and east leads, so fewer south pads go without a
 lead, but the wires to the south corners get longer and steeper.
 

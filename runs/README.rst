@@ -69,6 +69,7 @@ C19    c0bc94d    make signoff from empty         +0.202 (SO)  0          +0.060
 T20    6d5ba60    mended RTL, make gds, figures   +0.203 (SO)  0          +0.069     0         not run   --   trial; record renewed
 T21    b1f87aa    state code kept, make gds       +0.093 (SO)  0          +0.071     0         0         yes  trial from empty; record renewed
 C22    6175774    make signoff from empty         +0.093 (SO)  0          +0.071     0         0         yes  SIGNOFF OPEN: routing (tool:)
+C23    bc45ef7    make signoff from empty, end    +0.093 (SO)  0          +0.071     0         0         yes  SIGNOFF OPEN: routing (tool:)
 =====  =========  ==============================  ===========  =========  =========  ========  ========  ===  ============================
 
 Records: ``lanes.rst`` (L1), ``placement.rst`` (P1), ``synthesis.rst`` (S1), ``placement_2.rst`` (P2),
@@ -144,3 +145,8 @@ empty build folder at commit 6175774 (flow inputs of b1f87aa) in a fresh clone (
 flow took 4 h 50 min, its final database equals T21's byte for byte and its sealed GDS differs only
 in date stamps; its sign-off read SIGNOFF OPEN on the ``tool:`` row alone, with DRC and LVS
 passing.
+Run 23 (``clean_23.rst``) ran C22's flow inputs again at commit bc45ef7, from an empty build folder
+in a fresh clone (12 threads), to the end of ``make signoff`` in 4 h 7 min on a faster machine: the
+same ECO and sizing lines, the same sign-off verdict (SIGNOFF OPEN on the ``tool:`` row alone) and
+the same figures and worst paths. Its views step failed on the model check's spi_cs_n setup, and at
+commit cdc843c the views pass on C23's output.

@@ -115,9 +115,10 @@ What is open
 ------------
 
 * ``make signoff``'s own checks, hand-off views and pad list, which follow the sign-off, had
-  not ended when this record was written (14:20 UTC). The own checks had passed on the same database
-  beside the sign-off (above), and make pad-list PAD_RUN="run C22" on C22's final database
-  wrote doc/pad_list.rst. C22's hand-off views were not read back when this was written.
+  not ended when this record was written (14:20 UTC), and the build folder was not kept. The own
+  checks had passed on the same database beside the sign-off (above), and make pad-list
+  PAD_RUN="run C22" on C22's final database wrote doc/pad_list.rst. C22's hand-off views were never
+  read back; run C23 (``clean_23.rst``) ran the same flow inputs to the end of ``make signoff``.
 * ``routing`` is open on the ``top_layer`` item (``tool:`` row), so the verdict cannot be SIGNOFF
   PASS, as in C19.
 * Power and drop rest on typical-only SRAM models and are estimates.

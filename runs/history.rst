@@ -5,18 +5,19 @@ This page keeps the account of how the design of record came about, the trials o
 reasons behind the open and closed items. The run table is in ``README.rst`` beside it, and each run
 that decided something has its own record there.
 
-The design of record: run C19
------------------------------
+The design of release 1.0: run C19
+----------------------------------
 
-The design of record is run C19 (``clean_19.rst``), ``make signoff`` from an empty build folder at
-commit c0bc94d, release 1.0, with the lane guide off. Its flow is M10's unguided flow with the
-calibrated RC and the lane select copies of run 17 (``clean_17.rst``), the ECO's clock slew step of
-run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss called for. C19 read
-SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The sections below tell
-how the guided chip G13j and the unguided chip M10 came about before it.
+The design of record of release 1.0 is run C19 (``clean_19.rst``), ``make signoff`` from an empty
+build folder at commit c0bc94d, release 1.0, with the lane guide off. Its flow is M10's unguided
+flow with the calibrated RC and the lane select copies of run 17 (``clean_17.rst``), the ECO's clock
+slew step of run 18 (``clean_18.rst``) and the shift-mode hold round that C18's one hold miss called
+for. C19 read SIGNOFF OPEN, with only the ``top_layer`` item open under its ``tool:`` row. The
+present commit's RTL is the mended one, whose run of record is C23 (next section). The sections
+after it tell how the guided chip G13j and the unguided chip M10 came about before C19.
 
-The mended RTL: trials T20 and T21, run C22
--------------------------------------------
+The mended RTL: trials T20 and T21, runs C22 and C23
+----------------------------------------------------
 
 After release 1.0, tests at the pins found six defects (the motion port under an engine reset, a
 sample sent just before an engine reset, the running port's link timeout, a frame marker inside a
@@ -33,8 +34,14 @@ two-bit code. Trial T21 (``trial_21.rst``) laid b1f87aa out from an empty build 
 renewed ``signoff.csv``, and the sign-off's checks that read its GDS passed (DRC with no marker, LVS
 26 of 26, drop). Run C22 (``clean_22.rst``), the clean ``make signoff`` of the mended RTL from an
 empty build folder, repeated T21 to the byte in every database and in the GDS but for its date
-stamps. Its sign-off read SIGNOFF OPEN on the ``tool:`` row alone, as C19's did, so C22 is the run
-of record of the present commit and C19 below stays that of release 1.0.
+stamps. Its sign-off read SIGNOFF OPEN on the ``tool:`` row alone, as C19's did, but its own checks,
+views and pad list, which follow the sign-off in ``make signoff``, had not ended when it was recorded.
+Run C23 (``clean_23.rst``) ran the same flow inputs from an empty build folder to the end of
+``make signoff`` and gave the same lines, verdict and figures. Its views step failed: the mended RTL's
+synchronizer on spi_cs_n brings a ``set_max_delay`` bound that the timing model cannot carry, and the
+model check had judged each port's worst path alone. Commit cdc843c reports such bounds apart and
+judges the other paths, and the views passed at that commit on C23's output. C23 is the run of
+record of the present commit, and C19 below stays that of release 1.0.
 
 How G13j was built
 ------------------

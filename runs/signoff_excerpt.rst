@@ -1,7 +1,7 @@
-Sign-off excerpt of run C22
+Sign-off excerpt of run C23
 ===========================
 
-Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run C22 (signoff 1.6d). Verdict: ``OPEN``.
+Written by ``scripts/signoff_excerpt.py`` from the sign-off's output of run C23 (signoff 1.6d). Verdict: ``OPEN``.
 
 Checks
 ------
@@ -68,11 +68,11 @@ shift  typ_1p20V_25C    hold   +0.1190     u_engine/u_xbar/rsp_data[194]$_DFF_P_
 DRC, LVS and drop
 -----------------
 
-* drc: pass, 10195 s
+* drc: pass, 5171 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - deck: pass, ran 863 KLayout rules, density; markers in build/signoff/ptx_top/drc
-* lvs: pass, 3347 s
+* lvs: pass, 1420 s
   - gds/wires: pass, 0 shapes of the database are missing from the GDS
   - gds/cells: pass, 0 cells differ between the GDS and the database
   - gds/macros: pass, 0 macros differ from their own GDS files
@@ -83,7 +83,7 @@ DRC, LVS and drop
   - devices: pass, 0 devices or device layers are drawn outside the netlist's cells
   - top/ptx_top: pass, compared 289959 instances, 110658 nets and 45 ports
   - macro edges: 17 of 17 passed
-* ir: pass, 1450 s
+* ir: pass, 740 s
   - drop/VSS: pass, 0.14642 % (at most 3), 1.76 mV at clkbuf_4_5__f_sb_clk_core_regs (1459.92, 611.97)
   - drop/VDD: pass, 0.136 % (at most 3), 1.63 mV at clkbuf_leaf_1053_clk_regs (1971.12, 1091.91)
 
