@@ -9,8 +9,9 @@ projections leave as 8-byte motion samples on a 60 MHz port, with a cardiac trig
 respiratory gate, and a mode-0 SPI slave configures the part. The chip is one flat level, `ptx_top`,
 in IHP SG13G2 at 120 MHz, with ten SRAMs and 57 pads.
 
-The chip of the present commit is run C23: `make signoff` from an empty build folder at commit
-bc45ef7 in a fresh clone with every setting committed, on 12 threads, run to its end in 4 h 7 min
+The chip of the present commit is run C23: `make gds` and then `make signoff`, whose flow stages
+found their inputs unchanged, from an empty build folder at commit bc45ef7 in a fresh clone with
+every setting committed, on 12 threads, to the end of `make signoff` in 4 h 7 min
 (`runs/clean_23.rst`). Its sign-off read **SIGNOFF OPEN**: 29 checks passed, and one item is open,
 the `top_layer` item of `routing` under the one row of `signoff/pending`, whose reason starts with
 `tool:`. The sign-off counts the 41 pad nets as wire above Metal5 because the kit's I/O cells and
